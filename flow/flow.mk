@@ -1,0 +1,81 @@
+FLOW_BUILD ?= build/stlb
+FLOW_THREADS ?= 8
+FLOW_MODES = func shift capture mbist
+PYTHON ?= python3
+export FLOW_BUILD FLOW_THREADS
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES
+
+FLOW_SETUP = flow/stlb/setup.tcl flow/lib/flow.tcl
+SDC_FILES = $(wildcard flow/stlb/sdc/*.sdc)
+SYNTH_INPUTS = design.json $(RTL_FILES) flow/stlb/setup.tcl flow/lib/synth.tcl
+FLOORPLAN_INPUTS = $(FLOW_SETUP) flow/lib/scan.tcl flow/stlb/floorplan.tcl flow/stlb/pdn.tcl
+PLACE_INPUTS = $(FLOW_SETUP) flow/stlb/place.tcl $(SDC_FILES)
+
+# A tool's output goes to its log, and the log's end is shown when it fails.
+define run_logged
+	@mkdir -p $(FLOW_BUILD)/logs
+	@echo "$(1) > $(2)"
+	@$(1) > $(2) 2>&1 || { tail -n 30 $(2); echo "failed, see $(2)"; exit 1; }
+endef
+
+OPENROAD = openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
+
+.PHONY: synth floorplan place ci-flow check-modes check-floorplan check-floorplan-bad check-modes-bad FORCE
+
+synth: $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+place: $(FLOW_BUILD)/3_place.odb
+
+# STAMPS
+# A stage's stamp holds the hashes of its inputs and is rewritten only when they change,
+# so a checkout laid down afresh does not rerun the flow.
+$(FLOW_BUILD)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_BUILD)/synth.inputs: INPUTS = $(SYNTH_INPUTS)
+$(FLOW_BUILD)/floorplan.inputs: INPUTS = $(FLOORPLAN_INPUTS)
+$(FLOW_BUILD)/place.inputs: INPUTS = $(PLACE_INPUTS)
+
+# STAGES
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.inputs
+	$(call run_logged,yosys -c flow/lib/synth.tcl,$(FLOW_BUILD)/logs/1_synth.log)
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/floorplan.inputs
+	$(call run_logged,$(OPENROAD) flow/stlb/floorplan.tcl,$(FLOW_BUILD)/logs/2_floorplan.log)
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/place.inputs
+	$(call run_logged,$(OPENROAD) flow/stlb/place.tcl,$(FLOW_BUILD)/logs/3_place.log)
+
+# CHECKS
+check-modes: $(FLOW_BUILD)/3_place.odb
+	@for mode in $(FLOW_MODES); do \
+	    CHECK_MODE=$$mode $(OPENROAD) scripts/check_modes.tcl > $(FLOW_BUILD)/logs/check_$$mode.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL|INFO|check_modes)" $(FLOW_BUILD)/logs/check_$$mode.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+
+check-floorplan: $(FLOW_BUILD)/3_place.odb
+	@$(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL|OPEN|check_floorplan)" $(FLOW_BUILD)/logs/check_floorplan.log; exit $$status
+
+# Both checks must reject a bad input, and for the reason planted in it.
+check-floorplan-bad: $(FLOW_BUILD)/3_place.odb
+	@$(OPENROAD) tests/cases/floorplan_way2_west.tcl > $(FLOW_BUILD)/logs/case_way2_west.log 2>&1
+	@if CHECK_DB=$(FLOW_BUILD)/case_way2_west.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	        > $(FLOW_BUILD)/logs/check_floorplan_bad.log 2>&1; then \
+	    echo "check_floorplan passed a floorplan whose way 2 faces west"; exit 1; fi
+	@grep "^FAIL way 2 orientation" $(FLOW_BUILD)/logs/check_floorplan_bad.log
+	@echo "check_floorplan rejected the bad floorplan"
+
+check-modes-bad: $(FLOW_BUILD)/3_place.odb
+	@if CHECK_MODE=func CHECK_SDC=tests/cases/func_unmatched_name.sdc $(OPENROAD) scripts/check_modes.tcl \
+	        > $(FLOW_BUILD)/logs/check_modes_bad.log 2>&1; then \
+	    echo "check_modes passed an SDC with a name that matches nothing"; exit 1; fi
+	@grep "^FAIL func every name" $(FLOW_BUILD)/logs/check_modes_bad.log
+	@echo "check_modes rejected the bad SDC"
+
+ci-flow: check-modes check-floorplan

@@ -1,0 +1,231 @@
+set backend_corners {ss ff}
+set clock_wire_layer M5                          ;# 19 ohm/um against the kit's clock estimate of 51
+
+proc corner_libs {corner} {
+    set libs {}
+    foreach vt $::vt_tags {
+        set vt_name ${vt}VT
+        foreach {group date} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+            lappend libs $::lib_dir/asap7sc7p5t_${group}_${vt_name}_${corner}_nldm_$date
+        }
+    }
+    return $libs
+}
+
+# The SRAM has only a typical view, so both corners read it and the SDC derates its arcs.
+proc read_corners {} {
+    source $::platform_dir/liberty_suppressions.tcl
+    define_corners {*}$::backend_corners
+    foreach corner $::backend_corners {
+        foreach lib [corner_libs [string toupper $corner]] {
+            read_liberty -corner $corner $lib
+        }
+        read_liberty -corner $corner $::macro_lib
+    }
+}
+
+# The flow times func with the test inputs and the BIST state free, so one set of constraints
+# holds the paths of every mode. Shift paths then get hold repair at the functional period.
+# Paths from scan_en and scan_mode themselves are left out, because both are constant in
+# every sign-off mode.
+proc read_flow_constraints {} {
+    read_sdc $::sdc_dir/func.sdc
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    unset_case_analysis [get_pins -of_objects [get_cells -hierarchical *u_mbist.active_q*] -filter "direction == output"]
+    set_false_path -from [get_ports {scan_en scan_mode}]
+}
+
+proc load_backend {database {tree_built 1}} {
+    set_thread_count $::thread_count
+    read_corners
+    read_db $database
+    set ::clock_tree_built $tree_built
+    read_flow_constraints
+    set_wire_parasitics
+    set_wire_rc -clock -layer $::clock_wire_layer
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc count_masters {pattern} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# STAGE FIGURES
+# One line per stage in reports/figures.csv, in the column order of runs/runs.csv.
+proc report_stage {stage {overflow -} {drc -}} {
+    set reports $::build_dir/reports
+    file mkdir $reports
+    set wns [expr {[sta::worst_slack_cmd max] * 1e9}]
+    set tns [expr {[sta::total_negative_slack_cmd max] * 1e9}]
+    set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+    set area [cell_area]
+    set instances [llength [[ord::get_db_block] getInsts]]
+    utl::report [format "%s: wns %.3f ns, tns %.3f ns, hold %.3f ns, overflow %s, drc %s, cell area %.1f um2, instances %d" \
+        $stage $wns $tns $hold $overflow $drc $area $instances]
+
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+        -fields {slew cap input_pins fanout} -digits 3 > $reports/$stage.setup.paths
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+        -fields {slew cap input_pins fanout} -digits 3 > $reports/$stage.hold.paths
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical
+
+    set channel [open $reports/figures.csv a]
+    puts $channel [format "%s,%.3f,%.3f,%.3f,%s,%s,%.1f,%d" $stage $wns $tns $hold $overflow $drc $area $instances]
+    close $channel
+}
+
+# The router's report lists one violation per marker, each headed by "violation type".
+proc count_route_violations {file} {
+    if {![file exists $file]} {
+        error "no router report $file"
+    }
+    set channel [open $file]
+    set count [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the
+# flops. Their clock pins are taken off before the tree and hung on its register leaves after.
+proc detach_macro_clocks {master pin} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            error "clock: $pin of [$inst getName] is unconnected"
+        }
+        lappend detached [list $iterm $net]
+        $iterm disconnect
+    }
+    return $detached
+}
+
+# Each pin goes to the leaf below its old net whose driver is nearest to it.
+proc attach_macro_clocks {detached} {
+    foreach item $detached {
+        lassign $item iterm root
+        lassign [$iterm getAvgXY] found x y
+        set best ""
+        set best_distance 0
+        foreach leaf [clock_leaves $root] {
+            set driver [net_driver $leaf]
+            lassign [[$driver getInst] getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "clock: no register leaf below [$root getName]"
+        }
+        $iterm connect $best
+        utl::report [format "clock: %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] \
+            [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+    }
+}
+
+# Nets at or below a clock net, through buffers and inverters, that reach a register clock pin.
+proc clock_leaves {root} {
+    set leaves {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set register 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master]} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend queue $out
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+                set register 1
+            }
+        }
+        if {$register} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+# ECO ROUTING
+# {net {instance/pin@x,y,orientation ...}} for every signal net.
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set items {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend items [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,],[$inst getOrient]
+        }
+        dict set pins [$net getName] [lsort $items]
+    }
+    return $pins
+}
+
+# Wires of nets whose pins changed or moved are removed, so the router lays them again.
+proc clear_changed_wires {before} {
+    set cleared 0
+    dict for {name pins} [net_pins] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set wire [[[ord::get_db_block] findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    utl::report "eco: wires of $cleared nets cleared"
+    return $cleared
+}
+
+# Cells that the edits left as they were are locked, so legalization moves only new and
+# resized ones.
+proc legalize_edits {masters_before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters_before $name]} continue
+        if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+proc instance_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}

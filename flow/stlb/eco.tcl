@@ -1,0 +1,43 @@
+source flow/stlb/setup.tcl
+source flow/lib/flow.tcl
+source flow/lib/backend.tcl
+load_backend $build_dir/6_route.odb
+apply_dont_use
+set reports $build_dir/reports
+file mkdir $reports
+set rules $platform_dir/rcx_patterns.rules
+
+# ROUTED TIMING
+extract_parasitics -ext_model_file $rules
+report_stage 6_eco_start 0
+set wns [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+
+# REPAIR ROUND
+# Runs only while extracted timing misses, so a clean routed database passes through as it is.
+if {$wns >= 0 && $hold >= 0} {
+    utl::report "eco: no violations, no edits"
+    save_stage 6_eco
+    report_stage 6_eco 0
+    return
+}
+set hold_margin 0.01
+set pins_before [net_pins]
+set masters_before [instance_masters]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+legalize_edits $masters_before
+clear_changed_wires $pins_before
+global_route -end_incremental
+check_placement -verbose
+
+# DETAILED ROUTE
+set drc_report $reports/6_eco_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set violations [count_route_violations $drc_report]
+save_stage 6_eco
+extract_parasitics -ext_model_file $rules
+report_stage 6_eco 0 $violations

@@ -1,0 +1,36 @@
+source flow/stlb/setup.tcl
+source flow/lib/flow.tcl
+source flow/lib/backend.tcl
+source flow/lib/stitch.tcl
+load_backend $build_dir/6_eco.odb
+set reports $build_dir/reports
+file mkdir $reports
+
+# FILL
+# Plain fillers only, since decaps placed after routing can break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# SCAN CHAINS
+# Repair may have put buffers on the chains but must not have changed their order. The chain
+# file and the test note are written again, since a buffer could have changed a polarity.
+set stitched [chain_order $build_dir/scan_chains.txt]
+set traces [check_scan_chains $scan_chains $scan_enable_port $scan_exclude]
+write_scan_chains $build_dir/scan_chains.txt $traces flow/stlb/final.tcl
+write_test_note $build_dir/test_note.rst $traces flow/stlb/final.tcl
+if {[chain_order $build_dir/scan_chains.txt] ne $stitched} {
+    error "final: the chain order differs from the stitched one"
+}
+
+# DATABASE, DEF AND NETLIST
+save_stage 6_final
+write_def $build_dir/6_final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/6_final.v
+
+# PARASITICS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+report_clock_skew -setup
+report_clock_skew -hold
+report_stage 6_final

@@ -1,0 +1,178 @@
+// Refresh queue for hits on old stamps, and the write-back of entries that failed parity.
+module stlb_refresh
+  import stlb_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [7:0]            now,
+  input  logic                  drop_all,
+  input  logic                  write_load,
+  input  logic                  lookup_accepted,
+
+  input  logic                  result_valid,
+  input  logic                  result_hit,
+  input  logic                  result_fresh,
+  input  logic [ENTRY_BITS-1:0] result_entry,
+  input  logic [2:0]            result_way,
+  input  logic [7:0]            result_index,
+  input  logic                  result_parity_fail,
+  input  logic [2:0]            result_parity_way,
+  input  logic [7:0]            result_parity_index,
+
+  output logic                  request,
+  input  owner_t                grant,
+  input  owner_t                slot_owner,
+  output logic                  op_valid,
+  output logic [2:0]            op_way,
+  output logic [7:0]            op_index,
+  output logic [ENTRY_BITS-1:0] op_data,
+
+  output logic                  dropped,
+  output logic                  busy
+);
+
+  localparam int DEPTH = 4;
+  localparam int SPACING = 32;
+
+  typedef struct packed {
+    logic                  stale;
+    logic [2:0]            way;
+    logic [7:0]            index;
+    logic [ENTRY_BITS-1:0] entry;
+  } refresh_t;
+
+  refresh_t queue [DEPTH];
+  logic [1:0] head_q;
+  logic [1:0] tail_q;
+  logic [2:0] count_q;
+  logic [5:0] lookups_q;
+  logic booked_scrub_q;
+  logic booked_refresh_q;
+  logic scrub_valid_q;
+  logic [2:0] scrub_way_q;
+  logic [7:0] scrub_index_q;
+
+  logic queue_empty;
+  logic queue_full;
+  logic head_stale;
+  logic candidate;
+  logic enqueue;
+  logic full_drop;
+  logic stale_drop;
+  logic refresh_load;
+  logic scrub_load;
+  logic pop;
+  logic refresh_due;
+  logic [ENTRY_BITS-1:0] new_entry;
+
+  assign queue_empty = count_q == '0;
+  assign queue_full = count_q == 3'(DEPTH);
+  assign head_stale = queue[head_q].stale;
+
+  // ENQUEUE
+  // The new stamp changes only the low parity group.
+  assign new_entry = {result_entry[ENTRY_BITS-1:10], now, result_entry[1], ^{result_entry[63:10], now}};
+  assign candidate = result_valid && result_hit && result_entry[STAMP_LSB +: 8] != now && !drop_all;
+  assign enqueue = candidate && !queue_full;
+  assign full_drop = candidate && queue_full;
+
+  // DEQUEUE
+  assign refresh_load = slot_owner == OWNER_REFRESH && booked_refresh_q;
+  assign scrub_load = slot_owner == OWNER_REFRESH && booked_scrub_q;
+  assign stale_drop = !queue_empty && head_stale && !full_drop && !refresh_load;
+  assign pop = (refresh_load && !queue_empty) || stale_drop;
+  assign dropped = full_drop || stale_drop || (refresh_load && !queue_empty && head_stale);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || drop_all) begin
+      head_q <= '0;
+      tail_q <= '0;
+      count_q <= '0;
+    end else begin
+      if (enqueue) begin
+        tail_q <= tail_q + 2'd1;
+      end
+      if (pop) begin
+        head_q <= head_q + 2'd1;
+      end
+      count_q <= count_q + 3'(enqueue) - 3'(pop);
+    end
+  end
+
+  // A write loaded at any edge after the lookup read makes the copy stale.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (enqueue && tail_q == 2'(slot)) begin
+        queue[slot].stale <= !result_fresh || write_load;
+        queue[slot].way <= result_way;
+        queue[slot].index <= result_index;
+        queue[slot].entry <= new_entry;
+      end else if (write_load) begin
+        queue[slot].stale <= 1'b1;
+      end
+    end
+  end
+
+  // SCRUB OF PARITY FAILURES
+  always_ff @(posedge clk) begin
+    if (!rst_n || drop_all) begin
+      scrub_valid_q <= 1'b0;
+    end else if (write_load || scrub_load) begin
+      scrub_valid_q <= 1'b0;
+    end else if (result_valid && result_parity_fail && result_fresh && !drop_all) begin
+      scrub_valid_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid && result_parity_fail && !scrub_valid_q) begin
+      scrub_way_q <= result_parity_way;
+      scrub_index_q <= result_parity_index;
+    end
+  end
+
+  // BOOKING
+  assign refresh_due = lookups_q == 6'(SPACING) && !queue_empty && !head_stale;
+  assign request = (scrub_valid_q || refresh_due) && !drop_all && !booked_scrub_q && !booked_refresh_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || drop_all) begin
+      lookups_q <= '0;
+      booked_scrub_q <= 1'b0;
+      booked_refresh_q <= 1'b0;
+    end else begin
+      if (grant == OWNER_REFRESH && !scrub_valid_q) begin
+        lookups_q <= '0;
+      end else if (lookup_accepted && lookups_q != 6'(SPACING)) begin
+        lookups_q <= lookups_q + 6'd1;
+      end
+      if (grant == OWNER_REFRESH) begin
+        booked_scrub_q <= scrub_valid_q;
+        booked_refresh_q <= !scrub_valid_q;
+      end else if (slot_owner == OWNER_REFRESH) begin
+        booked_scrub_q <= 1'b0;
+        booked_refresh_q <= 1'b0;
+      end
+    end
+  end
+
+  // OPERATION
+  always_comb begin
+    op_valid = 1'b0;
+    op_way = queue[head_q].way;
+    op_index = queue[head_q].index;
+    op_data = queue[head_q].entry;
+    if (booked_scrub_q) begin
+      op_valid = scrub_valid_q;
+      op_way = scrub_way_q;
+      op_index = scrub_index_q;
+      op_data = '0;
+    end else if (booked_refresh_q) begin
+      op_valid = !queue_empty && !head_stale;
+    end
+  end
+
+  // A queued refresh waits for lookups, which open the clock themselves.
+  assign busy = request || booked_scrub_q || booked_refresh_q || (!queue_empty && head_stale);
+
+endmodule

@@ -1,0 +1,420 @@
+// Relocation engine: candidate walk from both roots, victim choice and the moves that insert a fill.
+module stlb_relocate
+  import stlb_pkg::*;
+#(
+  parameter int CANDIDATES = 16
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  input  logic                       start,
+  input  logic [VPN_BITS-1:0]        fill_vpn,
+  input  logic [15:0]                fill_asid,
+  input  logic [7:0]                 fill_vmid,
+  input  logic [PPN_BITS-1:0]        fill_ppn,
+  input  logic [13:0]                fill_attr,
+  input  logic [1:0]                 fill_size,
+  input  logic                       fill_global,
+  output logic                       done,
+  output logic                       written,
+
+  input  logic [KEY_BUS_BITS-1:0]    key,
+  input  logic [WAYS-1:0]            way_enable,
+  input  logic [7:0]                 epoch,
+  input  logic [1:0]                 parity_inject,
+  output logic                       parity_inject_done,
+  output logic [7:0]                 now,
+
+  output logic                       request,
+  input  owner_t                     grant,
+  input  owner_t                     slot_owner,
+  input  owner_t                     op_owner,
+  output logic                       op_hash,
+  output logic [WAYS-1:0]            op_read,
+  output logic [WAYS-1:0]            op_write,
+  output logic [WAYS*8-1:0]          op_index,
+  output logic [ENTRY_BITS-1:0]      op_data_even,
+  output logic [ENTRY_BITS-1:0]      op_data_odd,
+
+  input  logic                       result,
+  input  logic [WAYS*ENTRY_BITS-1:0] way_read_data,
+  input  logic [WAYS*8-1:0]          way_read_index,
+
+  output logic                       busy
+);
+
+  localparam int LEVELS = CANDIDATES / 2;
+  localparam int LEVEL_BITS = $clog2(LEVELS);
+
+  typedef enum logic [2:0] {
+    RELOC_IDLE,
+    RELOC_ROOT,
+    RELOC_WALK,
+    RELOC_UPDATE,
+    RELOC_WRITE,
+    RELOC_END
+  } reloc_state_t;
+
+  reloc_state_t state;
+  logic [1:0] pair_q;
+  logic [1:0] root_enable_q;
+  logic [ENTRY_BITS-1:0] new_entry_q;
+  logic [LEVEL_BITS-1:0] level_q;
+  logic [1:0] live_q;
+  logic [1:0] next_read_q;
+  logic [7:0] next_index_q [2];
+  logic awaiting_q;
+  logic [1:0] inflight_q;
+
+  // Candidate store, one row per level and chain
+  logic [ENTRY_BITS-1:0] store_entry [2][LEVELS];
+  logic [7:0] store_index [2][LEVELS];
+  logic store_read [2][LEVELS];
+
+  // Victim
+  logic [9:0] best_rank_q;
+  logic best_chain_q;
+  logic [LEVEL_BITS-1:0] best_level_q;
+  logic [1:0] present_q;
+  logic [LEVEL_BITS:0] write_level_q;
+
+  // Stamp
+  logic [8:0] stamp_fills_q;
+  logic [8:0] epoch_length;
+
+  // Evaluation of one level
+  logic [1:0] chain_read;
+  logic [ENTRY_BITS-1:0] chain_entry [2];
+  logic [7:0] chain_index [2];
+  logic [1:0] chain_valid;
+  logic [9:0] chain_rank [2];
+  logic [1:0] chain_present;
+  logic [2:0] next_way [2];
+  logic [7:0] next_index [2];
+  logic [1:0] visited;
+  logic [1:0] chain_continue;
+  logic [9:0] rank_after_low;
+  logic chain_after_low;
+  logic [LEVEL_BITS-1:0] level_after_low;
+  logic [9:0] rank_after;
+  logic chain_after;
+  logic [LEVEL_BITS-1:0] level_after;
+  logic low_chain;
+  logic walk_more;
+  logic op_load;
+  logic writes_left;
+
+  // Write step
+  logic [LEVEL_BITS-1:0] step_level;
+  logic [LEVEL_BITS-1:0] step_below;
+  logic [LEVEL_BITS-1:0] step_below_two;
+  logic step_pair_write;
+  logic [ENTRY_BITS-1:0] step_source_a;
+  logic [ENTRY_BITS-1:0] step_source_b;
+  logic step_way_a;
+  logic [ENTRY_BITS-1:0] injected_entry;
+
+  function automatic logic [ENTRY_BITS-1:0] build_entry(
+    input logic [VPN_BITS-1:0] vpn,
+    input logic [15:0] asid,
+    input logic [7:0] vmid,
+    input logic [PPN_BITS-1:0] ppn,
+    input logic [13:0] attr,
+    input logic [1:0] size,
+    input logic global_page,
+    input logic [7:0] stamp
+  );
+    logic [ENTRY_BITS-1:0] entry;
+    entry = {1'b1, size, global_page, vmid, asid, vpn & vpn_mask(size), ppn & ppn_mask(size), attr, stamp, 2'b00};
+    entry[1:0] = entry_parity(entry);
+    return entry;
+  endfunction
+
+  assign op_load = slot_owner == OWNER_RELOCATE;
+  assign epoch_length = epoch == 8'd0 ? 9'd256 : {1'b0, epoch};
+
+  // LEVEL EVALUATION
+  // Chain c reads way 2p + (c XOR level parity); the chain in the even way ranks first on a tie.
+  assign low_chain = level_q[0];
+
+  always_comb begin
+    for (int chain = 0; chain < 2; chain++) begin
+      logic [2:0] way;
+      way = {pair_q, 1'(chain) ^ level_q[0]};
+      chain_read[chain] = level_q == '0 ? root_enable_q[chain] : live_q[chain];
+      chain_entry[chain] = way_read_data[way*ENTRY_BITS +: ENTRY_BITS];
+      chain_index[chain] = way_read_index[way*8 +: 8];
+      chain_valid[chain] = chain_entry[chain][VALID_BIT] && !parity_error(chain_entry[chain]);
+      chain_rank[chain] = chain_valid[chain] ? {2'b00, now - chain_entry[chain][STAMP_LSB +: 8]} + 10'd1 : 10'd257;
+      chain_present[chain] = chain_read[chain] && chain_valid[chain]
+                          && chain_entry[chain][SIZE_LSB +: 2] == new_entry_q[SIZE_LSB +: 2]
+                          && chain_entry[chain][VPN_LSB +: VPN_BITS] == new_entry_q[VPN_LSB +: VPN_BITS]
+                          && chain_entry[chain][VMID_LSB +: 8] == new_entry_q[VMID_LSB +: 8]
+                          && (chain_entry[chain][ASID_LSB +: 16] == new_entry_q[ASID_LSB +: 16]
+                              || (chain_entry[chain][GLOBAL_BIT] && new_entry_q[GLOBAL_BIT]));
+      next_way[chain] = way ^ 3'd1;
+      next_index[chain] = hash_index(key[next_way[chain]*KEY_ROW_BITS +: KEY_ROW_BITS],
+                                     vpn_at_size(chain_entry[chain][VPN_LSB +: VPN_BITS], chain_entry[chain][SIZE_LSB +: 2]));
+    end
+  end
+
+  // A position already read by either chain ends the chain.
+  always_comb begin
+    for (int chain = 0; chain < 2; chain++) begin
+      visited[chain] = chain_read[1-chain] && chain_index[1-chain] == next_index[chain];
+      for (int other = 0; other < 2; other++) begin
+        for (int level = 0; level < LEVELS; level++) begin
+          if (store_read[other][level] && 1'(level) == (1'(other) ^ 1'(chain) ^ level_q[0] ^ 1'b1) && store_index[other][level] == next_index[chain]) begin
+            visited[chain] = 1'b1;
+          end
+        end
+      end
+      chain_continue[chain] = chain_read[chain] && chain_valid[chain] && !visited[chain]
+                           && way_enable[next_way[chain]] && 32'(level_q) + 1 < LEVELS;
+    end
+  end
+
+  always_comb begin
+    rank_after_low = best_rank_q;
+    chain_after_low = best_chain_q;
+    level_after_low = best_level_q;
+    if (chain_read[low_chain] && chain_rank[low_chain] > best_rank_q) begin
+      rank_after_low = chain_rank[low_chain];
+      chain_after_low = low_chain;
+      level_after_low = level_q;
+    end
+    rank_after = rank_after_low;
+    chain_after = chain_after_low;
+    level_after = level_after_low;
+    if (chain_read[!low_chain] && chain_rank[!low_chain] > rank_after_low) begin
+      rank_after = chain_rank[!low_chain];
+      chain_after = !low_chain;
+      level_after = level_q;
+    end
+  end
+
+  // Nothing ranks above an invalid entry, so the walk ends when one is found.
+  assign walk_more = chain_continue != '0 && rank_after != 10'd257;
+
+  // SEQUENCE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= RELOC_IDLE;
+      awaiting_q <= 1'b0;
+      inflight_q <= '0;
+      request <= 1'b0;
+      done <= 1'b0;
+      parity_inject_done <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      parity_inject_done <= 1'b0;
+      inflight_q <= inflight_q + 2'(grant == OWNER_RELOCATE) - 2'(op_load);
+      case (state)
+        RELOC_IDLE: begin
+          if (start) begin
+            if (way_enable[{pair_of(fill_size, rotation(fill_vpn)), 1'b0}] || way_enable[{pair_of(fill_size, rotation(fill_vpn)), 1'b1}]) begin
+              state <= RELOC_ROOT;
+              request <= 1'b1;
+            end else begin
+              state <= RELOC_END;
+            end
+          end
+        end
+        RELOC_ROOT: begin
+          if (grant == OWNER_RELOCATE) begin
+            request <= 1'b0;
+          end
+          if (op_load) begin
+            awaiting_q <= 1'b1;
+            state <= RELOC_WALK;
+          end
+        end
+        RELOC_WALK: begin
+          // The next level is booked before this one returns; the slot goes to the writes if the walk ends.
+          if (grant == OWNER_RELOCATE) begin
+            request <= 1'b0;
+          end else if (op_owner == OWNER_RELOCATE && awaiting_q && 32'(level_q) + 1 < LEVELS) begin
+            request <= 1'b1;
+          end
+          if (op_load && !awaiting_q) begin
+            awaiting_q <= 1'b1;
+          end
+          if (result) begin
+            awaiting_q <= 1'b0;
+            if (level_q == '0 && chain_present != '0) begin
+              state <= RELOC_UPDATE;
+              request <= inflight_q == '0 && !(grant == OWNER_RELOCATE);
+            end else if (walk_more) begin
+              level_q <= level_q + 1'b1;
+            end else begin
+              state <= RELOC_WRITE;
+              request <= inflight_q == '0 && !(grant == OWNER_RELOCATE);
+            end
+          end
+        end
+        RELOC_UPDATE: begin
+          if (grant == OWNER_RELOCATE) begin
+            request <= 1'b0;
+          end
+          if (op_load) begin
+            state <= RELOC_END;
+            parity_inject_done <= parity_inject != '0;
+          end
+        end
+        RELOC_WRITE: begin
+          if (grant == OWNER_RELOCATE) begin
+            request <= 1'b0;
+          end else if (!request && writes_left && inflight_q == '0) begin
+            request <= 1'b1;
+          end
+          if (op_load) begin
+            if (write_level_q <= (LEVEL_BITS+1)'(1)) begin
+              state <= RELOC_END;
+              parity_inject_done <= parity_inject != '0;
+            end
+          end
+        end
+        default: begin
+          if (inflight_q == '0 && !request) begin
+            state <= RELOC_IDLE;
+            done <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // The following write is booked only after the previous one has loaded.
+  assign writes_left = write_level_q > (LEVEL_BITS+1)'(1) || !op_load;
+
+  // Walk registers
+  always_ff @(posedge clk) begin
+    if (state == RELOC_IDLE && start) begin
+      pair_q <= pair_of(fill_size, rotation(fill_vpn));
+      root_enable_q <= {way_enable[{pair_of(fill_size, rotation(fill_vpn)), 1'b1}], way_enable[{pair_of(fill_size, rotation(fill_vpn)), 1'b0}]};
+      new_entry_q <= build_entry(fill_vpn, fill_asid, fill_vmid, fill_ppn, fill_attr, fill_size, fill_global, now);
+      level_q <= '0;
+      live_q <= '0;
+      best_rank_q <= '0;
+      best_chain_q <= 1'b0;
+      best_level_q <= '0;
+      present_q <= '0;
+    end else if (state == RELOC_WALK && result) begin
+      live_q <= chain_continue;
+      best_rank_q <= rank_after;
+      best_chain_q <= chain_after;
+      best_level_q <= level_after;
+      present_q <= level_q == '0 ? chain_present : '0;
+      next_index_q[0] <= next_index[0];
+      next_index_q[1] <= next_index[1];
+      next_read_q <= walk_more ? chain_continue : 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == RELOC_IDLE && start) begin
+      for (int chain = 0; chain < 2; chain++) begin
+        for (int level = 0; level < LEVELS; level++) begin
+          store_read[chain][level] <= 1'b0;
+        end
+      end
+    end else if (state == RELOC_WALK && result) begin
+      for (int chain = 0; chain < 2; chain++) begin
+        for (int level = 0; level < LEVELS; level++) begin
+          if (level_q == LEVEL_BITS'(level)) begin
+            store_read[chain][level] <= chain_read[chain];
+            store_entry[chain][level] <= chain_entry[chain];
+            store_index[chain][level] <= chain_index[chain];
+          end
+        end
+      end
+    end
+  end
+
+  // Write level counts down from the victim by two per slot.
+  always_ff @(posedge clk) begin
+    if (state == RELOC_WALK && result) begin
+      write_level_q <= {1'b0, level_after};
+    end else if (state == RELOC_WRITE && op_load) begin
+      write_level_q <= write_level_q - (LEVEL_BITS+1)'(2);
+    end
+  end
+
+  // The miss queue holds the fill for a few cycles after an insertion that wrote the array.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written <= 1'b0;
+    end else if (state == RELOC_IDLE && start) begin
+      written <= 1'b0;
+    end else if (op_load && (state == RELOC_UPDATE || state == RELOC_WRITE)) begin
+      written <= 1'b1;
+    end
+  end
+
+  // STAMP
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now <= '0;
+      stamp_fills_q <= '0;
+    end else if ((state == RELOC_UPDATE || state == RELOC_WRITE) && op_load && (state == RELOC_UPDATE || write_level_q <= (LEVEL_BITS+1)'(1))) begin
+      if (stamp_fills_q + 9'd1 >= epoch_length) begin
+        now <= now + 8'd1;
+        stamp_fills_q <= '0;
+      end else begin
+        stamp_fills_q <= stamp_fills_q + 9'd1;
+      end
+    end
+  end
+
+  // OPERATION FIELDS
+  // Positions along the victim chain alternate between the two ways, so each slot writes one entry per way.
+  assign step_level = write_level_q[LEVEL_BITS-1:0];
+  assign step_pair_write = write_level_q != '0;
+  assign injected_entry = {new_entry_q[ENTRY_BITS-1:2], new_entry_q[1:0] ^ parity_inject};
+  assign step_below = step_level == '0 ? '0 : step_level - LEVEL_BITS'(1);
+  assign step_below_two = step_level <= LEVEL_BITS'(1) ? '0 : step_level - LEVEL_BITS'(2);
+  assign step_source_a = step_level == '0 ? injected_entry : store_entry[best_chain_q][step_below];
+  assign step_source_b = step_level <= LEVEL_BITS'(1) ? injected_entry : store_entry[best_chain_q][step_below_two];
+  assign step_way_a = best_chain_q ^ step_level[0];
+
+  always_comb begin
+    op_hash = 1'b0;
+    op_read = '0;
+    op_write = '0;
+    op_index = '0;
+    op_data_even = injected_entry;
+    op_data_odd = injected_entry;
+    case (state)
+      RELOC_ROOT: begin
+        op_hash = 1'b1;
+        op_read[{pair_q, 1'b0}] = root_enable_q[0];
+        op_read[{pair_q, 1'b1}] = root_enable_q[1];
+      end
+      RELOC_WALK: begin
+        op_read[{pair_q, 1'b0 ^ level_q[0]}] = next_read_q[0] && !awaiting_q;
+        op_read[{pair_q, 1'b1 ^ level_q[0]}] = next_read_q[1] && !awaiting_q;
+        op_index[{pair_q, 1'b0 ^ level_q[0]}*8 +: 8] = next_index_q[0];
+        op_index[{pair_q, 1'b1 ^ level_q[0]}*8 +: 8] = next_index_q[1];
+      end
+      RELOC_UPDATE: begin
+        op_write[{pair_q, 1'b0}] = present_q[0];
+        op_write[{pair_q, 1'b1}] = present_q[1];
+        op_index[{pair_q, 1'b0}*8 +: 8] = store_index[0][0];
+        op_index[{pair_q, 1'b1}*8 +: 8] = store_index[1][0];
+      end
+      RELOC_WRITE: begin
+        op_write[{pair_q, step_way_a}] = 1'b1;
+        op_write[{pair_q, !step_way_a}] = step_pair_write;
+        op_index[{pair_q, step_way_a}*8 +: 8] = store_index[best_chain_q][step_level];
+        op_index[{pair_q, !step_way_a}*8 +: 8] = store_index[best_chain_q][step_below];
+        op_data_even = step_way_a ? step_source_b : step_source_a;
+        op_data_odd = step_way_a ? step_source_a : step_source_b;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign busy = state != RELOC_IDLE || start;
+
+endmodule

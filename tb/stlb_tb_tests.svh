@@ -1,0 +1,1129 @@
+  // DIRECTED RUNS
+
+  logic [35:0] collisions [$];
+
+  function automatic page_key_t mapped_page(logic [7:0] vmid, logic [15:0] asid, int pair, int size,
+                                           bit global_page = 1'b0, bit fault = 1'b0);
+    logic [35:0] vpn;
+    vpn = vpn_in_pair(pair, size, random_vpn());
+    void'(pages.map(vmid, asid, vpn, size, global_page, fault, cycle));
+    return make_key(vmid, asid, vpn | 36'($urandom_range(int'(size_mask(size)))));
+  endfunction
+
+  // A page of the same size, pair and index in every way of the mask
+  function automatic page_key_t colliding(page_key_t key, int size, logic [7:0] way_mask, int skip = 0);
+    model.colliding_pages(key.vpn, size, way_mask, skip + 1, collisions);
+    if (collisions.size() <= skip) begin
+      fail("no colliding page found");
+    end
+    return make_key(key.vmid, key.asid, collisions[skip]);
+  endfunction
+
+  task automatic expect_walks(page_key_t key, int count);
+    longint seen;
+    seen = walk_count.exists(key) ? walk_count[key] : 0;
+    if (seen != count) begin
+      fail($sformatf("page %h asid %h vmid %h was walked %0d times, expected %0d", key.vpn, key.asid, key.vmid,
+                     seen, count));
+    end
+  endtask
+
+  task automatic single(page_key_t key);
+    page_key_t keys [$];
+    keys.push_back(key);
+    lookup_all(keys);
+  endtask
+
+  task automatic commit_ways(logic [7:0] ways);
+    logic [1:0] response;
+    logic [1:0] status_response;
+    logic [31:0] status;
+    longint start;
+    longint status_cycle;
+    longint done_cycle;
+    write_register(REG_WAY_ENABLE, {24'h0, ways});
+    start = cycle;
+    fork
+      begin
+        axi_write(REG_COMMIT, 32'h1, 4'hF, response);
+        done_cycle = cycle;
+      end
+      begin
+        while (axi_write_accepted_cycle < start) begin
+          @(negedge clk);
+        end
+        l1_closed_from = axi_write_accepted_cycle + 8;
+        l1_closed_to = axi_write_accepted_cycle + 256;
+        idle(16);
+        axi_read(REG_STATUS, status, status_response);
+        status_cycle = cycle;
+      end
+    join
+    if (response != 2'b00) begin
+      fail($sformatf("commit answered %b", response));
+    end
+    if (status_cycle < done_cycle && (status[0] != 1'b1 || status_response != 2'b00)) begin
+      fail($sformatf("STATUS reads %h during a commit", status));
+    end
+    check_register(REG_STATUS);
+  endtask
+
+  // RESETS ALONE
+  task automatic test_resets();
+    page_key_t hot [$];
+    page_key_t stale_keys [$];
+    walk_item_t stale_walks [$];
+    page_key_t first_after;
+    logic [1:0] commit_response;
+    logic [1:0] key_response;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit commit_finished;
+    bit key_finished;
+    longint responses_before;
+    bit tdo;
+
+    strict_mode = 1'b1;
+    write_register(REG_EPOCH, 32'h0);
+    for (int k = 0; k < 8; k++) begin
+      hot.push_back(new_page(8'd1, 16'(k)));
+    end
+    lookup_all(hot);
+    lookup_all(hot);
+
+    // Core reset with walks, lookups and a commit in flight
+    walker_auto = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      stale_keys.push_back(new_page(8'd2, 16'd3));
+      send(stale_keys[k]);
+    end
+    wait_walks(3);
+    stale_walks = walker_held;
+    for (int round = 0; round < 30; round++) begin
+      foreach (hot[k]) begin
+        send(hot[k]);
+      end
+    end
+    commit_finished = 1'b0;
+    axi_write_accepted_cycle = -1;
+    fork
+      begin
+        axi_write(REG_COMMIT, 32'h1, 4'hF, commit_response);
+        commit_finished = 1'b1;
+      end
+    join_none
+    while (axi_write_accepted_cycle < 0) begin
+      @(negedge clk);
+    end
+    idle(40);
+    if (commit_finished) begin
+      fail("commit ended within 40 cycles, too soon for a 256-slot scan");
+    end
+
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    model.reset();
+    requested.delete();
+    l1_queue.delete();
+    walker_due.delete();
+    walker_held.delete();
+    inv_outstanding = 1'b0;
+    idle(3);
+    fill_presenting = 1'b0;
+    ptw_fill_valid = 1'b0;
+
+    // Accesses presented during the reset, taken when the ports open
+    key_finished = 1'b0;
+    fork
+      begin
+        axi_write(REG_KEY_BASE, 32'h1234_5678, 4'hF, key_response);
+        key_finished = 1'b1;
+      end
+    join_none
+    first_after = new_page(8'd3, 16'd1);
+    send(first_after);
+    fork
+      invalidate(4, 36'h0, 16'h0, 8'h0);
+    join_none
+    idle(20);
+    if (key_finished) begin
+      fail("AXI write was answered while rst_n was low");
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_release_cycle = cycle;
+    wait_ready(3000);
+    core_in_reset = 1'b0;
+    write_register(REG_EPOCH, 32'h0);
+    while (!commit_finished || !key_finished) begin
+      @(negedge clk);
+      if (cycle > core_release_cycle + 4000) begin
+        fail("an AXI access interrupted by the core reset was never answered");
+      end
+    end
+    if (commit_response != 2'b10) begin
+      fail($sformatf("commit interrupted by the core reset answered %b, not SLVERR", commit_response));
+    end
+    if (key_response != 2'b00) begin
+      fail($sformatf("key write held through the core reset answered %b", key_response));
+    end
+    check_register(REG_KEY_BASE);
+    check_register(REG_STATUS);
+
+    // Stale fills of walks from before the reset answer nothing
+    wait_walks(1);
+    responses_before = responses_total;
+    foreach (stale_walks[k]) begin
+      send_fill(stale_walks[k].tag, stale_walks[k].key, stale_walks[k].data);
+    end
+    idle(40);
+    if (fills_bad_seen != 3) begin
+      fail($sformatf("%0d of the three stale fills were refused", fills_bad_seen));
+    end
+    if (responses_total != responses_before) begin
+      fail("a stale fill from before the core reset answered a request");
+    end
+    walker_auto = 1'b1;
+    release_all_fills();
+    wait_settled();
+    lookup_all(stale_keys);
+    lookup_all(hot);
+    lookup_all(hot);
+
+    // AXI reset alone while lookups run
+    write_register(REG_KEY_BASE + 12'h018, 32'hCAFE_F00D);
+    for (int round = 0; round < 40; round++) begin
+      foreach (hot[k]) begin
+        send(hot[k]);
+      end
+    end
+    idle(30);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    axi_aresetn = 1'b0;
+    idle(3);
+    fork
+      begin
+        axi_read(REG_ID, data, response);
+      end
+      begin
+        idle(12);
+        @(negedge clk);
+        axi_aresetn = 1'b1;
+      end
+    join
+    if (response != 2'b00 || data != BLOCK_ID) begin
+      fail($sformatf("first AXI read after the AXI reset gives %h, response %b", data, response));
+    end
+    wait_settled();
+    check_register(REG_KEY_BASE + 12'h018);
+    check_register(REG_EPOCH);
+    check_counters();
+    lookup_all(hot);
+
+    // TAP reset alone while lookups run, in the middle of an IDCODE shift
+    for (int round = 0; round < 40; round++) begin
+      foreach (hot[k]) begin
+        send(hot[k]);
+      end
+    end
+    tap_idle();
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int b = 0; b < 10; b++) begin
+      tap_step(1'b0, 1'b0, tdo);
+    end
+    #7.3;
+    tap_trst_n = 1'b0;
+    tap_state = TEST_LOGIC_RESET;
+    #55.0;
+    tap_trst_n = 1'b1;
+    check_idcode();
+    wait_settled();
+    lookup_all(hot);
+  endtask
+
+  // INVALIDATIONS
+  task automatic test_invalidations();
+    page_key_t set [$];
+    page_key_t vmid_one [$];
+    page_key_t a_pages [$];
+    page_key_t b_pages [$];
+    page_key_t c_pages [$];
+    page_key_t g_first;
+    page_key_t g_second;
+    page_key_t d_page;
+    page_key_t e_page;
+    page_key_t p;
+    page_key_t p_after;
+    page_key_t va1;
+    page_key_t va2;
+    logic [35:0] base;
+    int tag;
+
+    strict_mode = 1'b1;
+    write_register(REG_EPOCH, 32'h0);
+    for (int k = 0; k < 4; k++) begin
+      a_pages.push_back(mapped_page(8'd1, 16'd10, k % 4, 0));
+    end
+    for (int k = 0; k < 3; k++) begin
+      b_pages.push_back(mapped_page(8'd1, 16'd11, (k + 1) % 4, 0));
+      c_pages.push_back(mapped_page(8'd2, 16'd10, (k + 2) % 4, 0));
+    end
+    g_first = mapped_page(8'd1, 16'd10, 2, 2, 1'b1);
+    g_second = make_key(8'd1, 16'd11, (g_first.vpn & ~size_mask(2)) | 36'd77);
+    d_page = mapped_page(8'd1, 16'd10, 3, 1);
+    e_page = mapped_page(8'd1, 16'd10, 1, 3);
+    set = {a_pages, b_pages, c_pages};
+    set.push_back(g_first);
+    set.push_back(g_second);
+    set.push_back(d_page);
+    set.push_back(e_page);
+    lookup_all(set);
+    lookup_all(set);
+
+    // Kind 0 after the walker changed the translation
+    void'(pages.map(8'd1, 16'd10, a_pages[0].vpn, 0, 1'b0, 1'b0, cycle));
+    invalidate(0, a_pages[0].vpn, 16'd10, 8'd1);
+    lookup_all(set);
+
+    // Kind 0 with another ASID removes a global page
+    invalidate(0, g_first.vpn ^ 36'd3, 16'd99, 8'd1);
+    lookup_all(set);
+
+    // Kind 1 for every ASID, on a 4 KB page and inside a 1 GB page
+    invalidate(1, b_pages[1].vpn, 16'd0, 8'd1);
+    invalidate(1, e_page.vpn ^ 36'h1_1111, 16'd0, 8'd1);
+    lookup_all(set);
+    lookup_all(set);
+
+    // Kind 2, then kind 3, each with back-to-back hits of other pages during the scan
+    foreach (set[k]) begin
+      if (set[k].vmid == 8'd1) begin
+        vmid_one.push_back(set[k]);
+      end
+    end
+    for (int round = 0; round < 8; round++) begin
+      foreach (c_pages[k]) begin
+        send(c_pages[k]);
+      end
+    end
+    idle(6);
+    invalidate(2, 36'h0, 16'd10, 8'd1);
+    wait_settled();
+    lookup_all(set);
+    lookup_all(set);
+    for (int round = 0; round < 8; round++) begin
+      foreach (vmid_one[k]) begin
+        send(vmid_one[k]);
+      end
+    end
+    idle(6);
+    invalidate(3, 36'h0, 16'd0, 8'd2);
+    wait_settled();
+    lookup_all(set);
+    lookup_all(set);
+
+    // Kind 4, and the codes that act as 4
+    for (int kind = 4; kind < 8; kind++) begin
+      invalidate(kind, 36'h0, 16'h0, 8'h0);
+      lookup_all(set);
+      lookup_all(set);
+    end
+
+    // A walk read before an invalidation must not install its result after the ack
+    walker_auto = 1'b0;
+    p = mapped_page(8'd4, 16'd1, 1, 0);
+    send(p);
+    wait_walks(1);
+    tag = walker_held[0].tag;
+    void'(pages.map(8'd4, 16'd1, p.vpn, 0, 1'b0, 1'b0, cycle));
+    invalidate(0, p.vpn, 16'd1, 8'd4);
+    send(p);
+    idle(20);
+    void'(release_fill(tag));
+    wait_walks(1);
+    if (walker_held[0].tag != tag || walker_held[0].key != p) begin
+      fail("the miss sent again after the stale fill has another tag or key");
+    end
+    release_all_fills();
+    wait_settled();
+    expect_walks(p, 2);
+    single(p);
+
+    // The same with a 2 MB page that covers the invalidated address
+    base = vpn_in_pair(2, 2, random_vpn());
+    void'(pages.map(8'd4, 16'd2, base, 2, 1'b0, 1'b0, cycle));
+    va1 = make_key(8'd4, 16'd2, base | 36'd5);
+    va2 = make_key(8'd4, 16'd2, base | 36'd300);
+    send(va1);
+    wait_walks(1);
+    tag = walker_held[0].tag;
+    void'(pages.map(8'd4, 16'd2, base, 2, 1'b0, 1'b0, cycle));
+    invalidate(0, va2.vpn, 16'd2, 8'd4);
+    send(va2);
+    wait_walks(2);
+    void'(release_fill(tag));
+    idle(30);
+    if (model.pending_requests() != 2) begin
+      fail("a request was answered by the stale 2 MB fill");
+    end
+    walker_auto = 1'b1;
+    while (walker_held.size() > 0 || model.pending_requests() > 0) begin
+      release_all_fills();
+      @(negedge clk);
+      if (cycle > last_ack_cycle + 5000) begin
+        fail("requests of the 2 MB page are never answered");
+      end
+    end
+    wait_settled();
+    p_after = make_key(8'd4, 16'd2, base | 36'd301);
+    single(p_after);
+    single(va1);
+
+    // First transfers after a long idle period
+    idle(1500);
+    invalidate(1, a_pages[2].vpn, 16'd0, 8'd1);
+    single(a_pages[2]);
+    single(a_pages[3]);
+    check_register(REG_ID);
+  endtask
+
+  // REPLACEMENT
+  task automatic aging_model_check();
+    stlb_model aging;
+    page_key_t hot [$];
+    longint inserted_number [page_key_t];
+    insert_result_t result;
+    aging = new();
+    for (int k = 0; k < 64; k++) begin
+      page_key_t key;
+      key = make_key(8'd1, 16'd1, random_vpn());
+      hot.push_back(key);
+      void'(aging.insert(key, pages.walk(key)));
+      inserted_number[key] = k;
+    end
+    for (int fill = 64; fill < 6000; fill++) begin
+      page_key_t key;
+      page_key_t victim_key;
+      key = make_key(8'd2, 16'd2, random_vpn());
+      result = aging.insert(key, pages.walk(key));
+      inserted_number[key] = fill;
+      if (result.evicted) begin
+        victim_key = make_key(result.victim.vmid, result.victim.asid, result.victim.vpn);
+        if (victim_key.vmid == 8'd1) begin
+          fail($sformatf("aging model evicted a page that is hit every 16 fills, at fill %0d", fill));
+        end
+        if (inserted_number.exists(victim_key) && fill - inserted_number[victim_key] < 256) begin
+          fail($sformatf("aging model evicted a page filled only %0d fills before", fill - inserted_number[victim_key]));
+        end
+      end
+      if (fill % 16 == 0) begin
+        foreach (hot[k]) begin
+          void'(aging.refresh(hot[k]));
+        end
+      end
+    end
+  endtask
+
+  task automatic refresh_case();
+    page_key_t old_page;
+    page_key_t young_page;
+    page_key_t newest;
+    page_key_t others [$];
+    page_key_t group [$];
+    old_page = make_key(8'd11, 16'd1, vpn_in_pair(3, 0, random_vpn()));
+    young_page = colliding(old_page, 0, 8'b1100_0000, 0);
+    newest = colliding(old_page, 0, 8'b1100_0000, 1);
+    single(old_page);
+    for (int k = 0; k < 3; k++) begin
+      others.push_back(make_key(8'd11, 16'd2, vpn_in_pair(k, 0, random_vpn())));
+      single(others[k]);
+    end
+    single(young_page);
+
+    // Four hits on old stamps fill the refresh queue, and 128 lookups that write nothing let all four through
+    group = {old_page, others[0], others[1], others[2]};
+    foreach (group[k]) begin
+      send(group[k]);
+    end
+    wait_responses();
+    for (int round = 0; round < 3; round++) begin
+      page_key_t faulty;
+      faulty = mapped_page(8'd12, 16'(round), round, 0, 1'b0, 1'b1);
+      for (int k = 0; k < 50; k++) begin
+        send(faulty);
+      end
+      wait_responses();
+    end
+    foreach (group[k]) begin
+      void'(model.refresh(group[k]));
+    end
+    model.counter_known[CNT_DROPPED_REFRESHES] = 1'b1;
+    single(newest);
+    group = {old_page, young_page, newest};
+    lookup_all(group);
+  endtask
+
+  task automatic multi_hit_case();
+    page_key_t small_page;
+    page_key_t covering;
+    logic [35:0] base;
+    small_page = mapped_page(8'd13, 16'd1, 0, 0);
+    single(small_page);
+    base = small_page.vpn & ~size_mask(2);
+    void'(pages.map(8'd13, 16'd1, base, 2, 1'b0, 1'b0, cycle));
+    covering = make_key(8'd13, 16'd1, base | ((small_page.vpn + 36'd9) & size_mask(2)));
+    single(covering);
+    single(small_page);
+    single(small_page);
+    single(covering);
+  endtask
+
+  task automatic test_replacement();
+    page_key_t a;
+    page_key_t b;
+    page_key_t c;
+    page_key_t d;
+    page_key_t e;
+    page_key_t f;
+    page_key_t group [$];
+    page_key_t dense [$];
+    page_key_t stream_page;
+    page_key_t va1;
+    page_key_t va2;
+    page_key_t va3;
+    logic [35:0] base;
+
+    aging_model_check();
+    strict_mode = 1'b1;
+    write_register(REG_EPOCH, 32'h0);
+
+    // Three pages with equal roots in both ways of pair 1
+    a = make_key(8'd5, 16'd1, vpn_in_pair(1, 0, random_vpn()));
+    b = colliding(a, 0, 8'b0000_1100, 0);
+    c = colliding(a, 0, 8'b0000_1100, 1);
+    single(a);
+    single(b);
+    single(c);
+    group = {a, b, c};
+    lookup_all(group);
+    lookup_all(group);
+
+    // A move along a chain keeps all three pages
+    d = make_key(8'd6, 16'd2, vpn_in_pair(2, 0, random_vpn()));
+    e = colliding(d, 0, 8'b0001_0000, 0);
+    if (model.index_for(5, 0, e.vpn) == model.index_for(5, 0, d.vpn)) begin
+      e = colliding(d, 0, 8'b0001_0000, 1);
+    end
+    f = colliding(e, 0, 8'b0011_0000, 0);
+    single(d);
+    single(e);
+    single(f);
+    group = {d, e, f};
+    lookup_all(group);
+
+    // One page streamed while its fill is inserted is walked once
+    stream_page = new_page(8'd6, 16'd7);
+    walker_delay_min = 30;
+    walker_delay_max = 30;
+    for (int k = 0; k < 150; k++) begin
+      send(stream_page);
+    end
+    wait_settled();
+    expect_walks(stream_page, 1);
+    walker_delay_min = 20;
+    walker_delay_max = 60;
+
+    // Two walks of one 2 MB page: the second fill updates the first copy in place
+    walker_auto = 1'b0;
+    base = vpn_in_pair(3, 2, random_vpn());
+    void'(pages.map(8'd7, 16'd3, base, 2, 1'b0, 1'b0, cycle));
+    va1 = make_key(8'd7, 16'd3, base | 36'd11);
+    va2 = make_key(8'd7, 16'd3, base | 36'd200);
+    va3 = make_key(8'd7, 16'd3, base | 36'd400);
+    send(va1);
+    send(va2);
+    wait_walks(2);
+    void'(release_fill(walker_held[0].tag));
+    idle(60);
+    if (model.pending_requests() != 0) begin
+      fail("the 2 MB fill did not answer the waiting request of the other page it covers");
+    end
+    release_all_fills();
+    walker_auto = 1'b1;
+    wait_settled();
+    group = {va1, va2, va3};
+    lookup_all(group);
+
+    // Refreshed stamps decide the victim
+    write_register(REG_EPOCH, 32'h1);
+    refresh_case();
+
+    // A 4 KB copy and a 2 MB page over it: the smaller page wins and counts as a multi-hit
+    write_register(REG_EPOCH, 32'h0);
+    multi_hit_case();
+
+    // Dense fill of one pair with aging, then every page looked up once
+    commit_ways(8'h03);
+    write_register(REG_EPOCH, 32'h4);
+    walker_delay_min = 4;
+    walker_delay_max = 12;
+    for (int k = 0; k < 400; k++) begin
+      int size;
+      size = (k % 7 == 0) ? 1 : ((k % 23 == 0) ? 2 : 0);
+      dense.push_back(make_key(8'(8 + k % 3), 16'(k % 5), vpn_in_pair(0, size, random_vpn())));
+      if (size != 0) begin
+        void'(pages.map(dense[k].vmid, dense[k].asid, dense[k].vpn, size, 1'b0, 1'b0, cycle));
+      end
+    end
+    lookup_all(dense);
+
+    // Walks now fault, so the lookups below leave the array as it is
+    foreach (dense[k]) begin
+      translation_t current;
+      current = pages.walk(dense[k]);
+      void'(pages.map(dense[k].vmid, dense[k].asid, dense[k].vpn, current.size, 1'b0, 1'b1, cycle));
+    end
+    lookup_all(dense);
+    walker_delay_min = 20;
+    walker_delay_max = 60;
+    commit_ways(8'hFF);
+    write_register(REG_EPOCH, 32'h0);
+  endtask
+
+  // REGISTERS, KEYS AND WAY ENABLES
+  task automatic test_registers();
+    page_key_t set [$];
+    page_key_t p;
+    page_key_t q;
+    page_key_t r;
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [31:0] counts [COUNTERS];
+    logic [11:0] unmapped [9];
+
+    unmapped = '{12'h01C, 12'h020, 12'h03C, 12'h060, 12'h100, 12'h3FC, 12'h600, 12'h800, 12'hFFC};
+
+    // Reset values and the key table
+    check_register(REG_ID);
+    check_register(REG_WAY_ENABLE);
+    check_register(REG_EPOCH);
+    check_register(REG_STATUS);
+    check_register(REG_PARITY_INJECT);
+    for (int n = 0; n < COUNTERS; n++) begin
+      check_register(REG_COUNTER_BASE + 12'(4 * n));
+    end
+    for (int k = 0; k < 128; k++) begin
+      check_register(REG_KEY_BASE + 12'(4 * k));
+    end
+    foreach (unmapped[k]) begin
+      check_register(unmapped[k]);
+    end
+
+    // Field widths, read-only registers and partial strobes
+    write_register(REG_WAY_ENABLE, 32'h1234_56A5);
+    check_register(REG_WAY_ENABLE);
+    write_register(REG_EPOCH, 32'hFFFF_FF17);
+    check_register(REG_EPOCH);
+    write_register(REG_PARITY_INJECT, 32'hFFFF_FFFF);
+    check_register(REG_PARITY_INJECT);
+    write_register(REG_PARITY_INJECT, 32'h0);
+    check_register(REG_PARITY_INJECT);
+    write_register(REG_KEY_BASE + 12'h1FC, 32'hFFFF_FFF5);
+    check_register(REG_KEY_BASE + 12'h1FC);
+    write_register(REG_KEY_BASE + 12'h1F8, 32'h8765_4321);
+    check_register(REG_KEY_BASE + 12'h1F8);
+    write_register(REG_ID, 32'h0);
+    write_register(REG_STATUS, 32'hFFFF_FFFF);
+    write_register(REG_COUNTER_BASE + 12'h4, 32'h55);
+    check_register(REG_ID);
+    check_register(REG_STATUS);
+    check_register(REG_COUNTER_BASE + 12'h4);
+    axi_write(REG_EPOCH, 32'h0000_0099, 4'h1, response);
+    if (response != 2'b00) begin
+      fail("a write with a partial strobe was not answered OKAY");
+    end
+    check_register(REG_EPOCH);
+    write_register(REG_WAY_ENABLE, 32'hFF);
+    write_register(REG_EPOCH, 32'h0);
+    check_register(REG_STATUS);
+
+    // Staged keys change nothing until the commit
+    strict_mode = 1'b1;
+    for (int k = 0; k < 24; k++) begin
+      set.push_back(mapped_page(8'(k % 4), 16'(k % 3), k % 4, k % 4 == 3 ? 1 : k % 3));
+    end
+    lookup_all(set);
+    lookup_all(set);
+    for (int k = 0; k < 64; k++) begin
+      write_register(REG_KEY_BASE + 12'(8 * k), $urandom);
+      write_register(REG_KEY_BASE + 12'(8 * k + 4), $urandom);
+    end
+    lookup_all(set);
+    check_register(REG_KEY_BASE + 12'h088);
+
+    // Commit with way 3 disabled: everything misses, then hits under the new keys
+    commit_ways(8'hF7);
+    lookup_all(set);
+    lookup_all(set);
+    invalidate(0, set[1].vpn, set[1].asid, set[1].vmid);
+    invalidate(1, set[6].vpn, 16'h0, set[6].vmid);
+    lookup_all(set);
+    lookup_all(set);
+
+    // A page of pair {2,3} whose way 2 root is taken must still go to way 2
+    q = make_key(8'd9, 16'd9, vpn_in_pair(1, 0, random_vpn()));
+    p = colliding(q, 0, 8'b0000_0100, 0);
+    single(q);
+    single(p);
+    single(p);
+    single(p);
+    single(q);
+    set.delete();
+    set = {p, q};
+    lookup_all(set);
+
+    // A pair with both ways disabled answers fills and keeps nothing
+    commit_ways(8'h3F);
+    r = make_key(8'd9, 16'd1, vpn_in_pair(3, 0, random_vpn()));
+    single(r);
+    single(r);
+    expect_walks(r, 2);
+    single(p);
+
+    // Counter clear
+    check_counters();
+    for (int n = 0; n < COUNTERS; n++) begin
+      read_register(REG_COUNTER_BASE + 12'(4 * n), counts[n]);
+    end
+    write_register(REG_COUNTER_CLEAR, 32'h41);
+    for (int n = 0; n < COUNTERS; n++) begin
+      read_register(REG_COUNTER_BASE + 12'(4 * n), data);
+      if ((n == 0 || n == 6) ? data != 0 : data != counts[n]) begin
+        fail($sformatf("counter %0d reads %0d after clearing counters 0 and 6", n, data));
+      end
+    end
+    write_register(REG_COUNTER_CLEAR, 32'hFF);
+    sum_known = 1'b1;
+    check_counters();
+
+    // First transfers after a long idle period
+    idle(1500);
+    check_register(REG_STATUS);
+    single(p);
+    invalidate(0, p.vpn, p.asid, p.vmid);
+    single(p);
+    commit_ways(8'hFF);
+  endtask
+
+  // PARITY
+  task automatic test_parity();
+    page_key_t p;
+    page_key_t a;
+    page_key_t b;
+    page_key_t c;
+    page_key_t group [$];
+
+    strict_mode = 1'b1;
+    write_register(REG_EPOCH, 32'h0);
+    for (int inject = 1; inject < 4; inject++) begin
+      p = new_page(8'd3, 16'(inject));
+      write_register(REG_PARITY_INJECT, 32'(inject));
+      check_register(REG_PARITY_INJECT);
+      single(p);
+      check_register(REG_PARITY_INJECT);
+      single(p);
+      single(p);
+      expect_walks(p, 2);
+    end
+    check_counters();
+
+    // A parity-failed entry ranks as invalid in the candidate walk
+    model.counter_known[CNT_PARITY_ERRORS] = 1'b0;
+    a = make_key(8'd4, 16'd4, vpn_in_pair(2, 0, random_vpn()));
+    b = colliding(a, 0, 8'b0011_0000, 0);
+    c = colliding(a, 0, 8'b0011_0000, 1);
+    write_register(REG_PARITY_INJECT, 32'h1);
+    single(a);
+    single(b);
+    group = {b, a};
+    lookup_all(group);
+    single(c);
+    group = {a, b, c};
+    lookup_all(group);
+  endtask
+
+  // WALKER PROTOCOL
+  task automatic test_walker();
+    page_key_t f;
+    page_key_t q;
+    page_key_t other;
+    page_key_t group [$];
+    translation_t data;
+    int tag;
+
+    strict_mode = 1'b1;
+    write_register(REG_EPOCH, 32'h0);
+
+    // Faulted walks answer hit = 0 and insert nothing
+    f = mapped_page(8'd2, 16'd2, 1, 0, 1'b0, 1'b1);
+    send(f);
+    send(f);
+    wait_settled();
+    single(f);
+    expect_walks(f, 2);
+
+    // Fills with a free tag, another key, or a second time
+    walker_auto = 1'b0;
+    q = new_page(8'd2, 16'd5);
+    other = new_page(8'd2, 16'd6);
+    send(q);
+    wait_walks(1);
+    tag = walker_held[0].tag;
+    data = walker_held[0].data;
+    send_fill((tag + 5) % TAGS, q, data);
+    send_fill(tag, other, data);
+    idle(40);
+    if (model.pending_requests() != 1) begin
+      fail("a fill with a wrong tag or key answered the request");
+    end
+    void'(release_fill(tag));
+    idle(3);
+    send_fill(tag, q, data);
+    wait_settled();
+    if (fills_bad_seen != 3) begin
+      fail($sformatf("%0d bad fills seen instead of 3", fills_bad_seen));
+    end
+
+    // Merged misses and fills out of order
+    walker_auto = 1'b0;
+    group.delete();
+    for (int k = 0; k < 8; k++) begin
+      group.push_back(new_page(8'd5, 16'(k)));
+    end
+    foreach (group[k]) begin
+      send(group[k]);
+      send(group[k]);
+    end
+    wait_walks(8);
+    idle(20);
+    for (int k = 7; k >= 0; k--) begin
+      void'(release_fill(walker_held[k].tag));
+      idle(3);
+    end
+    walker_auto = 1'b1;
+    wait_settled();
+    foreach (group[k]) begin
+      expect_walks(group[k], 1);
+    end
+    lookup_all(group);
+
+    // Held miss, held ack and random back-pressure on every port
+    miss_hold = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      send(new_page(8'd6, 16'(k)));
+    end
+    idle(60);
+    miss_hold = 1'b0;
+    wait_settled();
+    ack_ready_percent = 0;
+    fork
+      invalidate(3, 36'h0, 16'h0, 8'd6);
+    join_none
+    idle(600);
+    ack_ready_percent = 100;
+    wait_settled();
+    miss_ready_percent = 40;
+    ack_ready_percent = 50;
+    rsp_ready_percent = 60;
+    for (int k = 0; k < 300; k++) begin
+      send(k % 4 == 0 ? new_page(8'd7, 16'(k % 3)) : group[k % 8]);
+      if (k == 150) begin
+        fork
+          invalidate(1, group[3].vpn, 16'h0, group[3].vmid);
+        join_none
+      end
+    end
+    wait_settled();
+    miss_ready_percent = 100;
+    ack_ready_percent = 100;
+    rsp_ready_percent = 100;
+    lookup_all(group);
+  endtask
+
+  // FULL QUEUES, BACK-PRESSURE AND STARVATION
+  task automatic test_full();
+    page_key_t fresh [$];
+    page_key_t hot [$];
+    page_key_t p;
+    page_key_t starved;
+    longint accepted_before;
+    longint start;
+    longint acks_before;
+
+    strict_mode = 1'b1;
+    write_register(REG_EPOCH, 32'h0);
+
+    // Fifteen walks out, then a miss to a new page every cycle
+    walker_auto = 1'b0;
+    for (int k = 0; k < 35; k++) begin
+      fresh.push_back(new_page(8'd1, 16'(k % 7)));
+    end
+    for (int k = 0; k < 15; k++) begin
+      send(fresh[k]);
+    end
+    wait_walks(15);
+    accepted_before = accepted_total;
+    start = cycle;
+    for (int k = 15; k < 35; k++) begin
+      send(fresh[k]);
+    end
+    idle(120);
+    if (accepted_total - accepted_before != 1 || walker_held.size() != 16) begin
+      fail($sformatf("with one free miss-queue entry %0d new misses were accepted and %0d walks sent",
+                     accepted_total - accepted_before, walker_held.size()));
+    end
+    while (walker_held.size() > 0 || l1_queue.size() > 0 || model.pending_requests() > 0) begin
+      if (walker_held.size() > 0) begin
+        void'(release_fill(walker_held[$urandom_range(walker_held.size() - 1)].tag));
+      end
+      idle(25);
+      if (cycle > start + 30000) begin
+        fail("misses behind a full miss queue are never answered");
+      end
+    end
+    walker_auto = 1'b1;
+    wait_settled();
+    foreach (fresh[k]) begin
+      expect_walks(fresh[k], 1);
+    end
+
+    // Every request ID waiting on one page, then on sixteen pages
+    walker_auto = 1'b0;
+    p = new_page(8'd2, 16'd2);
+    for (int k = 0; k < IDS; k++) begin
+      send(p);
+    end
+    start = cycle;
+    while (model.pending_requests() < IDS) begin
+      @(negedge clk);
+      if (cycle > start + 2000) begin
+        fail($sformatf("only %0d of 64 requests to one missing page were accepted", model.pending_requests()));
+      end
+    end
+    idle(20);
+    if (walker_held.size() != 1) begin
+      fail($sformatf("64 requests to one page caused %0d walks", walker_held.size()));
+    end
+    release_all_fills();
+    wait_responses();
+    fresh.delete();
+    for (int k = 0; k < 16; k++) begin
+      fresh.push_back(new_page(8'd3, 16'(k)));
+    end
+    for (int k = 0; k < IDS; k++) begin
+      send(fresh[k % 16]);
+    end
+    wait_walks(16, 8000);
+    idle(20);
+    walker_auto = 1'b1;
+    while (walker_held.size() > 0) begin
+      void'(release_fill(walker_held[$urandom_range(walker_held.size() - 1)].tag));
+      idle(5);
+    end
+    wait_settled();
+
+    // Response back-pressure, random and then held
+    for (int k = 0; k < 12; k++) begin
+      hot.push_back(new_page(8'd4, 16'(k)));
+    end
+    lookup_all(hot);
+    rsp_ready_percent = 30;
+    for (int k = 0; k < 400; k++) begin
+      send(hot[k % 12]);
+    end
+    idle(200);
+    rsp_hold = 1'b1;
+    idle(150);
+    rsp_hold = 1'b0;
+    wait_settled();
+    rsp_ready_percent = 100;
+
+    // A miss under continuous hits is answered, and an invalidation behind its fill is acked
+    id_reserved[5] = 1'b1;
+    walker_delay_min = 40;
+    walker_delay_max = 40;
+    starved = new_page(8'd4, 16'd77);
+    send(starved, 5);
+    for (int k = 0; k < 900; k++) begin
+      send(hot[k % 12]);
+    end
+    start = cycle;
+    acks_before = acks_seen;
+    fork
+      begin
+        idle(60);
+        invalidate(1, random_vpn(), 16'h0, 8'd99);
+      end
+    join_none
+    while (model.requests[5].busy || (l1_presenting && l1_current.id == 5) || acks_seen == acks_before) begin
+      @(negedge clk);
+      if (l1_queue.size() == 0) begin
+        fail("the miss of ID 5 or the invalidation behind its fill waited until the hits stopped");
+      end
+    end
+    wait_settled();
+    id_reserved[5] = 1'b0;
+    walker_delay_min = 20;
+    walker_delay_max = 60;
+
+    // Back-to-back hits during fills and refreshes
+    write_register(REG_EPOCH, 32'h1);
+    for (int k = 0; k < 600; k++) begin
+      send(k % 50 == 0 ? new_page(8'd5, 16'(k)) : hot[k % 12]);
+    end
+    wait_settled();
+  endtask
+
+  // MEMORY BIST AND TAP
+  task automatic test_mbist();
+    page_key_t set [$];
+    page_key_t pattern [$];
+    logic [3:0] captured;
+    logic [63:0] data_out;
+    logic [10:0] status;
+    logic [31:0] data;
+    longint start;
+
+    strict_mode = 1'b1;
+    write_register(REG_EPOCH, 32'h0);
+
+    // IDCODE after reset, by instruction, BYPASS and an unused code
+    check_idcode();
+    tap_instruction(IR_IDCODE, captured);
+    check_idcode();
+    tap_instruction(IR_BYPASS, captured);
+    tap_data(9, 64'h0B5, data_out);
+    if (data_out[8:0] != {8'hB5, 1'b0}) begin
+      fail($sformatf("BYPASS shifts out %h", data_out[8:0]));
+    end
+    tap_instruction(4'b0110, captured);
+    tap_data(5, 64'h13, data_out);
+    if (data_out[4:0] != 5'b00110) begin
+      fail($sformatf("an unused instruction does not select BYPASS, shifts out %b", data_out[4:0]));
+    end
+    bist_status(status);
+    if (status != 11'h0) begin
+      fail($sformatf("MBIST_STATUS reads %h before any run", status));
+    end
+
+    // Full run with lookups and walker requests waiting at the closed ports
+    for (int k = 0; k < 16; k++) begin
+      set.push_back(new_page(8'(k % 3), 16'(k)));
+    end
+    lookup_all(set);
+    bist_run(1'b1);
+    start = cycle;
+    if (trace) begin
+      $display("%0d BIST run requested", start);
+    end
+    l1_closed_from = start + 12;
+    l1_closed_to = start + 10000;
+    walker_closed_from = start + 12;
+    walker_closed_to = start + 10000;
+    idle(12);
+    model.flush_array();
+    foreach (set[k]) begin
+      send(set[k]);
+    end
+    fork
+      invalidate(4, 36'h0, 16'h0, 8'h0);
+    join_none
+    idle(2000);
+    bist_status(status);
+    if (status[10] != 1'b1 || status[0] != 1'b0) begin
+      fail($sformatf("MBIST_STATUS reads %h during the run", status));
+    end
+    read_register(REG_STATUS, data);
+    if (data[2] != 1'b1) begin
+      fail($sformatf("STATUS reads %h while the BIST owns the array", data));
+    end
+    while (cycle < start + 10400) begin
+      @(negedge clk);
+    end
+    bist_status(status);
+    if (status != 11'b000_0000_0011) begin
+      fail($sformatf("MBIST_STATUS reads %h after the run", status));
+    end
+    wait_settled();
+    check_register(REG_STATUS);
+
+    // Entries that the last backgrounds would leave must not hit
+    pattern.push_back(make_key(8'h0F, 16'h1234, 36'h0_F0F0_0000));
+    pattern.push_back(make_key(8'h0F, 16'h0F0F, 36'h0_F0F0_F0F0));
+    pattern.push_back(make_key(8'h0F, 16'h0, 36'h0_F0F0_0000 ^ 36'h4_0000));
+    pattern.push_back(make_key(8'hF0, 16'hF0F0, 36'hF_0F0F_0F0F));
+    lookup_all(pattern);
+    lookup_all(set);
+
+    // Abort in the last background, while most words hold its inverse
+    bist_run(1'b0);
+    bist_run(1'b1);
+    start = cycle;
+    if (trace) begin
+      $display("%0d BIST run requested", start);
+    end
+    l1_closed_from = start + 12;
+    l1_closed_to = start + 8000;
+    walker_closed_from = start + 12;
+    walker_closed_to = start + 8000;
+    idle(12);
+    model.flush_array();
+    foreach (set[k]) begin
+      send(set[k]);
+    end
+    while (cycle < start + 8260) begin
+      @(negedge clk);
+    end
+    tap_data(1, 64'h0, data_out);
+    bist_status(status);
+    if (status[0] != 1'b0 || status[10] != 1'b0) begin
+      fail($sformatf("MBIST_STATUS reads %h after the abort", status));
+    end
+    wait_settled();
+    lookup_all(pattern);
+    lookup_all(set);
+    lookup_all(set);
+
+    // TAP reset aborts a run, and the flush follows
+    bist_run(1'b1);
+    start = cycle;
+    if (trace) begin
+      $display("%0d BIST run requested", start);
+    end
+    l1_closed_from = start + 12;
+    l1_closed_to = start + 1500;
+    idle(12);
+    model.flush_array();
+    idle(1488);
+    #3.3;
+    tap_trst_n = 1'b0;
+    tap_state = TEST_LOGIC_RESET;
+    #60.0;
+    tap_trst_n = 1'b1;
+    foreach (set[k]) begin
+      send(set[k]);
+    end
+    wait_settled();
+    lookup_all(set);
+    check_idcode();
+    bist_status(status);
+    if (status[10] != 1'b0 || status[0] != 1'b0) begin
+      fail($sformatf("MBIST_STATUS reads %h after a TAP reset during the run", status));
+    end
+    check_register(REG_STATUS);
+  endtask
