@@ -1,5 +1,4 @@
 # PROJECT CHECKS
-# Usable alone (make -f checks.mk check-xprop) or included by the Makefile.
 SHELL := /bin/bash
 CHECK_THREADS ?= 4
 CHECK_BUILD := build/checks
@@ -71,7 +70,7 @@ $(CHECK_MODELS)/physical.v:
 define run_check
 	@mkdir -p $(CHECK_BUILD)
 	@$(2) > $(CHECK_BUILD)/$(1).log 2>&1; status=$$?; \
-	  grep -E '^($(1)|FIGURE) ' $(CHECK_BUILD)/$(1).log || tail -n 20 $(CHECK_BUILD)/$(1).log; \
+	  grep -E '^($(1):|FIGURE) ' $(CHECK_BUILD)/$(1).log || tail -n 20 $(CHECK_BUILD)/$(1).log; \
 	  exit $$status
 endef
 

@@ -72,6 +72,7 @@
       "+test=parity",
       "+test=walker",
       "+test=full",
+      "+test=merge",
       "+test=mbist"
     ]
   },

@@ -301,7 +301,9 @@ counter.
 
 An entry keeps its fill until the last array write of its insertion. A miss
 to that key in that time merges and is answered from the held fill. The entry
-is released after that write.
+is released no earlier than the second edge after that write, because a
+lookup whose slot came just before the write compares with the miss queue two
+edges later.
 
 Order of fills and invalidations
 --------------------------------
@@ -336,8 +338,10 @@ the invalidation from installing its result after the ack.
    * - lookup accepted after an invalidation's ack
      - never returns a translation the invalidation removed, nor one from a
        walk that was in flight when it was accepted
-   * - lookup accepted before an invalidation's ack
+   * - lookup accepted before an invalidation's ack, or at the ack's edge
      - the order is free: it may return the old translation
+   * - lookup that merges into a faulted fill while it is answering
+     - answered with hit = 0 from that fill
    * - two requests with one key while the queue holds it
      - both merge; one walk
    * - several waiting requests of different keys covered by one large fill
@@ -548,7 +552,7 @@ read-only registers are ignored.
    * - 0x010
      - ``STATUS``
      - RO
-     - 0
+     - 0xFF00
      - [0] commit in progress, [1] flush in progress, [2] BIST owns the
        array, [15:8] active way enables
    * - 0x014
@@ -609,7 +613,9 @@ Resets alone
        invalid (256 slots) and then opens its ports. An AXI access that was
        accepted and not yet answered when ``rst_n`` was asserted is answered
        with SLVERR once the flush ends; AXI ports accept nothing until then.
-       A running BIST is aborted.
+       A running BIST is aborted. The walker must drop every walk in flight
+       when ``rst_n`` is asserted and send no fill for it, because a miss
+       after the reset can reuse the tag and key of one before it.
    * - ``axi_aresetn``
      - AXI handshake state is reset and AXI readies and valids are low;
        accesses in flight are dropped without a response. A write accepted
@@ -684,7 +690,9 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register.
      - BYPASS
      - 1 bit; every other code also selects BYPASS
 
-Writing run = 1 through MBIST_CTRL (at Update-DR) requests a BIST run. The
+Writing run = 1 through MBIST_CTRL (at Update-DR) when it was 0 requests a
+BIST run; a run bit that stays 1 starts nothing more, so a new run needs a
+write of 0 first. The
 core closes the L1 and walker ports, waits until nothing is in flight, and
 then runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
 down r0) on all eight macros at once, with the backgrounds 0x0000..., 0x5555...,

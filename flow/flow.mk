@@ -17,12 +17,13 @@ PLACE_INPUTS = $(FLOW_SETUP) flow/stlb/place.tcl $(SDC_FILES)
 define run_logged
 	@mkdir -p $(FLOW_BUILD)/logs
 	@echo "$(1) > $(2)"
-	@$(1) > $(2) 2>&1 || { tail -n 30 $(2); echo "failed, see $(2)"; exit 1; }
+	@start=$$(date +%s); $(1) > $(2) 2>&1 || { tail -n 30 $(2); echo "failed, see $(2)"; exit 1; }; \
+	echo "done in $$(( $$(date +%s) - start )) s"
 endef
 
 OPENROAD = openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place ci-flow check-modes check-floorplan check-floorplan-bad check-modes-bad FORCE
+.PHONY: synth floorplan place place-image ci-flow check-modes $(addprefix check-mode-,$(FLOW_MODES)) check-floorplan check-floorplan-bad check-modes-bad FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -50,13 +51,18 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/floorplan.i
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/place.inputs
 	$(call run_logged,$(OPENROAD) flow/stlb/place.tcl,$(FLOW_BUILD)/logs/3_place.log)
 
+place-image: $(FLOW_BUILD)/3_place.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/image.tcl > $(FLOW_BUILD)/logs/image.log 2>&1
+
 # CHECKS
+# The four modes are checked side by side, two threads each.
 check-modes: $(FLOW_BUILD)/3_place.odb
-	@for mode in $(FLOW_MODES); do \
-	    CHECK_MODE=$$mode $(OPENROAD) scripts/check_modes.tcl > $(FLOW_BUILD)/logs/check_$$mode.log 2>&1; \
-	    status=$$?; grep -E "^(PASS|FAIL|INFO|check_modes)" $(FLOW_BUILD)/logs/check_$$mode.log; \
-	    [ $$status -eq 0 ] || exit 1; \
-	done
+	@$(MAKE) -f flow/flow.mk --no-print-directory -j 4 $(addprefix check-mode-,$(FLOW_MODES))
+
+check-mode-%:
+	@CHECK_MODE=$* openroad -exit -no_init -no_splash -threads 2 scripts/check_modes.tcl \
+	    > $(FLOW_BUILD)/logs/check_$*.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL|OPEN|INFO|check_modes)" $(FLOW_BUILD)/logs/check_$*.log; exit $$status
 
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	@$(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1; \

@@ -106,11 +106,9 @@ package stlb_model_pkg;
   typedef struct {
     bit          busy;
     page_key_t   key;
-    longint      sent_at;
     int          stale;         // 0 none, 1 maybe, 2 certain
     bit          resend_due;
     bit          resend_maybe;
-    longint      filled_at;
     int          walks;
   } walk_t;
 
@@ -240,9 +238,9 @@ package stlb_model_pkg;
     fill_record_t recent_fills [$];
     longint       inserted_at [page_key_t];
     longint       unsent_at_invalidation [page_key_t];
-    int           stale_discards;
 
     function new();
+      trace = 1'b0;
       reset();
     endfunction
 
@@ -280,7 +278,6 @@ package stlb_model_pkg;
       end
       recent_fills.delete();
       inserted_at.delete();
-      stale_discards = 0;
     endfunction
 
     function void clear_request(int id);
@@ -296,6 +293,7 @@ package stlb_model_pkg;
     endfunction
 
     function void flush_array();
+      exact = 1'b1;
       for (int w = 0; w < WAYS; w++) begin
         for (int s = 0; s < SETS; s++) begin
           array[w][s] = '0;
@@ -406,11 +404,12 @@ package stlb_model_pkg;
       // Lookups that merge into a held fill keep its insertion from ending
       foreach (recent_fills[f]) begin
         if (recent_fills[f].open_until >= cycle && fill_covers(recent_fills[f].key, recent_fills[f].data, key)) begin
+          requests[id].fill_path = 1'b1;
           if (recent_fills[f].data.fault) begin
             requests[id].fault_fill_at = recent_fills[f].at;
           end
           recent_fills[f].open_until = cycle + SETTLE_CYCLES + INSERT_CYCLES;
-          if (recent_fills[f].open_until > settle_until) begin
+          if (!recent_fills[f].data.fault && recent_fills[f].open_until > settle_until) begin
             settle_until = recent_fills[f].open_until;
           end
         end
@@ -556,7 +555,7 @@ package stlb_model_pkg;
         end
       end
 
-      // Victim: oldest, then shallower, then lower way
+      // Victim is the oldest, then the shallower, then the lower way
       best_chain = -1;
       best_level = 0;
       best_age = -1;
@@ -707,7 +706,6 @@ package stlb_model_pkg;
       end
       walks[tag].busy = 1'b1;
       walks[tag].key = key;
-      walks[tag].sent_at = cycle;
       walks[tag].stale = 0;
       if (unsent_at_invalidation.exists(key)) begin
         if (unsent_at_invalidation[key] + 5000 > cycle) begin
@@ -733,11 +731,9 @@ package stlb_model_pkg;
         return FILL_BAD;
       end
       walks[tag].busy = 1'b0;
-      walks[tag].filled_at = cycle;
       count(CNT_FILLS);
       if (walks[tag].stale == 2) begin
         walks[tag].resend_due = 1'b1;
-        stale_discards++;
         counter_known[CNT_FILLS] = 1'b0;
         return FILL_STALE;
       end
@@ -767,10 +763,11 @@ package stlb_model_pkg;
         if (result.inserted) begin
           inserted_at[key] = cycle;
         end
+        settle_until = (settle_until > cycle + SETTLE_CYCLES ? settle_until : cycle + SETTLE_CYCLES) + INSERT_CYCLES;
       end
-      settle_until = (settle_until > cycle + SETTLE_CYCLES ? settle_until : cycle + SETTLE_CYCLES) + INSERT_CYCLES;
+      // A faulted fill is only held while it answers
       recent_fills.push_back('{key: key, data: data, at: cycle, maybe: kind == FILL_MAYBE_STALE,
-                                open_until: settle_until});
+                                open_until: data.fault ? cycle + SETTLE_CYCLES : settle_until});
       while (recent_fills.size() > 48) begin
         void'(recent_fills.pop_front());
       end

@@ -113,7 +113,7 @@ module stlb
   logic bist_compare;
   logic bist_expect_invert;
   logic bist_clear;
-  logic [WAYS-1:0] bist_fail;
+  wire [WAYS-1:0] bist_fail;
 
   // Array slots
   owner_t grant;
@@ -123,10 +123,10 @@ module stlb
   array_op_t op;
   logic [ENTRY_BITS-1:0] write_data_even;
   logic [ENTRY_BITS-1:0] write_data_odd;
-  logic [WAYS-1:0] way_hit;
-  logic [WAYS-1:0] way_parity_fail;
-  logic [WAYS*ENTRY_BITS-1:0] way_read_data;
-  logic [WAYS*8-1:0] way_read_index;
+  wire [WAYS-1:0] way_hit;
+  wire [WAYS-1:0] way_parity_fail;
+  wire [WAYS*ENTRY_BITS-1:0] way_read_data;
+  wire [WAYS*8-1:0] way_read_index;
   logic lookup_busy;
   logic lookup_accepted;
   logic ports_open;
@@ -339,14 +339,16 @@ module stlb
   );
 
   // WAY SLICES
-  for (genvar way = 0; way < WAYS; way++) begin : g_way
+  genvar slice;
+
+  for (slice = 0; slice < WAYS; slice++) begin : g_way
     stlb_way #(
-      .WAY (way)
+      .WAY (slice)
     ) u_way (
       .clk                (clk_array),
       .rst_n              (core_rst_n),
       .op                 (op),
-      .write_data         (way % 2 == 0 ? write_data_even : write_data_odd),
+      .write_data         (slice % 2 == 0 ? write_data_even : write_data_odd),
       .bist_active        (bist_active),
       .bist_ce            (bist_ce),
       .bist_we            (bist_we),
@@ -356,11 +358,11 @@ module stlb
       .bist_compare       (bist_compare),
       .bist_expect_invert (bist_expect_invert),
       .bist_clear         (bist_clear),
-      .bist_fail          (bist_fail[way]),
-      .read_data          (way_read_data[way*ENTRY_BITS +: ENTRY_BITS]),
-      .read_index         (way_read_index[way*8 +: 8]),
-      .hit                (way_hit[way]),
-      .parity_fail        (way_parity_fail[way])
+      .bist_fail          (bist_fail[slice]),
+      .read_data          (way_read_data[slice*ENTRY_BITS +: ENTRY_BITS]),
+      .read_index         (way_read_index[slice*8 +: 8]),
+      .hit                (way_hit[slice]),
+      .parity_fail        (way_parity_fail[slice])
     );
   end
 

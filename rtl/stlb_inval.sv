@@ -147,7 +147,7 @@ module stlb_inval
           inv_state <= INV_ORDER;
         end
         INV_ORDER: begin
-          // Fills accepted earlier finish first, and a fill that ends lets later ones wait behind us.
+          // A fill accepted earlier finishes first. Fills accepted later wait for this invalidation.
           wait_fill_q <= wait_fill_q && fill_busy;
           probe_grants_q <= '0;
           probe_loads_q <= 1'b0;
@@ -191,13 +191,13 @@ module stlb_inval
   assign inval_busy = inv_state != INV_IDLE && inv_state != INV_ACK;
 
   // PROBE BY VA
-  // The first booked slot reads all eight ways; the second writes zero where the read set the kill bit.
+  // The first booked slot reads all eight ways, and the second writes zero where that read set the kill bit.
   assign probe_request = inv_state == INV_PROBE && probe_grants_q < 2'd2;
   assign probe_write = probe_loads_q;
   assign probe_vpn = vpn_q;
   assign probe_asid = asid_q;
   assign probe_vmid = vmid_q;
-  assign probe_mode = kind_q == 3'd0 ? MATCH_LOOKUP : MATCH_VA;
+  assign probe_mode = match_mode_t'(kind_q == 3'd0 ? MATCH_LOOKUP : MATCH_VA);
 
   // TAKEOVER SWEEP
   // A scan reads two indexes and then writes both, since each kill bit waits one slot for its write.
@@ -236,7 +236,7 @@ module stlb_inval
   assign takeover_write = sweep_scan_q ? '0 : '1;
   assign takeover_kill_write = sweep_scan_q && sweep_steps_q[1];
   assign takeover_index = sweep_scan_q ? {sweep_steps_q[8:2], sweep_steps_q[0]} : sweep_steps_q[7:0];
-  assign takeover_mode = kind_q == 3'd2 ? MATCH_ASID : MATCH_VMID;
+  assign takeover_mode = match_mode_t'(kind_q == 3'd2 ? MATCH_ASID : MATCH_VMID);
   assign takeover_asid = asid_q;
   assign takeover_vmid = vmid_q;
 

@@ -95,6 +95,8 @@ module stlb_missq
   logic [IDS-1:0] pending_valid_q;
   logic [3:0] pending_entry [IDS];
   logic [IDS-1:0] answer_q;
+  logic [IDS-1:0] first_answers_q;
+  logic [IDS-1:0] answer_pick;
 
   // Incoming miss
   logic miss_valid_q;
@@ -130,8 +132,10 @@ module stlb_missq
   logic fill_good;
   logic fill_stale;
   logic fill_release;
+  logic closing;
   logic [2:0] release_count_q;
   logic [MISS_ENTRIES-1:0] covered;
+  logic [MISS_ENTRIES-1:0] covered_q;
   logic [IDS-1:0] answer_init;
   logic [5:0] answer_id;
   logic answer_load;
@@ -159,7 +163,8 @@ module stlb_missq
   // A miss merges into any allocated entry of its key, including one allocated at the last edge.
   always_comb begin
     for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-      key_match[entry] = state[entry] != ENTRY_FREE && key_vpn[entry] == miss_vpn_q && key_asid[entry] == miss_asid_q && key_vmid[entry] == miss_vmid_q;
+      key_match[entry] = state[entry] != ENTRY_FREE && !(closing && fill_tag_q == 4'(entry))
+                      && key_vpn[entry] == miss_vpn_q && key_asid[entry] == miss_asid_q && key_vmid[entry] == miss_vmid_q;
     end
   end
 
@@ -181,7 +186,7 @@ module stlb_missq
   assign merge = miss_valid_q && key_match != '0;
   assign allocate = miss_valid_q && key_match == '0;
   assign target_entry = merge ? merge_entry : free_entry;
-  assign merge_to_held = merge && merge_entry == fill_tag_q && state[merge_entry] == ENTRY_HELD;
+  assign merge_to_held = miss_valid_q && key_match[fill_tag_q] && state[fill_tag_q] == ENTRY_HELD;
   assign count_miss = miss_valid_q;
 
   // WALKER MISS PORT
@@ -258,7 +263,7 @@ module stlb_missq
   assign fill_busy = fill_valid_q;
 
   // FILL CHECK
-  // The check runs in the first cycle after acceptance; a stale mark at that edge spares its entry.
+  // The check runs in the first cycle after acceptance. A stale mark at the same edge spares its entry.
   assign fill_check = fill_valid_q && phase == FILL_IDLE;
   assign fill_key_match = key_vpn[fill_tag_q] == fill_vpn && key_asid[fill_tag_q] == fill_asid && key_vmid[fill_tag_q] == fill_vmid;
   assign fill_waiting = state[fill_tag_q] == ENTRY_SEND || state[fill_tag_q] == ENTRY_WAIT;
@@ -278,16 +283,26 @@ module stlb_missq
     covered[fill_tag_q] = 1'b1;
   end
 
-  always_comb begin
-    for (int id = 0; id < IDS; id++) begin
-      answer_init[id] = pending_valid_q[id] && covered[pending_entry[id]];
+  // The covered entries are taken one cycle before the answers. Only the held entry can leave in between.
+  always_ff @(posedge clk_missq) begin
+    if (phase == FILL_ORDER) begin
+      covered_q <= covered;
     end
   end
 
   always_comb begin
+    for (int id = 0; id < IDS; id++) begin
+      answer_init[id] = pending_valid_q[id] && covered_q[pending_entry[id]];
+    end
+  end
+
+  // Requests that waited when the fill arrived go first.
+  assign answer_pick = (answer_q & first_answers_q) != '0 ? answer_q & first_answers_q : answer_q;
+
+  always_comb begin
     answer_id = '0;
     for (int id = IDS - 1; id >= 0; id--) begin
-      if (answer_q[id]) begin
+      if (answer_pick[id]) begin
         answer_id = 6'(id);
       end
     end
@@ -316,8 +331,12 @@ module stlb_missq
         end
         FILL_ANSWER: begin
           release_count_q <= fill_fault_q ? '0 : 3'(RELEASE_DELAY);
-          if (answer_q == '0 && !rsp_valid) begin
-            phase <= fill_fault_q ? FILL_RELEASE : FILL_INSERT;
+          if ((answer_q & first_answers_q) == '0) begin
+            if (fill_fault_q) begin
+              phase <= FILL_RELEASE;
+            end else begin
+              phase <= FILL_INSERT;
+            end
           end
         end
         FILL_INSERT: begin
@@ -327,10 +346,9 @@ module stlb_missq
           release_count_q <= insert_written ? 3'(RELEASE_DELAY) : '0;
         end
         default: begin
-          // Lookups that read the array before the last write still merge here, so the entry waits a few cycles.
           if (release_count_q != '0) begin
             release_count_q <= release_count_q - 3'd1;
-          end else if (answer_q == '0 && !rsp_valid && !merge_to_held) begin
+          end else if (fill_release) begin
             phase <= FILL_IDLE;
           end
         end
@@ -338,8 +356,12 @@ module stlb_missq
     end
   end
 
-  assign fill_release = (fill_check && !fill_good) || (phase == FILL_RELEASE && release_count_q == '0 && answer_q == '0 && !rsp_valid && !merge_to_held);
-  assign insert_start = phase == FILL_ANSWER && answer_q == '0 && !rsp_valid && !fill_fault_q;
+  // Lookups that read the array before the last write still merge for a few cycles. After that a miss to
+  // this key allocates a new entry, and the held fill only answers the requests it already has.
+  assign closing = phase == FILL_RELEASE && release_count_q == '0;
+  assign fill_release = (fill_check && !fill_good) || (closing && answer_q == '0 && !rsp_valid);
+  // Requests that merge after the fill was taken are answered while the fill is inserted, so a stream of them cannot hold it off.
+  assign insert_start = phase == FILL_ANSWER && (answer_q & first_answers_q) == '0 && !fill_fault_q;
 
   // RESPONSES FROM THE HELD FILL
   always_ff @(posedge clk_missq) begin
@@ -357,6 +379,15 @@ module stlb_missq
       end else if (rsp_take) begin
         rsp_valid <= 1'b0;
       end
+    end
+  end
+
+  // An ID that is answered and then merges again no longer counts as waiting from the start.
+  always_ff @(posedge clk_missq) begin
+    if (phase == FILL_INIT) begin
+      first_answers_q <= answer_init | (merge_to_held ? IDS'(1) << miss_id_q : '0);
+    end else if (answer_load) begin
+      first_answers_q <= first_answers_q & ~(IDS'(1) << answer_id);
     end
   end
 
@@ -412,13 +443,13 @@ module stlb_missq
         end else if (fill_stale && fill_tag_q == 4'(entry)) begin
           state[entry] <= ENTRY_SEND;
           stale_q[entry] <= 1'b0;
-        end else if (fill_release && phase == FILL_RELEASE && fill_tag_q == 4'(entry)) begin
+        end else if (fill_release && closing && fill_tag_q == 4'(entry)) begin
           state[entry] <= ENTRY_FREE;
         end else if (stale_mark && state[entry] == ENTRY_WAIT) begin
           stale_q[entry] <= 1'b1;
         end
       end
-      free_q <= free_q - 5'(allocate) + 5'(fill_release && phase == FILL_RELEASE);
+      free_q <= free_q - 5'(allocate) + 5'(fill_release && closing);
     end
   end
 

@@ -1,4 +1,4 @@
-// Shared constants, entry layout and helper functions of the STLB core.
+// Constants, entry layout and common functions of the STLB core.
 package stlb_pkg;
 
   // ARRAY GEOMETRY
@@ -26,13 +26,13 @@ package stlb_pkg;
   localparam int STAMP_LSB = 2;
 
   // COMPARE MODES
-  // Mode 0 serves lookups and invalidation kind 0, the others follow the invalidation kinds.
-  typedef enum logic [2:0] {
-    MATCH_LOOKUP = 3'd0,
-    MATCH_VA     = 3'd1,
-    MATCH_ASID   = 3'd2,
-    MATCH_VMID   = 3'd3,
-    MATCH_ALL    = 3'd4
+  // Mode 0 serves lookups and invalidation kind 0, the others follow invalidation kinds 1 to 3.
+  // Kind 4 reads nothing, because its sweep writes every index.
+  typedef enum logic [1:0] {
+    MATCH_LOOKUP = 2'd0,
+    MATCH_VA     = 2'd1,
+    MATCH_ASID   = 2'd2,
+    MATCH_VMID   = 2'd3
   } match_mode_t;
 
   // ARRAY OPERATION
@@ -60,7 +60,7 @@ package stlb_pkg;
     OWNER_RESPONSE = 3'd5
   } owner_t;
 
-  // HELPERS
+  // FUNCTIONS
   function automatic logic [1:0] rotation(input logic [VPN_BITS-1:0] vpn);
     logic [1:0] r;
     r = 2'b00;

@@ -34,14 +34,10 @@ module stlb_refresh
   localparam int DEPTH = 4;
   localparam int SPACING = 32;
 
-  typedef struct packed {
-    logic                  stale;
-    logic [2:0]            way;
-    logic [7:0]            index;
-    logic [ENTRY_BITS-1:0] entry;
-  } refresh_t;
-
-  refresh_t queue [DEPTH];
+  logic queue_stale [DEPTH];
+  logic [2:0] queue_way [DEPTH];
+  logic [7:0] queue_index [DEPTH];
+  logic [ENTRY_BITS-1:0] queue_entry [DEPTH];
   logic [1:0] head_q;
   logic [1:0] tail_q;
   logic [2:0] count_q;
@@ -67,7 +63,7 @@ module stlb_refresh
 
   assign queue_empty = count_q == '0;
   assign queue_full = count_q == 3'(DEPTH);
-  assign head_stale = queue[head_q].stale;
+  assign head_stale = queue_stale[head_q];
 
   // ENQUEUE
   // The new stamp changes only the low parity group.
@@ -103,12 +99,12 @@ module stlb_refresh
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < DEPTH; slot++) begin
       if (enqueue && tail_q == 2'(slot)) begin
-        queue[slot].stale <= !result_fresh || write_load;
-        queue[slot].way <= result_way;
-        queue[slot].index <= result_index;
-        queue[slot].entry <= new_entry;
+        queue_stale[slot] <= !result_fresh || write_load;
+        queue_way[slot] <= result_way;
+        queue_index[slot] <= result_index;
+        queue_entry[slot] <= new_entry;
       end else if (write_load) begin
-        queue[slot].stale <= 1'b1;
+        queue_stale[slot] <= 1'b1;
       end
     end
   end
@@ -159,9 +155,9 @@ module stlb_refresh
   // OPERATION
   always_comb begin
     op_valid = 1'b0;
-    op_way = queue[head_q].way;
-    op_index = queue[head_q].index;
-    op_data = queue[head_q].entry;
+    op_way = queue_way[head_q];
+    op_index = queue_index[head_q];
+    op_data = queue_entry[head_q];
     if (booked_scrub_q) begin
       op_valid = scrub_valid_q;
       op_way = scrub_way_q;

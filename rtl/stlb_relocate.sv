@@ -46,13 +46,11 @@ module stlb_relocate
   localparam int LEVELS = CANDIDATES / 2;
   localparam int LEVEL_BITS = $clog2(LEVELS);
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     RELOC_IDLE,
     RELOC_ROOT,
     RELOC_WALK,
-    RELOC_UPDATE,
-    RELOC_WRITE,
-    RELOC_END
+    RELOC_WRITE
   } reloc_state_t;
 
   reloc_state_t state;
@@ -64,12 +62,21 @@ module stlb_relocate
   logic [1:0] next_read_q;
   logic [7:0] next_index_q [2];
   logic awaiting_q;
+  logic evaluate_q;
+  logic issued_q;
   logic [1:0] inflight_q;
 
   // Candidate store, one row per level and chain
   logic [ENTRY_BITS-1:0] store_entry [2][LEVELS];
   logic [7:0] store_index [2][LEVELS];
   logic store_read [2][LEVELS];
+
+  // Level just read, as captured from the way slices
+  logic [1:0] current_read_q;
+  logic [1:0] current_valid_q;
+  logic [1:0] current_present_q;
+  logic [7:0] current_age_q [2];
+  logic [VPN_BITS-1:0] current_page_q [2];
 
   // Victim
   logic [9:0] best_rank_q;
@@ -82,17 +89,17 @@ module stlb_relocate
   logic [8:0] stamp_fills_q;
   logic [8:0] epoch_length;
 
-  // Evaluation of one level
+  // Capture
   logic [1:0] chain_read;
   logic [ENTRY_BITS-1:0] chain_entry [2];
   logic [7:0] chain_index [2];
-  logic [1:0] chain_valid;
-  logic [9:0] chain_rank [2];
-  logic [1:0] chain_present;
+
+  // Evaluation
   logic [2:0] next_way [2];
   logic [7:0] next_index [2];
   logic [1:0] visited;
   logic [1:0] chain_continue;
+  logic [9:0] chain_rank [2];
   logic [9:0] rank_after_low;
   logic chain_after_low;
   logic [LEVEL_BITS-1:0] level_after_low;
@@ -101,6 +108,7 @@ module stlb_relocate
   logic [LEVEL_BITS-1:0] level_after;
   logic low_chain;
   logic walk_more;
+  logic last_level;
   logic op_load;
   logic writes_left;
 
@@ -132,11 +140,10 @@ module stlb_relocate
 
   assign op_load = slot_owner == OWNER_RELOCATE;
   assign epoch_length = epoch == 8'd0 ? 9'd256 : {1'b0, epoch};
+  assign last_level = 32'(level_q) + 1 >= LEVELS;
 
-  // LEVEL EVALUATION
-  // Chain c reads way 2p + (c XOR level parity); the chain in the even way ranks first on a tie.
-  assign low_chain = level_q[0];
-
+  // CAPTURE
+  // Chain c reads way 2p + (c XOR level parity). The way results are registered here before any decision.
   always_comb begin
     for (int chain = 0; chain < 2; chain++) begin
       logic [2:0] way;
@@ -144,24 +151,40 @@ module stlb_relocate
       chain_read[chain] = level_q == '0 ? root_enable_q[chain] : live_q[chain];
       chain_entry[chain] = way_read_data[way*ENTRY_BITS +: ENTRY_BITS];
       chain_index[chain] = way_read_index[way*8 +: 8];
-      chain_valid[chain] = chain_entry[chain][VALID_BIT] && !parity_error(chain_entry[chain]);
-      chain_rank[chain] = chain_valid[chain] ? {2'b00, now - chain_entry[chain][STAMP_LSB +: 8]} + 10'd1 : 10'd257;
-      chain_present[chain] = chain_read[chain] && chain_valid[chain]
-                          && chain_entry[chain][SIZE_LSB +: 2] == new_entry_q[SIZE_LSB +: 2]
-                          && chain_entry[chain][VPN_LSB +: VPN_BITS] == new_entry_q[VPN_LSB +: VPN_BITS]
-                          && chain_entry[chain][VMID_LSB +: 8] == new_entry_q[VMID_LSB +: 8]
-                          && (chain_entry[chain][ASID_LSB +: 16] == new_entry_q[ASID_LSB +: 16]
-                              || (chain_entry[chain][GLOBAL_BIT] && new_entry_q[GLOBAL_BIT]));
-      next_way[chain] = way ^ 3'd1;
-      next_index[chain] = hash_index(key[next_way[chain]*KEY_ROW_BITS +: KEY_ROW_BITS],
-                                     vpn_at_size(chain_entry[chain][VPN_LSB +: VPN_BITS], chain_entry[chain][SIZE_LSB +: 2]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result) begin
+      for (int chain = 0; chain < 2; chain++) begin
+        current_read_q[chain] <= chain_read[chain];
+        current_valid_q[chain] <= chain_entry[chain][VALID_BIT] && !parity_error(chain_entry[chain]);
+        current_present_q[chain] <= chain_read[chain] && chain_entry[chain][VALID_BIT] && !parity_error(chain_entry[chain])
+                                 && chain_entry[chain][SIZE_LSB +: 2] == new_entry_q[SIZE_LSB +: 2]
+                                 && chain_entry[chain][VPN_LSB +: VPN_BITS] == new_entry_q[VPN_LSB +: VPN_BITS]
+                                 && chain_entry[chain][VMID_LSB +: 8] == new_entry_q[VMID_LSB +: 8]
+                                 && (chain_entry[chain][ASID_LSB +: 16] == new_entry_q[ASID_LSB +: 16]
+                                     || (chain_entry[chain][GLOBAL_BIT] && new_entry_q[GLOBAL_BIT]));
+        current_age_q[chain] <= now - chain_entry[chain][STAMP_LSB +: 8];
+        current_page_q[chain] <= vpn_at_size(chain_entry[chain][VPN_LSB +: VPN_BITS], chain_entry[chain][SIZE_LSB +: 2]);
+      end
+    end
+  end
+
+  // LEVEL EVALUATION
+  // The occupant's other position is in the other way of the pair, at the hash of its own page number.
+  always_comb begin
+    for (int chain = 0; chain < 2; chain++) begin
+      next_way[chain] = {pair_q, 1'(chain) ^ level_q[0] ^ 1'b1};
+      next_index[chain] = hash_index(key[next_way[chain]*KEY_ROW_BITS +: KEY_ROW_BITS], current_page_q[chain]);
+      chain_rank[chain] = current_valid_q[chain] ? {2'b00, current_age_q[chain]} + 10'd1 : 10'd257;
     end
   end
 
   // A position already read by either chain ends the chain.
   always_comb begin
     for (int chain = 0; chain < 2; chain++) begin
-      visited[chain] = chain_read[1-chain] && chain_index[1-chain] == next_index[chain];
+      visited[chain] = 1'b0;
       for (int other = 0; other < 2; other++) begin
         for (int level = 0; level < LEVELS; level++) begin
           if (store_read[other][level] && 1'(level) == (1'(other) ^ 1'(chain) ^ level_q[0] ^ 1'b1) && store_index[other][level] == next_index[chain]) begin
@@ -169,16 +192,18 @@ module stlb_relocate
           end
         end
       end
-      chain_continue[chain] = chain_read[chain] && chain_valid[chain] && !visited[chain]
-                           && way_enable[next_way[chain]] && 32'(level_q) + 1 < LEVELS;
+      chain_continue[chain] = current_read_q[chain] && current_valid_q[chain] && !visited[chain] && way_enable[next_way[chain]] && !last_level;
     end
   end
+
+  // Ties go to the shallower level and then to the chain in the even way.
+  assign low_chain = level_q[0];
 
   always_comb begin
     rank_after_low = best_rank_q;
     chain_after_low = best_chain_q;
     level_after_low = best_level_q;
-    if (chain_read[low_chain] && chain_rank[low_chain] > best_rank_q) begin
+    if (current_read_q[low_chain] && chain_rank[low_chain] > best_rank_q) begin
       rank_after_low = chain_rank[low_chain];
       chain_after_low = low_chain;
       level_after_low = level_q;
@@ -186,7 +211,7 @@ module stlb_relocate
     rank_after = rank_after_low;
     chain_after = chain_after_low;
     level_after = level_after_low;
-    if (chain_read[!low_chain] && chain_rank[!low_chain] > rank_after_low) begin
+    if (current_read_q[!low_chain] && chain_rank[!low_chain] > rank_after_low) begin
       rank_after = chain_rank[!low_chain];
       chain_after = !low_chain;
       level_after = level_q;
@@ -201,6 +226,8 @@ module stlb_relocate
     if (!rst_n) begin
       state <= RELOC_IDLE;
       awaiting_q <= 1'b0;
+      evaluate_q <= 1'b0;
+      issued_q <= 1'b0;
       inflight_q <= '0;
       request <= 1'b0;
       done <= 1'b0;
@@ -208,15 +235,18 @@ module stlb_relocate
     end else begin
       done <= 1'b0;
       parity_inject_done <= 1'b0;
+      evaluate_q <= result;
+      issued_q <= op_owner == OWNER_RELOCATE;
       inflight_q <= inflight_q + 2'(grant == OWNER_RELOCATE) - 2'(op_load);
       case (state)
         RELOC_IDLE: begin
           if (start) begin
+            level_q <= '0;
             if (way_enable[{pair_of(fill_size, rotation(fill_vpn)), 1'b0}] || way_enable[{pair_of(fill_size, rotation(fill_vpn)), 1'b1}]) begin
               state <= RELOC_ROOT;
               request <= 1'b1;
             end else begin
-              state <= RELOC_END;
+              done <= 1'b1;
             end
           end
         end
@@ -230,54 +260,35 @@ module stlb_relocate
           end
         end
         RELOC_WALK: begin
-          // The next level is booked before this one returns; the slot goes to the writes if the walk ends.
+          // The next level is booked before this one returns. If the walk ends, the writes use that slot.
           if (grant == OWNER_RELOCATE) begin
             request <= 1'b0;
-          end else if (op_owner == OWNER_RELOCATE && awaiting_q && 32'(level_q) + 1 < LEVELS) begin
+          end else if (issued_q && awaiting_q && !evaluate_q && !last_level) begin
             request <= 1'b1;
           end
           if (op_load && !awaiting_q) begin
             awaiting_q <= 1'b1;
           end
-          if (result) begin
+          if (evaluate_q) begin
             awaiting_q <= 1'b0;
-            if (level_q == '0 && chain_present != '0) begin
-              state <= RELOC_UPDATE;
-              request <= inflight_q == '0 && !(grant == OWNER_RELOCATE);
-            end else if (walk_more) begin
+            if (walk_more && !(level_q == '0 && current_present_q != '0)) begin
               level_q <= level_q + 1'b1;
             end else begin
               state <= RELOC_WRITE;
-              request <= inflight_q == '0 && !(grant == OWNER_RELOCATE);
+              request <= inflight_q == '0 && grant != OWNER_RELOCATE;
             end
           end
         end
-        RELOC_UPDATE: begin
-          if (grant == OWNER_RELOCATE) begin
-            request <= 1'b0;
-          end
-          if (op_load) begin
-            state <= RELOC_END;
-            parity_inject_done <= parity_inject != '0;
-          end
-        end
-        RELOC_WRITE: begin
+        default: begin
           if (grant == OWNER_RELOCATE) begin
             request <= 1'b0;
           end else if (!request && writes_left && inflight_q == '0) begin
             request <= 1'b1;
           end
-          if (op_load) begin
-            if (write_level_q <= (LEVEL_BITS+1)'(1)) begin
-              state <= RELOC_END;
-              parity_inject_done <= parity_inject != '0;
-            end
-          end
-        end
-        default: begin
-          if (inflight_q == '0 && !request) begin
+          if (op_load && write_level_q <= (LEVEL_BITS+1)'(1)) begin
             state <= RELOC_IDLE;
             done <= 1'b1;
+            parity_inject_done <= parity_inject != '0;
           end
         end
       endcase
@@ -293,18 +304,18 @@ module stlb_relocate
       pair_q <= pair_of(fill_size, rotation(fill_vpn));
       root_enable_q <= {way_enable[{pair_of(fill_size, rotation(fill_vpn)), 1'b1}], way_enable[{pair_of(fill_size, rotation(fill_vpn)), 1'b0}]};
       new_entry_q <= build_entry(fill_vpn, fill_asid, fill_vmid, fill_ppn, fill_attr, fill_size, fill_global, now);
-      level_q <= '0;
       live_q <= '0;
       best_rank_q <= '0;
       best_chain_q <= 1'b0;
       best_level_q <= '0;
       present_q <= '0;
-    end else if (state == RELOC_WALK && result) begin
+    end else if (state == RELOC_WALK && evaluate_q) begin
       live_q <= chain_continue;
       best_rank_q <= rank_after;
       best_chain_q <= chain_after;
       best_level_q <= level_after;
-      present_q <= level_q == '0 ? chain_present : '0;
+      // Only the first present copy is updated, because two copies never rest in the array.
+      present_q <= level_q != '0 ? 2'b00 : current_present_q[0] ? 2'b01 : current_present_q;
       next_index_q[0] <= next_index[0];
       next_index_q[1] <= next_index[1];
       next_read_q <= walk_more ? chain_continue : 2'b00;
@@ -333,8 +344,8 @@ module stlb_relocate
 
   // Write level counts down from the victim by two per slot.
   always_ff @(posedge clk) begin
-    if (state == RELOC_WALK && result) begin
-      write_level_q <= {1'b0, level_after};
+    if (state == RELOC_WALK && evaluate_q) begin
+      write_level_q <= level_q == '0 && current_present_q != '0 ? '0 : {1'b0, level_after};
     end else if (state == RELOC_WRITE && op_load) begin
       write_level_q <= write_level_q - (LEVEL_BITS+1)'(2);
     end
@@ -346,7 +357,7 @@ module stlb_relocate
       written <= 1'b0;
     end else if (state == RELOC_IDLE && start) begin
       written <= 1'b0;
-    end else if (op_load && (state == RELOC_UPDATE || state == RELOC_WRITE)) begin
+    end else if (op_load && state == RELOC_WRITE) begin
       written <= 1'b1;
     end
   end
@@ -356,7 +367,7 @@ module stlb_relocate
     if (!rst_n) begin
       now <= '0;
       stamp_fills_q <= '0;
-    end else if ((state == RELOC_UPDATE || state == RELOC_WRITE) && op_load && (state == RELOC_UPDATE || write_level_q <= (LEVEL_BITS+1)'(1))) begin
+    end else if (state == RELOC_WRITE && op_load && write_level_q <= (LEVEL_BITS+1)'(1)) begin
       if (stamp_fills_q + 9'd1 >= epoch_length) begin
         now <= now + 8'd1;
         stamp_fills_q <= '0;
@@ -396,25 +407,28 @@ module stlb_relocate
         op_index[{pair_q, 1'b0 ^ level_q[0]}*8 +: 8] = next_index_q[0];
         op_index[{pair_q, 1'b1 ^ level_q[0]}*8 +: 8] = next_index_q[1];
       end
-      RELOC_UPDATE: begin
-        op_write[{pair_q, 1'b0}] = present_q[0];
-        op_write[{pair_q, 1'b1}] = present_q[1];
-        op_index[{pair_q, 1'b0}*8 +: 8] = store_index[0][0];
-        op_index[{pair_q, 1'b1}*8 +: 8] = store_index[1][0];
-      end
       RELOC_WRITE: begin
-        op_write[{pair_q, step_way_a}] = 1'b1;
-        op_write[{pair_q, !step_way_a}] = step_pair_write;
-        op_index[{pair_q, step_way_a}*8 +: 8] = store_index[best_chain_q][step_level];
-        op_index[{pair_q, !step_way_a}*8 +: 8] = store_index[best_chain_q][step_below];
-        op_data_even = step_way_a ? step_source_b : step_source_a;
-        op_data_odd = step_way_a ? step_source_a : step_source_b;
+        // A present copy is rewritten in place in a single slot.
+        if (present_q != '0) begin
+          op_write[{pair_q, 1'b0}] = present_q[0];
+          op_write[{pair_q, 1'b1}] = present_q[1];
+          op_index[{pair_q, 1'b0}*8 +: 8] = store_index[0][0];
+          op_index[{pair_q, 1'b1}*8 +: 8] = store_index[1][0];
+        end else begin
+          op_write[{pair_q, step_way_a}] = 1'b1;
+          op_write[{pair_q, !step_way_a}] = step_pair_write;
+          op_index[{pair_q, step_way_a}*8 +: 8] = store_index[best_chain_q][step_level];
+          op_index[{pair_q, !step_way_a}*8 +: 8] = store_index[best_chain_q][step_below];
+          op_data_even = step_way_a ? step_source_b : step_source_a;
+          op_data_odd = step_way_a ? step_source_a : step_source_b;
+        end
       end
       default: begin
       end
     endcase
   end
 
-  assign busy = state != RELOC_IDLE || start;
+  // The clock stays on for the edge that clears the done pulses.
+  assign busy = state != RELOC_IDLE || start || done || parity_inject_done;
 
 endmodule

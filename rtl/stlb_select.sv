@@ -65,8 +65,8 @@ module stlb_select
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       first_parity[way] = parity_fail[way];
-      for (int other = 0; other < way; other++) begin
-        if (parity_fail[other]) begin
+      for (int other = 0; other < WAYS; other++) begin
+        if (other < way && parity_fail[other]) begin
           first_parity[way] = 1'b0;
         end
       end

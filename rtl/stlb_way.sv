@@ -76,7 +76,7 @@ module stlb_way
   assign func_ce = op.read[WAY] | func_we;
   assign bist_pattern = background_word(bist_background) ^ {ENTRY_BITS{bist_data_invert}};
 
-  // BIST takes every pin while active; the mode mbist constraints set case analysis on bist_active.
+  // BIST takes every pin while active. The mbist mode constraints set case analysis on bist_active.
   assign sram_ce = bist_active ? bist_ce : func_ce;
   assign sram_we = bist_active ? bist_we : func_we;
   assign sram_addr = bist_active ? bist_addr : index;
@@ -133,8 +133,7 @@ module stlb_way
       MATCH_LOOKUP: mode_match = size_match && vpn_match && vmid_match && (asid_match || entry_global);
       MATCH_VA: mode_match = size_match && vpn_match && vmid_match;
       MATCH_ASID: mode_match = vmid_match && asid_match && !entry_global;
-      MATCH_VMID: mode_match = vmid_match;
-      default: mode_match = 1'b1;
+      default: mode_match = vmid_match;
     endcase
   end
 

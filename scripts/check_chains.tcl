@@ -128,15 +128,16 @@ set broken {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set previous {}
+    set where "scan_in\[$chain\]"
     set length 0
     while {1} {
         if {$net eq "NULL"} {
-            lappend broken "chain $chain is open after [expr {$previous eq {} ? "scan_in" : [$previous getName]}]"
+            lappend broken "chain $chain is open after $where"
             break
         }
         set stops [next_stops $net]
         if {[llength $stops] != 1} {
-            lappend broken "chain $chain has [llength $stops] successors after [expr {$previous eq {} ? "scan_in" : [$previous getName]}]"
+            lappend broken "chain $chain has [llength $stops] successors after $where"
             break
         }
         lassign [lindex $stops 0] kind target latches
@@ -165,6 +166,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             }
         }
         set previous $target
+        set where [$target getName]
         set net [[$target findITerm QN] getNet]
     }
     lappend lengths $length
@@ -193,7 +195,8 @@ if {$shortest == 0} {
 }
 set passed [expr {[llength $broken] == 0 && [llength $missing_lockups] == 0 && $unchained == 0 \
     && $spread <= $spread_limit_pct}]
-puts [format "check_chains: %s %d chains of %d to %d flops (spread %.2f%%, limit %.0f%%), %d crossings, %d without lockup latch, %d scan flops on no chain, in %s" \
+set summary "%s %d chains of %d to %d flops (spread %.2f%%, limit %.0f%%), %d crossings, %d without lockup latch,"
+puts [format "check_chains: $summary %d scan flops on no chain, in %s" \
     [expr {$passed ? "PASS" : "FAIL"}] $chains $shortest $longest $spread $spread_limit_pct $crossings \
     [llength $missing_lockups] $unchained $input]
 puts [format "FIGURE chain_length_spread_pct %.2f" $spread]

@@ -5,7 +5,7 @@ set failures 0
 set open_items 0
 
 proc check {condition what} {
-    if {$condition} {
+    if {[uplevel 1 [list expr $condition]]} {
         puts "PASS $what"
     } else {
         puts "FAIL $what"
@@ -90,14 +90,14 @@ for {set way 0} {$way < 7} {incr way} {
     if {$way % 2 == 0} {
         check {$gap >= $channel_min && $gap <= $channel_max} [format "channel of pair %d is %.2f um" [expr {$way / 2}] $gap]
     } else {
-        check {$gap >= 0} [format "ways %d and %d do not overlap (%.2f um)" $way [expr {$way + 1}] $gap]
+        check {$gap >= 0} [format "pairs apart by %.2f um between ways %d and %d" $gap $way [expr {$way + 1}]]
     }
 }
 if {[dict exists $ways 0] && [dict exists $ways 7]} {
-    set west_strip [um [expr {[[dict get $ways 0] getBBox] xMin] - [$core xMin]}]]
+    set west_strip [um [expr {[[[dict get $ways 0] getBBox] xMin] - [$core xMin]}]]
     set east_strip [um [expr {[$core xMax] - [[[dict get $ways 7] getBBox] xMax]}]]
     foreach {side strip} [list west $west_strip east $east_strip] {
-        check {$strip >= $side_strip - 1.0 && $strip <= $side_strip + 4.0} [format "%s strip %.2f um, planned about %.0f um" $side $strip $side_strip]
+        check {abs($strip - $side_strip) <= 1.0} [format "%s strip %.2f um, planned about %.0f um" $side $strip $side_strip]
     }
 }
 
@@ -135,7 +135,7 @@ if {[dict size $ways] == 8} {
         set box [$cell getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set area [expr {[um [$box dx]] * [um [$box dy]]}]
+        set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
         if {$y < $band_top} {
             set band_used [expr {$band_used + $area}]
         } elseif {$y >= $row_bottom} {
@@ -175,7 +175,7 @@ foreach bterm [$block getBTerms] {
         lappend misplaced "$name (unplaced)"
         continue
     }
-    set box [[lindex [[lindex $bpins 0] getBoxes] 0] getBox]
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
     set layer [[[lindex [[lindex $bpins 0] getBoxes] 0] getTechLayer] getName]
     set side ""
     if {[$box xMin] <= [$die xMin]} { set side left }
@@ -311,7 +311,8 @@ if {$stitched == 0} {
 }
 
 # LEGALITY
-check {[catch {check_placement} message] == 0} "cells legally placed $message"
+set illegal [catch {check_placement} message]
+check {!$illegal} "cells legally placed $message"
 
 if {$failures > 0} {
     puts "check_floorplan: FAIL ($failures failed, $open_items open) on $database"

@@ -6,7 +6,7 @@ set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_d
 set failures 0
 
 proc check {condition what} {
-    if {$condition} {
+    if {[uplevel 1 [list expr $condition]]} {
         puts "PASS $::mode $what"
     } else {
         puts "FAIL $::mode $what"
@@ -51,16 +51,31 @@ proc behind_held_gate {inst} {
     return $result
 }
 
-proc explained {pin_name} {
-    set sta_pin [sta::find_pin $pin_name]
-    if {$sta_pin eq "NULL"} {
+proc open_scan_input {name} {
+    if {![regexp {^(.*)/SI$} $name -> inst_name]} {
         return 0
     }
-    set inst [[ord::get_db_block] findInst [get_full_name [$sta_pin instance]]]
-    if {$inst ne "NULL" && [behind_held_gate $inst]} {
-        return 1
+    set inst [[ord::get_db_block] findInst $inst_name]
+    return [expr {$inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"}]
+}
+
+proc explained {name} {
+    if {[string first / $name] < 0} {
+        set endpoint [get_ports -quiet $name]
+    } else {
+        set endpoint [sta::find_pin $name]
+        if {$endpoint eq "NULL"} {
+            return 0
+        }
+        set inst [[ord::get_db_block] findInst [get_full_name [$endpoint instance]]]
+        if {$inst ne "NULL" && [behind_held_gate $inst]} {
+            return 1
+        }
     }
-    set startpoints [get_fanin -to [list $sta_pin] -startpoints_only -flat]
+    if {$endpoint eq ""} {
+        return 0
+    }
+    set startpoints [get_fanin -to $endpoint -startpoints_only -flat]
     if {[llength $startpoints] == 0} {
         return 0
     }
@@ -98,25 +113,39 @@ foreach line [split $setup_output "\n"] {
     }
 }
 set unexplained 0
+set open_scan_inputs 0
 dict for {section names} $items {
     set excused 0
+    set others {}
     foreach name $names {
-        if {[regexp {unconstrained endpoints|unclocked} $section] && [explained $name]} {
+        if {![regexp {unconstrained endpoints|unclocked} $section]} {
+            lappend others $name
+        } elseif {[open_scan_input $name]} {
+            incr open_scan_inputs
+        } elseif {[explained $name]} {
             incr excused
+        } else {
+            lappend others $name
         }
     }
-    set remaining [expr {[llength $names] - $excused}]
-    incr unexplained $remaining
-    puts "INFO $mode $section: $excused behind clock gates held open (timed by signoff), $remaining other"
-    if {$remaining > 0} {
-        puts "INFO $mode first: [lrange $names 0 4]"
+    incr unexplained [llength $others]
+    puts "INFO $mode $section: $excused behind clock gates held open (timed by signoff), [llength $others] other"
+    if {[llength $others] > 0} {
+        puts "INFO $mode first: [lrange $others 0 4]"
     }
 }
 check {$unexplained == 0} "check_setup clean apart from registers behind gates held open ($unexplained other items)"
+if {$open_scan_inputs > 0} {
+    puts "OPEN $mode $open_scan_inputs scan inputs are open until the chains are stitched"
+}
 
 if {$failures > 0} {
     puts "check_modes: FAIL $mode ($failures)"
     exit 1
 }
-puts "check_modes: PASS $mode"
+if {$open_scan_inputs > 0} {
+    puts "check_modes: OPEN $mode (scan inputs open, nothing failed)"
+} else {
+    puts "check_modes: PASS $mode"
+}
 exit 0

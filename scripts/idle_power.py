@@ -10,6 +10,7 @@ from pathlib import Path
 LIMIT_PCT = 15.0
 SCOPE = "idle_power_trace/bench/dut"
 WINDOWS = {"load": ("load_start_ns", "load_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
+UNDERSCORE_PREFIX = "traced"
 
 # The bench writes no files, so tracing is started here, from a top of our own, once a
 # window has begun; the run ends with the window.
@@ -61,32 +62,58 @@ def simulate(args, work):
             give_up(f"missing input {path}")
     wrapper = work / "idle_power_trace.sv"
     wrapper.write_text(WRAPPER)
-    config = work / "bench_untraced.vlt"
-    config.write_text("`verilator_config\n" + "".join(f'tracing_off -file "{path}"\n' for path in bench["files"]))
+
+    # Verilator traces no name that starts with an underscore, and its --trace-underscore stops
+    # with an internal error on the bench, so such names get a prefix in a copy of the netlist.
+    netlist = work / "netlist.v"
+    netlist.write_text(re.sub(r"\\\S+|(?<![\w$])_\w", prefix_underscore, Path(args.netlist).read_text()))
     includes = [f"-I{folder}" for folder in bench.get("inc", [])]
-    run(["verilator", "--binary", "--timing", "--trace", "-j", str(args.threads), "-Wno-fatal", "-Wno-lint",
-         "-Wno-style", "--timescale", bench.get("timescale", "1ns/1ps"), "--top-module", "idle_power_trace",
+    run(["verilator", "--binary", "--timing", "--trace", "-j", str(args.threads),
+         "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", bench.get("timescale", "1ns/1ps"), "--top-module", "idle_power_trace",
          "-Mdir", str(work / "obj"), "-o", "workload"] + includes
-        + [str(config)] + [str(model) for model in models] + [args.netlist] + bench["files"] + [str(wrapper)],
+        + [str(model) for model in models] + [str(netlist)] + bench["files"] + [str(wrapper)],
         work / "build.log")
     program = str(work / "obj" / "workload")
 
-    # Windows come from the full run, and each window is then traced in a run of its own.
-    text = run([program, "+test=workload"], work / "workload.log")
+    # Windows come from the full run, and each window is then traced in a run of its own. Every
+    # run starts from all ones, which the kit's inverting flops hold as zeros, because the
+    # asynchronous resets see no edge at time 0.
+    workload = [program, "+verilator+rand+reset+1", "+test=workload"]
+    text = run(workload, work / "workload.log")
     if not re.search(r"^BENCH PASS$", text, re.M) or re.search(r"BENCH FAIL", text):
         give_up(f"the workload run does not pass on {args.netlist}, see {work / 'workload.log'}")
     figures = dict(re.findall(r"^FIGURE (\w+) ([\d.]+)$", text, re.M))
     traces = {}
-    for window, (start, end) in WINDOWS.items():
-        if start not in figures or end not in figures:
-            give_up(f"the workload run prints no FIGURE {start} or {end}")
-        trace = work / f"{window}.vcd"
-        run([program, "+test=workload", f"+trace_file={trace}", f"+trace_from_ns={figures[start]}",
-             f"+trace_to_ns={figures[end]}"], work / f"{window}.log")
-        if not trace.exists():
+    for window, (first, last) in WINDOWS.items():
+        if first not in figures or last not in figures:
+            give_up(f"the workload run prints no FIGURE {first} or {last}")
+        raw = work / f"{window}.raw.vcd"
+        run(workload + [f"+trace_file={raw}", f"+trace_from_ns={figures[first]}", f"+trace_to_ns={figures[last]}"],
+            work / f"{window}.log")
+        if not raw.exists():
             give_up(f"no activity written for the {window} window")
-        traces[window] = (trace, float(figures[end]) - float(figures[start]))
+        traces[window] = restore_names(raw, work / f"{window}.vcd")
+        raw.unlink()
     return traces
+
+
+# Escaped names are kept as they are.
+def prefix_underscore(match):
+    name = match.group(0)
+    return name if name.startswith("\\") else UNDERSCORE_PREFIX + name
+
+
+# The prefix comes off the scope and signal names in the trace's header.
+def restore_names(raw, trace):
+    declaration = re.compile(r"^(\s*\$(?:var\s+\S+\s+\d+\s+\S+|scope\s+module)\s+)" + UNDERSCORE_PREFIX + "_")
+    with open(raw) as source, open(trace, "w") as target:
+        for line in source:
+            target.write(declaration.sub(r"\1_", line))
+            if line.startswith("$enddefinitions"):
+                break
+        while block := source.read(1 << 24):
+            target.write(block)
+    return trace
 
 
 # POWER
@@ -132,10 +159,10 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     if args.load_vcd and args.idle_vcd:
-        traces = {"load": (Path(args.load_vcd), None), "idle": (Path(args.idle_vcd), None)}
+        traces = {"load": Path(args.load_vcd), "idle": Path(args.idle_vcd)}
     else:
         traces = simulate(args, work)
-    power = {window: cell_power(args, work, window, trace, libs) for window, (trace, _) in traces.items()}
+    power = {window: cell_power(args, work, window, trace, libs) for window, trace in traces.items()}
 
     # VERDICT
     load, idle = power["load"][0], power["idle"][0]

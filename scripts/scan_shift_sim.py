@@ -70,6 +70,11 @@ def read_netlist(path, top):
     return ports, instances, aliases
 
 
+# Instance names without Verilog or database escapes.
+def plain(name):
+    return name.replace("\\", "")
+
+
 def pass_cell(cell):
     for prefix, pins in PASS_CELLS.items():
         if cell.startswith(prefix):
@@ -241,7 +246,7 @@ def main():
     if args.chains and Path(args.chains).is_file():
         expected, source = read_chain_file(args.chains, chains), args.chains
         for chain, (listed, found) in enumerate(zip(expected, traced)):
-            if listed["flops"] != [name.lstrip("\\") for name in found["flops"]]:
+            if [plain(name) for name in listed["flops"]] != [plain(name) for name in found["flops"]]:
                 failures.append(f"chain {chain}: the netlist order differs from {args.chains}")
 
     # SHIFT

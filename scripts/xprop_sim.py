@@ -190,9 +190,9 @@ def write_bench(path, top, ports):
     return control
 
 
-def simulate(label, work, bench, sources, top):
+def simulate(label, work, bench, sources):
     program = work / f"{label}.vvp"
-    run(["iverilog", "-g2012", "-o", str(program), "-s", "xprop_bench", str(bench)] + [str(s) for s in sources],
+    run(["iverilog", "-g2012", "-o", str(program), "-s", "xprop_bench", str(bench)] + [str(path) for path in sources],
         work / f"{label}.compile.log")
     log = work / f"{label}.log"
     run(["vvp", "-n", str(program)], log)
@@ -225,7 +225,7 @@ def main():
         rtl, top = design["files"], args.top or design["top"]
     models = Path(args.models)
     cell_models = [models / name for name in ("cells.v", "clock_gates.v", "fakeram_256x128.v", "physical.v")]
-    for path in rtl + [args.netlist] + [str(m) for m in cell_models]:
+    for path in rtl + [args.netlist] + [str(model) for model in cell_models]:
         if not Path(path).exists():
             give_up(f"missing input {path}")
     work = Path(args.work)
@@ -248,8 +248,8 @@ def main():
     bench = work / "xprop_bench.sv"
     control = write_bench(bench, top, top_ports(elaborated, top))
     results = {
-        "rtl": simulate("rtl", work, bench, [elaborated] + cell_models[1:], top),
-        "netlist": simulate("netlist", work, bench, [Path(args.netlist)] + cell_models, top),
+        "rtl": simulate("rtl", work, bench, [elaborated, models / "clock_gates.v", models / "fakeram_256x128.v"]),
+        "netlist": simulate("netlist", work, bench, [Path(args.netlist)] + cell_models),
     }
 
     # COMPARE

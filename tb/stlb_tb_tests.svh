@@ -19,6 +19,15 @@
     return make_key(key.vmid, key.asid, collisions[skip]);
   endfunction
 
+  function automatic int requests_of(page_key_t key);
+    int count;
+    count = 0;
+    for (int id = 0; id < IDS; id++) begin
+      count += model.requests[id].busy && model.requests[id].key == key;
+    end
+    return count;
+  endfunction
+
   task automatic expect_walks(page_key_t key, int count);
     longint seen;
     seen = walk_count.exists(key) ? walk_count[key] : 0;
@@ -123,7 +132,6 @@
     @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b0;
-    core_in_reset = 1'b1;
     model.reset();
     requested.delete();
     l1_queue.delete();
@@ -155,7 +163,6 @@
     rst_n = 1'b1;
     core_release_cycle = cycle;
     wait_ready(3000);
-    core_in_reset = 1'b0;
     write_register(REG_EPOCH, 32'h0);
     while (!commit_finished || !key_finished) begin
       @(negedge clk);
@@ -189,6 +196,20 @@
     release_all_fills();
     wait_settled();
     lookup_all(stale_keys);
+    lookup_all(hot);
+    lookup_all(hot);
+
+    // Core reset while lookups stream and every port is open
+    for (int round = 0; round < 20; round++) begin
+      foreach (hot[k]) begin
+        send(hot[k]);
+      end
+    end
+    idle(37);
+    core_reset(12);
+    write_register(REG_EPOCH, 32'h0);
+    l1_queue.delete();
+    wait_settled();
     lookup_all(hot);
     lookup_all(hot);
 
@@ -538,7 +559,7 @@
     walker_delay_min = 20;
     walker_delay_max = 60;
 
-    // Two walks of one 2 MB page: the second fill updates the first copy in place
+    // Two walks of one 2 MB page, where the second fill updates the first copy in place
     walker_auto = 1'b0;
     base = vpn_in_pair(3, 2, random_vpn());
     void'(pages.map(8'd7, 16'd3, base, 2, 1'b0, 1'b0, cycle));
@@ -559,13 +580,12 @@
     group = {va1, va2, va3};
     lookup_all(group);
 
+    // A 4 KB copy under a 2 MB page wins, and the lookup counts as a multi-hit
+    multi_hit_case();
+
     // Refreshed stamps decide the victim
     write_register(REG_EPOCH, 32'h1);
     refresh_case();
-
-    // A 4 KB copy and a 2 MB page over it: the smaller page wins and counts as a multi-hit
-    write_register(REG_EPOCH, 32'h0);
-    multi_hit_case();
 
     // Dense fill of one pair with aging, then every page looked up once
     commit_ways(8'h03);
@@ -666,7 +686,7 @@
     lookup_all(set);
     check_register(REG_KEY_BASE + 12'h088);
 
-    // Commit with way 3 disabled: everything misses, then hits under the new keys
+    // Commit with way 3 disabled, after which everything misses once and then hits under the new keys
     commit_ways(8'hF7);
     lookup_all(set);
     lookup_all(set);
@@ -985,6 +1005,39 @@
     write_register(REG_EPOCH, 32'h1);
     for (int k = 0; k < 600; k++) begin
       send(k % 50 == 0 ? new_page(8'd5, 16'(k)) : hot[k % 12]);
+    end
+    wait_settled();
+  endtask
+
+  // MERGES INTO A HELD FILL
+  task automatic test_merge_stream();
+    page_key_t streamed;
+    page_key_t other;
+    longint acks_before;
+
+    strict_mode = 1'b1;
+    write_register(REG_EPOCH, 32'h0);
+
+    // Lookups that keep merging into a held fill must not hold back its insertion, a later fill or an ack
+    walker_delay_min = 40;
+    walker_delay_max = 40;
+    streamed = new_page(8'd4, 16'd78);
+    other = new_page(8'd4, 16'd79);
+    for (int k = 0; k < 900; k++) begin
+      send(k == 60 ? other : streamed);
+    end
+    acks_before = acks_seen;
+    fork
+      begin
+        idle(70);
+        invalidate(1, random_vpn(), 16'h0, 8'd99);
+      end
+    join_none
+    while (!requested.exists(other) || requests_of(other) > 0 || acks_seen == acks_before) begin
+      @(negedge clk);
+      if (l1_queue.size() == 0) begin
+        fail("while lookups merged into a held fill, a later fill or the ack behind it waited until they stopped");
+      end
     end
     wait_settled();
   endtask

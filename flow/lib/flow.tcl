@@ -79,6 +79,23 @@ proc report_timing_summary {file} {
         -fields {slew cap input_pins fanout} -digits 3 > [file rootname $file].paths
 }
 
+# One line per endpoint: slack, cells on the path, startpoint and endpoint.
+proc report_worst_paths {file count} {
+    set channel [open $file w]
+    foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+        set cells 0
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+                incr cells
+            }
+        }
+        puts $channel [format "%8.1f %3d %s -> %s" [get_property $path slack] $cells \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    close $channel
+}
+
 proc count_by_vt {} {
     set counts [dict create L 0 R 0 SL 0]
     foreach inst [[ord::get_db_block] getInsts] {

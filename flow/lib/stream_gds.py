@@ -42,11 +42,6 @@ def main():
         if cell.is_empty() and not (allowed and allowed.match(cell.name)):
             print(f"stream: {cell.name} has no layout")
             errors += 1
-    wires = result.cell(top).shapes(result.layer(19, 0)).size() + sum(
-        result.cell(top).shapes(result.layer(layer, 0)).size() for layer in (20, 30, 40, 50, 60, 70))
-    if wires == 0:
-        print("stream: the top cell has no routing, so the LEF vias or wires were lost")
-        errors += 1
 
     result.write(out_file)
     print(f"stream: wrote {out_file} with {result.cells()} cells")

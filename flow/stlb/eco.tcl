@@ -36,7 +36,7 @@ check_placement -verbose
 # DETAILED ROUTE
 set drc_report $reports/6_eco_drc.rpt
 file delete -force $drc_report
-detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $drc_report -verbose 1
 set violations [count_route_violations $drc_report]
 save_stage 6_eco
 extract_parasitics -ext_model_file $rules

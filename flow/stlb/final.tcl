@@ -3,12 +3,15 @@ source flow/lib/flow.tcl
 source flow/lib/backend.tcl
 source flow/lib/stitch.tcl
 load_backend $build_dir/6_eco.odb
-set reports $build_dir/reports
-file mkdir $reports
 
 # FILL
-# Plain fillers only, since decaps placed after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, since decaps placed after routing can break spacing to the wires. Each
+# flavour has its own, because a filler must match the implant of its neighbours.
+set fillers {}
+foreach vt $vt_tags {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -30,7 +33,11 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/6_final.v
 
 # PARASITICS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+file delete -force $build_dir/6_final.spef
 write_spef $build_dir/6_final.spef
+if {![file exists $build_dir/6_final.spef]} {
+    error "final: no parasitics were extracted"
+}
 report_clock_skew -setup
 report_clock_skew -hold
 report_stage 6_final

@@ -57,16 +57,19 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # MACRO ROW
 # Four pairs from west to east. Way 2p is mirrored so its pins face east, way 2p+1 faces
-# west, and the pair's two way slices share the channel between them.
+# west, and the pair's two way slices share the channel between them. The row ends stay
+# 8 um from the core edges, and width beyond the widest channels goes between the pairs.
 set channel [expr {($core_width - 2 * $side_strip - 8 * $macro_width) / 4}]
 if {$channel < $channel_min} {
     error [format "floorplan: channel %.2f um is below %.1f um" $channel $channel_min]
 }
 set channel [expr {min($channel, $channel_max)}]
-set strip [expr {($core_width - 8 * $macro_width - 4 * $channel) / 2}]
+set pair_gap [expr {($core_width - 2 * $side_strip - 8 * $macro_width - 4 * $channel) / 3}]
+set pair_gap [expr {floor($pair_gap / 0.054) * 0.054}]
+set strip [expr {($core_width - 8 * $macro_width - 4 * $channel - 3 * $pair_gap) / 2}]
 set rows_below [expr {floor(($core_height - $macro_height) / 0.27)}]
 set macro_y [expr {$core_margin + $rows_below * 0.27}]
-utl::report [format "floorplan: channel %.2f um, side strips %.2f um" $channel $strip]
+utl::report [format "floorplan: channel %.2f um, pair gap %.2f um, side strips %.2f um" $channel $pair_gap $strip]
 
 set placed {}
 foreach inst $macros {
@@ -79,7 +82,7 @@ foreach inst $macros {
     }
     dict set placed $way $name
     set pair [expr {$way / 2}]
-    set pair_x [expr {$core_margin + $strip + $pair * (2 * $macro_width + $channel)}]
+    set pair_x [expr {$core_margin + $strip + $pair * (2 * $macro_width + $channel + $pair_gap)}]
     if {$way % 2 == 0} {
         place_macro -macro_name $name -location [list $pair_x $macro_y] -orientation MY
     } else {

@@ -8,7 +8,6 @@ file mkdir $reports
 
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment M2-M7 0.25
-pin_access
 set congestion_report $reports/6_congestion.rpt
 file delete -force $congestion_report
 if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose} message]} {
@@ -42,19 +41,25 @@ if {$wns < $setup_limit || $hold < $hold_limit} {
         $wns $hold $setup_limit $hold_limit]
 }
 
-# ANTENNAS
-# The kit's technology LEF has no antenna rules, so this finds nothing unless they are added.
-set antenna_nets [check_antennas -report_file $reports/6_antennas.rpt]
-if {$antenna_nets > 0} {
-    repair_antennas -jumper_only
-}
-
 # DETAILED ROUTE
 set drc_report $reports/6_route_drc.rpt
 file delete -force $drc_report
-detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $drc_report -verbose 1
 set violations [count_route_violations $drc_report]
-check_antennas -report_file $reports/6_antennas.rpt
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so this is expected to find nothing. The kit
+# has no diode either, so a violation would be repaired by jumpers and routed again.
+set antenna_nets [check_antennas -report_file $reports/6_antennas.rpt]
+if {$antenna_nets > 0} {
+    repair_antennas -jumper_only
+    detailed_route -output_drc $drc_report -verbose 1
+    set violations [count_route_violations $drc_report]
+    set antenna_nets [check_antennas -report_file $reports/6_antennas.rpt]
+}
+if {$antenna_nets > 0} {
+    error "route: $antenna_nets nets break antenna rules"
+}
 
 # The database is written ahead of extraction, which drops the router's patches.
 save_stage 6_route

@@ -3,15 +3,6 @@ source flow/lib/flow.tcl
 source flow/lib/backend.tcl
 source flow/lib/stitch.tcl
 load_backend $build_dir/3_place.odb 0
-set reports $build_dir/reports
-file mkdir $reports
-
-# BLOCKAGES
-# The channels' partial blockages have done their work in global placement. The legalizer
-# takes them as hard, and with them in place it ran for over half an hour, so they go.
-foreach blockage [[ord::get_db_block] getBlockages] {
-    odb::dbBlockage_destroy $blockage
-}
 
 # STITCHING
 # Chains follow placement within each clock branch, in bands of ten rows.

@@ -33,6 +33,7 @@ set synth_dont_use [concat $place_dont_use SDF*]
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set small_buffer {BUFx2_ASAP7_75t_L A Y}
+set drive_buffer BUFx4f_ASAP7_75t_L             ;# ports and scan enables
 
 # SYNTHESIS
 set clock_period_ps 1250
@@ -41,7 +42,7 @@ set slvt_share_max 0.35
 
 # SCAN
 set scan_enable_port scan_en
-set scan_exclude {u_tap.*}                      ;# the TAP keeps running in test mode
+set scan_exclude {u_tap.* *_sync.*}             ;# the TAP keeps running in test mode, synchronizers stay off the chains
 set scan_twins {
     DFFHQNx1 SDFHx1
     DFFHQNx2 SDFHx2
@@ -51,6 +52,7 @@ set scan_twins {
     DFFLQNx3 SDFLx3
 }
 set scan_chains 16
+set scan_enable_bin 20.0                        ;# um, the side of a scan enable buffer's area
 
 # FLOORPLAN
 set utilization 0.52                            ;# cells, taps and macros over the core

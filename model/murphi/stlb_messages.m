@@ -1,5 +1,3 @@
--- Messages between the L1, the STLB and the page-table walker.
-
 const
   PAGES: 2;
   IDS: 2;
@@ -180,7 +178,7 @@ end;
 -- L1 LOOKUPS
 
 -- The lookup is accepted, probed and resolved in one step. The pipeline model
--- checks that the pipeline gives the same outcome.
+-- covers the edges in between.
 ruleset id: id_t; page: page_t; t: tag_t do
   rule "lookup"
     request[id].state = REQUEST_FREE &

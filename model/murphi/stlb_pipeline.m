@@ -1,8 +1,7 @@
--- Array pipeline of the STLB, one rule firing per core clock edge.
-
 const
   PAGES: 4;
   LOOKUP_PAGES: 2;                  -- pages the L1 asks for
+  OLD_STAMP_PAGE: 0;                -- its hits ask for a refresh, the other page's never do
   INVALIDATE_ALL: 2*PAGES;          -- walker inputs
   WALKER_IDLE: 2*PAGES+1;
   POSITIONS: 4;                     -- two ways of two indexes
@@ -10,7 +9,7 @@ const
   IDS: 7;                           -- requests the L1 keeps in flight
   REFRESH_SPACING: 1;               -- lookups between refresh slots (32 in the block)
   RELEASE_DELAY: 2;                 -- edges from the last insertion write to the release
-  ANSWER_WAIT_LIMIT: 8;             -- edges a miss response may wait
+  ANSWER_WAIT_LIMIT: 6;             -- edges in a row without a miss response sent
 
 type
   way_t: 0..1;
@@ -51,7 +50,6 @@ type
     page: page_t;
     ahead: answers_t;               -- miss responses to send before the walk starts
     want: boolean;                  -- next slot may be booked
-    booked: boolean;
     booked_last: boolean;
     level: level_t;
     open: array [way_t] of boolean;
@@ -68,7 +66,6 @@ type
     page: page_t;
     index: index_t;
     want: boolean;
-    booked: boolean;
     match: array [way_t] of boolean;
   end;
 
@@ -184,7 +181,6 @@ begin
   undefine engine.page;
   undefine engine.ahead;
   engine.want := false;
-  engine.booked := false;
   undefine engine.level;
   undefine engine.open;
   undefine engine.tail;
@@ -202,7 +198,6 @@ begin
   undefine invalidate.page;
   undefine invalidate.index;
   invalidate.want := false;
-  invalidate.booked := false;
   undefine invalidate.match;
 end;
 
@@ -218,8 +213,10 @@ end;
 -- Every write marks a queued refresh, which is then dropped.
 procedure write_entry(position: position_t; content: entry_t);
 begin
-  if refresh.valid then
+  if refresh.valid & !refresh.dirty then
     refresh.dirty := true;
+    undefine refresh.position;
+    undefine refresh.content;
   end;
   if content.valid then
     array_entry[position] := content;
@@ -230,7 +227,7 @@ end;
 
 -- SRAM OPERATIONS
 
-procedure lookup_read(stamp_old: boolean);
+procedure lookup_read();
 var hit: boolean;
 var position: position_t;
 begin
@@ -242,7 +239,7 @@ begin
     position := home(way, stage[2].page);
     if !hit & array_entry[position].valid & array_entry[position].page = stage[2].page then
       hit := true;
-      if stamp_old & !refresh.valid then
+      if stage[2].page = OLD_STAMP_PAGE & !refresh.valid then
         refresh.valid := true;
         refresh.booked := false;
         refresh.dirty := false;
@@ -539,10 +536,8 @@ end;
 
 -- The walker's fills and invalidations take turns, and one accepted at the
 -- same edge as the other is modelled one edge later.
--- Stamps are not modelled, so a hit may or may not ask for a refresh.
-ruleset lookup_input: lookup_input_t; walker_input: walker_input_t; stamp_old: boolean do
+ruleset lookup_input: lookup_input_t; walker_input: walker_input_t do
   rule "clock"
-    (stamp_old -> slot[0] = USER_LOOKUP) &
     engine.phase != ENGINE_CHOOSE &
     (walker_input = WALKER_IDLE | invalidate.phase = INVALIDATE_NONE) &
     (walker_input >= PAGES | engine.phase = ENGINE_IDLE) &
@@ -583,11 +578,9 @@ ruleset lookup_input: lookup_input_t; walker_input: walker_input_t; stamp_old: b
     if invalidate.want then
       booking := USER_INVALIDATE;
       invalidate.want := false;
-      invalidate.booked := true;
     elsif engine.want & !engine.booked_last then
       booking := USER_ENGINE;
       engine.want := false;
-      engine.booked := true;
     elsif refresh.valid & !refresh.booked & lookups_since = REFRESH_SPACING then
       booking := USER_REFRESH;
       refresh.booked := true;
@@ -623,16 +616,14 @@ ruleset lookup_input: lookup_input_t; walker_input: walker_input_t; stamp_old: b
     -- SRAM operation of this edge
     switch slot[0]
     case USER_LOOKUP:
-      lookup_read(stamp_old);
+      lookup_read();
     case USER_ENGINE:
-      engine.booked := false;
       if engine.phase = ENGINE_WALK then
         engine_read();
       else
         engine_write();
       end;
     case USER_INVALIDATE:
-      invalidate.booked := false;
       if invalidate.phase = INVALIDATE_READ then
         invalidate_read();
       else
@@ -659,7 +650,7 @@ ruleset lookup_input: lookup_input_t; walker_input: walker_input_t; stamp_old: b
           array_entry[position].old := true;
         end;
       end;
-      if refresh.valid & refresh.content.page = walker_input then
+      if refresh.valid & !refresh.dirty & refresh.content.page = walker_input then
         refresh.content.old := true;
       end;
       answers := answers + 1;

@@ -1,5 +1,4 @@
-// Sixteen chains of two flops. Chain 4 passes from the ungated clock to a root clock gate's
-// branch with no lockup latch, while chain 9 makes the same crossing through a DLLx1.
+// Sixteen chains of two flops, where chain 4 enters a gated branch without a lockup latch and chain 9 through one.
 module stlb (clk, scan_en, scan_in, scan_out);
   input clk;
   input scan_en;

@@ -1,4 +1,4 @@
-// Register bank whose clock gate enable is held high, so its clock runs while idle.
+// Register bank behind a clock gate, whose idle activity keeps the gate open.
 module stlb (clk, enable, data, result);
   input clk;
   input enable;

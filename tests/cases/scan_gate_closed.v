@@ -1,5 +1,4 @@
-// Sixteen one-flop chains. Chain 7 is clocked through a clock gate whose test enable is tied
-// low, so it never shifts although its scan path is connected.
+// Sixteen one-flop chains, with chain 7 behind a clock gate whose test enable is tied low.
 module stlb (clk, rst_n, scan_mode, scan_en, scan_in, scan_out);
   input clk;
   input rst_n;

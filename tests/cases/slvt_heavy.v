@@ -1,4 +1,4 @@
-// Path repaired with SLVT cells: three of the five cells are SLVT, above the 35% limit.
+// Three of the five cells are SLVT, above the specification's 35%.
 module stlb (clk, data, result);
   input clk;
   input data;

@@ -7,3 +7,8 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks tck] -to $sync_inputs
 set_false_path -hold -from [get_clocks tck] -to $sync_inputs
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk*] -to $sync_inputs
 set_false_path -hold -from [get_clocks clk*] -to $sync_inputs
+
+# TAP RESET
+# tap_trst_n is asynchronous, as IEEE 1149.1 has it. Its budget ends at the falling edge
+# that clocks TDO, so its release to those flops is bounded by one TCK period instead.
+set_max_delay 40000 -from [get_ports tap_trst_n] -fall_to [get_clocks tck]

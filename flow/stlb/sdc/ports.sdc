@@ -24,6 +24,10 @@ set_input_delay {*}$axi_arrival -max 1375 [get_ports axi_* -filter "direction ==
 set_input_delay {*}$axi_arrival -min 0 [get_ports axi_* -filter "direction == input"]
 set_output_delay {*}$axi_arrival -max 1375 [get_ports axi_* -filter "direction == output"]
 set_output_delay {*}$axi_arrival -min 0 [get_ports axi_* -filter "direction == output"]
+# axi_aresetn forces the AXI readies and valids low with no register in between, and one
+# AXI cycle cannot hold both port budgets. The gate path gets 625 ps on top of them.
+set_max_delay [expr {1375 + 625 + 1375}] -from [get_ports axi_aresetn] \
+    -to [get_ports {axi_*ready axi_*valid} -filter "direction == output"]
 
 # TAP PORTS
 set_input_delay {*}$tap_arrival -max 20000 [get_ports {tap_tms tap_tdi tap_trst_n}]
