@@ -8,6 +8,8 @@ SIGNOFF_OUT ?= build/signoff-ci
 all: place
 
 include flow/flow.mk
+include flow/backend.mk
+include checks.mk
 
 # FUNCTION
 bench:
@@ -15,6 +17,12 @@ bench:
 
 model:
 	bash model/murphi/run.sh
+
+# SIGN-OFF
+# The whole run: every stage to GDS and the views, the sign-off command, then the project's own checks.
+signoff: final views
+	signoff run signoff/stlb.toml -j $(THREADS) --out build/signoff/stlb
+	$(MAKE) checks checks-bad check-floorplan check-floorplan-bad
 
 # CI
 ci:

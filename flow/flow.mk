@@ -52,14 +52,15 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/place.inp
 	$(call run_logged,$(OPENROAD) flow/stlb/place.tcl,$(FLOW_BUILD)/logs/3_place.log)
 
 place-image: $(FLOW_BUILD)/3_place.odb
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/image.tcl > $(FLOW_BUILD)/logs/image.log 2>&1
+	$(OPENROAD) flow/lib/image.tcl > $(FLOW_BUILD)/logs/image.log 2>&1
+	$(PYTHON_EXE) flow/lib/place_image.py $(FLOW_BUILD)/reports/3_place.boxes $(FLOW_BUILD)/reports/3_place.png
 
 # CHECKS
 # The four modes are checked side by side, two threads each.
 check-modes: $(FLOW_BUILD)/3_place.odb
 	@$(MAKE) -f flow/flow.mk --no-print-directory -j 4 $(addprefix check-mode-,$(FLOW_MODES))
 
-check-mode-%:
+$(addprefix check-mode-,$(FLOW_MODES)): check-mode-%:
 	@CHECK_MODE=$* openroad -exit -no_init -no_splash -threads 2 scripts/check_modes.tcl \
 	    > $(FLOW_BUILD)/logs/check_$*.log 2>&1; \
 	status=$$?; grep -E "^(PASS|FAIL|OPEN|INFO|check_modes)" $(FLOW_BUILD)/logs/check_$*.log; exit $$status

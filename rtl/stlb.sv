@@ -80,6 +80,7 @@ module stlb
 
   // CLOCKS AND RESET
   logic core_rst_n;
+  logic core_rst_axi_n;
   logic clk_axi;
   logic clk_array;
   logic clk_relocate;
@@ -234,6 +235,14 @@ module stlb
     .enable      (clk_axi_en),
     .test_enable (scan_en),
     .gated_clk   (clk_axi)
+  );
+
+  // The AXI readies take the core reset's release on an AXI edge, so the port never opens between two AXI edges.
+  stlb_reset_sync u_axi_core_reset (
+    .clk        (clk_axi),
+    .rst_n      (core_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n_sync (core_rst_axi_n)
   );
 
   // ROOT CLOCK GATES
@@ -580,6 +589,7 @@ module stlb
     .clk                (clk),
     .clk_axi            (clk_axi),
     .core_rst_n         (core_rst_n),
+    .core_rst_axi_n     (core_rst_axi_n),
     .axi_aresetn        (axi_aresetn),
     .scan_en            (scan_en),
     .axi_awvalid        (axi_awvalid),

@@ -3,6 +3,7 @@ module stlb_regs (
   input  logic          clk,
   input  logic          clk_axi,
   input  logic          core_rst_n,
+  input  logic          core_rst_axi_n,       // core reset, released on an AXI edge
   input  logic          axi_aresetn,
   input  logic          scan_en,
   input  logic          axi_awvalid,
@@ -105,9 +106,9 @@ module stlb_regs (
 
   // AXI OUTPUTS
   // Readies and valids drop asynchronously with their reset, because the registers behind them reset only at a clock edge.
-  assign axi_awready = awready_q && axi_aresetn && core_rst_n;
-  assign axi_wready = wready_q && axi_aresetn && core_rst_n;
-  assign axi_arready = arready_q && axi_aresetn && core_rst_n;
+  assign axi_awready = awready_q && axi_aresetn && core_rst_axi_n;
+  assign axi_wready = wready_q && axi_aresetn && core_rst_axi_n;
+  assign axi_arready = arready_q && axi_aresetn && core_rst_axi_n;
   assign axi_bvalid = bvalid_q && axi_aresetn;
   assign axi_rvalid = rvalid_q && axi_aresetn;
   assign axi_bresp = bresp_error_q ? RESP_SLVERR : RESP_OKAY;

@@ -122,6 +122,11 @@ module stlb_relocate
   logic step_way_a;
   logic [ENTRY_BITS-1:0] injected_entry;
 
+  // Fields of the active pair, even way first
+  logic [1:0] side_read;
+  logic [1:0] side_write;
+  logic [7:0] side_index [2];
+
   function automatic logic [ENTRY_BITS-1:0] build_entry(
     input logic [VPN_BITS-1:0] vpn,
     input logic [15:0] asid,
@@ -390,35 +395,33 @@ module stlb_relocate
 
   always_comb begin
     op_hash = 1'b0;
-    op_read = '0;
-    op_write = '0;
-    op_index = '0;
+    side_read = '0;
+    side_write = '0;
+    side_index[0] = '0;
+    side_index[1] = '0;
     op_data_even = injected_entry;
     op_data_odd = injected_entry;
     case (state)
       RELOC_ROOT: begin
         op_hash = 1'b1;
-        op_read[{pair_q, 1'b0}] = root_enable_q[0];
-        op_read[{pair_q, 1'b1}] = root_enable_q[1];
+        side_read = root_enable_q;
       end
       RELOC_WALK: begin
-        op_read[{pair_q, 1'b0 ^ level_q[0]}] = next_read_q[0] && !awaiting_q;
-        op_read[{pair_q, 1'b1 ^ level_q[0]}] = next_read_q[1] && !awaiting_q;
-        op_index[{pair_q, 1'b0 ^ level_q[0]}*8 +: 8] = next_index_q[0];
-        op_index[{pair_q, 1'b1 ^ level_q[0]}*8 +: 8] = next_index_q[1];
+        side_read[0] = next_read_q[level_q[0]] && !awaiting_q;
+        side_read[1] = next_read_q[!level_q[0]] && !awaiting_q;
+        side_index[0] = next_index_q[level_q[0]];
+        side_index[1] = next_index_q[!level_q[0]];
       end
       RELOC_WRITE: begin
         // A present copy is rewritten in place in a single slot.
         if (present_q != '0) begin
-          op_write[{pair_q, 1'b0}] = present_q[0];
-          op_write[{pair_q, 1'b1}] = present_q[1];
-          op_index[{pair_q, 1'b0}*8 +: 8] = store_index[0][0];
-          op_index[{pair_q, 1'b1}*8 +: 8] = store_index[1][0];
+          side_write = present_q;
+          side_index[0] = store_index[0][0];
+          side_index[1] = store_index[1][0];
         end else begin
-          op_write[{pair_q, step_way_a}] = 1'b1;
-          op_write[{pair_q, !step_way_a}] = step_pair_write;
-          op_index[{pair_q, step_way_a}*8 +: 8] = store_index[best_chain_q][step_level];
-          op_index[{pair_q, !step_way_a}*8 +: 8] = store_index[best_chain_q][step_below];
+          side_write = step_way_a ? {1'b1, step_pair_write} : {step_pair_write, 1'b1};
+          side_index[0] = step_way_a ? store_index[best_chain_q][step_below] : store_index[best_chain_q][step_level];
+          side_index[1] = step_way_a ? store_index[best_chain_q][step_level] : store_index[best_chain_q][step_below];
           op_data_even = step_way_a ? step_source_b : step_source_a;
           op_data_odd = step_way_a ? step_source_a : step_source_b;
         end
@@ -426,6 +429,21 @@ module stlb_relocate
       default: begin
       end
     endcase
+  end
+
+  // Each way takes its pair's fields through a constant index. Yosys turns a write at a computed offset into a
+  // part-select with a negative base, which Verilator evaluates as zero when it simulates that netlist.
+  always_comb begin
+    op_read = '0;
+    op_write = '0;
+    op_index = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      if (pair_q == 2'(way / 2)) begin
+        op_read[way] = side_read[way % 2];
+        op_write[way] = side_write[way % 2];
+        op_index[way*8 +: 8] = side_index[way % 2];
+      end
+    end
   end
 
   // The clock stays on for the edge that clears the done pulses.

@@ -51,11 +51,16 @@ proc behind_held_gate {inst} {
     return $result
 }
 
+# check_setup prints flat names with their brackets bare, the database keeps them escaped.
+proc escaped {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc open_scan_input {name} {
     if {![regexp {^(.*)/SI$} $name -> inst_name]} {
         return 0
     }
-    set inst [[ord::get_db_block] findInst $inst_name]
+    set inst [[ord::get_db_block] findInst [escaped $inst_name]]
     return [expr {$inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"}]
 }
 
@@ -63,11 +68,12 @@ proc explained {name} {
     if {[string first / $name] < 0} {
         set endpoint [get_ports -quiet $name]
     } else {
-        set endpoint [sta::find_pin $name]
+        regexp {^(.*)/([^/]*)$} $name -> inst_name pin_name
+        set endpoint [sta::find_pin "[escaped $inst_name]/$pin_name"]
         if {$endpoint eq "NULL"} {
             return 0
         }
-        set inst [[ord::get_db_block] findInst [get_full_name [$endpoint instance]]]
+        set inst [sta::sta_to_db_inst [$endpoint instance]]
         if {$inst ne "NULL" && [behind_held_gate $inst]} {
             return 1
         }
@@ -80,7 +86,7 @@ proc explained {name} {
         return 0
     }
     foreach start $startpoints {
-        set start_inst [[ord::get_db_block] findInst [get_full_name [$start instance]]]
+        set start_inst [sta::sta_to_db_inst [$start instance]]
         if {$start_inst eq "NULL" || ![behind_held_gate $start_inst]} {
             return 0
         }

@@ -10,7 +10,6 @@ from pathlib import Path
 LIMIT_PCT = 15.0
 SCOPE = "idle_power_trace/bench/dut"
 WINDOWS = {"load": ("load_start_ns", "load_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
-UNDERSCORE_PREFIX = "traced"
 
 # The bench writes no files, so tracing is started here, from a top of our own, once a
 # window has begun; the run ends with the window.
@@ -62,16 +61,15 @@ def simulate(args, work):
             give_up(f"missing input {path}")
     wrapper = work / "idle_power_trace.sv"
     wrapper.write_text(WRAPPER)
-
-    # Verilator traces no name that starts with an underscore, and its --trace-underscore stops
-    # with an internal error on the bench, so such names get a prefix in a copy of the netlist.
-    netlist = work / "netlist.v"
-    netlist.write_text(re.sub(r"\\\S+|(?<![\w$])_\w", prefix_underscore, Path(args.netlist).read_text()))
     includes = [f"-I{folder}" for folder in bench.get("inc", [])]
+
+    # Verilator does not trace names that start with an underscore, which are most of the
+    # netlist's combinational nets, and --trace-underscore stops it with an internal error on
+    # this bench. OpenSTA propagates their activity from the traced registers and ports.
     run(["verilator", "--binary", "--timing", "--trace", "-j", str(args.threads),
          "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", bench.get("timescale", "1ns/1ps"), "--top-module", "idle_power_trace",
          "-Mdir", str(work / "obj"), "-o", "workload"] + includes
-        + [str(model) for model in models] + [str(netlist)] + bench["files"] + [str(wrapper)],
+        + [str(model) for model in models] + [args.netlist] + bench["files"] + [str(wrapper)],
         work / "build.log")
     program = str(work / "obj" / "workload")
 
@@ -87,33 +85,13 @@ def simulate(args, work):
     for window, (first, last) in WINDOWS.items():
         if first not in figures or last not in figures:
             give_up(f"the workload run prints no FIGURE {first} or {last}")
-        raw = work / f"{window}.raw.vcd"
-        run(workload + [f"+trace_file={raw}", f"+trace_from_ns={figures[first]}", f"+trace_to_ns={figures[last]}"],
+        trace = work / f"{window}.vcd"
+        run(workload + [f"+trace_file={trace}", f"+trace_from_ns={figures[first]}", f"+trace_to_ns={figures[last]}"],
             work / f"{window}.log")
-        if not raw.exists():
+        if not trace.exists():
             give_up(f"no activity written for the {window} window")
-        traces[window] = restore_names(raw, work / f"{window}.vcd")
-        raw.unlink()
+        traces[window] = trace
     return traces
-
-
-# Escaped names are kept as they are.
-def prefix_underscore(match):
-    name = match.group(0)
-    return name if name.startswith("\\") else UNDERSCORE_PREFIX + name
-
-
-# The prefix comes off the scope and signal names in the trace's header.
-def restore_names(raw, trace):
-    declaration = re.compile(r"^(\s*\$(?:var\s+\S+\s+\d+\s+\S+|scope\s+module)\s+)" + UNDERSCORE_PREFIX + "_")
-    with open(raw) as source, open(trace, "w") as target:
-        for line in source:
-            target.write(declaration.sub(r"\1_", line))
-            if line.startswith("$enddefinitions"):
-                break
-        while block := source.read(1 << 24):
-            target.write(block)
-    return trace
 
 
 # POWER
@@ -125,15 +103,17 @@ def cell_power(args, work, window, trace, libs):
     text = run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", str(args.threads),
                 str(Path(__file__).with_name("idle_power.tcl"))], work / f"{window}.power.log", environment)
     annotated = re.search(r"^vcd\s+(\d+)", text, re.M)
-    if not annotated or int(annotated.group(1)) == 0:
+    unannotated = re.search(r"^unannotated\s+(\d+)", text, re.M)
+    if not annotated or not unannotated or int(annotated.group(1)) == 0:
         give_up(f"no activity from {trace} was annotated, see {work / f'{window}.power.log'}")
+    share = 100.0 * int(annotated.group(1)) / (int(annotated.group(1)) + int(unannotated.group(1)))
     groups = {}
     for name, total in re.findall(r"^(Total|Macro|Pad)\s+\S+\s+\S+\s+\S+\s+(\S+)", report.read_text(), re.M):
         groups[name] = float(total)
     if set(groups) != {"Total", "Macro", "Pad"}:
         give_up(f"cannot read {report}")
     parasitics = re.search(r"^PARASITICS (.*)$", text, re.M)
-    return groups["Total"] - groups["Macro"] - groups["Pad"], int(annotated.group(1)), parasitics.group(1)
+    return groups["Total"] - groups["Macro"] - groups["Pad"], share, parasitics.group(1)
 
 
 def main():
@@ -171,8 +151,8 @@ def main():
     share = 100.0 * idle / load
     verdict = "PASS" if share <= LIMIT_PCT else "FAIL"
     print(f"idle_power: {verdict} idle standard-cell power {idle * 1e3:.3f} mW is {share:.1f}% of full load "
-          f"{load * 1e3:.3f} mW at TT (limit {LIMIT_PCT:.0f}%), {power['load'][1]} and {power['idle'][1]} pins "
-          f"annotated, parasitics {power['load'][2]}, on {args.database}")
+          f"{load * 1e3:.3f} mW at TT (limit {LIMIT_PCT:.0f}%), {power['load'][1]:.0f}% and {power['idle'][1]:.0f}% "
+          f"of pins annotated from the traces, parasitics {power['load'][2]}, on {args.database}")
     print(f"FIGURE idle_power_pct {share:.1f}")
     sys.exit(0 if verdict == "PASS" else 1)
 

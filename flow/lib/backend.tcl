@@ -27,20 +27,18 @@ proc read_corners {} {
     }
 }
 
-# The flow times func with the test inputs and the BIST state free, so one set of constraints
-# holds the paths of every mode. Shift paths then get hold repair at the functional period.
+# The flow times func with scan_en and the BIST state free, so one set of constraints holds
+# the paths of func, shift and mbist. Shift paths then get hold repair at the functional
+# period. scan_mode stays at 0: it only selects the core reset's source, and with it free
+# the flow would time rst_n into every flop, a capture-mode path that the sign-off
+# constraints settle.
 proc read_flow_constraints {} {
     read_sdc $::sdc_dir/func.sdc
-    unset_case_analysis [get_ports {scan_en scan_mode}]
+    unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_pins -of_objects [get_cells -hierarchical *u_mbist.active_q*] -filter "direction == output"]
 
-    # Paths from scan_en and scan_mode are left out, because both are constant in every
-    # sign-off mode.
-    set_false_path -from [get_ports {scan_en scan_mode}]
-
-    # In test mode rst_n forces the ready and valid outputs low without a register. Its input
-    # and output budgets together exceed the period, so no repair can meet that path.
-    set_false_path -from [get_ports rst_n] -to [all_outputs]
+    # Paths from scan_en are left out, because it is constant in every sign-off mode.
+    set_false_path -from [get_ports scan_en]
 }
 
 proc load_backend {database {tree_built 1}} {

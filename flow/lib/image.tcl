@@ -1,8 +1,14 @@
 source flow/stlb/setup.tcl
 read_db $build_dir/3_place.odb
 
-# The grid hides the cells at this scale.
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width 900 $build_dir/reports/3_place.png
+# Outlines of the die, the macros and the cells, in nanometres, for flow/lib/place_image.py.
+set block [ord::get_db_block]
+set boxes [open $build_dir/reports/3_place.boxes w]
+set die [$block getDieArea]
+puts $boxes "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
+    puts $boxes "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+close $boxes

@@ -43,9 +43,9 @@ set core_height [expr {round($core_height / 0.54) * 0.54}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 file mkdir $build_dir/reports
-set channel [open $build_dir/reports/2_floorplan.size w]
-puts $channel "netlist_area $netlist_area"
-close $channel
+set size_file [open $build_dir/reports/2_floorplan.size w]
+puts $size_file "netlist_area $netlist_area"
+close $size_file
 utl::report [format "floorplan: netlist %.1f um2, routed estimate %.1f um2, macros %.1f um2" \
     $netlist_area $routed_area $macro_area]
 utl::report [format "floorplan: core %.3f x %.3f um" $core_width $core_height]
@@ -93,7 +93,6 @@ foreach inst $macros {
 # CHANNELS
 # Partial blockages keep the channels' density below the south band's, so the SRAM pins
 # and the read and write buses keep their routing room.
-set channel_boxes {}
 for {set pair 0} {$pair < 4} {incr pair} {
     set west [[ord::get_db_block] findInst [dict get $placed [expr {2 * $pair}]]]
     set east [[ord::get_db_block] findInst [dict get $placed [expr {2 * $pair + 1}]]]
@@ -102,7 +101,6 @@ for {set pair 0} {$pair < 4} {incr pair} {
     set y1 [expr {[[$west getBBox] yMin] / $units}]
     set y2 [expr {$core_margin + $core_height}]
     create_blockage -region [list $x1 $y1 $x2 $y2] -max_density [expr {round(100 * $channel_density)}]
-    lappend channel_boxes [list $x1 $y1 $x2 $y2]
 }
 
 # TAPS

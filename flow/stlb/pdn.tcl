@@ -14,9 +14,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 21.6 -offset 2.0
-set strap_offset [expr {$bump_pitch / 2 - 4.0 - 0.8 - $core_margin}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 6.4 -pitch [expr {$bump_pitch / 2}] -offset $strap_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.4 -pitch $bump_pitch -offset $strap_offset
+set strap_width 1.6
+set strap_spacing [expr {$bump_pad / 2 - $strap_width}]
+set strap_offset [expr {$bump_pitch / 2 - $bump_pad / 4 - $strap_width / 2 - $core_margin}]
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing \
+    -pitch [expr {$bump_pitch / 2}] -offset $strap_offset
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
+    -pitch $bump_pitch -offset $strap_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

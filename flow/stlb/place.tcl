@@ -30,15 +30,18 @@ build_scan_enable_tree $scan_enable_bin $drive_buffer
 place_ports
 global_placement -timing_driven -density $place_density
 
-# The detailed placer takes the channels' partial blockages as full ones and then searches
-# without end, so they are dropped once global placement has spread the cells.
+# The detailed placer takes the channels' partial blockages as full ones, and on a trial
+# netlist it ran for over 15 minutes, so they are dropped once the cells are spread.
 foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
 }
 
 # REPAIR
+# repair_design mends only slew and load. Without repair_timing the walker outputs, which
+# are gated by the heavily loaded core reset, and the L1 valid path ended 20 to 60 ps short.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -skip_last_gasp
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -55,4 +58,5 @@ report_worst_paths $reports/3_place.worst 40
 report_design_area
 set vt_counts [count_by_vt]
 utl::report "place: instances by Vt $vt_counts"
+utl::report [format "place: worst setup slack %.3f ns, target %.2f ns" [expr {[sta::worst_slack_cmd max] * 1e9}] $setup_target_ns]
 save_stage 3_place

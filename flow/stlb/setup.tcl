@@ -78,7 +78,7 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # POWER GRID
-set bump_pitch 50.0
+set bump_pitch 50.0                             ;# bump centres at 25 + 50k um from the die origin
 set bump_pad 16.0
 
 # PLACEMENT

@@ -1,11 +1,15 @@
 # TAP CROSSINGS
-# Every signal between the TAP and the core enters the first stage of a two-flop
-# synchronizer. The paths are bounded to one core cycle, so bits that change together
-# arrive within a cycle of each other, and have no hold check.
 set sync_inputs [get_pins -hierarchical *sync*.meta*/D]
+
+# Run requests from the TAP enter a two-flop synchronizer in the core. The path is bounded to
+# one core cycle, so bits that change together arrive within a cycle of each other.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks tck] -to $sync_inputs
+# A synchronizer input has no hold check, because it is sampled at any phase.
 set_false_path -hold -from [get_clocks tck] -to $sync_inputs
+
+# BIST status from the core enters a two-flop synchronizer in the TAP, with the same bound.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk*] -to $sync_inputs
+# A synchronizer input has no hold check, because it is sampled at any phase.
 set_false_path -hold -from [get_clocks clk*] -to $sync_inputs
 
 # TAP RESET

@@ -4,8 +4,7 @@ source flow/stlb/sdc/clocks.sdc
 
 # CASE ANALYSIS
 # Functional mode holds scan off.
-set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 # The BIST controller is idle in functional mode. Its flop drives QN, so QN = 1 is active_q = 0.
 set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical *u_mbist.active_q*] -filter "direction == output"]
 

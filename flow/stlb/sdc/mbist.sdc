@@ -4,8 +4,7 @@ source flow/stlb/sdc/clocks.sdc
 
 # CASE ANALYSIS
 # Memory BIST runs with scan off.
-set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 # The BIST controller owns the array. Its flop drives QN, so QN = 0 is active_q = 1.
 set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical *u_mbist.active_q*] -filter "direction == output"]
 

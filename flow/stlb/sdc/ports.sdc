@@ -37,6 +37,8 @@ set_output_delay {*}$tap_arrival -clock_fall -max 20000 [get_ports tap_tdo]
 set_output_delay {*}$tap_arrival -clock_fall -min 0 [get_ports tap_tdo]
 
 # RESET, AXI PHASE AND SCAN PORTS
+# The specification gives these ports no budget of their own, so they take the L1 ports'
+# share of the core cycle.
 set control_budget [expr {0.4 * $core_period}]
 set_input_delay {*}$core_arrival -max $control_budget [get_ports {rst_n clk_axi_en scan_mode scan_en scan_in*}]
 set_input_delay {*}$core_arrival -min 0 [get_ports {rst_n clk_axi_en scan_mode scan_en scan_in*}]

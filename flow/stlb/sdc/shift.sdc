@@ -5,8 +5,7 @@ source flow/stlb/sdc/clocks.sdc
 # CASE ANALYSIS
 # Scan shift. The test enable holds every clock gate open, the AXI gate too, so the AXI
 # registers see every clk edge and clk_axi is not defined.
-set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports {scan_mode scan_en}]
 
 source flow/stlb/sdc/electrical.sdc
 source flow/stlb/sdc/ports.sdc
