@@ -4,9 +4,9 @@ CHECK_THREADS ?= 4
 CHECK_BUILD := build/checks
 CHECK_MODELS := $(CHECK_BUILD)/models
 CHECK_CASES := tests/cases
-STLB_BUILD ?= build/stlb
+STLB_BUILD ?= $(or $(FLOW_BUILD),build/stlb)
 PYTHON ?= python3
-OPENROAD := openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
+CHECK_OPENROAD := openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
 
 # Kit views at TT, for cell models and power
 ASAP7 := $(FLOW_HOME)/platforms/asap7
@@ -105,10 +105,10 @@ check-xprop-bad: check-models
 SLVT_INPUT ?= $(STLB_BUILD)/6_final.odb
 
 check-slvt:
-	$(call run_check,slvt_share,CHECK_INPUT=$(SLVT_INPUT) $(OPENROAD) scripts/slvt_share.tcl)
+	$(call run_check,slvt_share,CHECK_INPUT=$(SLVT_INPUT) $(CHECK_OPENROAD) scripts/slvt_share.tcl)
 
 check-slvt-bad:
-	$(call expect_fail,slvt_share,CHECK_INPUT=$(CHECK_CASES)/slvt_heavy.v $(OPENROAD) scripts/slvt_share.tcl)
+	$(call expect_fail,slvt_share,CHECK_INPUT=$(CHECK_CASES)/slvt_heavy.v $(CHECK_OPENROAD) scripts/slvt_share.tcl)
 
 # IDLE POWER
 check-idle-power: check-models
@@ -122,7 +122,7 @@ check-idle-power-bad:
 
 # SCAN CHAINS ON THE DATABASE
 check-chains:
-	$(call run_check,check_chains,CHECK_INPUT=$(STLB_BUILD)/6_final.odb $(OPENROAD) scripts/check_chains.tcl)
+	$(call run_check,check_chains,CHECK_INPUT=$(STLB_BUILD)/6_final.odb $(CHECK_OPENROAD) scripts/check_chains.tcl)
 
 check-chains-bad:
-	$(call expect_fail,check_chains,CHECK_INPUT=$(CHECK_CASES)/chains_no_lockup.v $(OPENROAD) scripts/check_chains.tcl)
+	$(call expect_fail,check_chains,CHECK_INPUT=$(CHECK_CASES)/chains_no_lockup.v $(CHECK_OPENROAD) scripts/check_chains.tcl)

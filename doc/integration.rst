@@ -90,6 +90,6 @@ Test
 
 Scan uses 16 chains between ``scan_in[i]`` and ``scan_out[i]``, with
 ``scan_mode`` and ``scan_en``. The chain order, the inversion of each chain
-and the TAP instruction codes are in the test note written by the flow
-(``build/views/stlb_test_note.txt``). Memory BIST is started and read
+and the TAP instruction codes are in the *Arlberg-STLB test note*, which
+``make views`` writes beside the other views. Memory BIST is started and read
 through the TAP, as the interface note describes.

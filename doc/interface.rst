@@ -6,7 +6,7 @@ Arlberg-STLB (``stlb``) is the second-level TLB of one server core. It holds
 L1 TLBs, sends misses to the page-table walker, takes fills and invalidations
 from it, and is configured through a 32-bit AXI4-Lite slave. This note gives
 what is seen at the ports and registers, fully enough to build a testbench
-from. The plan (``doc/plan.rst``) gives the structure behind it.
+from. The note *Arlberg-STLB plan* gives the structure behind it.
 
 Every transfer port uses a valid/ready handshake: a transfer happens at a
 rising edge of its clock at which both valid and ready are high. A source
@@ -55,6 +55,42 @@ Clocks and resets
 ``clk_axi_en`` must be high in exactly one of every two ``clk`` cycles, so the
 AXI clock runs at 400 MHz with its rising edges on alternate ``clk`` edges.
 All AXI ports are sampled and driven on those edges.
+
+Budgets, drivers and loads
+--------------------------
+
+Every input is taken as driven by a ``BUFx2_ASAP7_75t_L`` and every output
+drives 4 fF. Budgets are the time outside the block, counted from the mean
+clock arrival at the block's registers, and hold in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside the block
+   * - ``l1_*``
+     - ``clk``
+     - 500 ps, inputs and outputs
+   * - ``ptw_*``
+     - ``clk``
+     - 625 ps, inputs and outputs
+   * - ``axi_*``
+     - ``clk_axi``
+     - 1,375 ps, inputs and outputs
+   * - ``tap_tms``, ``tap_tdi``, ``tap_tdo``
+     - ``tck``
+     - half a period; ``tap_tdo`` from the falling edge to the next one
+   * - ``rst_n``, ``clk_axi_en``, ``scan_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - ``clk``
+     - 500 ps (40% of the core cycle, as the L1 ports)
+   * - ``axi_aresetn`` to the AXI readies and valids
+     - none
+     - at most 3,375 ps through the block's gate
+   * - ``tap_trst_n``
+     - asynchronous
+     - bounded at 40 ns to the TAP flops
 
 Lookup port (L1 side)
 ---------------------
@@ -371,7 +407,8 @@ page, VMID and ASID or both global) is updated in place. Otherwise two chains
 grow from the roots: the occupant at a position in way ``w`` has its other
 position in way ``w`` XOR 1 at the hash of its own page number. A chain stops
 at an invalid or parity-failed entry, at a position already visited, or after
-``CANDIDATES``/2 levels (8 with the default ``CANDIDATES`` = 16). The victim
+``CANDIDATES``/2 levels (4 with ``CANDIDATES`` = 8, the value set after
+trial synthesis). The victim
 is the candidate with the largest age; an invalid entry ranks oldest, ties go
 to the shallower level and then to the lower way. The entries from the victim
 back to the root move one step along the chain, and the new entry takes the

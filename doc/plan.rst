@@ -140,6 +140,12 @@ synthesis. The talk's section "Z Associativity" gives the chance that a
 victim has an eviction priority below ``x`` as ``x`` to the power of the
 number of candidates. The table puts this next to the slot cost.
 
+We set CANDIDATES to 8 after the trial synthesis. The block came out well
+above the planned 50,000 instances at every setting, and 8 brings it nearest
+(72,016 cells against 78,533 at 16 in the same synthesis, see the run record
+*CANDIDATES from the cell count*). The cost is a younger victim: 17% of
+evictions fall in the youngest 80% of entries, against 2.8% at 16.
+
 ========== ====================== ====================== ========== ===========
 CANDIDATES victim in youngest 60% victim in youngest 80% read slots write slots
 ========== ====================== ====================== ========== ===========

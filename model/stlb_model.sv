@@ -4,7 +4,7 @@ package stlb_model_pkg;
   localparam int SETS = 256;
   localparam int TAGS = 16;
   localparam int IDS = 64;
-  localparam int CANDIDATES = 16;
+  localparam int CANDIDATES = 8;
   localparam int LEVELS = CANDIDATES / 2;
   localparam int COUNTERS = 8;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;

@@ -2,7 +2,7 @@
 module stlb
   import stlb_pkg::*;
 #(
-  parameter int CANDIDATES = 16
+  parameter int CANDIDATES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
