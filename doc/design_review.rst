@@ -98,7 +98,8 @@ cover column names the testbench runs and models that exercise the fix.
      - The core is sized from the routed cell area (1.15 times the
        netlist's), about 232 x 155 um, and the channels take the
        difference.
-     - not yet covered
+     - floorplan check ``make check-floorplan`` in CI on the placed
+       database (run record *First placement of the full block*)
    * - DR-10
      - About 2,500 register-block flops sat outside every root gate. At TT
        they were estimated at 2.4 mW with nothing pending, against an
@@ -107,7 +108,8 @@ cover column names the testbench runs and models that exercise the fix.
      - medium
      - The register block's core registers get a root gate of their own,
        opened by an AXI access or a counter event.
-     - not yet covered
+     - idle power script ``make check-idle-power``; 9.9% on the
+       synthesized netlist without parasitics, not yet on the final one
    * - DR-11
      - A walk read the old page-table entry. The invalidation for the page
        found no copy and was acked, then the old fill was accepted, matched
@@ -160,3 +162,13 @@ cover column names the testbench runs and models that exercise the fix.
        and the moves. A fill whose pair has both ways disabled is answered
        and not inserted.
      - bench run test=regs
+   * - DR-16
+     - Found by the message model. A lookup allocated tag 0 for page P and
+       the walker read the old entry. The invalidation of P was acked, a
+       core reset cleared the stale mark, and a new lookup of P allocated
+       tag 0 again. The old walk's fill then matched tag and key, and the
+       lookup got the translation removed before its acceptance.
+     - high
+     - The walker drops every walk in flight when ``rst_n`` is asserted and
+       sends no fill for it. The rule is in the interface note.
+     - Murphi message model

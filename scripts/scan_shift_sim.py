@@ -228,7 +228,7 @@ def main():
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     ports, instances, aliases = read_netlist(args.netlist, args.top)
-    for port in ("clk", "scan_mode", "scan_en", "scan_in", "scan_out"):
+    for port in ("clk", "scan_en", "scan_in", "scan_out"):
         if port not in ports:
             give_up(f"{args.top} has no port {port}")
     chains = ports["scan_in"][1]

@@ -438,11 +438,18 @@ module stlb_tb;
   bit          miss_was_held = 1'b0;
   bit          ack_was_held = 1'b0;
 
+  // TDO is judged only after the first falling edge of tck, the first edge at which the TAP's output flop can act.
+  bit tck_fell = 1'b0;
+  always @(negedge tap_tck) begin
+    tck_fell = 1'b1;
+  end
+
   always @(posedge clk) begin
     cycle++;
 
-    // Ports in reset
+    // Outputs are judged once reset has acted, because the first edge only clears the reset synchronizers.
     if (cycle > 2) begin
+      // Ports in reset
       if (!rst_n && (l1_req_ready || l1_rsp_valid || ptw_miss_valid || ptw_fill_ready || ptw_inv_ready
                      || ptw_ack_valid || axi_awready || axi_wready || axi_arready)) begin
         fail("a ready or valid output is high while rst_n is low");
@@ -455,130 +462,130 @@ module stlb_tb;
         fail($sformatf("a port opened %0d cycles after rst_n rose, before a 256-slot flush could end",
                        cycle - core_release_cycle));
       end
-      if (!tap_trst_n && tap_tdo) begin
+      if (!tap_trst_n && tck_fell && tap_tdo) begin
         fail("tap_tdo is high while tap_trst_n is low");
       end
-    end
-    if (cycle >= l1_closed_from && cycle <= l1_closed_to && l1_req_ready) begin
-      fail("l1_req_ready is high while the array belongs to a commit or BIST");
-    end
-    if (cycle >= walker_closed_from && cycle <= walker_closed_to && (ptw_fill_ready || ptw_inv_ready)) begin
-      fail("a walker port is open while the array belongs to the BIST");
-    end
+      if (cycle >= l1_closed_from && cycle <= l1_closed_to && l1_req_ready) begin
+        fail("l1_req_ready is high while the array belongs to a commit or BIST");
+      end
+      if (cycle >= walker_closed_from && cycle <= walker_closed_to && (ptw_fill_ready || ptw_inv_ready)) begin
+        fail("a walker port is open while the array belongs to the BIST");
+      end
 
-    // Held outputs keep valid and payload
-    if (rst_n && rsp_was_held && (!l1_rsp_valid
-        || rsp_held_payload != {l1_rsp_hit, l1_rsp_ppn, l1_rsp_attr, l1_rsp_size, l1_rsp_id, 4'h0})) begin
-      fail("the response changed while l1_rsp_ready was low");
-    end
-    if (rst_n && miss_was_held && (!ptw_miss_valid
-        || miss_held_payload != {ptw_miss_tag, ptw_miss_vpn, ptw_miss_asid, ptw_miss_vmid})) begin
-      fail("the miss changed while ptw_miss_ready was low");
-    end
-    if (rst_n && ack_was_held && !ptw_ack_valid) begin
-      fail("ptw_ack_valid fell before the ack was taken");
-    end
-    rsp_was_held = rst_n && l1_rsp_valid && !l1_rsp_ready;
-    rsp_held_payload = {l1_rsp_hit, l1_rsp_ppn, l1_rsp_attr, l1_rsp_size, l1_rsp_id, 4'h0};
-    miss_was_held = rst_n && ptw_miss_valid && !ptw_miss_ready;
-    miss_held_payload = {ptw_miss_tag, ptw_miss_vpn, ptw_miss_asid, ptw_miss_vmid};
-    ack_was_held = rst_n && ptw_ack_valid && !ptw_ack_ready;
+      // Held outputs keep valid and payload
+      if (rst_n && rsp_was_held && (!l1_rsp_valid
+          || rsp_held_payload != {l1_rsp_hit, l1_rsp_ppn, l1_rsp_attr, l1_rsp_size, l1_rsp_id, 4'h0})) begin
+        fail("the response changed while l1_rsp_ready was low");
+      end
+      if (rst_n && miss_was_held && (!ptw_miss_valid
+          || miss_held_payload != {ptw_miss_tag, ptw_miss_vpn, ptw_miss_asid, ptw_miss_vmid})) begin
+        fail("the miss changed while ptw_miss_ready was low");
+      end
+      if (rst_n && ack_was_held && !ptw_ack_valid) begin
+        fail("ptw_ack_valid fell before the ack was taken");
+      end
+      rsp_was_held = rst_n && l1_rsp_valid && !l1_rsp_ready;
+      rsp_held_payload = {l1_rsp_hit, l1_rsp_ppn, l1_rsp_attr, l1_rsp_size, l1_rsp_id, 4'h0};
+      miss_was_held = rst_n && ptw_miss_valid && !ptw_miss_ready;
+      miss_held_payload = {ptw_miss_tag, ptw_miss_vpn, ptw_miss_asid, ptw_miss_vmid};
+      ack_was_held = rst_n && ptw_ack_valid && !ptw_ack_ready;
 
-    // Lookup accepted
-    if (l1_req_valid && l1_req_ready) begin
-      page_key_t key;
-      expect_t outcome;
-      key = make_key(l1_req_vmid, l1_req_asid, l1_req_vpn);
-      if (model.requests[l1_req_id].busy) begin
-        fail($sformatf("request ID %0d accepted while its earlier request is unanswered", l1_req_id));
+      // Lookup accepted
+      if (l1_req_valid && l1_req_ready) begin
+        page_key_t key;
+        expect_t outcome;
+        key = make_key(l1_req_vmid, l1_req_asid, l1_req_vpn);
+        if (model.requests[l1_req_id].busy) begin
+          fail($sformatf("request ID %0d accepted while its earlier request is unanswered", l1_req_id));
+        end
+        outcome = model.accept_lookup(int'(l1_req_id), key, cycle, stall_total, strict_mode);
+        predicted[int'(outcome)]++;
+        if (trace) begin
+          $display("%0d accept id %0d page %h asid %h vmid %h %s", cycle, l1_req_id, key.vpn, key.asid, key.vmid,
+                   outcome.name());
+        end
+        requested[key] = key;
+        accepted_total++;
+        measure_accept();
+        l1_fired = 1'b1;
       end
-      outcome = model.accept_lookup(int'(l1_req_id), key, cycle, stall_total, strict_mode);
-      predicted[int'(outcome)]++;
-      if (trace) begin
-        $display("%0d accept id %0d page %h asid %h vmid %h %s", cycle, l1_req_id, key.vpn, key.asid, key.vmid,
-                 outcome.name());
-      end
-      requested[key] = key;
-      accepted_total++;
-      measure_accept();
-      l1_fired = 1'b1;
-    end
 
-    // Response taken
-    if (l1_rsp_valid && l1_rsp_ready) begin
-      check_response();
-    end
-    if (l1_rsp_valid && !l1_rsp_ready) begin
-      stall_total++;
-    end
+      // Response taken
+      if (l1_rsp_valid && l1_rsp_ready) begin
+        check_response();
+      end
+      if (l1_rsp_valid && !l1_rsp_ready) begin
+        stall_total++;
+      end
 
-    // Walk request
-    if (ptw_miss_valid && ptw_miss_ready) begin
-      page_key_t key;
-      string problem;
-      key = make_key(ptw_miss_vmid, ptw_miss_asid, ptw_miss_vpn);
-      if (!requested.exists(key)) begin
-        fail($sformatf("miss for page %h asid %h vmid %h, which no request asked for", key.vpn, key.asid,
-                       key.vmid));
+      // Walk request
+      if (ptw_miss_valid && ptw_miss_ready) begin
+        page_key_t key;
+        string problem;
+        key = make_key(ptw_miss_vmid, ptw_miss_asid, ptw_miss_vpn);
+        if (!requested.exists(key)) begin
+          fail($sformatf("miss for page %h asid %h vmid %h, which no request asked for", key.vpn, key.asid,
+                         key.vmid));
+        end
+        if (trace) begin
+          $display("%0d miss tag %0d page %h asid %h vmid %h", cycle, ptw_miss_tag, key.vpn, key.asid, key.vmid);
+        end
+        problem = model.accept_miss(int'(ptw_miss_tag), key, cycle);
+        if (problem != "") begin
+          fail(problem);
+        end
+        walk_count[key] = walk_count.exists(key) ? walk_count[key] + 1 : 1;
+        misses_seen++;
+        walker_accept(int'(ptw_miss_tag), key);
       end
-      if (trace) begin
-        $display("%0d miss tag %0d page %h asid %h vmid %h", cycle, ptw_miss_tag, key.vpn, key.asid, key.vmid);
-      end
-      problem = model.accept_miss(int'(ptw_miss_tag), key, cycle);
-      if (problem != "") begin
-        fail(problem);
-      end
-      walk_count[key] = walk_count.exists(key) ? walk_count[key] + 1 : 1;
-      misses_seen++;
-      walker_accept(int'(ptw_miss_tag), key);
-    end
 
-    // Fill taken, before an invalidation at the same edge
-    if (ptw_fill_valid && ptw_fill_ready) begin
-      page_key_t key;
-      translation_t data;
-      fill_class_t kind;
-      key = make_key(ptw_fill_vmid, ptw_fill_asid, ptw_fill_vpn);
-      data.fault = ptw_fill_fault;
-      data.size = ptw_fill_size;
-      data.global_page = ptw_fill_global;
-      data.ppn = ptw_fill_ppn;
-      data.attr = ptw_fill_attr;
-      kind = model.accept_fill(int'(ptw_fill_tag), key, data, cycle);
-      if (trace) begin
-        $display("%0d fill tag %0d page %h asid %h vmid %h size %0d fault %0d %s", cycle, ptw_fill_tag, key.vpn,
-                 key.asid, key.vmid, data.size, data.fault, kind.name());
+      // Fill taken, before an invalidation at the same edge
+      if (ptw_fill_valid && ptw_fill_ready) begin
+        page_key_t key;
+        translation_t data;
+        fill_class_t kind;
+        key = make_key(ptw_fill_vmid, ptw_fill_asid, ptw_fill_vpn);
+        data.fault = ptw_fill_fault;
+        data.size = ptw_fill_size;
+        data.global_page = ptw_fill_global;
+        data.ppn = ptw_fill_ppn;
+        data.attr = ptw_fill_attr;
+        kind = model.accept_fill(int'(ptw_fill_tag), key, data, cycle);
+        if (trace) begin
+          $display("%0d fill tag %0d page %h asid %h vmid %h size %0d fault %0d %s", cycle, ptw_fill_tag, key.vpn,
+                   key.asid, key.vmid, data.size, data.fault, kind.name());
+        end
+        if (kind == FILL_BAD) begin
+          fills_bad_seen++;
+        end
+        fill_fired = 1'b1;
       end
-      if (kind == FILL_BAD) begin
-        fills_bad_seen++;
-      end
-      fill_fired = 1'b1;
-    end
 
-    // Ack, then invalidation accepted
-    if (ptw_ack_valid && !inv_outstanding) begin
-      fail("ptw_ack_valid is high with no invalidation outstanding");
-    end
-    if (inv_outstanding && ptw_inv_ready) begin
-      fail("ptw_inv_ready is high before the ack of the last invalidation was taken");
-    end
-    if (ptw_ack_valid && ptw_ack_ready) begin
-      pages.invalidation_acked(inv_number, cycle);
-      inv_outstanding = 1'b0;
-      model.invalidation_open = 1'b0;
-      model.settle_until = (model.settle_until > cycle + 4) ? model.settle_until : cycle + 4;
-      acks_seen++;
-      last_ack_cycle = cycle;
-    end
-    if (ptw_inv_valid && ptw_inv_ready) begin
-      inv_number++;
-      inv_outstanding = 1'b1;
-      inv_accepted_cycle = cycle;
-      pages.invalidation_accepted(inv_number, int'(ptw_inv_kind), ptw_inv_vpn, ptw_inv_asid, ptw_inv_vmid, cycle);
-      model.accept_invalidation(cycle);
-      void'(model.invalidate(int'(ptw_inv_kind), ptw_inv_vpn, ptw_inv_asid, ptw_inv_vmid));
-      model.invalidation_open = 1'b1;
-      inv_fired = 1'b1;
+      // Ack, then invalidation accepted
+      if (ptw_ack_valid && !inv_outstanding) begin
+        fail("ptw_ack_valid is high with no invalidation outstanding");
+      end
+      if (inv_outstanding && ptw_inv_ready) begin
+        fail("ptw_inv_ready is high before the ack of the last invalidation was taken");
+      end
+      if (ptw_ack_valid && ptw_ack_ready) begin
+        pages.invalidation_acked(inv_number, cycle);
+        inv_outstanding = 1'b0;
+        model.invalidation_open = 1'b0;
+        model.settle_until = (model.settle_until > cycle + 4) ? model.settle_until : cycle + 4;
+        acks_seen++;
+        last_ack_cycle = cycle;
+      end
+      if (ptw_inv_valid && ptw_inv_ready) begin
+        inv_number++;
+        inv_outstanding = 1'b1;
+        inv_accepted_cycle = cycle;
+        pages.invalidation_accepted(inv_number, int'(ptw_inv_kind), ptw_inv_vpn, ptw_inv_asid, ptw_inv_vmid, cycle);
+        model.accept_invalidation(cycle);
+        void'(model.invalidate(int'(ptw_inv_kind), ptw_inv_vpn, ptw_inv_asid, ptw_inv_vmid));
+        model.invalidation_open = 1'b1;
+        inv_fired = 1'b1;
+      end
     end
   end
 

@@ -129,7 +129,8 @@ proc detach_macro_clocks {master pin} {
     return $detached
 }
 
-# Each pin goes to the leaf below its old net whose driver is nearest to it.
+# Each pin goes to the leaf below its old net with a sink nearest to it, so the added wire
+# stays short.
 proc attach_macro_clocks {detached} {
     foreach item $detached {
         lassign $item iterm root
@@ -137,19 +138,21 @@ proc attach_macro_clocks {detached} {
         set best ""
         set best_distance 0
         foreach leaf [clock_leaves $root] {
-            set driver [net_driver $leaf]
-            lassign [[$driver getInst] getLocation] leaf_x leaf_y
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $leaf
-                set best_distance $distance
+            foreach sink [$leaf getITerms] {
+                if {![$sink isInputSignal]} continue
+                lassign [$sink getAvgXY] found sink_x sink_y
+                set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
             }
         }
         if {$best eq ""} {
             error "clock: no register leaf below [$root getName]"
         }
         $iterm connect $best
-        utl::report [format "clock: %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] \
+        utl::report [format "clock: %s on %s, %.1f um from its nearest sink" [[$iterm getInst] getName] [$best getName] \
             [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
     }
 }
