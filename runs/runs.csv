@@ -5,3 +5,4 @@ place_first,detailed placement,-0.464,-1.379,0.004,0.099,,21958,"three AXI readi
 place_grown,detailed placement,-0.494,-4.196,0.002,,,21919,"grown RTL; walker outputs and the L1 valid path -37 to -60 ps besides the AXI readies"
 place_repair,detailed placement,-0.011,-0.012,-0.012,0.099,,23993,"repair_timing added and the AXI reset retimed in the RTL; worst path 27 cells deep in u_relocate"
 candidates,synthesis,,,,,,,"CANDIDATES 8: 72,016 cells, 16: 78,533 cells (plain script); default set to 8"
+place_candidates8,detailed placement,0.000,0.000,-0.001,,,22939,"CANDIDATES 8: 88,698 synthesized cells, 94,474 placed instances, SLVT 3.2%"

@@ -417,7 +417,12 @@ module stlb_tb;
         fail($sformatf("invalidation kind %0d not accepted", kind));
       end
     end
+    // Scramble the payload once it is taken, since the block must hold its own copy of the kind and key
     ptw_inv_valid = 1'b0;
+    ptw_inv_kind = 3'($urandom);
+    ptw_inv_vpn = random_vpn();
+    ptw_inv_asid = 16'($urandom);
+    ptw_inv_vmid = 8'($urandom);
     inv_fired = 1'b0;
     if (wait_ack) begin
       waited = 0;
@@ -437,6 +442,10 @@ module stlb_tb;
   logic [63:0] miss_held_payload;
   bit          miss_was_held = 1'b0;
   bit          ack_was_held = 1'b0;
+  bit          bvalid_was_held = 1'b0;
+  logic [1:0]  bresp_held;
+  bit          rvalid_was_held = 1'b0;
+  logic [33:0] read_held_payload;
 
   // TDO is judged only after the first falling edge of tck, the first edge at which the TAP's output flop can act.
   bit tck_fell = 1'b0;
@@ -483,6 +492,20 @@ module stlb_tb;
       end
       if (rst_n && ack_was_held && !ptw_ack_valid) begin
         fail("ptw_ack_valid fell before the ack was taken");
+      end
+      if (clk_axi_en && rst_n && axi_aresetn && bvalid_was_held
+          && (!axi_bvalid || axi_bresp != bresp_held)) begin
+        fail("axi_bvalid fell or axi_bresp changed while axi_bready was low");
+      end
+      if (clk_axi_en && rst_n && axi_aresetn && rvalid_was_held
+          && (!axi_rvalid || {axi_rresp, axi_rdata} != read_held_payload)) begin
+        fail("axi_rvalid fell or the read data changed while axi_rready was low");
+      end
+      if (clk_axi_en) begin
+        bvalid_was_held = rst_n && axi_aresetn && axi_bvalid && !axi_bready;
+        bresp_held = axi_bresp;
+        rvalid_was_held = rst_n && axi_aresetn && axi_rvalid && !axi_rready;
+        read_held_payload = {axi_rresp, axi_rdata};
       end
       rsp_was_held = rst_n && l1_rsp_valid && !l1_rsp_ready;
       rsp_held_payload = {l1_rsp_hit, l1_rsp_ppn, l1_rsp_attr, l1_rsp_size, l1_rsp_id, 4'h0};
@@ -1217,6 +1240,8 @@ module stlb_tb;
       "full": test_full();
       "merge": test_merge_stream();
       "mbist": test_mbist();
+      "ways": test_ways();
+      "ports": test_ports();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

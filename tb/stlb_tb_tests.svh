@@ -1180,3 +1180,260 @@
     end
     check_register(REG_STATUS);
   endtask
+
+  // MATCH FIELDS IN EVERY WAY
+  task automatic map_fault(page_key_t key, int size);
+    void'(pages.map(key.vmid, key.asid, key.vpn & ~size_mask(size), size, 1'b0, 1'b1, cycle));
+  endtask
+
+  // Places a page of the given size in the given way, with a blocker in the lower way of the pair when needed
+  task automatic place(int way, int size, output page_key_t key);
+    page_key_t blocker;
+    probe_result_t where;
+    key = mapped_page(8'($urandom), 16'($urandom), way / 2, size);
+    if (way % 2 == 1) begin
+      blocker = colliding(key, size, 8'(1 << (way - 1)), 0);
+      void'(pages.map(blocker.vmid, blocker.asid, blocker.vpn & ~size_mask(size), size, 1'b0, 1'b0, cycle));
+      single(blocker);
+    end
+    single(key);
+    where = model.probe(key, 1'b0);
+    if (!where.hit || where.way != way) begin
+      fail($sformatf("page %h of size %0d was meant for way %0d but the model has it in way %0d (hit %0d)",
+                     key.vpn, size, way, where.way, where.hit));
+    end
+  endtask
+
+  task automatic test_ways();
+    page_key_t target;
+    page_key_t other;
+    page_key_t va1;
+    page_key_t va2;
+    page_key_t va3;
+    page_key_t group [$];
+    logic [35:0] base;
+    logic [31:0] multi_before;
+    logic [31:0] multi_after;
+
+    strict_mode = 1'b1;
+    write_register(REG_EPOCH, 32'h0);
+
+    // Keys that differ from a present entry in one VMID or ASID bit, or in the page, must miss
+    for (int way = 0; way < WAYS; way++) begin
+      invalidate(4, 36'h0, 16'h0, 8'h0);
+      for (int size = 0; size < 4; size++) begin
+        place(way, size, target);
+        group.delete();
+        group.push_back(target);
+        group.push_back(make_key(target.vmid, target.asid, target.vpn ^ 36'($urandom_range(int'(size_mask(size))))));
+        for (int b = 0; b < 8; b++) begin
+          other = make_key(target.vmid ^ 8'(1 << b), target.asid, target.vpn);
+          map_fault(other, size);
+          group.push_back(other);
+        end
+        for (int b = 0; b < 16; b++) begin
+          other = make_key(target.vmid, target.asid ^ 16'(1 << b), target.vpn);
+          map_fault(other, size);
+          group.push_back(other);
+        end
+        other = colliding(target, size, 8'(1 << way), 0);
+        map_fault(other, size);
+        group.push_back(other);
+        group.push_back(target);
+        lookup_all(group);
+      end
+      check_counters();
+    end
+
+    // A second fill of a present page with a new PPN updates the copy in place
+    invalidate(4, 36'h0, 16'h0, 8'h0);
+    walker_auto = 1'b0;
+    base = vpn_in_pair(2, 2, random_vpn());
+    void'(pages.map(8'd21, 16'd5, base, 2, 1'b0, 1'b0, cycle));
+    va1 = make_key(8'd21, 16'd5, base | 36'd17);
+    va2 = make_key(8'd21, 16'd5, base | 36'd260);
+    va3 = make_key(8'd21, 16'd5, base | 36'd511);
+    send(va1);
+    wait_walks(1);
+    void'(pages.map(8'd21, 16'd5, base, 2, 1'b0, 1'b0, cycle));
+    send(va2);
+    wait_walks(2);
+    void'(release_fill(walker_held[0].tag));
+    idle(60);
+    release_all_fills();
+    walker_auto = 1'b1;
+    wait_settled();
+    read_register(REG_COUNTER_BASE + 12'(4 * CNT_MULTI_HITS), multi_before);
+    group = {va1, va2, va3, va1, va2, va3};
+    lookup_all(group);
+    read_register(REG_COUNTER_BASE + 12'(4 * CNT_MULTI_HITS), multi_after);
+    if (multi_after != multi_before) begin
+      fail($sformatf("lookups of a page filled twice counted %0d multi-hits", multi_after - multi_before));
+    end
+
+    // Misses held at the walker port, with a repeat of the first page
+    miss_hold = 1'b1;
+    group.delete();
+    for (int k = 0; k < 4; k++) begin
+      group.push_back(new_page(8'd22, 16'(k)));
+    end
+    send(group[0]);
+    send(group[1]);
+    send(group[0]);
+    send(group[2]);
+    send(group[1]);
+    send(group[3]);
+    idle(80);
+    miss_hold = 1'b0;
+    wait_settled();
+    foreach (group[k]) begin
+      expect_walks(group[k], 1);
+    end
+    lookup_all(group);
+  endtask
+
+  // TAP PAUSE STATES AND AXI HANDSHAKES
+  // Shifts a data register in two parts, with a stay in Pause-DR between them
+  task automatic tap_data_paused(int length, int split, int pause_cycles, logic [63:0] data_in,
+                                 output logic [63:0] data_out);
+    bit tdo;
+    tap_idle();
+    data_out = '0;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int b = 0; b < split; b++) begin
+      tap_step(b == split - 1, data_in[b], tdo);
+      data_out[b] = tdo;
+    end
+    repeat (pause_cycles + 1) begin
+      tap_step(1'b0, 1'b0, tdo);
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    if (tap_state != SHIFT_DR) begin
+      fail($sformatf("TAP model in %s instead of Shift-DR after Exit2-DR", tap_state.name()));
+    end
+    for (int b = split; b < length; b++) begin
+      tap_step(b == length - 1, data_in[b], tdo);
+      data_out[b] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_instruction_paused(logic [3:0] code);
+    bit tdo;
+    tap_idle();
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, code[0], tdo);
+    tap_step(1'b1, code[1], tdo);
+    repeat (3) begin
+      tap_step(1'b0, 1'b0, tdo);
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, code[2], tdo);
+    tap_step(1'b1, code[3], tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic test_ports();
+    page_key_t set [$];
+    logic [3:0] captured;
+    logic [63:0] data_out;
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [1:0] read_response;
+    bit read_finished;
+
+    strict_mode = 1'b1;
+    write_register(REG_EPOCH, 32'h0);
+
+    // IDCODE and BYPASS read through Pause-DR, instructions loaded through Pause-IR
+    tap_data_paused(32, 13, 4, 64'h0, data_out);
+    if (data_out[31:0] != IDCODE) begin
+      fail($sformatf("IDCODE read through Pause-DR gives %h", data_out[31:0]));
+    end
+    tap_instruction_paused(IR_BYPASS);
+    tap_data_paused(8, 3, 2, 64'h96, data_out);
+    if (data_out[7:0] != 8'h2C) begin
+      fail($sformatf("BYPASS through Pause-DR shifts out %h", data_out[7:0]));
+    end
+    tap_instruction_paused(IR_IDCODE);
+    check_idcode();
+    tap_instruction(IR_BYPASS, captured);
+    tap_instruction_paused(IR_IDCODE);
+    tap_data_paused(32, 30, 1, 64'h0, data_out);
+    if (data_out[31:0] != IDCODE) begin
+      fail($sformatf("IDCODE after an instruction through Pause-IR gives %h", data_out[31:0]));
+    end
+
+    // Write and read responses held by bready and rready low
+    axi_bready = 1'b0;
+    fork
+      write_register(REG_EPOCH, 32'h5);
+      begin
+        idle(40);
+        axi_bready = 1'b1;
+      end
+    join
+    axi_rready = 1'b0;
+    fork
+      check_register(REG_EPOCH);
+      begin
+        idle(40);
+        axi_rready = 1'b1;
+      end
+    join
+    write_register(REG_EPOCH, 32'h0);
+
+    // AXI read accepted just before a core reset is answered SLVERR after the flush
+    for (int k = 0; k < 8; k++) begin
+      set.push_back(new_page(8'd3, 16'(k)));
+    end
+    lookup_all(set);
+    read_finished = 1'b0;
+    fork
+      begin
+        axi_read(REG_ID, data, read_response);
+        read_finished = 1'b1;
+      end
+    join_none
+    do begin
+      @(posedge clk);
+    end while (!(clk_axi_en && axi_arvalid && axi_arready));
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    model.reset();
+    requested.delete();
+    l1_queue.delete();
+    walker_due.delete();
+    walker_held.delete();
+    inv_outstanding = 1'b0;
+    idle(6);
+    if (read_finished) begin
+      fail("AXI read was answered while rst_n was low");
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_release_cycle = cycle;
+    wait_ready(3000);
+    while (!read_finished) begin
+      @(negedge clk);
+      if (cycle > core_release_cycle + 4000) begin
+        fail("an AXI read interrupted by the core reset was never answered");
+      end
+    end
+    if (read_response != 2'b10) begin
+      fail($sformatf("AXI read interrupted by the core reset answered %b, not SLVERR", read_response));
+    end
+    write_register(REG_EPOCH, 32'h0);
+    check_register(REG_ID);
+    lookup_all(set);
+    lookup_all(set);
+  endtask
