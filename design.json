@@ -73,7 +73,9 @@
       "+test=walker",
       "+test=full",
       "+test=merge",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=ways",
+      "+test=ports"
     ]
   },
   "spec": "doc/interface.rst",

@@ -615,6 +615,22 @@ package stlb_model_pkg;
       if (kind > 4) begin
         kind = 4;
       end
+
+      // The probe of kinds 0 and 1 writes a parity-failed entry invalid where it reads one, without counting it
+      if (kind < 2) begin
+        for (int w = 0; w < WAYS; w++) begin
+          int index;
+          if (!ways_active[w]) begin
+            continue;
+          end
+          index = index_for(w, size_in_pair(w / 2, vpn), vpn);
+          if (array[w][index].valid && !parity_ok(array[w][index])) begin
+            array[w][index].valid = 1'b0;
+            refreshed[w][index] = 1'b0;
+          end
+        end
+      end
+
       for (int w = 0; w < WAYS; w++) begin
         for (int s = 0; s < SETS; s++) begin
           entry_t e;

@@ -24,6 +24,26 @@ sdc = ["flow/stlb/sdc/capture.sdc"]
 name = "mbist"
 sdc = ["flow/stlb/sdc/mbist.sdc"]
 
+# PORTS
+# Every input is driven by a BUFx2 and every output drives 4 fF, as the interface note states.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# The reset, AXI phase and scan ports take 40% of the core cycle, as the L1 ports.
+[[timing.port]]
+name = ["rst_n", "clk_axi_en", "scan_*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["rst_n", "clk_axi_en", "scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"

@@ -1187,20 +1187,22 @@
   endtask
 
   // Places a page of the given size in the given way, with a blocker in the lower way of the pair when needed
-  task automatic place(int way, int size, output page_key_t key);
+  task automatic place(int way, int size, output page_key_t key, input logic [1:0] inject = 2'b00);
     page_key_t blocker;
-    probe_result_t where;
+    entry_t held;
     key = mapped_page(8'($urandom), 16'($urandom), way / 2, size);
     if (way % 2 == 1) begin
       blocker = colliding(key, size, 8'(1 << (way - 1)), 0);
       void'(pages.map(blocker.vmid, blocker.asid, blocker.vpn & ~size_mask(size), size, 1'b0, 1'b0, cycle));
       single(blocker);
     end
+    if (inject != 2'b00) begin
+      write_register(REG_PARITY_INJECT, 32'(inject));
+    end
     single(key);
-    where = model.probe(key, 1'b0);
-    if (!where.hit || where.way != way) begin
-      fail($sformatf("page %h of size %0d was meant for way %0d but the model has it in way %0d (hit %0d)",
-                     key.vpn, size, way, where.way, where.hit));
+    held = model.array[way][model.index_for(way, size, key.vpn)];
+    if (!held.valid || held.vpn != (key.vpn & ~size_mask(size)) || held.vmid != key.vmid || held.asid != key.asid) begin
+      fail($sformatf("page %h of size %0d did not land in way %0d in the model", key.vpn, size, way));
     end
   endtask
 
@@ -1242,6 +1244,20 @@
         group.push_back(target);
         lookup_all(group);
       end
+      check_counters();
+    end
+
+    // A parity-failed entry read by an invalidation probe is written invalid, so the next lookup counts nothing
+    for (int way = 0; way < WAYS; way++) begin
+      invalidate(4, 36'h0, 16'h0, 8'h0);
+      place(way, way % 3, target, 2'(1 + way % 3));
+      if (way % 2 == 0) begin
+        invalidate(0, target.vpn, target.asid, target.vmid);
+      end else begin
+        invalidate(1, target.vpn, 16'h0, target.vmid);
+      end
+      single(target);
+      single(target);
       check_counters();
     end
 

@@ -1,5 +1,6 @@
 set backend_corners {ss ff}
 set clock_wire_layer M5                          ;# 19 ohm/um against the kit's clock estimate of 51
+set macro_clock_buffer BUFx8_ASAP7_75t_L
 
 proc corner_libs {corner} {
     set libs {}
@@ -151,9 +152,20 @@ proc attach_macro_clocks {detached} {
         if {$best eq ""} {
             error "clock: no register leaf below [$root getName]"
         }
-        $iterm connect $best
-        utl::report [format "clock: %s on %s, %.1f um from its nearest sink" [[$iterm getInst] getName] [$best getName] \
-            [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+
+        # A buffer of its own at the pin keeps the leaf's load and the pin's slew low.
+        set block [ord::get_db_block]
+        set macro [$iterm getInst]
+        set name macro_clock_[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] macro_clock_*]]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::macro_clock_buffer] $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $best
+        set net [odb::dbNet_create $block $name]
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        utl::report [format "clock: %s behind %s on %s, %.1f um from its nearest sink" [$macro getName] $name [$best getName] \
+            [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
     }
 }
 

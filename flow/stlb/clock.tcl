@@ -31,16 +31,27 @@ utl::report "clock: [llength $root_gates] root gates placed at the clk pin"
 detailed_placement
 
 # CLOCK TREE
-# The builder takes the root gates for macros and delays them to the register tree's
-# insertion, which put 18 delay buffers ahead of every gate and its whole branch. The gated
-# branches start at the root anyway, so that balancing is switched off.
 set detached [detach_macro_clocks $macro_master clk]
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
-    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -delay_buffer_derate 0
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+report_cts
+
+# The builder's latency balancing puts a chain of delay buffers ahead of the root gates. It
+# brought the AXI gate to 634 ps against 104 ps without, and the branches below the gates
+# then arrived up to 450 ps after the ungated registers, so the chains are removed.
+set delay_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} {
+        lappend delay_buffers [$inst getName]
+    }
+}
+if {[llength $delay_buffers]} {
+    remove_buffers {*}$delay_buffers
+}
+utl::report "clock: [llength $delay_buffers] delay buffers removed"
 attach_macro_clocks $detached
 detailed_placement
-report_cts
 
 # PORT BUDGETS
 # The constraints are read again now that the tree exists, so the port delays count from
