@@ -7,6 +7,13 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from checklib import Check  # noqa: E402
+
+check = Check("idle_power")
+give_up = check.give_up
+run = check.run
+
 LIMIT_PCT = 15.0
 SCOPE = "idle_power_trace/bench/dut"
 WINDOWS = {"load": ("load_start_ns", "load_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
@@ -35,20 +42,6 @@ module idle_power_trace;
   end
 endmodule
 """
-
-
-def give_up(message):
-    print(f"idle_power: ERROR {message}")
-    sys.exit(2)
-
-
-def run(command, log, env=None):
-    with open(log, "w") as out:
-        result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, env=env)
-    if result.returncode != 0:
-        tail = Path(log).read_text().splitlines()[-15:]
-        give_up(f"{Path(command[0]).name} failed, see {log}:\n" + "\n".join(tail))
-    return Path(log).read_text()
 
 
 # WORKLOAD ON THE NETLIST

@@ -6,6 +6,13 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from checklib import Check  # noqa: E402
+
+check = Check("scan_shift_sim")
+give_up = check.give_up
+run = check.run
+
 SHIFT_PERIOD_NS = 10.0
 FLUSH_MARGIN = 64                                   # cycles shifted past the longest chain
 SEED = 7
@@ -18,19 +25,6 @@ PASS_CELLS = {                                      # cells a chain may pass thr
     "DLL": ("D", "Q", False),
     "DHL": ("D", "Q", False),
 }
-
-
-def give_up(message):
-    print(f"scan_shift_sim: ERROR {message}")
-    sys.exit(2)
-
-
-def run(command, log):
-    with open(log, "w") as out:
-        result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT)
-    if result.returncode != 0:
-        tail = Path(log).read_text().splitlines()[-15:]
-        give_up(f"{command[0]} failed, see {log}:\n" + "\n".join(tail))
 
 
 # NETLIST

@@ -6,6 +6,13 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from checklib import Check  # noqa: E402
+
+check = Check("xprop_sim")
+give_up = check.give_up
+run = check.run
+
 CYCLE_NS = 1.25
 TCK_HALF_NS = 20.0
 SEED = 20511
@@ -15,19 +22,6 @@ RESETS = ["rst_n", "axi_aresetn", "tap_trst_n"]
 HELD_LOW = {"scan_mode", "scan_en", "scan_in"}
 CONTROL = re.compile(r"(valid|ready|^tap_tdo|^axi_bresp|^axi_rresp)$")
 VALID_ODDS = {"ptw_inv_valid": 64}                  # one cycle in N; other valids one in 4
-
-
-def give_up(message):
-    print(f"xprop_sim: ERROR {message}")
-    sys.exit(2)
-
-
-def run(command, log):
-    with open(log, "w") as out:
-        result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT)
-    if result.returncode != 0:
-        tail = Path(log).read_text().splitlines()[-15:]
-        give_up(f"{command[0]} failed, see {log}:\n" + "\n".join(tail))
 
 
 def top_ports(verilog, top):

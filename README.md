@@ -10,27 +10,33 @@ register block and a power grid up to M9 under 50 um bumps.
 
 ![placed layout](runs/stlb_place.png)
 
-**Status: not signed off.** The trial netlist is placed on the designed floorplan. The back
-end (clock tree, routing, GDS) and the whole sign-off run are open work; see "Open" below.
+**Status: not signed off.** The RTL, testbench and protocol models are complete and the block is
+placed on the designed floorplan with setup met at SS. Scan chains are stitched and the clock
+tree is built on an earlier placement; routing, GDS and the whole sign-off run are open work.
 
 ## Targets and results
 
-Figures come from the runs named, at commit FIGURES_COMMIT unless a row says otherwise.
+Figures are from the runs named. Bench figures are from the RTL at the commit that last changed
+this table; layout figures name their run record in `runs/`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sustained lookups per cycle, one fill per 128 lookups | at least 0.8 | 0.945 | bench run `test=workload` (RTL) |
-| hit latency | at most 6 cycles | 6 | every bench run (RTL) |
-| core clock, SS | 1.25 ns | placed WNS -0.464 ns, +0.028 ns without the AXI reset paths | runs/place_first.rst |
-| cells | about 50,000 placed | 78,686 synthesized | runs/synth_first.rst |
-| utilization | 52% | see runs/runs.csv | runs/place_first.rst |
-| SLVT share | at most 35% | 3.4% at placement | runs/place_first.rst |
+| sustained lookups per cycle, one fill per 128 lookups | at least 0.8 | 0.944 | bench run `test=workload` on the RTL |
+| hit latency | at most 6 core cycles | 6 | every bench run on the RTL |
+| core clock 800 MHz, SS, mode func | slack at least 0 | +0.000 ns at placement, ideal clocks | runs/place_candidates8.rst |
+| replacement candidates | 16 planned, 8 to 24 accepted | 8, nearest to 50,000 instances | runs/candidates.rst |
+| placed instances | about 50,000 | 94,474 (88,698 synthesized) | runs/place_candidates8.rst |
+| utilization, 3:2 outline | 52% | 48% placed (52% planned with 1.15 growth); core 272.8 x 182.0 um | runs/place_candidates8.rst |
+| SLVT share | at most 35% | 3.2% | runs/place_candidates8.rst |
 | macros | eight 256x128 SRAMs | 11,236 um2 | floorplan |
-| idle power | at most 15% of full load | not measured yet | |
-| static IR drop | at most 3% at 1.25 x workload power | not measured yet | |
-| scan | 16 chains within 1% | stitched, not yet checked on the final netlist | |
+| scan | 16 chains within 1%, lockup latches at crossings | 16 chains of 830 to 831 flops, 7 lockup latches (16-candidate placement) | runs/scan_first.rst |
+| clock tree, setup and hold | met in every mode, hold at FF | WNS -0.368 ns, hold -0.384 ns after the first tree (16-candidate placement, func) | build log, no record yet |
+| idle power | at most 15% of full load | 9.9%, preliminary: synthesized netlist, no parasitics | `make check-idle-power` |
+| static IR drop | at most 3% at 1.25 x workload power | not measured | |
 | memory BIST | passes on the final netlist | passes on the RTL (bench run `test=mbist`) | |
-| all modes closed, setup and hold | func, shift, capture, mbist | not run yet | |
+| modes func, shift, capture, mbist | closed for setup and hold | constraints pass early sign-off in all four; not timed after routing | `signoff run --early` |
+| protocol models | no error, under 5 minutes each | both pass (1.07 M and 2.62 M states) | `make model`, doc/models.rst |
+| mutants | 85% of 30 and 70% of 20 caught | 23 of 30 and 15 of 20 | `signoff run --only mutants` |
 
 ## Layout of the repository
 
@@ -63,6 +69,17 @@ is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Open
 
-Open items stand in `signoff/pending`. The main ones at this commit are listed below.
+Open items of the sign-off configuration stand in `signoff/pending`. At this commit:
 
-- OPEN_ITEMS
+- Clock tree, routing, antenna repair, fill and GDS of the eight-candidate placement are not
+  run; the back-end scripts (`flow/stlb/{scan,clock,route,final,eco}.tcl`) have run through the
+  clock tree only, on the earlier 16-candidate placement.
+- The whole `signoff run` (timing in every mode with parasitics, power, IR drop, DRC, LVS,
+  gate-level simulation, equivalence) has not been run.
+- Mutants: 23 of 30 general mutants are caught against a bar of 26; the survivors are in the
+  refresh queue, the present-copy check, the TAP's Pause-DR path, one VMID bit and the parity
+  kill of single ways. Coverage is not yet in CI.
+- The block is larger than planned (94,474 placed instances against about 50,000), mainly
+  because the register block holds staged and active hash keys (4,608 flops).
+- Hand-off views, the LEF and Liberty models and the test note are written by `make views`,
+  which has not been run.
