@@ -13,16 +13,16 @@ Views
 ``make views`` writes the hand-off views from the final database into
 ``build/views/``.
 
-============== ==================================================================
-file           contents
-============== ==================================================================
-``stlb.gds``   layout, streamed from the final database with the kit's layer map
-``stlb.lef``   abstract: outline, pins on M4 to M7, obstructions up to M9
-``stlb_*.lib`` timing models at SS, TT and FF, one corner per session
-``stlb.v``     final netlist with scan chains
-``stlb.sdc``   the functional-mode constraints
-``stlb_*.spef`` parasitics at the slow and fast corners
-============== ==================================================================
+================ ==================================================================
+file             contents
+================ ==================================================================
+``stlb.gds``     layout, streamed from the final database with the kit's layer map
+``stlb.lef``     abstract: outline, pins on M4 to M7, obstructions up to M9
+``stlb_*.lib``   timing models at SS, TT and FF, one corner per session
+``stlb.v``       final netlist with scan chains
+``stlb.sdc``     the functional-mode constraints
+``stlb_*.spef``  parasitics at the slow and fast corners
+================ ==================================================================
 
 The Liberty models are written from constraints without a driving cell on
 the clock port, so their arcs do not include the port driver.
@@ -76,14 +76,14 @@ Timing budgets
 Port budgets hold in every mode and count from the mean clock arrival at the
 block's registers.
 
-============== ========= ==========================
-ports          clock     outside the block
-============== ========= ==========================
-``l1_*``       ``clk``   500 ps, inputs and outputs
-``ptw_*``      ``clk``   625 ps, inputs and outputs
-``axi_*``      ``clk_axi`` 1,375 ps
-``tap_*``      ``tck``   half a period
-============== ========= ==========================
+============== ============= ==============================
+ports          clock         outside the block
+============== ============= ==============================
+``l1_*``       ``clk``       500 ps, inputs and outputs
+``ptw_*``      ``clk``       625 ps, inputs and outputs
+``axi_*``      ``clk_axi``   1,375 ps, inputs and outputs
+``tap_*``      ``tck``       half a period
+============== ============= ==============================
 
 Test
 ----

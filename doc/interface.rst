@@ -464,8 +464,10 @@ Entry format
 A lookup matches an entry when it is valid, its size is the size that the
 entry's pair holds for the lookup's VA, its VPN equals the lookup's VPN with
 the bits below that size cleared, its VMID is equal, and its ASID is equal or
-it is global. An entry with a parity error never matches: it is written
-invalid and counted. When several ways match, the smallest page size wins
+it is global. An entry with a parity error never matches: a lookup that
+reads it writes it invalid and counts it in ``parity_errors``. An
+invalidation read that finds it writes it invalid without counting it, and
+the relocation engine ranks it as an invalid candidate. When several ways match, the smallest page size wins
 and the ``multi_hits`` counter counts the lookup.
 
 AXI4-Lite ports

@@ -6,3 +6,7 @@ place_grown,detailed placement,-0.494,-4.196,0.002,,,21919,"grown RTL; walker ou
 place_repair,detailed placement,-0.011,-0.012,-0.012,0.099,,23993,"repair_timing added and the AXI reset retimed in the RTL; worst path 27 cells deep in u_relocate"
 candidates,synthesis,,,,,,,"CANDIDATES 8: 72,016 cells, 16: 78,533 cells (plain script); default set to 8"
 place_candidates8,detailed placement,0.000,0.000,-0.001,,,22939,"CANDIDATES 8: 88,698 synthesized cells, 94,474 placed instances, SLVT 3.2%"
+scan_first,scan,-3.705,-3706.637,-0.005,,,,"CANDIDATES 8: 11,939 flops in 16 chains of 746 to 747, 7 lockup latches; slack before repair with the BIST state free; cell area 11,471 um2"
+cts_scan_mode,clock tree,,,,,,,"CANDIDATES 16; stopped after 30 min in repair_timing: with scan_mode free, rst_n reached every flop's reset (5,572 endpoints, -602 ps)"
+cts_balancing,clock tree,-0.368,-72.483,-0.384,,,,"CANDIDATES 16; the builder's delay chains put the AXI gate at 634 ps and hold at -452 ps before repair"
+cts_first,clock tree,0.000,0.000,-0.018,,,,"CANDIDATES 8; delay chains removed, SRAM clocks buffered at the pin; 154 hold buffers; cell area 12,024 um2"

@@ -1190,20 +1190,24 @@
   task automatic place(int way, int size, output page_key_t key, input logic [1:0] inject = 2'b00);
     page_key_t blocker;
     entry_t held;
-    key = mapped_page(8'($urandom), 16'($urandom), way / 2, size);
-    if (way % 2 == 1) begin
-      blocker = colliding(key, size, 8'(1 << (way - 1)), 0);
-      void'(pages.map(blocker.vmid, blocker.asid, blocker.vpn & ~size_mask(size), size, 1'b0, 1'b0, cycle));
-      single(blocker);
+    // Another random page is tried when an older entry takes a root
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      key = mapped_page(8'($urandom), 16'($urandom), way / 2, size);
+      if (way % 2 == 1) begin
+        blocker = colliding(key, size, 8'(1 << (way - 1)), 0);
+        void'(pages.map(blocker.vmid, blocker.asid, blocker.vpn & ~size_mask(size), size, 1'b0, 1'b0, cycle));
+        single(blocker);
+      end
+      if (inject != 2'b00) begin
+        write_register(REG_PARITY_INJECT, 32'(inject));
+      end
+      single(key);
+      held = model.array[way][model.index_for(way, size, key.vpn)];
+      if (held.valid && held.vpn == (key.vpn & ~size_mask(size)) && held.vmid == key.vmid && held.asid == key.asid) begin
+        return;
+      end
     end
-    if (inject != 2'b00) begin
-      write_register(REG_PARITY_INJECT, 32'(inject));
-    end
-    single(key);
-    held = model.array[way][model.index_for(way, size, key.vpn)];
-    if (!held.valid || held.vpn != (key.vpn & ~size_mask(size)) || held.vmid != key.vmid || held.asid != key.asid) begin
-      fail($sformatf("page %h of size %0d did not land in way %0d in the model", key.vpn, size, way));
-    end
+    fail($sformatf("no page of size %0d landed in way %0d in eight attempts", size, way));
   endtask
 
   task automatic test_ways();
@@ -1243,6 +1247,13 @@
         group.push_back(other);
         group.push_back(target);
         lookup_all(group);
+
+        // Probes by VA, first of another page at the same index, then of the page itself
+        other = colliding(target, size, 8'(1 << way), 1);
+        invalidate(1, other.vpn, 16'h0, target.vmid);
+        single(target);
+        invalidate(0, target.vpn ^ 36'($urandom_range(int'(size_mask(size)))), target.asid, target.vmid);
+        single(target);
       end
       check_counters();
     end

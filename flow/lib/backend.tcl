@@ -64,31 +64,38 @@ proc net_driver {net} {
     return NULL
 }
 
-# Standard-cell area without macros, taps and fill, as sign-off counts it.
-proc placed_cell_area {} {
+# Standard-cell area without macros, taps and fill, as sign-off counts it, and the design
+# area with macros and taps, as placement reports it.
+proc stage_areas {} {
     set block [ord::get_db_block]
     set units [expr {double([$block getDbUnitsPerMicron])}]
-    set area 0.0
+    set cells 0.0
+    set design 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
-        set area [expr {$area + [$master getWidth] * [$master getHeight] / $units / $units}]
+        if {[$master getType] eq "CORE_SPACER"} continue
+        set area [expr {[$master getWidth] * [$master getHeight] / $units / $units}]
+        set design [expr {$design + $area}]
+        if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+            set cells [expr {$cells + $area}]
+        }
     }
-    return $area
+    return [list $cells $design]
 }
 
 # STAGE FIGURES
-# One line per stage in reports/figures.csv, in the column order of runs/runs.csv.
+# One line per stage in reports/figures.csv, in the column order of runs/runs.csv up to the
+# area, then the cell area and the instance count.
 proc report_stage {stage {overflow -} {drc -}} {
     set reports $::build_dir/reports
     file mkdir $reports
     set wns [expr {[sta::worst_slack_cmd max] * 1e9}]
     set tns [expr {[sta::total_negative_slack_cmd max] * 1e9}]
     set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
-    set area [placed_cell_area]
+    lassign [stage_areas] cell_area design_area
     set instances [llength [[ord::get_db_block] getInsts]]
-    utl::report [format "%s: wns %.3f ns, tns %.3f ns, hold %.3f ns, overflow %s, drc %s, cell area %.1f um2, instances %d" \
-        $stage $wns $tns $hold $overflow $drc $area $instances]
+    utl::report [format "%s: wns %.3f ns, tns %.3f ns, hold %.3f ns, overflow %s, drc %s, cell area %.1f um2, design area %.1f um2, instances %d" \
+        $stage $wns $tns $hold $overflow $drc $cell_area $design_area $instances]
 
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
         -fields {slew cap input_pins fanout} -digits 3 > $reports/$stage.setup.paths
@@ -97,7 +104,7 @@ proc report_stage {stage {overflow -} {drc -}} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical
 
     set channel [open $reports/figures.csv a]
-    puts $channel [format "%s,%.3f,%.3f,%.3f,%s,%s,%.1f,%d" $stage $wns $tns $hold $overflow $drc $area $instances]
+    puts $channel [format "%s,%.3f,%.3f,%.3f,%s,%s,%.0f,%.1f,%d" $stage $wns $tns $hold $overflow $drc $design_area $cell_area $instances]
     close $channel
 }
 
@@ -252,4 +259,29 @@ proc instance_masters {} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
     return $masters
+}
+
+# PORT HOLD
+# Hold repair leaves paths from an input port straight to an output port. Each such output
+# gets plain buffers in front of its port buffer, enough for the slack and margin at the
+# given delay per buffer. Margin and step are in ps.
+proc pad_port_hold {margin step cell} {
+    set padded 0
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+        set pin [$path_end pin]
+        if {![sta::is_top_level_port $pin]} continue
+        set port_net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+        set driver [net_driver $port_net]
+        if {$driver eq "NULL"} continue
+        set load [get_full_name [$driver getInst]]/A
+        set count [expr {int(ceil(($margin - [$path_end slack] * 1e12) / $step))}]
+        lassign [[$driver getInst] getLocation] x y
+        set units [[ord::get_db_block] getDbUnitsPerMicron]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $load] -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+        }
+        utl::report [format "eco: %d buffers ahead of %s at %.1f ps" $count [get_full_name $pin] [expr {[$path_end slack] * 1e12}]]
+        incr padded $count
+    }
+    return $padded
 }

@@ -65,7 +65,7 @@ report_stage 5_cts_tree
 # REPAIR
 # Setup and hold with both corners loaded. The stock repair after the tree is skipped
 # because it would run before the budgets above.
-set hold_margin 0.02
+set hold_margin 20                               ;# ps, the kit's time unit
 repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20

@@ -21,13 +21,14 @@ if {$wns >= 0 && $hold >= 0} {
     report_stage 6_eco 0
     return
 }
-set hold_margin 0.01
+set hold_margin 10                               ;# ps, the kit's time unit
 set pins_before [net_pins]
 set masters_before [instance_masters]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+pad_port_hold $hold_margin 10 BUFx2_ASAP7_75t_L
 legalize_edits $masters_before
 clear_changed_wires $pins_before
 global_route -end_incremental

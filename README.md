@@ -12,7 +12,7 @@ register block and a power grid up to M9 under 50 um bumps.
 
 **Status: not signed off.** The RTL, testbench and protocol models are complete and the block is
 placed on the designed floorplan with setup met at SS. Scan chains are stitched and the clock
-tree is built on an earlier placement; routing, GDS and the whole sign-off run are open work.
+tree is built; routing, GDS and the whole sign-off run are open work.
 
 ## Targets and results
 
@@ -30,13 +30,13 @@ this table; layout figures name their run record in `runs/`.
 | SLVT share | at most 35% | 3.2% | runs/place_candidates8.rst |
 | macros | eight 256x128 SRAMs | 11,236 um2 | floorplan |
 | scan | 16 chains within 1%, lockup latches at crossings | 16 chains of 830 to 831 flops, 7 lockup latches (16-candidate placement) | runs/scan_first.rst |
-| clock tree, setup and hold | met in every mode, hold at FF | WNS -0.368 ns, hold -0.384 ns after the first tree (16-candidate placement, func) | build log, no record yet |
+| clock tree, setup and hold | met in every mode, hold at FF | func after the tree and repair: WNS 0.000 ns, hold -0.018 ns | runs/cts_first.rst |
 | idle power | at most 15% of full load | 9.9%, preliminary: synthesized netlist, no parasitics | `make check-idle-power` |
 | static IR drop | at most 3% at 1.25 x workload power | not measured | |
 | memory BIST | passes on the final netlist | passes on the RTL (bench run `test=mbist`) | |
 | modes func, shift, capture, mbist | closed for setup and hold | constraints pass early sign-off in all four; not timed after routing | `signoff run --early` |
 | protocol models | no error, under 5 minutes each | both pass (1.07 M and 2.62 M states) | `make model`, doc/models.rst |
-| mutants | 85% of 30 and 70% of 20 caught | 23 of 30 and 15 of 20 | `signoff run --only mutants` |
+| mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 18 of 20 | `signoff run --only mutants`, doc/verification.rst |
 
 ## Layout of the repository
 
@@ -71,14 +71,13 @@ is read from `$FLOW_HOME/platforms/asap7`.
 
 Open items of the sign-off configuration stand in `signoff/pending`. At this commit:
 
-- Clock tree, routing, antenna repair, fill and GDS of the eight-candidate placement are not
-  run; the back-end scripts (`flow/stlb/{scan,clock,route,final,eco}.tcl`) have run through the
-  clock tree only, on the earlier 16-candidate placement.
+- Routing, antenna repair, fill and GDS are not run to completion; the back-end scripts
+  (`flow/stlb/{scan,clock,route,final,eco}.tcl`) have run through the clock tree (functional
+  mode only timed so far).
 - The whole `signoff run` (timing in every mode with parasitics, power, IR drop, DRC, LVS,
   gate-level simulation, equivalence) has not been run.
-- Mutants: 23 of 30 general mutants are caught against a bar of 26; the survivors are in the
-  refresh queue, the present-copy check, the TAP's Pause-DR path, one VMID bit and the parity
-  kill of single ways. Coverage is not yet in CI.
+- Coverage (90% of lines and branches) is not yet measured in CI; four general and two control
+  mutants survive (doc/verification.rst).
 - The block is larger than planned (94,474 placed instances against about 50,000), mainly
   because the register block holds staged and active hash keys (4,608 flops).
 - Hand-off views, the LEF and Liberty models and the test note are written by `make views`,
