@@ -16,8 +16,9 @@ tree is built; routing, GDS and the whole sign-off run are open work.
 
 ## Targets and results
 
-Figures are from the runs named. Bench figures are from the RTL at the commit that last changed
-this table; layout figures name their run record in `runs/`.
+Figures are from the runs named. Bench and mutant figures come from the RTL and bench of commit
+7c4172c; layout figures come from the run records in `runs/`, all on the RTL with CANDIDATES = 8
+except where a row says otherwise.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
