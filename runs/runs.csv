@@ -10,3 +10,4 @@ scan_first,scan,-3.705,-3706.637,-0.005,,,,"CANDIDATES 8: 11,939 flops in 16 cha
 cts_scan_mode,clock tree,,,,,,,"CANDIDATES 16; stopped after 30 min in repair_timing: with scan_mode free, rst_n reached every flop's reset (5,572 endpoints, -602 ps)"
 cts_balancing,clock tree,-0.368,-72.483,-0.384,,,,"CANDIDATES 16; the builder's delay chains put the AXI gate at 634 ps and hold at -452 ps before repair"
 cts_first,clock tree,0.000,0.000,-0.018,,,,"CANDIDATES 8; delay chains removed, SRAM clocks buffered at the pin; 154 hold buffers; cell area 12,024 um2"
+grt_first,global route,-0.000,-0.000,-0.025,0,,23512,"CANDIDATES 8; no overflow on M1 to M7; detailed route started, not finished"

@@ -63,8 +63,7 @@ estimate_parasitics -placement
 report_stage 5_cts_tree
 
 # REPAIR
-# Setup and hold with both corners loaded. The stock repair after the tree is skipped
-# because it would run before the budgets above.
+# Both corners are loaded, so setup is repaired at SS and hold at FF in the same pass.
 set hold_margin 20                               ;# ps, the kit's time unit
 repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100

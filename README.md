@@ -12,7 +12,8 @@ register block and a power grid up to M9 under 50 um bumps.
 
 **Status: not signed off.** The RTL, testbench and protocol models are complete and the block is
 placed on the designed floorplan with setup met at SS. Scan chains are stitched and the clock
-tree is built; routing, GDS and the whole sign-off run are open work.
+tree is built and globally routed without overflow; detailed routing, GDS and the whole sign-off
+run are open work.
 
 ## Targets and results
 
@@ -32,6 +33,7 @@ except where a row says otherwise.
 | macros | eight 256x128 SRAMs | 11,236 um2 | floorplan |
 | scan | 16 chains within 1%, lockup latches at crossings | 16 chains of 830 to 831 flops, 7 lockup latches (16-candidate placement) | runs/scan_first.rst |
 | clock tree, setup and hold | met in every mode, hold at FF | func after the tree and repair: WNS 0.000 ns, hold -0.018 ns | runs/cts_first.rst |
+| routing on M1 to M7 | no overflow, clean detailed route | global route: overflow 0, WNS -0.000 ns, hold -0.025 ns at SS; detailed route not finished | runs/grt_first.rst |
 | idle power | at most 15% of full load | 9.9%, preliminary: synthesized netlist, no parasitics | `make check-idle-power` |
 | static IR drop | at most 3% at 1.25 x workload power | not measured | |
 | memory BIST | passes on the final netlist | passes on the RTL (bench run `test=mbist`) | |
@@ -72,9 +74,9 @@ is read from `$FLOW_HOME/platforms/asap7`.
 
 Open items of the sign-off configuration stand in `signoff/pending`. At this commit:
 
-- Routing, antenna repair, fill and GDS are not run to completion; the back-end scripts
-  (`flow/stlb/{scan,clock,route,final,eco}.tcl`) have run through the clock tree (functional
-  mode only timed so far).
+- Detailed routing, antenna repair, fill and GDS are not run to completion; the back-end scripts
+  (`flow/stlb/{scan,clock,route,final,eco}.tcl`) have run through global routing, timed in
+  functional mode only so far.
 - The whole `signoff run` (timing in every mode with parasitics, power, IR drop, DRC, LVS,
   gate-level simulation, equivalence) has not been run.
 - Coverage (90% of lines and branches) is not yet measured in CI; four general and two control
