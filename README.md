@@ -72,7 +72,9 @@ is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Open
 
-Open items of the sign-off configuration stand in `signoff/pending`. At this commit:
+`signoff/pending` is empty: every check run so far (lock, design, bench and mutants, and the
+early checks of the placed database) passes. The whole sign-off run has not been made, so its
+misses are not known yet. Open work at this commit:
 
 - Detailed routing, antenna repair, fill and GDS are not run to completion; the back-end scripts
   (`flow/stlb/{scan,clock,route,final,eco}.tcl`) have run through global routing, timed in
