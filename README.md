@@ -3,7 +3,7 @@
 Arlberg-STLB (`stlb`) is the skewed-associative second-level TLB of a server CPU core. It
 holds 2,048 translations of 4 KB, 64 KB, 2 MB and 1 GB pages in eight ways of 256 entries,
 one `fakeram_256x128` SRAM per way. Each way indexes with its own H3 hash, and a fill
-relocates occupants along their alternate positions to choose the oldest of up to 16
+relocates occupants along their alternate positions to choose the oldest of up to 8
 candidates. The block is implemented flat in ASAP7 at 800 MHz (SS, 0.63 V, 100 C), with
 full scan in 16 chains, March C- memory BIST through an IEEE 1149.1 TAP, a 32-bit AXI4-Lite
 register block and a power grid up to M9 under 50 um bumps.
