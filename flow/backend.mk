@@ -89,7 +89,11 @@ $(VIEWS_DIR)/stlb.v: $(FLOW_BUILD)/6_final.v
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/stlb_test_note.rst $(VIEWS_DIR)/scan_chains.txt: $(FLOW_BUILD)/6_final.odb
+# The final stage writes the chain order and the test note again from the final database.
+$(VIEWS_DIR)/stlb_test_note.rst: $(FLOW_BUILD)/6_final.odb
 	@mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_BUILD)/test_note.rst $(VIEWS_DIR)/stlb_test_note.rst
-	cp $(FLOW_BUILD)/scan_chains.txt $(VIEWS_DIR)/scan_chains.txt
+	cp $(FLOW_BUILD)/test_note.rst $@
+
+$(VIEWS_DIR)/scan_chains.txt: $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_BUILD)/scan_chains.txt $@

@@ -15,7 +15,7 @@ ended without overflow in 2.5 minutes::
     Total          5953883       1398205           23.48%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 982964 um
 
-Timing with global-route parasitics at SS in mode ``func``, before and after the stage's
+Timing with global-route parasitics in mode ``func``, before and after the stage's
 repair (which added 24 buffers and resized 6 cells)::
 
     6_grt: wns -0.078 ns, tns -1.246 ns, hold -0.019 ns, overflow 0, ... instances 98253
@@ -40,7 +40,7 @@ repair (which added 24 buffers and resized 6 cells)::
      - 98,253
      - 98,407
 
-The hold figure is at SS; hold at FF and in the other modes was not read at this stage. The
-detailed route of this database was started and did not finish in the session: after 21
-minutes its first iteration stood at 60% with 14,374 violations and 28.8 GB of memory. No DRC
-count, GDS, IR drop or sign-off figure exists yet.
+Setup is at SS. The hold figure is the worst over both loaded corners, which was FF on every
+hold path read; the other modes were not read at this stage. The detailed route of this
+database is recorded in *First detailed route*. No DRC count, GDS, IR drop or sign-off figure
+exists yet.

@@ -11,3 +11,4 @@ cts_scan_mode,clock tree,,,,,,,"CANDIDATES 16; stopped after 30 min in repair_ti
 cts_balancing,clock tree,-0.368,-72.483,-0.384,,,,"CANDIDATES 16; the builder's delay chains put the AXI gate at 634 ps and hold at -452 ps before repair"
 cts_first,clock tree,0.000,0.000,-0.018,,,,"CANDIDATES 8; delay chains removed, SRAM clocks buffered at the pin; 154 hold buffers; cell area 12,024 um2"
 grt_first,global route,-0.000,-0.000,-0.025,0,,23512,"CANDIDATES 8; no overflow on M1 to M7; detailed route started, not finished"
+route_first,detailed route,,,,0,34093,,"CANDIDATES 8; stopped in the second iteration: the first took 44 min and ended with 34,093 markers, most of them M2 end-of-line rules"

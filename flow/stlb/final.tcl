@@ -16,8 +16,8 @@ global_connect
 check_placement -verbose
 
 # SCAN CHAINS
-# Repair may have put buffers on the chains but must not have changed their order. The chain
-# file and the test note are written again, since a buffer could have changed a polarity.
+# Repair may have put buffers or inverters on the chains but must not have changed their
+# order. The chain file and the test note are written again for the polarities.
 set stitched [chain_order $build_dir/scan_chains.txt]
 set traces [check_scan_chains $scan_chains $scan_enable_port $scan_exclude]
 write_scan_chains $build_dir/scan_chains.txt $traces flow/stlb/final.tcl

@@ -32,8 +32,8 @@ except where a row says otherwise.
 | SLVT share | at most 35% | 3.2% | runs/place_candidates8.rst |
 | macros | eight 256x128 SRAMs | 11,236 um2 | floorplan |
 | scan | 16 chains within 1%, lockup latches at crossings | 16 chains of 830 to 831 flops, 7 lockup latches (16-candidate placement) | runs/scan_first.rst |
-| clock tree, setup and hold | met in every mode, hold at FF | func after the tree and repair: WNS 0.000 ns, hold -0.018 ns | runs/cts_first.rst |
-| routing on M1 to M7 | no overflow, clean detailed route | global route: overflow 0, WNS -0.000 ns, hold -0.025 ns at SS; detailed route not finished | runs/grt_first.rst |
+| clock tree, setup and hold | met in every mode, hold at FF | func after the tree and repair: WNS 0.000 ns (SS), hold -0.018 ns (FF) | runs/cts_first.rst |
+| routing on M1 to M7 | no overflow, clean detailed route | global route: overflow 0, WNS -0.000 ns (SS), hold -0.025 ns (FF); detailed route stopped after its first pass with 34,093 markers, mostly M2 end-of-line | runs/grt_first.rst, runs/route_first.rst |
 | idle power | at most 15% of full load | 9.9%, preliminary: synthesized netlist, no parasitics | `make check-idle-power` |
 | static IR drop | at most 3% at 1.25 x workload power | not measured | |
 | memory BIST | passes on the final netlist | passes on the RTL (bench run `test=mbist`) | |
