@@ -4,16 +4,18 @@ KIT_DIR = $(FLOW_HOME)/platforms/asap7
 BACKEND_SETUP = $(FLOW_SETUP) flow/lib/backend.tcl $(SDC_FILES)
 SCAN_INPUTS = $(BACKEND_SETUP) flow/lib/stitch.tcl flow/stlb/scan.tcl
 CTS_INPUTS = $(BACKEND_SETUP) flow/stlb/clock.tcl
-ROUTE_INPUTS = $(BACKEND_SETUP) flow/stlb/route.tcl
-ECO_INPUTS = $(BACKEND_SETUP) flow/stlb/eco.tcl
-FINAL_INPUTS = $(BACKEND_SETUP) flow/lib/stitch.tcl flow/stlb/final.tcl
+GRT_INPUTS = $(BACKEND_SETUP) flow/stlb/grt.tcl
+ROUTE_INPUTS = $(BACKEND_SETUP) flow/lib/parasitics.tcl flow/stlb/route.tcl
+ECO_INPUTS = $(BACKEND_SETUP) flow/lib/eco.tcl flow/lib/parasitics.tcl flow/stlb/eco.tcl
+FINAL_INPUTS = $(BACKEND_SETUP) flow/lib/stitch.tcl flow/lib/parasitics.tcl flow/stlb/final.tcl
 GDS_INPUTS = flow/lib/stream_gds.py flow/lib/layout_image.py
 VIEWS_INPUTS = $(BACKEND_SETUP) flow/lib/views.tcl
 
-.PHONY: scan cts route eco final views
+.PHONY: scan cts grt route eco final views
 
 scan: $(FLOW_BUILD)/4_scan.odb
 cts: $(FLOW_BUILD)/5_cts.odb
+grt: $(FLOW_BUILD)/6_grt.odb
 route: $(FLOW_BUILD)/6_route.odb
 eco: $(FLOW_BUILD)/6_eco.odb
 final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/stlb_route.png
@@ -22,6 +24,7 @@ views: $(addprefix $(VIEWS_DIR)/,stlb.gds stlb.lef stlb_ss.lib stlb_tt.lib stlb_
 
 $(FLOW_BUILD)/scan.inputs: INPUTS = $(SCAN_INPUTS)
 $(FLOW_BUILD)/cts.inputs: INPUTS = $(CTS_INPUTS)
+$(FLOW_BUILD)/grt.inputs: INPUTS = $(GRT_INPUTS)
 $(FLOW_BUILD)/route.inputs: INPUTS = $(ROUTE_INPUTS)
 $(FLOW_BUILD)/eco.inputs: INPUTS = $(ECO_INPUTS)
 $(FLOW_BUILD)/final.inputs: INPUTS = $(FINAL_INPUTS)
@@ -41,7 +44,10 @@ $(FLOW_BUILD)/4_scan.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/scan.inputs
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_scan.odb $(FLOW_BUILD)/cts.inputs
 	$(call run_stage,flow/stlb/clock.tcl,5_cts)
 
-$(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/5_cts.odb $(FLOW_BUILD)/route.inputs
+$(FLOW_BUILD)/6_grt.odb: $(FLOW_BUILD)/5_cts.odb $(FLOW_BUILD)/grt.inputs
+	$(call run_stage,flow/stlb/grt.tcl,6_grt)
+
+$(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_grt.odb $(FLOW_BUILD)/route.inputs
 	$(call run_stage,flow/stlb/route.tcl,6_route)
 
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_route.odb $(FLOW_BUILD)/eco.inputs

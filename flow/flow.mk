@@ -8,7 +8,9 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 export RTL_FILES
 
 FLOW_SETUP = flow/stlb/setup.tcl flow/lib/flow.tcl
-SDC_FILES = $(wildcard flow/stlb/sdc/*.sdc)
+# The flow reads the functional constraints, which source the shared files. The test modes'
+# files are read only by the checks.
+SDC_FILES = $(filter-out $(foreach mode,shift capture mbist,flow/stlb/sdc/$(mode).sdc),$(wildcard flow/stlb/sdc/*.sdc))
 SYNTH_INPUTS = design.json $(RTL_FILES) flow/stlb/setup.tcl flow/lib/synth.tcl
 FLOORPLAN_INPUTS = $(FLOW_SETUP) flow/lib/scan.tcl flow/stlb/floorplan.tcl flow/stlb/pdn.tcl
 PLACE_INPUTS = $(FLOW_SETUP) flow/stlb/place.tcl $(SDC_FILES)

@@ -55,6 +55,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are stitched into 16 chains after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock or root gate branch to another, placed by the stitching after global placement"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
@@ -72,3 +77,14 @@ reason = "core reset, asserted asynchronously and released through stlb_reset_sy
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# Bumps stand on a 50 um array from (25, 25) um, VDD and VSS alternating along both axes. Each
+# feeds the M9 strap of its own net under it, at the bump's centre row.
+sources.VDD = [
+    ["M9", 28.2, 25.0], ["M9", 28.2, 125.0], ["M9", 78.2, 75.0], ["M9", 78.2, 175.0], ["M9", 128.2, 25.0],
+    ["M9", 128.2, 125.0], ["M9", 178.2, 75.0], ["M9", 178.2, 175.0], ["M9", 228.2, 25.0], ["M9", 228.2, 125.0],
+]
+sources.VSS = [
+    ["M9", 20.2, 75.0], ["M9", 20.2, 175.0], ["M9", 70.2, 25.0], ["M9", 70.2, 125.0], ["M9", 120.2, 75.0],
+    ["M9", 120.2, 175.0], ["M9", 170.2, 25.0], ["M9", 170.2, 125.0], ["M9", 220.2, 75.0], ["M9", 220.2, 175.0],
+]

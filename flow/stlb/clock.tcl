@@ -53,10 +53,86 @@ utl::report "clock: [llength $delay_buffers] delay buffers removed"
 attach_macro_clocks $detached
 detailed_placement
 
-# PORT BUDGETS
-# The constraints are read again now that the tree exists, so the port delays count from
-# the registers' mean clock arrival.
+# PORT REGISTER ARRIVAL
+# Port budgets count from the mean clock arrival over all registers, and the port registers,
+# which hang on ungated branches near the root, came up to 100 ps ahead of it. Each group of
+# port registers on one leaf that is still early gets a clock buffer ahead of its clock pins,
+# one level a pass.
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set data_inputs {}
+foreach port [get_ports * -filter "direction == input"] {
+    if {![sta::is_clock_src [sta::get_port_pin $port]]} {
+        lappend data_inputs $port
+    }
+}
+set port_registers [get_fanin -to [all_outputs] -startpoints_only -only_cells]
+foreach path_end [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend port_registers [[$path_end pin] instance]
+}
+set port_clock_pins {}
+foreach inst $port_registers {
+    if {[string match ICG* [[$inst cell] name]]} continue
+    set pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {[llength $pin] && [lsearch -exact $port_clock_pins $pin] < 0} {
+        lappend port_clock_pins $pin
+    }
+}
+
+set early_limit 30                              ;# ps, against the specification's 62.5 ps
+set port_buffer BUFx4_ASAP7_75t_L
+set port_buffers 0
+foreach pass {1 2 3 4} {
+    sta::worst_slack_cmd max
+    set means {}
+    set early {}
+    foreach pin $port_clock_pins {
+        set clock [lindex [get_property $pin clocks] 0]
+        if {$clock eq ""} continue
+        set name [get_name $clock]
+        if {![dict exists $means $name]} {
+            dict set means $name [mean_clock_arrival $name ss]
+        }
+        set vertex [lindex [$pin vertices] 0]
+        if {[string match {*DFFL*} [[[$pin instance] cell] name]]} {
+            set edge_time [expr {[get_property $clock period] / 2.0}]
+            set arrival [[sta::vertex_worst_arrival_path_rf $vertex fall max] arrival]
+        } else {
+            set edge_time 0.0
+            set arrival [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]
+        }
+        set offset [expr {$arrival * 1e12 - $edge_time - [dict get $means $name]}]
+        if {$offset < -$early_limit} {
+            set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+            dict lappend early [[$iterm getNet] getName] $iterm
+        }
+    }
+    utl::report "clock: pass $pass, [dict size $early] leaves with early port registers"
+    if {![dict size $early]} break
+    # insert_buffer crashes while naming the buffer here, so the buffer is made in the database.
+    dict for {net iterms} $early {
+        set name port_clock_[incr port_buffers]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] $name]
+        $buffer setLocation {*}[[[lindex $iterms 0] getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect [$block findNet $net]
+        set out [odb::dbNet_create $block $name]
+        $out setSigType CLOCK
+        [$buffer findITerm Y] connect $out
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $out
+        }
+    }
+    estimate_parasitics -placement
+}
+detailed_placement
+
+# PORT BUDGETS
+# The constraints are read again now that the port registers have moved, so the port delays
+# count from the registers' new mean clock arrival.
 read_flow_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -64,7 +140,7 @@ report_stage 5_cts_tree
 
 # REPAIR
 # Both corners are loaded, so setup is repaired at SS and hold at FF in the same pass.
-set hold_margin 20                               ;# ps, the kit's time unit
+set hold_margin 10                               ;# ps, the kit's time unit
 repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20

@@ -1,14 +1,15 @@
 source flow/stlb/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/backend.tcl
+source flow/lib/eco.tcl
+source flow/lib/parasitics.tcl
 load_backend $build_dir/6_route.odb
 apply_dont_use
 set reports $build_dir/reports
 file mkdir $reports
-set rules $platform_dir/rcx_patterns.rules
 
 # ROUTED TIMING
-extract_parasitics -ext_model_file $rules
+read_routed_parasitics $build_dir/6_eco_start.spef
 report_stage 6_eco_start 0
 set wns [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
@@ -37,8 +38,8 @@ check_placement -verbose
 # DETAILED ROUTE
 set drc_report $reports/6_eco_drc.rpt
 file delete -force $drc_report
-detailed_route -output_drc $drc_report -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter 30 -verbose 1
 set violations [count_route_violations $drc_report]
 save_stage 6_eco
-extract_parasitics -ext_model_file $rules
+read_routed_parasitics $build_dir/6_eco.spef
 report_stage 6_eco 0 $violations

@@ -2,6 +2,7 @@ source flow/stlb/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/backend.tcl
 source flow/lib/stitch.tcl
+source flow/lib/parasitics.tcl
 load_backend $build_dir/6_eco.odb
 
 # FILL
@@ -32,12 +33,7 @@ write_def $build_dir/6_final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/6_final.v
 
 # PARASITICS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-file delete -force $build_dir/6_final.spef
-write_spef $build_dir/6_final.spef
-if {![file exists $build_dir/6_final.spef]} {
-    error "final: no parasitics were extracted"
-}
+read_routed_parasitics $build_dir/6_final.spef
 report_clock_skew -setup
 report_clock_skew -hold
 report_stage 6_final
