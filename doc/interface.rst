@@ -738,5 +738,9 @@ down r0) on all eight macros at once, with the backgrounds 0x0000..., 0x5555...,
 0x3333... and 0x0F0F... (10,240 core cycles). Each way keeps a sticky fail bit.
 When the run ends, done and pass are set, the array is flushed, and the
 ports reopen. Writing run = 0 during a run aborts it (done stays 0), and the
-flush follows as well. The status crosses into ``tck`` through two-flop
+flush follows as well. A request that is withdrawn while the ports still
+drain, before the march has written any word, leaves the array as it was, so
+no flush is owed and the ports reopen once the drain has ended. A scan
+invalidation that was running at the request still completes and is
+acknowledged. The status crosses into ``tck`` through two-flop
 synchronizers, so it is read at least three TCK cycles after it changes.

@@ -26,6 +26,12 @@ Each run is one plusargs entry of the bench in ``design.json``. Every run checks
 against the model, the hit latency bound, that no port accepts while its logic is in reset, ack
 order and miss tags, and prints ``FIGURE hit_latency_cycles``.
 
+Every run starts with a power-on reset of all three domains, eight core cycles long. The resets
+are high at time 0 and fall a quarter of a core period later, before the first clock edge. A
+reset that is low from time 0 has no falling edge in simulation, so the asynchronous reset flops
+would keep their random start values at the first edge, where the RTL assertions in the miss
+queue and the response queue could fire on them.
+
 ============ ===================================================================================
 run          what it covers
 ============ ===================================================================================
@@ -34,7 +40,8 @@ workload     hot and cold pages with one fill per 128 lookups and a walker delay
              window, whose activity gives power
 resets       each reset alone in mid-traffic and the first access after it (DR-6), a stale fill
              after a core reset (DR-7), an AXI write held through a core reset and an
-             interrupted commit answered with SLVERR (DR-13)
+             interrupted commit answered with SLVERR (DR-13), a core reset with ``scan_mode``
+             high
 inval        the eight kind codes, global pages, pages inside a 1 GB page, the stale-walk case in
              a 4 KB and a 2 MB variant (DR-11), hits during scans (DR-1), accesses after a long
              idle period (DR-4)
@@ -43,7 +50,8 @@ replace      exact replacement: equal roots, moves along a chain, 400 pages in o
              multi-hit priority, a refresh that decides the victim, the age model over 6,000
              fills (DR-5)
 regs         reset values and all key words, unmapped and read-only addresses, strobes, staged
-             keys, commit with a disabled way (DR-8), fills with disabled ways (DR-15)
+             keys, a ``COMMIT`` write with bit 0 clear, commit with a disabled way (DR-8), fills
+             with disabled ways (DR-15)
 parity       ``PARITY_INJECT`` of each value; the error counts as a miss and drops the entry; a
              failed entry ranks as invalid in the walk
 walker       fault fills, wrong tag or key, a second fill for one tag, out-of-order fills,
@@ -53,21 +61,23 @@ full         15 walks out and one more miss (DR-2), all 64 IDs on one page and o
 merge        lookups that keep merging into a held fill do not hold back a later fill or an ack
 mbist        IDCODE, BYPASS, MBIST_STATUS before, during and after a run, ports closed during
              BIST, lookups after a full and an aborted run (DR-14), aborts by the run bit and by
-             ``tap_trst_n``
+             ``tap_trst_n``, a run withdrawn while a scan invalidation delays its march
 ways         lookups that differ from a present entry in one VMID, ASID or size, in each way
-ports        handshakes held for several cycles on the AXI and walker ports
+ports        AXI responses held by ``bready`` and ``rready``, an AXI read cut by a core reset,
+             TAP shifts through Pause-DR and Pause-IR, also straight from Capture to Exit1
 ============ ===================================================================================
 
 Results
 -------
 
-All runs pass on the RTL, together in about 2 s of simulation after a Verilator build of about
-5 minutes. The workload run gives 0.944 lookups per cycle and a worst hit of 6 cycles.
+We ran ``signoff run signoff/stlb.toml --only lock,design,bench,coverage,mutants -j 3`` on the
+bench as it stands. All twelve runs pass on the RTL. Together they take about 1.2 s after a
+Verilator build of several minutes, and none takes more than 0.25 s. The workload run gives
+0.945 lookups per cycle and a worst hit of 6 cycles.
 
-The mutant check of the sign-off command, on the bench of twelve runs, caught 26 of 30 general
-mutants (the bar is 26) and 18 of 20 control mutants (the bar is 14). The ``ways`` and ``ports``
-runs were added for the survivors of the ten-run bench (23 of 30). Four general mutants still
-survive:
+The mutant check caught 26 of 30 general mutants (the bar is 26) and 18 of 20 control mutants
+(the bar is 14). The ``ways`` and ``ports`` runs were added for the survivors of the ten-run
+bench (23 of 30). Four general mutants still survive:
 
 - a refresh-queue slot written in every cycle: no run makes several refreshes wait at once;
 - the parity test inverted in the relocation engine's present-copy check: a page walked twice
@@ -80,11 +90,53 @@ survive:
 Two control mutants survive: MBIST fail bits sampled while waiting for the grant, and the
 refresh freshness flag stuck at 1.
 
+Coverage
+--------
+
+The coverage check builds the RTL with Verilator line coverage and counts the lines and the
+branch arms (both arms of every ``if`` and ``?:``, every case item) that the twelve runs reach
+together. The bar is 90% for each. The first row is from ``signoff run signoff/stlb.toml
+--only coverage -j 3`` on the bench before the cases below were added, the second from the run
+above.
+
+========= ======================== ======================
+bench     lines                    branches
+========= ======================== ======================
+before    1,170 of 1,177 (99.41%)  583 of 592 (98.48%)
+now       1,175 of 1,177 (99.83%)  590 of 592 (99.66%)
+========= ======================== ======================
+
+The seven branches that were reached for the first time come from these cases:
+
+- a BIST run withdrawn while its request waits for a 512-slot scan invalidation (``mbist``);
+- a ``COMMIT`` write with bit 0 clear, which must be answered at once and change nothing
+  (``regs``);
+- a core reset with ``scan_mode`` high, so that ``rst_n`` drives the core reset directly
+  (``resets``);
+- TAP paths from Capture-DR and Capture-IR straight to Exit1, with the captured IDCODE and
+  BYPASS bits checked after Pause-DR (``ports``).
+
+Two branches remain uncovered, and no input that the interface note allows reaches them:
+
+- In the register block, the arm for a write whose address and data are both held while
+  ``write_ack`` is still high from the previous write. ``write_ack`` falls one core cycle after
+  the write request does, which is before the next AXI edge, and a new write is taken only
+  after the previous B response.
+- The sticky BIST fail bit of a way slice. It is set only when a macro returns other data than
+  the march wrote, and the macro model has no faults.
+
+A BIST run that is withdrawn before its march begins, while a scan invalidation delays it,
+reopens the ports without a flush. The lookups after it still hit their old entries.
+The interface note now states this case: a request withdrawn before the march has written a
+word owes no flush. The bench still accepts both outcomes there, so it would not see a flush
+that the note does not ask for.
+
 Not checked
 -----------
 
 - BIST fail detection: no fault can be injected into a macro from the ports.
-- Scan ports, which are held at 0; the scan shift simulation of the netlist covers the chains.
+- Scan shift. ``scan_en`` and ``scan_in`` are held at 0, and ``scan_mode`` is raised only
+  around one core reset. The scan shift simulation of the netlist covers the chains.
 - Counter saturation, which needs 2^32 events.
 - The ``dropped_refreshes`` counter beyond the cases where it must stay 0.
 - The STATUS flush bit, which cannot be read while the flush holds the AXI readies low.

@@ -58,8 +58,10 @@ def simulate(args, work):
 
     # Verilator does not trace names that start with an underscore, which are most of the
     # netlist's combinational nets, and --trace-underscore stops it with an internal error on
-    # this bench. OpenSTA propagates their activity from the traced registers and ports.
-    run(["verilator", "--binary", "--timing", "--trace", "-j", str(args.threads),
+    # this bench. OpenSTA propagates their activity from the traced registers and ports. With
+    # --trace, variable localization also stops with an internal error on a forked bench task,
+    # so it is turned off.
+    run(["verilator", "--binary", "--timing", "--trace", "-fno-localize", "-j", str(args.threads),
          "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", bench.get("timescale", "1ns/1ps"), "--top-module", "idle_power_trace",
          "-Mdir", str(work / "obj"), "-o", "workload"] + includes
         + [str(model) for model in models] + [args.netlist] + bench["files"] + [str(wrapper)],

@@ -13,9 +13,9 @@ module stlb_tb;
   logic clk = 1'b0;
   logic clk_axi_en = 1'b0;
   logic tap_tck = 1'b0;
-  logic rst_n = 1'b0;
-  logic axi_aresetn = 1'b0;
-  logic tap_trst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic axi_aresetn = 1'b1;
+  logic tap_trst_n = 1'b1;
 
   // L1 PORTS
   logic        l1_req_valid = 1'b0;
@@ -193,10 +193,16 @@ module stlb_tb;
   endfunction
 
   // CORE CLOCK, AXI PHASE AND TCK
-  initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 1.25;
+  function automatic real core_period();
+    real value;
+    if (!$value$plusargs("period_ns=%f", value)) begin
+      value = 1.25;
     end
+    return value;
+  endfunction
+
+  initial begin
+    period_ns = core_period();
     forever begin
       #(period_ns / 2.0) clk = ~clk;
     end
@@ -1217,6 +1223,9 @@ module stlb_tb;
     end
 
     // Power-on reset of all three domains
+    // Each reset starts high and falls before the first clock edge, because a reset that is low from time 0 has no
+    // falling edge and the asynchronous flops would never see it.
+    #(core_period() / 4.0);
     rst_n = 1'b0;
     axi_aresetn = 1'b0;
     tap_trst_n = 1'b0;

@@ -213,6 +213,22 @@
     lookup_all(hot);
     lookup_all(hot);
 
+    // Core reset in scan capture mode, where rst_n drives the core reset without the synchronizer
+    scan_mode = 1'b1;
+    for (int round = 0; round < 10; round++) begin
+      foreach (hot[k]) begin
+        send(hot[k]);
+      end
+    end
+    idle(23);
+    core_reset(12);
+    scan_mode = 1'b0;
+    write_register(REG_EPOCH, 32'h0);
+    l1_queue.delete();
+    wait_settled();
+    lookup_all(hot);
+    lookup_all(hot);
+
     // AXI reset alone while lookups run
     write_register(REG_KEY_BASE + 12'h018, 32'hCAFE_F00D);
     for (int round = 0; round < 40; round++) begin
@@ -625,6 +641,7 @@
     logic [1:0] response;
     logic [31:0] counts [COUNTERS];
     logic [11:0] unmapped [9];
+    longint start;
 
     unmapped = '{12'h01C, 12'h020, 12'h03C, 12'h060, 12'h100, 12'h3FC, 12'h600, 12'h800, 12'hFFC};
 
@@ -685,6 +702,16 @@
     end
     lookup_all(set);
     check_register(REG_KEY_BASE + 12'h088);
+
+    // A COMMIT write with bit 0 clear starts no commit
+    write_register(REG_WAY_ENABLE, 32'hF7);
+    start = cycle;
+    write_register(REG_COMMIT, 32'hFFFF_FFFE);
+    if (cycle - start > 64) begin
+      fail($sformatf("a COMMIT write with bit 0 clear was answered after %0d cycles, as a commit", cycle - start));
+    end
+    check_register(REG_STATUS);
+    lookup_all(set);
 
     // Commit with way 3 disabled, after which everything misses once and then hits under the new keys
     commit_ways(8'hF7);
@@ -1051,6 +1078,7 @@
     logic [10:0] status;
     logic [31:0] data;
     longint start;
+    bit tdo;
 
     strict_mode = 1'b1;
     write_register(REG_EPOCH, 32'h0);
@@ -1179,6 +1207,37 @@
       fail($sformatf("MBIST_STATUS reads %h after a TAP reset during the run", status));
     end
     check_register(REG_STATUS);
+
+    // Run requested while a 512-slot scan invalidation holds the array, and withdrawn before the scan ends
+    tap_instruction(IR_MBIST_CTRL, captured);
+    tap_idle();
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b1, tdo);
+    fork
+      invalidate(2, 36'h0, set[1].asid, set[1].vmid);
+    join_none
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    start = cycle;
+    l1_closed_from = start + 4;
+    l1_closed_to = start + 10000;
+
+    // A run withdrawn before its march may leave the array as it was, so hits and misses are both accepted
+    model.lose_exactness("BIST run withdrawn before its march");
+    foreach (set[k]) begin
+      send(set[k]);
+    end
+    tap_data(1, 64'h0, data_out);
+    l1_closed_to = cycle;
+    wait_settled();
+    bist_status(status);
+    if (status[10] != 1'b0 || status[0] != 1'b0) begin
+      fail($sformatf("MBIST_STATUS reads %h after a run withdrawn before it began", status));
+    end
+    check_register(REG_STATUS);
+    lookup_all(set);
   endtask
 
   // MATCH FIELDS IN EVERY WAY
@@ -1369,6 +1428,47 @@
     tap_step(1'b0, 1'b0, tdo);
   endtask
 
+  // Leaves Capture-DR for Exit1-DR and Pause-DR, and shifts only after Exit2-DR
+  task automatic tap_data_late(int length, logic [63:0] data_in, output logic [63:0] data_out);
+    bit tdo;
+    tap_idle();
+    data_out = '0;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int b = 0; b < length; b++) begin
+      tap_step(b == length - 1, data_in[b], tdo);
+      data_out[b] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_instruction_late(logic [3:0] code);
+    bit tdo;
+    logic [3:0] captured;
+    tap_idle();
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int b = 0; b < 4; b++) begin
+      tap_step(b == 3, code[b], tdo);
+      captured[b] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    if (captured[1:0] != 2'b01) begin
+      fail($sformatf("instruction register shifted out %b after Pause-IR, whose two low bits must be 01", captured));
+    end
+  endtask
+
   task automatic test_ports();
     page_key_t set [$];
     logic [3:0] captured;
@@ -1398,6 +1498,18 @@
     tap_data_paused(32, 30, 1, 64'h0, data_out);
     if (data_out[31:0] != IDCODE) begin
       fail($sformatf("IDCODE after an instruction through Pause-IR gives %h", data_out[31:0]));
+    end
+
+    // Captured values kept through Exit1, Pause and Exit2 before the first shift
+    tap_instruction_late(IR_BYPASS);
+    tap_data_late(8, 64'h5A, data_out);
+    if (data_out[7:0] != 8'hB4) begin
+      fail($sformatf("BYPASS entered through Pause-DR before shifting gives %h", data_out[7:0]));
+    end
+    tap_instruction_late(IR_IDCODE);
+    tap_data_late(32, 64'h0, data_out);
+    if (data_out[31:0] != IDCODE) begin
+      fail($sformatf("IDCODE entered through Pause-DR before shifting gives %h", data_out[31:0]));
     end
 
     // Write and read responses held by bready and rready low
