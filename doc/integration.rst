@@ -46,7 +46,9 @@ The AXI clock is made inside the block by gating ``clk`` with
 ``clk_axi_en``. The AXI master must therefore be clocked by the same divided
 clock, with its edges on the ``clk`` edges that follow a cycle in which
 ``clk_axi_en`` is high. In scan test, ``rst_n`` drives the core reset
-directly and must be held low for at least two ``clk`` cycles.
+directly and must be held low for at least two ``clk`` cycles. Through the
+at-speed capture cycles it must stay high, because the capture-mode
+constraints hold it there and leave its paths untimed.
 
 Each reset may be asserted alone. The block closes the ports of that domain
 at once, and the effect of each reset alone is given in the interface note.

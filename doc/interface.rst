@@ -557,7 +557,8 @@ Registers
 
 The AXI4-Lite slave decodes 12 address bits (4 KB). Only full-word accesses
 are defined (``axi_wstrb`` = 0xF); other strobes are ignored and answered
-OKAY. An access to an unmapped address reads 0 and answers OKAY. Writes to
+OKAY. Address bits 1 and 0 are ignored, so an access reaches the word that
+holds its byte address. An access to an unmapped address reads 0 and answers OKAY. Writes to
 read-only registers are ignored.
 
 .. list-table::

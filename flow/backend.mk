@@ -7,8 +7,9 @@ CTS_INPUTS = $(BACKEND_SETUP) flow/stlb/clock.tcl
 GRT_INPUTS = $(BACKEND_SETUP) flow/stlb/grt.tcl
 ROUTE_INPUTS = $(BACKEND_SETUP) flow/lib/parasitics.tcl flow/stlb/route.tcl
 ECO_INPUTS = $(BACKEND_SETUP) flow/lib/eco.tcl flow/lib/parasitics.tcl flow/stlb/eco.tcl
-FINAL_INPUTS = $(BACKEND_SETUP) flow/lib/stitch.tcl flow/lib/parasitics.tcl flow/stlb/final.tcl
-GDS_INPUTS = flow/lib/stream_gds.py flow/lib/layout_image.py
+FINAL_INPUTS = $(BACKEND_SETUP) flow/lib/stitch.tcl flow/lib/parasitics.tcl flow/lib/eco.tcl flow/stlb/final.tcl
+GDS_INPUTS = flow/lib/stream_gds.py
+IMAGE_INPUTS = flow/lib/layout_image.py
 VIEWS_INPUTS = $(BACKEND_SETUP) flow/lib/views.tcl
 
 .PHONY: scan cts grt route eco final views
@@ -29,6 +30,7 @@ $(FLOW_BUILD)/route.inputs: INPUTS = $(ROUTE_INPUTS)
 $(FLOW_BUILD)/eco.inputs: INPUTS = $(ECO_INPUTS)
 $(FLOW_BUILD)/final.inputs: INPUTS = $(FINAL_INPUTS)
 $(FLOW_BUILD)/gds.inputs: INPUTS = $(GDS_INPUTS)
+$(FLOW_BUILD)/image.inputs: INPUTS = $(IMAGE_INPUTS)
 $(FLOW_BUILD)/views.inputs: INPUTS = $(VIEWS_INPUTS)
 
 # Each stage ends by printing its figures line, which is shown here as well.
@@ -68,7 +70,7 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/gds.inputs
 		-rd layer_file=$(KIT_DIR)/KLayout/asap7.lyt \
 		-rd top=stlb -rd empty="fakeram.*" -rd out_file=$@,$(FLOW_BUILD)/logs/6_gds.log)
 
-$(FLOW_BUILD)/stlb_route.png: $(FLOW_BUILD)/6_final.gds
+$(FLOW_BUILD)/stlb_route.png: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/image.inputs
 	$(call run_logged,klayout -zz -r flow/lib/layout_image.py -rd gds_file=$< \
 		-rd layer_properties=$(KIT_DIR)/KLayout/asap7.lyp -rd width=900 -rd height=640 -rd out_file=$@,$(FLOW_BUILD)/logs/6_image.log)
 

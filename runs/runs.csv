@@ -12,3 +12,8 @@ cts_balancing,clock tree,-0.368,-72.483,-0.384,,,,"CANDIDATES 16; the builder's 
 cts_first,clock tree,0.000,0.000,-0.018,,,,"CANDIDATES 8; delay chains removed, SRAM clocks buffered at the pin; 154 hold buffers; cell area 12,024 um2"
 grt_first,global route,-0.000,-0.000,-0.025,0,,23512,"CANDIDATES 8; no overflow on M1 to M7; detailed route started, not finished"
 route_first,detailed route,,,,0,34093,,"CANDIDATES 8; stopped in the second iteration: the first took 44 min and ended with 34,093 markers, most of them M2 end-of-line rules"
+cts_port_gate,clock tree,-0.015,-0.045,-0.108,,,24190,"port register pass counted the AXI clock gate: AXI domain 140 ps late, 10,517 hold buffers at a 20 ps margin; rerun"
+cts_port_arrival,clock tree,0.000,0.000,-0.018,,,23573,"114 port clock buffers, no port register of clk beyond 62.5 ps of the mean (placement parasitics); 267 hold buffers; 99,264 instances"
+grt_second,global route,-0.001,-0.001,-0.026,0,,23603,"layer adjustments 0.60/0.45/0.30/0.20: M2 demand 200,803 (was 343,992); hold repaired without margin (23 buffers); 99,427 instances"
+route_second,detailed route,-0.017,-0.068,-0.019,0,0,23603,"clean in six passes (23,740, 2,827, 1,788, 24, 2, 0 markers), about two hours with 10 threads, 35 GB peak; 829,928 um of wire"
+eco_first,ECO,-0.017,-0.042,-0.019,0,,23603,"stopped: the ECO route assigned every net again and reached 1,237,387 markers and 40 GB at 30% of its first pass; final ran on the routed database"

@@ -60,11 +60,21 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock or root gate branch to another, placed by the stitching after global placement"
 
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register block answers only OKAY (00) and SLVERR (10), as the interface note states, so the low response bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is a 32-bit word at an aligned address, and the byte offset within the word is ignored, as the interface note states"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["tap_trst_n"]
-reason = "TAP reset is asynchronous to the core clock and is only used in the tck domain"
+from = ["u_mbist.done_q", "u_mbist.fail_q", "u_mbist.pass_q", "u_mbist.running_q", "u_tap.run_q"]
+reason = "BIST status bits enter two-flop synchronizers in the TAP, and the run request one in the core; each bit is held for many cycles of the receiving clock, and the status is read at least three TCK cycles after it changes"
 
 [[crossing]]
 scheme = "reset"

@@ -56,27 +56,19 @@ proc instance_masters {} {
     return $masters
 }
 
-# PORT HOLD
-# Hold repair leaves paths from an input port straight to an output port. Each such output
-# gets plain buffers in front of its port buffer, enough for the slack and margin at the
-# given delay per buffer. Margin and step are in ps.
-proc pad_port_hold {margin step cell} {
-    set padded 0
-    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
-        set pin [$path_end pin]
-        if {![$pin is_top_level_port]} continue
-        set port_net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
-        set driver [net_driver $port_net]
-        if {$driver eq "NULL"} continue
-        set load [get_full_name [$driver getInst]]/A
-        set count [expr {int(ceil(($margin - [$path_end slack] * 1e12) / $step))}]
-        lassign [[$driver getInst] getLocation] x y
-        set units [[ord::get_db_block] getDbUnitsPerMicron]
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell $cell -load_pins [get_pins $load] -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+# NET NAMES
+# Verilog does not allow a net and an instance of one name in a module, and SPEF then names
+# the net's nodes like the instance's pins. The clock and scan stages name a buffer's or
+# latch's output net after the cell, so such nets get a suffix.
+proc rename_nets_apart {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] ne "NULL"} {
+            $net rename ${name}_net
+            incr renamed
         }
-        utl::report [format "eco: %d buffers ahead of %s at %.1f ps" $count [get_full_name $pin] [expr {[$path_end slack] * 1e12}]]
-        incr padded $count
     }
-    return $padded
+    utl::report "$renamed nets renamed apart from instances"
 }

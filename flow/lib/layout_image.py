@@ -2,8 +2,9 @@ import sys
 
 import pya
 
-# Routing layers M2 to M7 and the die area, by GDS layer number.
-SHOWN = {20, 30, 40, 50, 60, 70, 235}
+# Routing layers M2 to M7 and the die area, by GDS layer number, each in a solid colour of
+# its own, since the kit's hatching turns to one tint at this scale.
+COLOURS = {20: 0x3060c0, 30: 0x30a050, 40: 0xd04040, 50: 0xe09020, 60: 0x8040b0, 70: 0x806040, 235: 0x000000}
 
 
 def main():
@@ -15,12 +16,18 @@ def main():
     layer = view.begin_layers()
     while not layer.at_end():
         properties = layer.current()
-        properties.visible = properties.source_layer in SHOWN and properties.source_datatype == 0
+        shown = properties.source_layer in COLOURS and properties.source_datatype == 0
+        properties.visible = shown
+        if shown:
+            properties.fill_color = COLOURS[properties.source_layer]
+            properties.frame_color = COLOURS[properties.source_layer]
+            properties.dither_pattern = 1 if properties.source_layer == 235 else 0
         view.set_layer_properties(layer, properties)
         layer.next()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
+    view.set_config("cell-box-visible", "false")
     view.zoom_fit()
     view.save_image(out_file, int(width), int(height))
     return 0

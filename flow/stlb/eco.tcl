@@ -4,6 +4,7 @@ source flow/lib/backend.tcl
 source flow/lib/eco.tcl
 source flow/lib/parasitics.tcl
 load_backend $build_dir/6_route.odb
+rename_nets_apart
 apply_dont_use
 set reports $build_dir/reports
 file mkdir $reports
@@ -26,10 +27,15 @@ set hold_margin 10                               ;# ps, the kit's time unit
 set pins_before [net_pins]
 set masters_before [instance_masters]
 global_route -start_incremental
+
+# The flow times scan_mode at 0, so nets that it alone drives are constant there and
+# repair_design passes them over, while sign-off checks their slew in every mode. One inverter
+# of the reset bypass drove 73 loads at 1.9 ns of slew. scan_mode is freed for this repair only.
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-pad_port_hold $hold_margin 10 BUFx2_ASAP7_75t_L
 legalize_edits $masters_before
 clear_changed_wires $pins_before
 global_route -end_incremental

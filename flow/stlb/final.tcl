@@ -3,7 +3,9 @@ source flow/lib/flow.tcl
 source flow/lib/backend.tcl
 source flow/lib/stitch.tcl
 source flow/lib/parasitics.tcl
+source flow/lib/eco.tcl
 load_backend $build_dir/6_eco.odb
+rename_nets_apart
 
 # FILL
 # Plain fillers only, since decaps placed after routing can break spacing to the wires. Each
@@ -26,20 +28,6 @@ write_test_note $build_dir/test_note.rst $traces flow/stlb/final.tcl
 if {[chain_order $build_dir/scan_chains.txt] ne $stitched} {
     error "final: the chain order differs from the stitched one"
 }
-
-# NET NAMES
-# Verilog does not allow a net and an instance of one name in a module, and the clock and scan
-# stages name a buffer's or latch's output net after the cell. Such nets get a suffix.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        $net rename ${name}_net
-        incr renamed
-    }
-}
-utl::report "final: $renamed nets renamed apart from instances"
 
 # DATABASE, DEF AND NETLIST
 save_stage 6_final

@@ -41,7 +41,8 @@ report_stage 6_grt_repaired 0
 
 # Detailed routing only starts with timing nearly met, since its repair costs a reroute.
 # Hold repair leaves the feedthroughs from axi_aresetn to the AXI readies and valids about
-# 25 ps short, and the ECO stage takes them, so the hold limit allows for them.
+# 25 ps short, and buffers there would break their setup bound, so the hold limit allows
+# for them.
 set setup_limit -0.05
 set hold_limit -0.03
 set wns [expr {[sta::worst_slack_cmd max] * 1e9}]
