@@ -36,7 +36,8 @@ Sign-off's timing of the routed database meanwhile showed two more things:
   is constant there and ``repair_design`` passed it over. The ECO now frees ``scan_mode`` for
   ``repair_design`` alone.
 - The paths from ``axi_aresetn`` to the AXI readies and valids miss setup by 18 ps in shift
-  mode at SS (their ``set_max_delay``) and hold by about 19 ps at FF. Buffers ahead of the
+  mode at SS (their ``set_max_delay``), and the flow's timing saw their hold about 19 ps short
+  at FF. Buffers ahead of the
   port buffers would trade one for the other, so ``pad_port_hold`` was removed. The fix
   belongs in the RTL, where the readies can be registered with the AXI reset.
 

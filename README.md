@@ -8,38 +8,44 @@ candidates. The block is implemented flat in ASAP7 at 800 MHz (SS, 0.63 V, 100 C
 full scan in 16 chains, March C- memory BIST through an IEEE 1149.1 TAP, a 32-bit AXI4-Lite
 register block and a power grid up to M9 under 50 um bumps.
 
-![placed layout](runs/stlb_place.png)
+![routed layout, M2 to M7](runs/stlb_route.png)
 
-**Status: not signed off.** The RTL, testbench and protocol models are complete and the block is
-placed on the designed floorplan with setup met at SS. Scan chains are stitched and the clock
-tree is built and globally routed without overflow; detailed routing, GDS and the whole sign-off
-run are open work.
+**Status: not signed off.** The RTL is frozen at commit 8d44a59 (its RTL files are unchanged since
+1557b87), with a routed utilization of 49.8% and 12,130 um2 of standard cells. The block is routed
+to zero router markers. The first whole sign-off run on the final database ended SIGNOFF FAIL:
+23 checks passed, and structure, crossings, ir, slack and electrical failed
+(runs/signoff_first.rst). `signoff/pending` lists every miss with its figure and cause.
 
 ## Targets and results
 
-Figures are from the runs named. Bench and mutant figures come from the RTL and bench of commit
-7c4172c; layout figures come from the run records in `runs/`, all on the RTL with CANDIDATES = 8
-except where a row says otherwise.
+Figures come from the runs named. Bench, coverage and mutant figures come from the RTL and bench
+of commit 8d44a59. Layout figures come from the run records in `runs/`, all with
+CANDIDATES = 8, on the flow scripts of the commit that added each record. Sign-off figures come
+from the whole `signoff run signoff/stlb.toml` (recorded in `runs/signoff.csv` and excerpted in
+`runs/signoff_first.rst`) on the final database made by the flow of commit 173db8d. Its ECO
+stage did not finish, so the final stage ran on the routed database (runs/eco_first.rst).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sustained lookups per cycle, one fill per 128 lookups | at least 0.8 | 0.944 | bench run `test=workload` on the RTL |
+| sustained lookups per cycle, one fill per 128 lookups | at least 0.8 | 0.945 | bench run `test=workload` on the RTL, whole sign-off run |
 | hit latency | at most 6 core cycles | 6 | every bench run on the RTL |
-| core clock 800 MHz, SS, mode func | slack at least 0 | +0.000 ns at placement, ideal clocks | runs/place_candidates8.rst |
 | replacement candidates | 16 planned, 8 to 24 accepted | 8, nearest to 50,000 instances | runs/candidates.rst |
-| placed instances | about 50,000 | 94,474 (88,698 synthesized) | runs/place_candidates8.rst |
-| utilization, 3:2 outline | 52% | 48% placed (52% planned with 1.15 growth); core 272.8 x 182.0 um | runs/place_candidates8.rst |
-| SLVT share | at most 35% | 3.2% | runs/place_candidates8.rst |
+| placed instances | about 50,000 | 99,427 after routing (88,698 synthesized) | runs/grt_second.rst |
+| routed utilization, 3:2 outline | 52% | 49.8% of a 47,354 um2 core (cells, taps and macros); 12,130 um2 of standard cells, die 48,318 um2 | whole sign-off run, check `placement` |
+| SLVT share | at most 35% | 3.4% (LVT 20,081, RVT 68,079, SLVT 3,123 of 91,283 cells) | `make check-slvt` on the final database |
 | macros | eight 256x128 SRAMs | 11,236 um2 | floorplan |
-| scan | 16 chains within 1%, lockup latches at crossings | 16 chains of 830 to 831 flops, 7 lockup latches (16-candidate placement) | runs/scan_first.rst |
-| clock tree, setup and hold | met in every mode, hold at FF | func after the tree and repair: WNS 0.000 ns (SS), hold -0.018 ns (FF) | runs/cts_first.rst |
-| routing on M1 to M7 | no overflow, clean detailed route | global route: overflow 0, WNS -0.000 ns (SS), hold -0.025 ns (FF); detailed route stopped after its first pass with 34,093 markers, mostly M2 end-of-line | runs/grt_first.rst, runs/route_first.rst |
-| idle power | at most 15% of full load | 9.9%, preliminary: synthesized netlist, no parasitics | `make check-idle-power` |
-| static IR drop | at most 3% at 1.25 x workload power | not measured | |
-| memory BIST | passes on the final netlist | passes on the RTL (bench run `test=mbist`) | |
-| modes func, shift, capture, mbist | closed for setup and hold | constraints pass early sign-off in all four; not timed after routing | `signoff run --early` |
-| protocol models | no error, under 5 minutes each | both pass (1.07 M and 2.62 M states) | `make model`, doc/models.rst |
+| scan | 16 chains within 1%, lockup latches at crossings | 16 chains of 746 to 747 flops (0.13%), 7 lockup latches, all 16 shift on the post-route netlist | `make check-chains`, `make check-scan-sim` |
+| routing on M1 to M7 | no overflow, clean detailed route | overflow 0; 0 router markers, 829,928 um of wire | runs/grt_second.rst, runs/route_second.rst |
+| setup and hold, every mode, SS and FF | slack at least 0 | setup -17.5 ps (func and capture, SS, 4 endpoints); hold -16.4 ps (SS, scan input to first flop) and -7.6 ps (FF); AXI reset to readies -18.7 ps (shift, SS) | whole sign-off run, check `slack` |
+| port registers near the mean clock arrival | within 62.5 ps | every port register within the bound in every mode and corner (check `clocks`, 41 of 41 items); 365 of 1,050 were outside before the clock stage placed them | runs/cts_port_arrival.rst |
+| idle power | at most 15% of full load | 9.9%, preliminary: synthesized netlist, no parasitics; the check does not run on the routed netlist (Verilator internal fault) | `make check-idle-power` |
+| static IR drop | at most 3% at 1.25 x workload power (2.4% at the workload) | VDD 4.19%, VSS 8.42% at the workload, at way 7's macro | whole sign-off run, check `ir` |
+| workload power at TT | (for the IR drop) | 58.6 mW, of which 42.7 mW in the macros at 3 mW each when accessed | whole sign-off run, check `power` |
+| memory BIST | passes on the final netlist | passes on the synthesized and the final netlist, every bench run from four starts | whole sign-off run, check `gatesim` |
+| four-state control outputs after reset | none unknown | 0 unknown over 1,040 cycles after each reset (synthesized netlist) | `make check-xprop` |
+| coverage | 90% of lines and branches | 99.83% of lines, 99.66% of branches | `signoff run --only coverage`, doc/verification.rst |
 | mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 18 of 20 | `signoff run --only mutants`, doc/verification.rst |
+| protocol models | no error, under 5 minutes each | both pass (1.07 M and 2.62 M states) | `make model`, doc/models.rst |
 
 ## Layout of the repository
 
@@ -50,7 +56,7 @@ except where a row says otherwise.
 | `flow/` | Tcl flow library (`flow/lib`), block scripts and SDC by mode (`flow/stlb`), make rules |
 | `signoff/` | sign-off configuration, the specification's limits, and the list of open items |
 | `scripts/` | the project's own checks (floorplan, scan shift, four-state simulation, SLVT, idle power, chains) |
-| `doc/` | plan, interface, design review, models, integration notes |
+| `doc/` | plan, interface, design review, models, integration notes, verification |
 | `runs/` | run table, run records and layout pictures |
 | `tests/cases/` | bad inputs that show the own checks failing |
 
@@ -62,28 +68,43 @@ is read from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI test: sign-off of lock, design, bench and mutants; the flow through placement; early sign-off; floorplan check |
+| `make test` | the CI test: sign-off of lock, design, bench, mutants and coverage; the flow through placement; early sign-off; floorplan check |
 | `make bench` | the testbench on the RTL through `signoff run --only lock,design,bench` |
 | `make model` | the two Murphi models (outside CI) |
-| `make synth`, `make floorplan`, `make place` | flow stages; each is redone when its inputs' content changes |
-| `make signoff` | every level from a clean checkout to GDS and the whole sign-off (hours) |
+| `make synth`, `make floorplan`, `make place` | flow stages to placement |
+| `make scan`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | back-end stages to the GDS and the layout picture |
+| `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, test note |
+| `make signoff` | every stage from a clean checkout to GDS and views, the whole sign-off, and the project's own checks (hours) |
 
-`build/` may be a link to a folder elsewhere; the flow writes only below it.
+Each stage is redone when the content of its inputs changes. `build/` may be a link to a folder
+elsewhere; the flow writes only below it. Detailed routing takes about two hours with 10 threads
+and a peak of 35 GB.
 
 ## Open
 
-`signoff/pending` is empty: every check run so far (lock, design, bench and mutants, and the
-early checks of the placed database) passes. The whole sign-off run has not been made, so its
-misses are not known yet. Open work at this commit:
+`signoff/pending` lists every miss of the whole sign-off run with its figure and cause. In short:
 
-- Detailed routing, antenna repair, fill and GDS are not run to completion; the back-end scripts
-  (`flow/stlb/{scan,clock,route,final,eco}.tcl`) have run through global routing, timed in
-  functional mode only so far.
-- The whole `signoff run` (timing in every mode with parasitics, power, IR drop, DRC, LVS,
-  gate-level simulation, equivalence) has not been run.
-- Coverage (90% of lines and branches) is not yet measured in CI; four general and two control
-  mutants survive (doc/verification.rst).
-- The block is larger than planned (94,474 placed instances against about 50,000), mainly
-  because the register block holds staged and active hash keys (4,608 flops).
-- Hand-off views, the LEF and Liberty models and the test note are written by `make views`,
-  which has not been run.
+- **ECO stage.** Its repair ran (34 slew buffers, 279 hold buffers), but its detailed route
+  assigned every net again instead of the 305 changed ones and was stopped at 1.2 million
+  markers and 40 GB. The final stage ran on the routed database instead, so `make signoff`
+  from a clean checkout does not get past the ECO stage until its route is fixed.
+- **Timing.** Setup misses by 17.5 ps at 4 endpoints, hold by 16.4 ps at SS and 7.6 ps at FF, and
+  slew up to 1.9 ns on the loads of one reset-bypass inverter. All are for the ECO stage.
+- **AXI reset paths.** `axi_aresetn` reaches the AXI readies and valids through gates only. Four
+  of them miss their delay bound in shift mode at SS by up to 18.7 ps, and the flow's own timing
+  saw their hold about 19 ps short at FF (sign-off's hold there passes), so buffers would trade
+  one miss for the other. The readies should be registered with the AXI reset in the RTL, which
+  ends the RTL freeze.
+- **IR drop.** 4.19% on VDD and 8.42% on VSS at the east end of the macro row, against 2.4%,
+  with the grid fed at the bumps. The grid over the macro row and the bump map need rework.
+- **Idle power.** The own check does not run on the routed netlist (Verilator stops with an
+  internal fault building the traced bench), so the figure is still the synthesized netlist's.
+- **Configuration changed after the run.** The constant AXI response bits and the unread
+  address bits 1:0 are now listed under `[[allow]]`, and the BIST status and run-request
+  synchronizers under `[[crossing]]` (the `tap_trst_n` entry, which matched nothing, is gone).
+  The run failed `structure` and `crossings` on exactly these, and a run of those two checks
+  alone on the same database then passed both.
+- The block is larger than planned (99,427 instances against about 50,000), mainly because the
+  register block holds staged and active hash keys (4,608 flops). The plan's "LVT as the main
+  flavour" is not met (RVT 68,079 of 91,283 cells).
+- Six mutants survive (four general, two control), within both bars (doc/verification.rst).
