@@ -6,7 +6,11 @@ SCAN_INPUTS = $(BACKEND_SETUP) flow/lib/stitch.tcl flow/stlb/scan.tcl
 CTS_INPUTS = $(BACKEND_SETUP) flow/stlb/clock.tcl
 GRT_INPUTS = $(BACKEND_SETUP) flow/stlb/grt.tcl
 ROUTE_INPUTS = $(BACKEND_SETUP) flow/lib/parasitics.tcl flow/stlb/route.tcl
-ECO_INPUTS = $(BACKEND_SETUP) flow/lib/eco.tcl flow/lib/parasitics.tcl flow/stlb/eco.tcl
+ECO_SETUP = $(BACKEND_SETUP) flow/lib/eco.tcl flow/lib/parasitics.tcl
+ECO_PARASITICS_INPUTS = $(ECO_SETUP) flow/stlb/eco_parasitics.tcl
+ECO_SLOW_INPUTS = $(ECO_SETUP) flow/stlb/eco_slow.tcl
+ECO_FAST_INPUTS = $(ECO_SETUP) flow/stlb/eco_fast.tcl
+ECO_INPUTS = $(ECO_SETUP) flow/stlb/eco.tcl
 FINAL_INPUTS = $(BACKEND_SETUP) flow/lib/stitch.tcl flow/lib/parasitics.tcl flow/lib/eco.tcl flow/stlb/final.tcl
 GDS_INPUTS = flow/lib/stream_gds.py
 IMAGE_INPUTS = flow/lib/layout_image.py
@@ -27,6 +31,9 @@ $(FLOW_BUILD)/scan.inputs: INPUTS = $(SCAN_INPUTS)
 $(FLOW_BUILD)/cts.inputs: INPUTS = $(CTS_INPUTS)
 $(FLOW_BUILD)/grt.inputs: INPUTS = $(GRT_INPUTS)
 $(FLOW_BUILD)/route.inputs: INPUTS = $(ROUTE_INPUTS)
+$(FLOW_BUILD)/eco_parasitics.inputs: INPUTS = $(ECO_PARASITICS_INPUTS)
+$(FLOW_BUILD)/eco_slow.inputs: INPUTS = $(ECO_SLOW_INPUTS)
+$(FLOW_BUILD)/eco_fast.inputs: INPUTS = $(ECO_FAST_INPUTS)
 $(FLOW_BUILD)/eco.inputs: INPUTS = $(ECO_INPUTS)
 $(FLOW_BUILD)/final.inputs: INPUTS = $(FINAL_INPUTS)
 $(FLOW_BUILD)/gds.inputs: INPUTS = $(GDS_INPUTS)
@@ -52,7 +59,16 @@ $(FLOW_BUILD)/6_grt.odb: $(FLOW_BUILD)/5_cts.odb $(FLOW_BUILD)/grt.inputs
 $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_grt.odb $(FLOW_BUILD)/route.inputs
 	$(call run_stage,flow/stlb/route.tcl,6_route)
 
-$(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_route.odb $(FLOW_BUILD)/eco.inputs
+$(FLOW_BUILD)/6_eco_start.spef: $(FLOW_BUILD)/6_route.odb $(FLOW_BUILD)/eco_parasitics.inputs
+	$(call run_logged,$(OPENROAD) flow/stlb/eco_parasitics.tcl,$(FLOW_BUILD)/logs/6_eco_parasitics.log)
+
+$(FLOW_BUILD)/6_eco_slow.odb: $(FLOW_BUILD)/6_eco_start.spef $(FLOW_BUILD)/eco_slow.inputs
+	$(call run_stage,flow/stlb/eco_slow.tcl,6_eco_slow)
+
+$(FLOW_BUILD)/6_eco_fast.odb: $(FLOW_BUILD)/6_eco_slow.odb $(FLOW_BUILD)/eco_fast.inputs
+	$(call run_stage,flow/stlb/eco_fast.tcl,6_eco_fast)
+
+$(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco_fast.odb $(FLOW_BUILD)/eco.inputs
 	$(call run_stage,flow/stlb/eco.tcl,6_eco)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_eco.odb $(FLOW_BUILD)/final.inputs

@@ -1,3 +1,29 @@
+# ECO SESSIONS
+# Each repair session loads one corner, as sign-off times them. With both loaded, clk_axi's
+# latency mixes them, and the flow saw hold misses of up to 78 ps that the fast corner alone
+# does not have. Both sessions read the routed database's parasitics, so nets that the slow
+# session changed are estimated in the fast one.
+proc load_eco_corner {database corner} {
+    set ::backend_corners [list $corner]
+    load_backend $database
+    rename_nets_apart
+    apply_dont_use
+    read_spef -corner $corner $::build_dir/6_eco_start.spef
+}
+
+# The repair sessions change nets without a global router of their own. The route session then
+# routes globally again, and only the nets whose wires were cleared keep their guides.
+proc start_edits {} {
+    set ::pins_before [net_pins]
+    set ::masters_before [instance_masters]
+}
+
+proc finish_edits {} {
+    legalize_edits $::masters_before
+    clear_changed_wires $::pins_before
+    check_placement -verbose
+}
+
 # ECO ROUTING
 # {net {instance/pin@x,y,orientation ...}} for every signal net.
 proc net_pins {} {
@@ -27,6 +53,18 @@ proc clear_changed_wires {before} {
     }
     utl::report "eco: wires of $cleared nets cleared"
     return $cleared
+}
+
+# The detailed router lays every net that has guides and ignores the wires it already has, so
+# guides stay only on the nets whose wires were cleared.
+proc drop_routed_guides {} {
+    set kept 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        $net clearGuides
+        incr kept
+    }
+    utl::report "eco: $kept routed nets keep their wires"
 }
 
 # Cells that the edits left as they were are locked, so legalization moves only new and
