@@ -89,12 +89,29 @@ from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
 # Bumps stand on a 50 um array from (25, 25) um, VDD and VSS alternating along both axes. Each
-# feeds the M9 strap of its own net under it, at the bump's centre row.
+# bump's 16 um pad lands on the M9 strap of its own net under it, so it feeds that strap at seven
+# points 2.4 um apart along the pad, up to the core's top edge.
 sources.VDD = [
-    ["M9", 28.2, 25.0], ["M9", 28.2, 125.0], ["M9", 78.2, 75.0], ["M9", 78.2, 175.0], ["M9", 128.2, 25.0],
-    ["M9", 128.2, 125.0], ["M9", 178.2, 75.0], ["M9", 178.2, 175.0], ["M9", 228.2, 25.0], ["M9", 228.2, 125.0],
+    ["M9", 28.2, 17.8], ["M9", 28.2, 20.2], ["M9", 28.2, 22.6], ["M9", 28.2, 25.0], ["M9", 28.2, 27.4], ["M9", 28.2, 29.8], ["M9", 28.2, 32.2],
+    ["M9", 28.2, 117.8], ["M9", 28.2, 120.2], ["M9", 28.2, 122.6], ["M9", 28.2, 125.0], ["M9", 28.2, 127.4], ["M9", 28.2, 129.8], ["M9", 28.2, 132.2],
+    ["M9", 78.2, 67.8], ["M9", 78.2, 70.2], ["M9", 78.2, 72.6], ["M9", 78.2, 75.0], ["M9", 78.2, 77.4], ["M9", 78.2, 79.8], ["M9", 78.2, 82.2],
+    ["M9", 78.2, 167.8], ["M9", 78.2, 170.2], ["M9", 78.2, 172.6], ["M9", 78.2, 175.0], ["M9", 78.2, 177.4],
+    ["M9", 128.2, 17.8], ["M9", 128.2, 20.2], ["M9", 128.2, 22.6], ["M9", 128.2, 25.0], ["M9", 128.2, 27.4], ["M9", 128.2, 29.8], ["M9", 128.2, 32.2],
+    ["M9", 128.2, 117.8], ["M9", 128.2, 120.2], ["M9", 128.2, 122.6], ["M9", 128.2, 125.0], ["M9", 128.2, 127.4], ["M9", 128.2, 129.8], ["M9", 128.2, 132.2],
+    ["M9", 178.2, 67.8], ["M9", 178.2, 70.2], ["M9", 178.2, 72.6], ["M9", 178.2, 75.0], ["M9", 178.2, 77.4], ["M9", 178.2, 79.8], ["M9", 178.2, 82.2],
+    ["M9", 178.2, 167.8], ["M9", 178.2, 170.2], ["M9", 178.2, 172.6], ["M9", 178.2, 175.0], ["M9", 178.2, 177.4],
+    ["M9", 228.2, 17.8], ["M9", 228.2, 20.2], ["M9", 228.2, 22.6], ["M9", 228.2, 25.0], ["M9", 228.2, 27.4], ["M9", 228.2, 29.8], ["M9", 228.2, 32.2],
+    ["M9", 228.2, 117.8], ["M9", 228.2, 120.2], ["M9", 228.2, 122.6], ["M9", 228.2, 125.0], ["M9", 228.2, 127.4], ["M9", 228.2, 129.8], ["M9", 228.2, 132.2],
 ]
 sources.VSS = [
-    ["M9", 20.2, 75.0], ["M9", 20.2, 175.0], ["M9", 70.2, 25.0], ["M9", 70.2, 125.0], ["M9", 120.2, 75.0],
-    ["M9", 120.2, 175.0], ["M9", 170.2, 25.0], ["M9", 170.2, 125.0], ["M9", 220.2, 75.0], ["M9", 220.2, 175.0],
+    ["M9", 20.2, 67.8], ["M9", 20.2, 70.2], ["M9", 20.2, 72.6], ["M9", 20.2, 75.0], ["M9", 20.2, 77.4], ["M9", 20.2, 79.8], ["M9", 20.2, 82.2],
+    ["M9", 20.2, 167.8], ["M9", 20.2, 170.2], ["M9", 20.2, 172.6], ["M9", 20.2, 175.0], ["M9", 20.2, 177.4],
+    ["M9", 70.2, 17.8], ["M9", 70.2, 20.2], ["M9", 70.2, 22.6], ["M9", 70.2, 25.0], ["M9", 70.2, 27.4], ["M9", 70.2, 29.8], ["M9", 70.2, 32.2],
+    ["M9", 70.2, 117.8], ["M9", 70.2, 120.2], ["M9", 70.2, 122.6], ["M9", 70.2, 125.0], ["M9", 70.2, 127.4], ["M9", 70.2, 129.8], ["M9", 70.2, 132.2],
+    ["M9", 120.2, 67.8], ["M9", 120.2, 70.2], ["M9", 120.2, 72.6], ["M9", 120.2, 75.0], ["M9", 120.2, 77.4], ["M9", 120.2, 79.8], ["M9", 120.2, 82.2],
+    ["M9", 120.2, 167.8], ["M9", 120.2, 170.2], ["M9", 120.2, 172.6], ["M9", 120.2, 175.0], ["M9", 120.2, 177.4],
+    ["M9", 170.2, 17.8], ["M9", 170.2, 20.2], ["M9", 170.2, 22.6], ["M9", 170.2, 25.0], ["M9", 170.2, 27.4], ["M9", 170.2, 29.8], ["M9", 170.2, 32.2],
+    ["M9", 170.2, 117.8], ["M9", 170.2, 120.2], ["M9", 170.2, 122.6], ["M9", 170.2, 125.0], ["M9", 170.2, 127.4], ["M9", 170.2, 129.8], ["M9", 170.2, 132.2],
+    ["M9", 220.2, 67.8], ["M9", 220.2, 70.2], ["M9", 220.2, 72.6], ["M9", 220.2, 75.0], ["M9", 220.2, 77.4], ["M9", 220.2, 79.8], ["M9", 220.2, 82.2],
+    ["M9", 220.2, 167.8], ["M9", 220.2, 170.2], ["M9", 220.2, 172.6], ["M9", 220.2, 175.0], ["M9", 220.2, 177.4],
 ]
