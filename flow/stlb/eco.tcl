@@ -17,11 +17,14 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/6_eco_c
 drop_routed_guides
 
 # ECO ROUTE
-# Only the nets that the repair sessions changed are laid again. The first pass still visits
-# the whole die, which takes about half an hour with 8 threads.
+# Only the nets that the repair sessions changed are laid again. The first two passes still
+# visit the whole die, about half an hour each with 10 threads. The router stops after ten
+# passes: on the first ECO database its markers stayed at 124 from the 3rd to the 17th pass
+# and rose to 420 by the 20th, at up to 7 minutes a pass.
+set route_passes 10
 set drc_report $reports/6_eco_drc.rpt
 file delete -force $drc_report
-detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter $route_passes -verbose 1
 set violations [count_route_violations $drc_report]
 save_stage 6_eco
 read_routed_parasitics $build_dir/6_eco.spef
