@@ -111,9 +111,12 @@ check-slvt-bad:
 	$(call expect_fail,slvt_share,CHECK_INPUT=$(CHECK_CASES)/slvt_heavy.v $(CHECK_OPENROAD) scripts/slvt_share.tcl)
 
 # IDLE POWER
+# The workload runs on the synthesized netlist, because Verilator stops with an internal fault
+# when it builds the traced bench with the routed one. Registers and ports keep their names
+# through the flow, and power reads the routed database with its parasitics.
 check-idle-power: check-models
 	$(call run_check,idle_power,TT_LIBS="$(TT_LIBS)" $(PYTHON) scripts/idle_power.py --threads $(CHECK_THREADS) \
-	  --netlist $(STLB_BUILD)/6_final.v --database $(STLB_BUILD)/6_final.odb)
+	  --netlist $(STLB_BUILD)/1_synth.v --database $(STLB_BUILD)/6_final.odb)
 
 check-idle-power-bad:
 	$(call expect_fail,idle_power,TT_LIBS="$(TT_LIBS)" $(PYTHON) scripts/idle_power.py \
