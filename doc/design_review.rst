@@ -108,8 +108,9 @@ cover column names the testbench runs and models that exercise the fix.
      - medium
      - The register block's core registers get a root gate of their own,
        opened by an AXI access or a counter event.
-     - idle power script ``make check-idle-power``; 9.9% on the
-       synthesized netlist without parasitics, not yet on the final one
+     - idle power script ``make check-idle-power``; 8.2% on the routed
+       database with extracted parasitics, activity from the workload run
+       on the synthesized netlist
    * - DR-11
      - A walk read the old page-table entry. The invalidation for the page
        found no copy and was acked, then the old fill was accepted, matched

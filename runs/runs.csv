@@ -17,3 +17,5 @@ cts_port_arrival,clock tree,0.000,0.000,-0.018,,,23573,"114 port clock buffers, 
 grt_second,global route,-0.001,-0.001,-0.026,0,,23603,"layer adjustments 0.60/0.45/0.30/0.20: M2 demand 200,803 (was 343,992); hold repaired without margin (23 buffers); 99,427 instances"
 route_second,detailed route,-0.017,-0.068,-0.019,0,0,23603,"clean in six passes (23,740, 2,827, 1,788, 24, 2, 0 markers), about two hours with 10 threads, 35 GB peak; 829,928 um of wire"
 eco_first,ECO,-0.017,-0.042,-0.019,0,,23603,"stopped: the ECO route assigned every net again and reached 1,237,387 markers and 40 GB at 30% of its first pass; final ran on the routed database"
+eco_patches,ECO,-0.017,-0.042,-0.009,,,23603,"stopped: guides kept only on the changed nets, but the repair session wrote its database after extraction, which drops the router's patches; 1,240,967 markers at 30% of the first pass"
+eco_second,ECO,0.007,0.000,0.010,0,124,23626,"repair at SS alone (34 slew buffers, 45 cells resized, 4 hold buffers) and at FF alone (9 hold buffers on the AXI reset paths removed, 267 added); setup and hold are each session's own corner; route of 628 nets: 1,383 markers after the first pass, 124 from the 3rd to the 17th (112 spacing markers that a new router session finds on the routed database, 12 shorts with kept wires), 420 at the 20th; stopped"

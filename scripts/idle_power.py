@@ -114,7 +114,7 @@ def cell_power(args, work, window, trace, libs):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="design.json")
-    parser.add_argument("--netlist", default="build/stlb/6_final.v")
+    parser.add_argument("--netlist", default="build/stlb/1_synth.v")
     parser.add_argument("--database", default="build/stlb/6_final.odb")
     parser.add_argument("--top", default="stlb")
     parser.add_argument("--load-vcd", help="activity of the load window, in place of a simulation")

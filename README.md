@@ -14,7 +14,10 @@ register block and a power grid up to M9 under 50 um bumps.
 1557b87), with a routed utilization of 49.8% and 12,130 um2 of standard cells. The block is routed
 to zero router markers. The first whole sign-off run on the final database ended SIGNOFF FAIL:
 23 checks passed, and structure, crossings, ir, slack and electrical failed
-(runs/signoff_first.rst). `signoff/pending` lists every miss with its figure and cause.
+(runs/signoff_first.rst). The ECO stage now repairs one corner at a time and routes only the
+nets it changed, but its first such route kept 12 shorts between new buffers and kept wires
+and was stopped (runs/eco_second.rst), so no ECO database has reached sign-off yet. `signoff/pending` lists every
+miss with its figure and cause.
 
 ## Targets and results
 
@@ -23,7 +26,9 @@ of commit 8d44a59. Layout figures come from the run records in `runs/`, all with
 CANDIDATES = 8, on the flow scripts of the commit that added each record. Sign-off figures come
 from the whole `signoff run signoff/stlb.toml` (recorded in `runs/signoff.csv` and excerpted in
 `runs/signoff_first.rst`) on the final database made by the flow of commit 173db8d. Its ECO
-stage did not finish, so the final stage ran on the routed database (runs/eco_first.rst).
+stage did not finish, so the final stage ran on the routed database (runs/eco_first.rst). The
+IR drop (with the bump sources of commit 5339f33) and the idle power (with the check of commit
+d607603) come from later runs on that same database, as named in the table.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -38,8 +43,8 @@ stage did not finish, so the final stage ran on the routed database (runs/eco_fi
 | routing on M1 to M7 | no overflow, clean detailed route | overflow 0; 0 router markers, 829,928 um of wire | runs/grt_second.rst, runs/route_second.rst |
 | setup and hold, every mode, SS and FF | slack at least 0 | setup -17.5 ps (func and capture, SS, 4 endpoints); hold -16.4 ps (SS, scan input to first flop) and -7.6 ps (FF); AXI reset to readies -18.7 ps (shift, SS) | whole sign-off run, check `slack` |
 | port registers near the mean clock arrival | within 62.5 ps | every port register within the bound in every mode and corner (check `clocks`, 41 of 41 items); 365 of 1,050 were outside before the clock stage placed them | runs/cts_port_arrival.rst |
-| idle power | at most 15% of full load | 9.9%, preliminary: synthesized netlist, no parasitics; the check does not run on the routed netlist (Verilator internal fault) | `make check-idle-power` |
-| static IR drop | at most 3% at 1.25 x workload power (2.4% at the workload) | VDD 4.19%, VSS 8.42% at the workload, at way 7's macro | whole sign-off run, check `ir` |
+| idle power | at most 15% of full load | 8.2% (1.73 of 21.1 mW of standard-cell power) on the routed database with extracted parasitics; activity from the workload run on the synthesized netlist, 12% of pins annotated from the trace | `make check-idle-power` on the whole run's database |
+| static IR drop | at most 3% at 1.25 x workload power (2.4% at the workload) | VDD 3.14%, VSS 3.40% at the workload, each bump feeding its strap along its pad (4.19% and 8.42% in the whole run, with one point per bump) | `signoff run --only power,ir` on the whole run's database; runs/ir_sources.rst |
 | workload power at TT | (for the IR drop) | 58.6 mW, of which 42.7 mW in the macros at 3 mW each when accessed | whole sign-off run, check `power` |
 | memory BIST | passes on the final netlist | passes on the synthesized and the final netlist, every bench run from four starts | whole sign-off run, check `gatesim` |
 | four-state control outputs after reset | none unknown | 0 unknown over 1,040 cycles after each reset (synthesized netlist) | `make check-xprop` |
@@ -84,26 +89,36 @@ and a peak of 35 GB.
 
 `signoff/pending` lists every miss of the whole sign-off run with its figure and cause. In short:
 
-- **ECO stage.** Its repair ran (34 slew buffers, 279 hold buffers), but its detailed route
-  assigned every net again instead of the 305 changed ones and was stopped at 1.2 million
-  markers and 40 GB. The final stage ran on the routed database instead, so `make signoff`
-  from a clean checkout does not get past the ECO stage until its route is fixed.
-- **Timing.** Setup misses by 17.5 ps at 4 endpoints, hold by 16.4 ps at SS and 7.6 ps at FF, and
-  slew up to 1.9 ns on the loads of one reset-bypass inverter. All are for the ECO stage.
-- **AXI reset paths.** `axi_aresetn` reaches the AXI readies and valids through gates only. Four
-  of them miss their delay bound in shift mode at SS by up to 18.7 ps, and the flow's own timing
-  saw their hold about 19 ps short at FF (sign-off's hold there passes), so buffers would trade
-  one miss for the other. The readies should be registered with the AXI reset in the RTL, which
-  ends the RTL freeze.
-- **IR drop.** 4.19% on VDD and 8.42% on VSS at the east end of the macro row, against 2.4%,
-  with the grid fed at the bumps. The grid over the macro row and the bump map need rework.
-- **Idle power.** The own check does not run on the routed netlist (Verilator stops with an
-  internal fault building the traced bench), so the figure is still the synthesized netlist's.
-- **Configuration changed after the run.** The constant AXI response bits and the unread
-  address bits 1:0 are now listed under `[[allow]]`, and the BIST status and run-request
-  synchronizers under `[[crossing]]` (the `tap_trst_n` entry, which matched nothing, is gone).
-  The run failed `structure` and `crossings` on exactly these, and a run of those two checks
-  alone on the same database then passed both.
+- **ECO route.** The ECO stage repairs at SS alone and then at FF alone, and its route session
+  lays only the 628 changed nets. Its route held 124 markers from the 3rd to the 17th pass: 112
+  spacing markers on M1 and M2 that a new router session finds on the routed database alone,
+  and 12 shorts on M2 where a new buffer's pin lies under a kept wire, which the router cannot
+  move. It rose to 420 by the 20th pass and was stopped, so the stage now stops after ten. Next: clear the kept nets in such shorts and route
+  them in a second round, then run the final stage and sign-off on the ECO database. Until
+  then `make signoff` reaches a verdict with these shorts in it.
+- **Timing and slew.** On the routed database, setup misses by 17.5 ps at 4 endpoints, hold by
+  16.4 ps at SS and 7.6 ps at FF, and one reset-bypass inverter drives 73 loads at 1.9 ns of
+  slew. The ECO sessions repair all of these in their own timing (setup +7 ps, hold +10 ps,
+  the inverter sized to INVx8 with 6 loads left on it). Not yet signed off.
+- **AXI reset paths.** `axi_aresetn` reaches the AXI readies and valids through gates only.
+  Four of them miss their delay bound in shift mode at SS by up to 18.7 ps, because the flow
+  put hold buffers on them for a miss that it saw only with both corners loaded (FF alone
+  shows +59.9 ps). The ECO's FF session removes those nine buffers. If that is not enough,
+  the readies can be registered with the AXI reset in the RTL, which ends the RTL freeze.
+- **IR drop.** With the bump pads modelled along their straps, the drop is 3.14% on VDD and
+  3.40% on VSS, against 2.4%, spread over the macro row. M8 and M9 carry no signals, and
+  straps of 6.4 um there in place of 1.6 um gave 1.85% and 1.90% on a copy of the database
+  (runs/ir_sources.rst). M8 straps may be at most 2.0 um wide, so the next rebuild from the
+  floorplan should widen the M9 straps and triple the M8 ones. The grid in the flow is
+  unchanged.
+- **Idle power.** The own check simulates the synthesized netlist, because Verilator stops
+  with an internal fault building the traced bench with the routed netlist, and reads power on
+  the routed database. Only registers and ports get activity from the trace (about 12% of the
+  pins); OpenSTA propagates the rest.
+- **Configuration changed after the whole run.** The constant AXI response bits and the unread
+  address bits 1:0 are listed under `[[allow]]`, and the BIST status and run-request
+  synchronizers under `[[crossing]]`. The whole run failed `structure` and `crossings` on
+  exactly these, and a run of those two checks alone on the same database then passed both.
 - The block is larger than planned (99,427 instances against about 50,000), mainly because the
   register block holds staged and active hash keys (4,608 flops). The plan's "LVT as the main
   flavour" is not met (RVT 68,079 of 91,283 cells).
