@@ -98,6 +98,11 @@ pass were:
   The router cannot move a kept wire, because its net has no guides, so the new pin under
   it stays shorted.
 
+A test with the router's single steps on the same database (12 threads) found no shorter
+way: an incremental first step took 20.6 minutes and left the same 1,383 markers, and a step
+that rips up only around markers then took 20.8 minutes, since markers lay all over the die,
+and left 137, then 129 a minute later.
+
 The stage now stops after ten passes. Not done: a second round in the route session that
 clears the wires of the kept nets in such shorts and routes them again, the ECO database,
 and the final stage and sign-off on it.
