@@ -4,9 +4,10 @@ KIT_DIR = $(FLOW_HOME)/platforms/asap7
 BACKEND_SETUP = $(FLOW_SETUP) flow/lib/backend.tcl $(SDC_FILES)
 SCAN_INPUTS = $(BACKEND_SETUP) flow/lib/stitch.tcl flow/stlb/scan.tcl
 CTS_INPUTS = $(BACKEND_SETUP) flow/stlb/clock.tcl
-GRT_INPUTS = $(BACKEND_SETUP) flow/stlb/grt.tcl
+GRT_SLOW_INPUTS = $(BACKEND_SETUP) flow/stlb/repair.tcl flow/stlb/grt_slow.tcl
+GRT_INPUTS = $(BACKEND_SETUP) flow/stlb/repair.tcl flow/stlb/grt_fast.tcl
 ROUTE_INPUTS = $(BACKEND_SETUP) flow/lib/parasitics.tcl flow/stlb/route.tcl
-ECO_SETUP = $(BACKEND_SETUP) flow/lib/eco.tcl flow/lib/parasitics.tcl
+ECO_SETUP = $(BACKEND_SETUP) flow/stlb/repair.tcl flow/lib/eco.tcl flow/lib/parasitics.tcl
 ECO_PARASITICS_INPUTS = $(ECO_SETUP) flow/stlb/eco_parasitics.tcl
 ECO_SLOW_INPUTS = $(ECO_SETUP) flow/stlb/eco_slow.tcl
 ECO_FAST_INPUTS = $(ECO_SETUP) flow/stlb/eco_fast.tcl
@@ -29,6 +30,7 @@ views: $(addprefix $(VIEWS_DIR)/,stlb.gds stlb.lef stlb_ss.lib stlb_tt.lib stlb_
 
 $(FLOW_BUILD)/scan.inputs: INPUTS = $(SCAN_INPUTS)
 $(FLOW_BUILD)/cts.inputs: INPUTS = $(CTS_INPUTS)
+$(FLOW_BUILD)/grt_slow.inputs: INPUTS = $(GRT_SLOW_INPUTS)
 $(FLOW_BUILD)/grt.inputs: INPUTS = $(GRT_INPUTS)
 $(FLOW_BUILD)/route.inputs: INPUTS = $(ROUTE_INPUTS)
 $(FLOW_BUILD)/eco_parasitics.inputs: INPUTS = $(ECO_PARASITICS_INPUTS)
@@ -53,8 +55,12 @@ $(FLOW_BUILD)/4_scan.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/scan.inputs
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_scan.odb $(FLOW_BUILD)/cts.inputs
 	$(call run_stage,flow/stlb/clock.tcl,5_cts)
 
-$(FLOW_BUILD)/6_grt.odb: $(FLOW_BUILD)/5_cts.odb $(FLOW_BUILD)/grt.inputs
-	$(call run_stage,flow/stlb/grt.tcl,6_grt)
+# Global route and its repair run in two sessions, one for each corner (flow/stlb/repair.tcl).
+$(FLOW_BUILD)/6_grt_slow.odb: $(FLOW_BUILD)/5_cts.odb $(FLOW_BUILD)/grt_slow.inputs
+	$(call run_stage,flow/stlb/grt_slow.tcl,6_grt_slow)
+
+$(FLOW_BUILD)/6_grt.odb: $(FLOW_BUILD)/6_grt_slow.odb $(FLOW_BUILD)/grt.inputs
+	$(call run_stage,flow/stlb/grt_fast.tcl,6_grt)
 
 $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_grt.odb $(FLOW_BUILD)/route.inputs
 	$(call run_stage,flow/stlb/route.tcl,6_route)

@@ -55,6 +55,17 @@ proc clear_changed_wires {before} {
     return $cleared
 }
 
+# Signal nets with two pins or more and no wire: those that the repair sessions cleared or added.
+proc unrouted_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        lappend nets [$net getName]
+    }
+    return $nets
+}
+
 # The detailed router lays every net that has guides and ignores the wires it already has, so
 # guides stay only on the nets whose wires were cleared.
 proc drop_routed_guides {} {
@@ -65,6 +76,38 @@ proc drop_routed_guides {} {
         incr kept
     }
     utl::report "eco: $kept routed nets keep their wires"
+}
+
+# Nets named in the router's Short markers. A marker's sources read "net:NAME" (or
+# "obs:..." for a blockage). Supply nets are left alone; a short without a signal net is
+# reported, and its marker still counts in the stage's figures.
+proc short_nets {report} {
+    set channel [open $report]
+    set lines [split [read $channel] \n]
+    close $channel
+    set nets {}
+    set in_short 0
+    foreach line $lines {
+        if {[regexp {violation type:\s*(\S+)} $line -> type]} {
+            set in_short [string match -nocase *short* $type]
+        } elseif {$in_short && [regexp {srcs:(.*)$} $line -> sources]} {
+            set found [regexp -all -inline {net:(\S+)} $sources]
+            set signal 0
+            foreach {match name} $found {
+                set net [[ord::get_db_block] findNet $name]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                set signal 1
+                if {[lsearch -exact $nets $name] < 0} {
+                    lappend nets $name
+                }
+            }
+            if {!$signal} {
+                utl::report "eco: a short with no signal net in $report: $line"
+            }
+            set in_short 0
+        }
+    }
+    return $nets
 }
 
 # Cells that the edits left as they were are locked, so legalization moves only new and

@@ -3,20 +3,25 @@ source flow/lib/flow.tcl
 source flow/lib/backend.tcl
 source flow/lib/eco.tcl
 source flow/lib/parasitics.tcl
+source flow/stlb/repair.tcl
 load_eco_corner $build_dir/6_route.odb ss
 report_stage 6_eco_slow_start
 
 # SLOW CORNER REPAIR
-# The flow times scan_mode at 0, so nets that it alone drives are constant there and
-# repair_design passes them over, while sign-off checks their slew in every mode. One inverter
-# of the reset bypass drove 73 loads at 1.9 ns of slew. scan_mode is freed for this repair only.
-set hold_margin 10                               ;# ps, the kit's time unit
+# The global route sessions repaired with margins, so the routed database is changed only
+# where it misses: slew with scan_mode free always (it changes nothing without a violation),
+# setup and hold only when the corner's worst slack is negative. An unchanged database needs
+# no ECO route.
+set setup_margin 5                               ;# ps, the kit's time unit
+set hold_margin 10
 start_edits
-unset_case_analysis [get_ports scan_mode]
-repair_design
-set_case_analysis 0 [get_ports scan_mode]
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+repair_slew
+if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
+if {[sta::worst_slack_cmd min] < 0} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+}
 finish_edits
 save_stage 6_eco_slow
 report_stage 6_eco_slow

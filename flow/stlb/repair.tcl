@@ -1,0 +1,81 @@
+# REPAIR BY CORNER
+# Sign-off times one corner at a time. With both corners loaded, clk_axi's latency mixes them,
+# and the flow saw hold misses of up to 78 ps that the fast corner alone does not have
+# (runs/eco_second.rst). The repairs from global routing on therefore run in sessions of one
+# corner each: slew, setup and the slow corner's hold at SS, then the fast corner's hold at FF.
+# The global route sessions and the ECO sessions share these procedures.
+
+# GLOBAL ROUTE
+# A flat 0.25 left 34,093 markers after the first detailed pass, most of them end-of-line
+# rules on M2, which also carries the cell pins' access. M2 and M3 keep more of their
+# tracks free, and the upper layers, which global routing left below a third full, take
+# the rest (runs/route_first.rst, runs/grt_second.rst).
+proc set_layer_adjustments {} {
+    set_global_routing_layer_adjustment M2 0.60
+    set_global_routing_layer_adjustment M3 0.45
+    set_global_routing_layer_adjustment M4 0.30
+    set_global_routing_layer_adjustment M5-M7 0.20
+}
+
+# Global route to no overflow; with overflow the database is saved under the stage's name
+# with _congested and the stage fails.
+proc route_globally {stage} {
+    set report $::build_dir/reports/${stage}_congestion.rpt
+    file delete -force $report
+    set_layer_adjustments
+    if {[catch {global_route -congestion_iterations 100 -congestion_report_file $report -verbose} message]} {
+        save_stage ${stage}_congested
+        report_stage ${stage}_congested [count_route_violations $report]
+        error "$stage: global route left overflow ($message), see $report"
+    }
+    estimate_parasitics -global_routing
+}
+
+# SLOW CORNER
+# The flow times scan_mode at 0, so nets that it alone drives are constant there and
+# repair_design passes them over, while sign-off checks their slew in every mode. One inverter
+# of the reset bypass drove 73 loads at 1.9 ns of slew. scan_mode is freed for this repair only.
+proc repair_slew {} {
+    unset_case_analysis [get_ports scan_mode]
+    repair_design
+    set_case_analysis 0 [get_ports scan_mode]
+}
+
+proc repair_slow_corner {setup_margin hold_margin} {
+    repair_slew
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+}
+
+# FAST CORNER
+# axi_aresetn reaches the AXI readies and valids through gates only. The clock tree stage
+# times hold with both corners loaded and buffers these paths for a miss that the fast corner
+# alone does not show (60 ps of slack at axi_arready), and shift mode's delay bound then
+# failed by 19 ps. Those hold buffers are removed, and the hold repair puts back what the
+# fast corner needs.
+proc axi_reset_hold_buffers {} {
+    set reset_outputs [get_ports {axi_*ready axi_*valid} -filter "direction == output"]
+    set reset_cone {}
+    foreach cell [get_fanin -to $reset_outputs -only_cells -flat] {
+        dict set reset_cone [get_full_name $cell] 1
+    }
+    set buffers {}
+    foreach cell [get_fanout -from [get_ports axi_aresetn] -only_cells -flat] {
+        set name [get_full_name $cell]
+        if {![dict exists $reset_cone $name]} continue
+        if {[string match hold* $name] && [string match BUF* [get_property $cell ref_name]]} {
+            lappend buffers $name
+        }
+    }
+    return $buffers
+}
+
+proc repair_fast_corner {hold_margin} {
+    set buffers [axi_reset_hold_buffers]
+    utl::report "repair: [llength $buffers] hold buffers on the AXI reset paths: $buffers"
+    # remove_buffers with no argument would remove every buffer.
+    if {[llength $buffers] > 0} {
+        remove_buffers {*}$buffers
+    }
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+}
