@@ -19,9 +19,19 @@ model:
 	bash model/murphi/run.sh
 
 # SIGN-OFF
-# The whole run: every stage to GDS and the views, the sign-off command, then the project's own checks.
-signoff: final views
-	signoff run signoff/stlb.toml -j $(THREADS) --out build/signoff/stlb
+# The whole run: every stage to GDS, then the sign-off command (recorded in runs/signoff.csv),
+# the views and the project's own checks, which all read the final database and can run side
+# by side (make -j 3 signoff).
+.PHONY: signoff-run signoff-views signoff-checks
+signoff: signoff-run signoff-views signoff-checks
+
+signoff-run: final
+	signoff run signoff/stlb.toml -j $(THREADS) --record --out build/signoff/stlb
+
+signoff-views: final
+	$(MAKE) views FLOW_THREADS=4
+
+signoff-checks: final
 	$(MAKE) checks checks-bad check-floorplan check-floorplan-bad
 
 # CI

@@ -77,9 +77,9 @@ is read from `$FLOW_HOME/platforms/asap7`.
 | `make bench` | the testbench on the RTL through `signoff run --only lock,design,bench` |
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place` | flow stages to placement |
-| `make scan`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | back-end stages to the GDS and the layout picture |
+| `make scan`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | back-end stages to the GDS and the layout picture; `grt` repairs in one session for SS and one for FF |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, test note |
-| `make signoff` | every stage from a clean checkout to GDS and views, the whole sign-off, and the project's own checks (hours) |
+| `make -j 3 signoff` | every stage from a clean checkout to GDS, then the whole sign-off (recorded in `runs/signoff.csv`), the views and the project's own checks side by side (hours) |
 
 Each stage is redone when the content of its inputs changes. `build/` may be a link to a folder
 elsewhere; the flow writes only below it. Detailed routing takes about two hours with 10 threads
