@@ -38,6 +38,7 @@ $(FLOW_BUILD)/eco_slow.inputs: INPUTS = $(ECO_SLOW_INPUTS)
 $(FLOW_BUILD)/eco_fast.inputs: INPUTS = $(ECO_FAST_INPUTS)
 $(FLOW_BUILD)/eco.inputs: INPUTS = $(ECO_INPUTS)
 $(FLOW_BUILD)/final.inputs: INPUTS = $(FINAL_INPUTS)
+$(FLOW_BUILD)/final.inputs: STAMP_EXTRA = FINAL_FROM=$(FINAL_FROM)
 $(FLOW_BUILD)/gds.inputs: INPUTS = $(GDS_INPUTS)
 $(FLOW_BUILD)/image.inputs: INPUTS = $(IMAGE_INPUTS)
 $(FLOW_BUILD)/views.inputs: INPUTS = $(VIEWS_INPUTS)
@@ -77,7 +78,12 @@ $(FLOW_BUILD)/6_eco_fast.odb: $(FLOW_BUILD)/6_eco_slow.odb $(FLOW_BUILD)/eco_fas
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco_fast.odb $(FLOW_BUILD)/eco.inputs
 	$(call run_stage,flow/stlb/eco.tcl,6_eco)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_eco.odb $(FLOW_BUILD)/final.inputs
+# The final stage reads the ECO database. FINAL_FROM=6_route runs it on the routed database
+# instead, for a build whose ECO route did not finish; the README says which one its figures
+# come from.
+FINAL_FROM ?= 6_eco
+export FINAL_FROM
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_FROM).odb $(FLOW_BUILD)/final.inputs
 	$(call run_stage,flow/stlb/final.tcl,6_final)
 
 $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb

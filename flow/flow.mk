@@ -32,11 +32,12 @@ floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
 
 # STAMPS
-# A stage's stamp holds the hashes of its inputs and is rewritten only when they change,
+# A stage's stamp holds the hashes of its inputs, and any setting in STAMP_EXTRA, and is
+# rewritten only when they change,
 # so a checkout laid down afresh does not rerun the flow.
 $(FLOW_BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS) > $@.new
+	@{ sha256sum $(INPUTS); $(if $(STAMP_EXTRA),echo "$(STAMP_EXTRA)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_BUILD)/synth.inputs: INPUTS = $(SYNTH_INPUTS)

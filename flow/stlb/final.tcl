@@ -4,7 +4,9 @@ source flow/lib/backend.tcl
 source flow/lib/stitch.tcl
 source flow/lib/parasitics.tcl
 source flow/lib/eco.tcl
-load_backend $build_dir/6_eco.odb
+# FINAL_FROM names the database: 6_eco, or 6_route where the ECO route did not finish.
+set final_from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "6_eco"}]
+load_backend $build_dir/$final_from.odb
 rename_nets_apart
 
 # FILL
