@@ -25,7 +25,10 @@ proc finish_edits {} {
 }
 
 # ECO ROUTING
-# {net {instance/pin@x,y,orientation ...}} for every signal net.
+# {net {instance/pin:master@x,y,orientation ...}} for every signal net. The master counts
+# because a resized cell keeps its place but not its pin shapes: on the second ECO route a
+# flop resized from SDFHx1 to SDFHx2 in place left its D net's kept wire short of the pin, and
+# the router stopped with DRT-0206 (checkConnectivity) after its first pass.
 proc net_pins {} {
     set pins [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -33,7 +36,7 @@ proc net_pins {} {
         set items {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend items [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,],[$inst getOrient]
+            lappend items [$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@[join [$inst getLocation] ,],[$inst getOrient]
         }
         dict set pins [$net getName] [lsort $items]
     }
