@@ -20,3 +20,5 @@ eco_first,ECO,-0.017,-0.042,-0.019,0,,23603,"stopped: the ECO route assigned eve
 eco_patches,ECO,-0.017,-0.042,-0.009,,,23603,"stopped: guides kept only on the changed nets, but the repair session wrote its database after extraction, which drops the router's patches; 1,240,967 markers at 30% of the first pass"
 eco_second,ECO,0.007,0.000,0.010,0,124,23626,"repair at SS alone (34 slew buffers, 45 cells resized, 4 hold buffers) and at FF alone (9 hold buffers on the AXI reset paths removed, 267 added); setup and hold are each session's own corner; route of 628 nets: 1,383 markers after the first pass, 124 from the 3rd to the 17th (112 spacing markers that a new router session finds on the routed database, 12 shorts with kept wires), 420 at the 20th; stopped"
 grt_corners,global route,0.020,0.000,0.006,0,,23610,"new grid (M9 6.4 um, M8 three pairs of 2.0 um); SS session: 61 slew violations with scan_mode free, setup margin 20 ps, -0.102 to +0.020 ns; FF session: 10 AXI reset hold buffers removed, 205 added, hold -0.010 to +0.006 ns; setup is SS alone, hold FF alone; 99,580 instances"
+route_third,detailed route,-0.063,-0.219,0.001,0,0,23610,"14 threads, 81 min in the router, 37.5 GB peak; markers 23,596, 2,588, 1,704, 42, 5, 5, 0; setup at SS alone, hold at FF alone (+0.005 at SS); worst path BIST compare across the macro row"
+eco_third,ECO,0.006,0.000,0.001,,1686,23615,"SS session: 78 slew violations (scan_mode free), 13 setup endpoints; FF session: no change; route of 117 nets stopped with DRT-0206 after the first pass (a flop resized in place kept its D net's wire); final ran on the routed database"

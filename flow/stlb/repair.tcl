@@ -35,9 +35,16 @@ proc route_globally {stage} {
 # The flow times scan_mode at 0, so nets that it alone drives are constant there and
 # repair_design passes them over, while sign-off checks their slew in every mode. One inverter
 # of the reset bypass drove 73 loads at 1.9 ns of slew. scan_mode is freed for this repair only.
+# The global route session of the first build on this grid left 12 slew misses after its
+# timing repair, and the routed database had 330 pins over the 320 ps limit (scan enables and
+# gate inputs, up to 529 ps), so slew and capacitance are repaired with a margin, and again
+# after the timing repair (runs/eco_third.rst).
+set slew_margin 20                               ;# percent of the limit
+set cap_margin 20
+
 proc repair_slew {} {
     unset_case_analysis [get_ports scan_mode]
-    repair_design
+    repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
     set_case_analysis 0 [get_ports scan_mode]
 }
 
@@ -45,6 +52,7 @@ proc repair_slow_corner {setup_margin hold_margin} {
     repair_slew
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+    repair_slew
 }
 
 # FAST CORNER
