@@ -17,6 +17,38 @@ proc set_layer_adjustments {} {
     set_global_routing_layer_adjustment M5-M7 0.20
 }
 
+# A global route session loads one corner and routes from the given database.
+proc start_global_session {corner database stage} {
+    set ::backend_corners [list $corner]
+    load_backend $database
+    apply_dont_use
+    file mkdir $::build_dir/reports
+    route_globally $stage
+    report_stage ${stage}_start 0
+}
+
+# After repair, the moved and new cells are legalized and their nets routed globally again.
+proc finish_global_session {stage} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::build_dir/reports/${stage}_congestion.rpt
+    check_placement -verbose
+    estimate_parasitics -global_routing
+    report_stage $stage 0
+}
+
+# Detailed routing only starts with timing nearly met, since its repair costs a reroute: the
+# session saves its database when the worst slack of its kind (max or min) reaches the limit
+# in ns, and fails otherwise.
+proc save_global_session {stage kind limit} {
+    set slack [expr {[sta::worst_slack_cmd $kind] * 1e9}]
+    if {$slack < $limit} {
+        save_stage ${stage}_unmet
+        error [format "%s: worst %s slack %.3f ns is short of %.3f ns at global route" $stage $kind $slack $limit]
+    }
+    save_stage $stage
+}
+
 # Global route to no overflow; with overflow the database is saved under the stage's name
 # with _congested and the stage fails.
 proc route_globally {stage} {
