@@ -67,7 +67,15 @@ Power
 
 The block has one supply, VDD at 0.7 V, and ground VSS. Its M9 straps lie
 under the core's bump array at a 50 um pitch, with VDD and VSS bumps
-alternating, so the chip connects the bumps straight down to them. The
+alternating, so the chip connects the bumps straight down to them. Under
+each bump column lie two VSS straps and two VDD straps, each 2.0 um wide
+and 1.0 um from the next, with centres 4.5 and 1.5 um west of the column
+for VSS and 1.5 and 4.5 um east of it for VDD, so a 16 um pad covers both
+straps of its net; the same group repeats half-way between columns. M8
+carries 2.0 um straps, VDD and VSS alternating at 4.2 um
+(``flow/stlb/pdn.tcl``). This grid has not yet been through a routed build:
+the last one had a single 6.4 um M9 strap of each net, which breaks the
+rule deck's 2.0 um maximum width on M9 (the README's open list). The
 block's own static IR drop is held to 2.4% at the sustained workload's power
 (3% at 1.25 times it), with each SRAM counted at 3 mW. The chip's share of
 the drop budget above the block's straps is the chip's own.

@@ -89,29 +89,50 @@ from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
 # Bumps stand on a 50 um array from (25, 25) um, VDD and VSS alternating along both axes. Each
-# bump's 16 um pad lands on the M9 strap of its own net under it, so it feeds that strap at seven
-# points 2.4 um apart along the pad, up to the core's top edge.
+# bump's 16 um pad lands on the two M9 straps of its own net under it (centres 1.5 and 4.5 um
+# east of the bump for VDD, west for VSS), so it feeds each strap at seven points 2.4 um apart
+# along the pad, up to the core's top edge.
 sources.VDD = [
-    ["M9", 28.2, 17.8], ["M9", 28.2, 20.2], ["M9", 28.2, 22.6], ["M9", 28.2, 25.0], ["M9", 28.2, 27.4], ["M9", 28.2, 29.8], ["M9", 28.2, 32.2],
-    ["M9", 28.2, 117.8], ["M9", 28.2, 120.2], ["M9", 28.2, 122.6], ["M9", 28.2, 125.0], ["M9", 28.2, 127.4], ["M9", 28.2, 129.8], ["M9", 28.2, 132.2],
-    ["M9", 78.2, 67.8], ["M9", 78.2, 70.2], ["M9", 78.2, 72.6], ["M9", 78.2, 75.0], ["M9", 78.2, 77.4], ["M9", 78.2, 79.8], ["M9", 78.2, 82.2],
-    ["M9", 78.2, 167.8], ["M9", 78.2, 170.2], ["M9", 78.2, 172.6], ["M9", 78.2, 175.0], ["M9", 78.2, 177.4],
-    ["M9", 128.2, 17.8], ["M9", 128.2, 20.2], ["M9", 128.2, 22.6], ["M9", 128.2, 25.0], ["M9", 128.2, 27.4], ["M9", 128.2, 29.8], ["M9", 128.2, 32.2],
-    ["M9", 128.2, 117.8], ["M9", 128.2, 120.2], ["M9", 128.2, 122.6], ["M9", 128.2, 125.0], ["M9", 128.2, 127.4], ["M9", 128.2, 129.8], ["M9", 128.2, 132.2],
-    ["M9", 178.2, 67.8], ["M9", 178.2, 70.2], ["M9", 178.2, 72.6], ["M9", 178.2, 75.0], ["M9", 178.2, 77.4], ["M9", 178.2, 79.8], ["M9", 178.2, 82.2],
-    ["M9", 178.2, 167.8], ["M9", 178.2, 170.2], ["M9", 178.2, 172.6], ["M9", 178.2, 175.0], ["M9", 178.2, 177.4],
-    ["M9", 228.2, 17.8], ["M9", 228.2, 20.2], ["M9", 228.2, 22.6], ["M9", 228.2, 25.0], ["M9", 228.2, 27.4], ["M9", 228.2, 29.8], ["M9", 228.2, 32.2],
-    ["M9", 228.2, 117.8], ["M9", 228.2, 120.2], ["M9", 228.2, 122.6], ["M9", 228.2, 125.0], ["M9", 228.2, 127.4], ["M9", 228.2, 129.8], ["M9", 228.2, 132.2],
+    ["M9", 26.5, 17.8], ["M9", 26.5, 20.2], ["M9", 26.5, 22.6], ["M9", 26.5, 25.0], ["M9", 26.5, 27.4], ["M9", 26.5, 29.8], ["M9", 26.5, 32.2],
+    ["M9", 29.5, 17.8], ["M9", 29.5, 20.2], ["M9", 29.5, 22.6], ["M9", 29.5, 25.0], ["M9", 29.5, 27.4], ["M9", 29.5, 29.8], ["M9", 29.5, 32.2],
+    ["M9", 26.5, 117.8], ["M9", 26.5, 120.2], ["M9", 26.5, 122.6], ["M9", 26.5, 125.0], ["M9", 26.5, 127.4], ["M9", 26.5, 129.8], ["M9", 26.5, 132.2],
+    ["M9", 29.5, 117.8], ["M9", 29.5, 120.2], ["M9", 29.5, 122.6], ["M9", 29.5, 125.0], ["M9", 29.5, 127.4], ["M9", 29.5, 129.8], ["M9", 29.5, 132.2],
+    ["M9", 76.5, 67.8], ["M9", 76.5, 70.2], ["M9", 76.5, 72.6], ["M9", 76.5, 75.0], ["M9", 76.5, 77.4], ["M9", 76.5, 79.8], ["M9", 76.5, 82.2],
+    ["M9", 79.5, 67.8], ["M9", 79.5, 70.2], ["M9", 79.5, 72.6], ["M9", 79.5, 75.0], ["M9", 79.5, 77.4], ["M9", 79.5, 79.8], ["M9", 79.5, 82.2],
+    ["M9", 76.5, 167.8], ["M9", 76.5, 170.2], ["M9", 76.5, 172.6], ["M9", 76.5, 175.0], ["M9", 76.5, 177.4],
+    ["M9", 79.5, 167.8], ["M9", 79.5, 170.2], ["M9", 79.5, 172.6], ["M9", 79.5, 175.0], ["M9", 79.5, 177.4],
+    ["M9", 126.5, 17.8], ["M9", 126.5, 20.2], ["M9", 126.5, 22.6], ["M9", 126.5, 25.0], ["M9", 126.5, 27.4], ["M9", 126.5, 29.8], ["M9", 126.5, 32.2],
+    ["M9", 129.5, 17.8], ["M9", 129.5, 20.2], ["M9", 129.5, 22.6], ["M9", 129.5, 25.0], ["M9", 129.5, 27.4], ["M9", 129.5, 29.8], ["M9", 129.5, 32.2],
+    ["M9", 126.5, 117.8], ["M9", 126.5, 120.2], ["M9", 126.5, 122.6], ["M9", 126.5, 125.0], ["M9", 126.5, 127.4], ["M9", 126.5, 129.8], ["M9", 126.5, 132.2],
+    ["M9", 129.5, 117.8], ["M9", 129.5, 120.2], ["M9", 129.5, 122.6], ["M9", 129.5, 125.0], ["M9", 129.5, 127.4], ["M9", 129.5, 129.8], ["M9", 129.5, 132.2],
+    ["M9", 176.5, 67.8], ["M9", 176.5, 70.2], ["M9", 176.5, 72.6], ["M9", 176.5, 75.0], ["M9", 176.5, 77.4], ["M9", 176.5, 79.8], ["M9", 176.5, 82.2],
+    ["M9", 179.5, 67.8], ["M9", 179.5, 70.2], ["M9", 179.5, 72.6], ["M9", 179.5, 75.0], ["M9", 179.5, 77.4], ["M9", 179.5, 79.8], ["M9", 179.5, 82.2],
+    ["M9", 176.5, 167.8], ["M9", 176.5, 170.2], ["M9", 176.5, 172.6], ["M9", 176.5, 175.0], ["M9", 176.5, 177.4],
+    ["M9", 179.5, 167.8], ["M9", 179.5, 170.2], ["M9", 179.5, 172.6], ["M9", 179.5, 175.0], ["M9", 179.5, 177.4],
+    ["M9", 226.5, 17.8], ["M9", 226.5, 20.2], ["M9", 226.5, 22.6], ["M9", 226.5, 25.0], ["M9", 226.5, 27.4], ["M9", 226.5, 29.8], ["M9", 226.5, 32.2],
+    ["M9", 229.5, 17.8], ["M9", 229.5, 20.2], ["M9", 229.5, 22.6], ["M9", 229.5, 25.0], ["M9", 229.5, 27.4], ["M9", 229.5, 29.8], ["M9", 229.5, 32.2],
+    ["M9", 226.5, 117.8], ["M9", 226.5, 120.2], ["M9", 226.5, 122.6], ["M9", 226.5, 125.0], ["M9", 226.5, 127.4], ["M9", 226.5, 129.8], ["M9", 226.5, 132.2],
+    ["M9", 229.5, 117.8], ["M9", 229.5, 120.2], ["M9", 229.5, 122.6], ["M9", 229.5, 125.0], ["M9", 229.5, 127.4], ["M9", 229.5, 129.8], ["M9", 229.5, 132.2],
 ]
 sources.VSS = [
-    ["M9", 20.2, 67.8], ["M9", 20.2, 70.2], ["M9", 20.2, 72.6], ["M9", 20.2, 75.0], ["M9", 20.2, 77.4], ["M9", 20.2, 79.8], ["M9", 20.2, 82.2],
-    ["M9", 20.2, 167.8], ["M9", 20.2, 170.2], ["M9", 20.2, 172.6], ["M9", 20.2, 175.0], ["M9", 20.2, 177.4],
-    ["M9", 70.2, 17.8], ["M9", 70.2, 20.2], ["M9", 70.2, 22.6], ["M9", 70.2, 25.0], ["M9", 70.2, 27.4], ["M9", 70.2, 29.8], ["M9", 70.2, 32.2],
-    ["M9", 70.2, 117.8], ["M9", 70.2, 120.2], ["M9", 70.2, 122.6], ["M9", 70.2, 125.0], ["M9", 70.2, 127.4], ["M9", 70.2, 129.8], ["M9", 70.2, 132.2],
-    ["M9", 120.2, 67.8], ["M9", 120.2, 70.2], ["M9", 120.2, 72.6], ["M9", 120.2, 75.0], ["M9", 120.2, 77.4], ["M9", 120.2, 79.8], ["M9", 120.2, 82.2],
-    ["M9", 120.2, 167.8], ["M9", 120.2, 170.2], ["M9", 120.2, 172.6], ["M9", 120.2, 175.0], ["M9", 120.2, 177.4],
-    ["M9", 170.2, 17.8], ["M9", 170.2, 20.2], ["M9", 170.2, 22.6], ["M9", 170.2, 25.0], ["M9", 170.2, 27.4], ["M9", 170.2, 29.8], ["M9", 170.2, 32.2],
-    ["M9", 170.2, 117.8], ["M9", 170.2, 120.2], ["M9", 170.2, 122.6], ["M9", 170.2, 125.0], ["M9", 170.2, 127.4], ["M9", 170.2, 129.8], ["M9", 170.2, 132.2],
-    ["M9", 220.2, 67.8], ["M9", 220.2, 70.2], ["M9", 220.2, 72.6], ["M9", 220.2, 75.0], ["M9", 220.2, 77.4], ["M9", 220.2, 79.8], ["M9", 220.2, 82.2],
-    ["M9", 220.2, 167.8], ["M9", 220.2, 170.2], ["M9", 220.2, 172.6], ["M9", 220.2, 175.0], ["M9", 220.2, 177.4],
+    ["M9", 20.5, 67.8], ["M9", 20.5, 70.2], ["M9", 20.5, 72.6], ["M9", 20.5, 75.0], ["M9", 20.5, 77.4], ["M9", 20.5, 79.8], ["M9", 20.5, 82.2],
+    ["M9", 23.5, 67.8], ["M9", 23.5, 70.2], ["M9", 23.5, 72.6], ["M9", 23.5, 75.0], ["M9", 23.5, 77.4], ["M9", 23.5, 79.8], ["M9", 23.5, 82.2],
+    ["M9", 20.5, 167.8], ["M9", 20.5, 170.2], ["M9", 20.5, 172.6], ["M9", 20.5, 175.0], ["M9", 20.5, 177.4],
+    ["M9", 23.5, 167.8], ["M9", 23.5, 170.2], ["M9", 23.5, 172.6], ["M9", 23.5, 175.0], ["M9", 23.5, 177.4],
+    ["M9", 70.5, 17.8], ["M9", 70.5, 20.2], ["M9", 70.5, 22.6], ["M9", 70.5, 25.0], ["M9", 70.5, 27.4], ["M9", 70.5, 29.8], ["M9", 70.5, 32.2],
+    ["M9", 73.5, 17.8], ["M9", 73.5, 20.2], ["M9", 73.5, 22.6], ["M9", 73.5, 25.0], ["M9", 73.5, 27.4], ["M9", 73.5, 29.8], ["M9", 73.5, 32.2],
+    ["M9", 70.5, 117.8], ["M9", 70.5, 120.2], ["M9", 70.5, 122.6], ["M9", 70.5, 125.0], ["M9", 70.5, 127.4], ["M9", 70.5, 129.8], ["M9", 70.5, 132.2],
+    ["M9", 73.5, 117.8], ["M9", 73.5, 120.2], ["M9", 73.5, 122.6], ["M9", 73.5, 125.0], ["M9", 73.5, 127.4], ["M9", 73.5, 129.8], ["M9", 73.5, 132.2],
+    ["M9", 120.5, 67.8], ["M9", 120.5, 70.2], ["M9", 120.5, 72.6], ["M9", 120.5, 75.0], ["M9", 120.5, 77.4], ["M9", 120.5, 79.8], ["M9", 120.5, 82.2],
+    ["M9", 123.5, 67.8], ["M9", 123.5, 70.2], ["M9", 123.5, 72.6], ["M9", 123.5, 75.0], ["M9", 123.5, 77.4], ["M9", 123.5, 79.8], ["M9", 123.5, 82.2],
+    ["M9", 120.5, 167.8], ["M9", 120.5, 170.2], ["M9", 120.5, 172.6], ["M9", 120.5, 175.0], ["M9", 120.5, 177.4],
+    ["M9", 123.5, 167.8], ["M9", 123.5, 170.2], ["M9", 123.5, 172.6], ["M9", 123.5, 175.0], ["M9", 123.5, 177.4],
+    ["M9", 170.5, 17.8], ["M9", 170.5, 20.2], ["M9", 170.5, 22.6], ["M9", 170.5, 25.0], ["M9", 170.5, 27.4], ["M9", 170.5, 29.8], ["M9", 170.5, 32.2],
+    ["M9", 173.5, 17.8], ["M9", 173.5, 20.2], ["M9", 173.5, 22.6], ["M9", 173.5, 25.0], ["M9", 173.5, 27.4], ["M9", 173.5, 29.8], ["M9", 173.5, 32.2],
+    ["M9", 170.5, 117.8], ["M9", 170.5, 120.2], ["M9", 170.5, 122.6], ["M9", 170.5, 125.0], ["M9", 170.5, 127.4], ["M9", 170.5, 129.8], ["M9", 170.5, 132.2],
+    ["M9", 173.5, 117.8], ["M9", 173.5, 120.2], ["M9", 173.5, 122.6], ["M9", 173.5, 125.0], ["M9", 173.5, 127.4], ["M9", 173.5, 129.8], ["M9", 173.5, 132.2],
+    ["M9", 220.5, 67.8], ["M9", 220.5, 70.2], ["M9", 220.5, 72.6], ["M9", 220.5, 75.0], ["M9", 220.5, 77.4], ["M9", 220.5, 79.8], ["M9", 220.5, 82.2],
+    ["M9", 223.5, 67.8], ["M9", 223.5, 70.2], ["M9", 223.5, 72.6], ["M9", 223.5, 75.0], ["M9", 223.5, 77.4], ["M9", 223.5, 79.8], ["M9", 223.5, 82.2],
+    ["M9", 220.5, 167.8], ["M9", 220.5, 170.2], ["M9", 220.5, 172.6], ["M9", 220.5, 175.0], ["M9", 220.5, 177.4],
+    ["M9", 223.5, 167.8], ["M9", 223.5, 170.2], ["M9", 223.5, 172.6], ["M9", 223.5, 175.0], ["M9", 223.5, 177.4],
 ]
