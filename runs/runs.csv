@@ -22,3 +22,4 @@ eco_second,ECO,0.007,0.000,0.010,0,124,23626,"repair at SS alone (34 slew buffer
 grt_corners,global route,0.020,0.000,0.006,0,,23610,"new grid (M9 6.4 um, M8 three pairs of 2.0 um); SS session: 61 slew violations with scan_mode free, setup margin 20 ps, -0.102 to +0.020 ns; FF session: 10 AXI reset hold buffers removed, 205 added, hold -0.010 to +0.006 ns; setup is SS alone, hold FF alone; 99,580 instances"
 route_third,detailed route,-0.063,-0.219,0.001,0,0,23610,"14 threads, 81 min in the router, 37.5 GB peak; markers 23,596, 2,588, 1,704, 42, 5, 5, 0; setup at SS alone, hold at FF alone (+0.005 at SS); worst path BIST compare across the macro row"
 eco_third,ECO,0.006,0.000,0.001,,1686,23615,"SS session: 78 slew violations (scan_mode free), 13 setup endpoints; FF session: no change; route of 117 nets stopped with DRT-0206 after the first pass (a flop resized in place kept its D net's wire); final ran on the routed database"
+signoff_second,sign-off,-0.063,-0.193,-0.002,0,8,23610,"whole run on the routed database of this build (FINAL_FROM=6_route): FAIL, 24 passed; IR 1.41% VDD and 1.80% VSS; drc M9.W.5 on the 6.4 um M9 straps; setup -63.4 ps on BIST compare paths; slew 330 pins at SS; AXI reset paths in shift met"
