@@ -57,6 +57,26 @@ resized cell is laid again.
 Fix of the slew misses (not yet run): the global route session repairs slew and capacitance
 with a 20% margin, before and after its timing repair (``flow/stlb/repair.tcl``).
 
+Trial of the slew margin at global route
+----------------------------------------
+
+The global route scripts of commit 2cac81b (slew and capacitance repaired with a 20% margin
+before and after the timing repair, the sessions' shared code folded) ran in a folder of their
+own from this build's clock-tree database (8 threads)::
+
+    6_grt_slow_start: wns -0.102 ns, tns -0.996 ns, hold 0.007 ns, ... instances 99264
+    [INFO RSZ-0034] Found 205 slew violations.
+    [INFO RSZ-0038] Inserted 311 buffers in 172 nets.
+    [INFO RSZ-0094] Found 69 endpoints with setup violations.
+    [INFO RSZ-0034] Found 2 slew violations.
+    6_grt_slow: wns 0.020 ns, tns 0.000 ns, hold 0.011 ns, ... instances 99588
+    [INFO RSZ-0032] Inserted 277 hold buffers.
+    6_grt: wns 0.204 ns, tns 0.000 ns, hold 0.010 ns, ... instances 99855
+
+Its electrical report at the end still lists 20 pins over 320 ps, 19 of them scan enables of
+u_relocate (up to 442 ps), so the repair does not reach them; they are left for the next
+build. It was not routed.
+
 Outcome
 -------
 

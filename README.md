@@ -11,42 +11,43 @@ register block and a power grid up to M9 under 50 um bumps.
 ![routed layout, M2 to M7](runs/stlb_route.png)
 
 **Status: not signed off.** The RTL is frozen at commit 8d44a59 (its RTL files are unchanged since
-1557b87), with a routed utilization of 49.8% and 12,130 um2 of standard cells. The block is routed
-to zero router markers. The first whole sign-off run on the final database ended SIGNOFF FAIL:
-23 checks passed, and structure, crossings, ir, slack and electrical failed
-(runs/signoff_first.rst). The ECO stage now repairs one corner at a time and routes only the
-nets it changed, but its first such route kept 12 shorts between new buffers and kept wires
-and was stopped (runs/eco_second.rst), so no ECO database has reached sign-off yet. `signoff/pending` lists every
-miss with its figure and cause.
+1557b87). The second whole sign-off run, on a build from an empty build folder with the flow of
+commit 4fab6bc, ended SIGNOFF FAIL: 24 checks passed, drc, slack and ir failed and electrical was
+open (runs/signoff_second.rst). IR failed only on two pending rows that the run showed to be
+met, and they are removed. The routed utilization is 49.9% with 12,137 um2 of standard cells. The
+ECO route stopped with DRT-0206 (runs/eco_third.rst), so that run's final stage read the routed
+database. Its grid had 6.4 um M9 straps, which the rule deck does not allow; the flow now has
+two 2.0 um straps of each net instead (commit bba581e), not yet built through routing.
+`signoff/pending` lists every miss with its figure and cause.
 
 ## Targets and results
 
 Figures come from the runs named. Bench, coverage and mutant figures come from the RTL and bench
 of commit 8d44a59. Layout figures come from the run records in `runs/`, all with
-CANDIDATES = 8, on the flow scripts of the commit that added each record. Sign-off figures come
-from the whole `signoff run signoff/stlb.toml` (recorded in `runs/signoff.csv` and excerpted in
-`runs/signoff_first.rst`) on the final database made by the flow of commit 173db8d. Its ECO
-stage did not finish, so the final stage ran on the routed database (runs/eco_first.rst). The
-IR drop (with the bump sources of commit 5339f33) and the idle power (with the check of commit
-d607603) come from later runs on that same database, as named in the table.
+CANDIDATES = 8, on the flow scripts of the commit that each record names. Sign-off figures come
+from the second whole `signoff run signoff/stlb.toml -j 12 --record` (recorded in
+`runs/signoff.csv` and excerpted in `runs/signoff_second.rst`), run by
+`make -j 3 signoff FINAL_FROM=6_route` with the flow of commit 4fab6bc, the grid of commit
+d333765 and the configuration of commit 2cac81b, on the routed database without the ECO. The
+idle power and the other own checks come from the same make run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | sustained lookups per cycle, one fill per 128 lookups | at least 0.8 | 0.945 | bench run `test=workload` on the RTL, whole sign-off run |
 | hit latency | at most 6 core cycles | 6 | every bench run on the RTL |
 | replacement candidates | 16 planned, 8 to 24 accepted | 8, nearest to 50,000 instances | runs/candidates.rst |
-| placed instances | about 50,000 | 99,427 after routing (88,698 synthesized) | runs/grt_second.rst |
-| routed utilization, 3:2 outline | 52% | 49.8% of a 47,354 um2 core (cells, taps and macros); 12,130 um2 of standard cells, die 48,318 um2 | whole sign-off run, check `placement` |
-| SLVT share | at most 35% | 3.4% (LVT 20,081, RVT 68,079, SLVT 3,123 of 91,283 cells) | `make check-slvt` on the final database |
+| placed instances | about 50,000 | 99,580 after routing (88,690 synthesized) | runs/grt_corners.rst |
+| routed utilization, 3:2 outline | 52% | 49.9% of a 47,354 um2 core (cells, taps and macros); 12,137 um2 of standard cells, die 48,318 um2 | second whole run, check `placement` |
+| SLVT share | at most 35% | 3.4% (LVT 20,062, RVT 68,228, SLVT 3,146 of 91,436 cells) | `make check-slvt` on the final database of the second whole run |
 | macros | eight 256x128 SRAMs | 11,236 um2 | floorplan |
 | scan | 16 chains within 1%, lockup latches at crossings | 16 chains of 746 to 747 flops (0.13%), 7 lockup latches, all 16 shift on the post-route netlist | `make check-chains`, `make check-scan-sim` |
-| routing on M1 to M7 | no overflow, clean detailed route | overflow 0; 0 router markers, 829,928 um of wire | runs/grt_second.rst, runs/route_second.rst |
-| setup and hold, every mode, SS and FF | slack at least 0 | setup -17.5 ps (func and capture, SS, 4 endpoints); hold -16.4 ps (SS, scan input to first flop) and -7.6 ps (FF); AXI reset to readies -18.7 ps (shift, SS) | whole sign-off run, check `slack` |
+| routing on M1 to M7 | no overflow, clean detailed route | overflow 0; 0 router markers after 7 passes, 833,826 um of wire; check `routing`: 0 opens, 0 shorts | runs/grt_corners.rst, runs/eco_third.rst, second whole run |
+| setup and hold, every mode, SS and FF | slack at least 0 | setup -63.4 ps (func, capture and mbist at SS, 10 endpoints, BIST compare across the macro row); hold -0.2 ps (SS) and -2.2 ps (FF), 3 endpoints; AXI reset paths in shift met | second whole run, check `slack` |
 | port registers near the mean clock arrival | within 62.5 ps | every port register within the bound in every mode and corner (check `clocks`, 41 of 41 items); 365 of 1,050 were outside before the clock stage placed them | runs/cts_port_arrival.rst |
-| idle power | at most 15% of full load | 8.2% (1.73 of 21.1 mW of standard-cell power) on the routed database with extracted parasitics; activity from the workload run on the synthesized netlist, 12% of pins annotated from the trace | `make check-idle-power` on the whole run's database |
-| static IR drop | at most 3% at 1.25 x workload power (2.4% at the workload) | VDD 3.14%, VSS 3.40% at the workload, each bump feeding its strap along its pad (4.19% and 8.42% in the whole run, with one point per bump) | `signoff run --only power,ir` on the whole run's database; runs/ir_sources.rst |
-| workload power at TT | (for the IR drop) | 58.6 mW, of which 42.7 mW in the macros at 3 mW each when accessed | whole sign-off run, check `power` |
-| memory BIST | passes on the final netlist | passes on the synthesized and the final netlist, every bench run from four starts | whole sign-off run, check `gatesim` |
+| idle power | at most 15% of full load | 8.2% (1.73 of 21.1 mW of standard-cell power) on the final database with extracted parasitics; activity from the workload run on the synthesized netlist, 12% of pins annotated from the trace | `make check-idle-power` in the second whole run |
+| static IR drop | at most 3% at 1.25 x workload power (2.4% at the workload) | VDD 1.41%, VSS 1.80% at the workload with 6.4 um M9 straps, which break the deck's 2.0 um limit; the grid of two 2.0 um straps a net is not yet measured | second whole run, check `ir`; runs/signoff_second.rst |
+| workload power at TT | (for the IR drop) | 58.6 mW, of which 42.7 mW in the macros at 3 mW each when accessed | second whole run, check `power` |
+| memory BIST | passes on the final netlist | passes on the synthesized and the final netlist, every bench run from four starts | second whole run, check `gatesim` |
 | four-state control outputs after reset | none unknown | 0 unknown over 1,040 cycles after each reset (synthesized netlist) | `make check-xprop` |
 | coverage | 90% of lines and branches | 99.83% of lines, 99.66% of branches | `signoff run --only coverage`, doc/verification.rst |
 | mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 18 of 20 | `signoff run --only mutants`, doc/verification.rst |
@@ -81,45 +82,43 @@ is read from `$FLOW_HOME/platforms/asap7`.
 | `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, test note |
 | `make -j 3 signoff` | every stage from a clean checkout to GDS, then the whole sign-off (recorded in `runs/signoff.csv`), the views and the project's own checks side by side (hours) |
 
-Each stage is redone when the content of its inputs changes. `build/` may be a link to a folder
-elsewhere; the flow writes only below it. Detailed routing takes about two hours with 10 threads
-and a peak of 35 GB.
+Each stage is redone when the content of its inputs changes (and, for the final stage, when
+`FINAL_FROM` changes). `build/` may be a link to a folder elsewhere; the flow writes only below
+it. From an empty build folder the stages to the clock tree took 35 minutes with 8 threads,
+global route 22 minutes, detailed route 92 minutes with 14 threads at a peak of 37.5 GB, the
+final stage 6 minutes and the sign-off command 78 minutes at `-j 12` (runs/signoff_second.rst).
+Don't change a stage's inputs while `make signoff` runs: its sub-makes read the stamps again.
 
 ## Open
 
-`signoff/pending` lists every miss of the whole sign-off run with its figure and cause. In short:
+`signoff/pending` lists every miss of the second whole sign-off run with its figure and cause. In
+short:
 
-- **ECO route.** The ECO stage repairs at SS alone and then at FF alone, and its route session
-  lays only the 628 changed nets. Its route held 124 markers from the 3rd to the 17th pass: 112
-  spacing markers on M1 and M2 that a new router session finds on the routed database alone,
-  and 12 shorts on M2 where a new buffer's pin lies under a kept wire, which the router cannot
-  move. It rose to 420 by the 20th pass and was stopped, so the stage now stops after ten. Next: clear the kept nets in such shorts and route
-  them in a second round, then run the final stage and sign-off on the ECO database. Until
-  then `make signoff` reaches a verdict with these shorts in it.
-- **Timing and slew.** On the routed database, setup misses by 17.5 ps at 4 endpoints, hold by
-  16.4 ps at SS and 7.6 ps at FF, and one reset-bypass inverter drives 73 loads at 1.9 ns of
-  slew. The ECO sessions repair all of these in their own timing (setup +7 ps, hold +10 ps,
-  the inverter sized to INVx8 with 6 loads left on it). Not yet signed off.
-- **AXI reset paths.** `axi_aresetn` reaches the AXI readies and valids through gates only.
-  Four of them miss their delay bound in shift mode at SS by up to 18.7 ps, because the flow
-  put hold buffers on them for a miss that it saw only with both corners loaded (FF alone
-  shows +59.9 ps). The ECO's FF session removes those nine buffers. If that is not enough,
-  the readies can be registered with the AXI reset in the RTL, which ends the RTL freeze.
-- **IR drop.** With the bump pads modelled along their straps, the drop is 3.14% on VDD and
-  3.40% on VSS, against 2.4%, spread over the macro row. M8 and M9 carry no signals, and
-  straps of 6.4 um there in place of 1.6 um gave 1.85% and 1.90% on a copy of the database
-  (runs/ir_sources.rst). M8 straps may be at most 2.0 um wide, so the next rebuild from the
-  floorplan should widen the M9 straps and triple the M8 ones. The grid in the flow is
-  unchanged.
+- **Grid and drc.** The rule deck allows M9 at most 2.0 um wide (M9.W.5, 8 markers on the
+  6.4 um straps of the second run); the technology LEF states the limit only for M8. The flow
+  now has two 2.0 um M9 straps of each net under every bump column and the same group half-way
+  between columns, with the power sources on the new straps (commit bba581e). That grid is
+  built by the floorplan stage but not yet routed, and its drop is not measured: the 6.4 um
+  straps gave 1.41% and 1.80%, and 1.6 um straps 3.14% and 3.40%, against 2.4%.
+- **Setup after detailed route.** Global route left +20 ps at SS, and detailed route lost 83 ps
+  on the BIST compare paths across the macro row (weak gates at up to 286 ps of slew), leaving
+  -63.4 ps at 10 endpoints. The ECO's SS session repaired it to +6 ps in its own timing.
+- **ECO route.** It stopped with DRT-0206 after its first pass, on the D net of a flop that
+  the SS session had resized in place and whose kept wire no longer reached the pin. The ECO
+  sessions now route every net of a resized cell again (commit 84c4a85), and the route session
+  clears and reroutes the nets in shorts after its first round. Neither is run yet.
+- **Slew.** 330 pins at SS over the 320 ps limit, up to 0.53 ns (0.56 ns at FF), worst at scan
+  enables behind long repeater nets; global route's own report had 12. The global route session
+  now repairs slew and capacitance with a 20% margin before and after its timing repair (commit
+  b05f0f7): a trial of the scripts of commit 2cac81b from the same clock-tree database left 20
+  pins over at global route, 19 of them scan enables (runs/eco_third.rst). Not yet routed.
+- **Hold.** -0.2 ps at SS and -2.2 ps at FF at 3 endpoints; the FF session at global route
+  ended 4 ps short of its 10 ps margin.
 - **Idle power.** The own check simulates the synthesized netlist, because Verilator stops
   with an internal fault building the traced bench with the routed netlist, and reads power on
-  the routed database. Only registers and ports get activity from the trace (about 12% of the
+  the final database. Only registers and ports get activity from the trace (about 12% of the
   pins); OpenSTA propagates the rest.
-- **Configuration changed after the whole run.** The constant AXI response bits and the unread
-  address bits 1:0 are listed under `[[allow]]`, and the BIST status and run-request
-  synchronizers under `[[crossing]]`. The whole run failed `structure` and `crossings` on
-  exactly these, and a run of those two checks alone on the same database then passed both.
-- The block is larger than planned (99,427 instances against about 50,000), mainly because the
+- The block is larger than planned (99,580 instances against about 50,000), mainly because the
   register block holds staged and active hash keys (4,608 flops). The plan's "LVT as the main
-  flavour" is not met (RVT 68,079 of 91,283 cells).
+  flavour" is not met (RVT 68,228 of 91,436 cells).
 - Six mutants survive (four general, two control), within both bars (doc/verification.rst).
