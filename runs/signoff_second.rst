@@ -9,7 +9,7 @@ route with 14 threads, and the ECO sessions. The ECO route stopped with DRT-0206
 
     make -j 3 signoff FINAL_FROM=6_route THREADS=12 FLOW_THREADS=8
 
-It ran the final stage (368 s), then the sign-off command
+It ran the final stage of commit fe4f662 (368 s), then the sign-off command
 (``signoff run signoff/stlb.toml -j 12 --record``, 4,678 s to its verdict) and the own checks
 side by side. The views sub-make was stopped by hand: it found the global route scripts changed
 by later commits (b05f0f7, 2cac81b) and began global and detailed route again in the same

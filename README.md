@@ -27,8 +27,9 @@ of commit 8d44a59. Layout figures come from the run records in `runs/`, all with
 CANDIDATES = 8, on the flow scripts of the commit that each record names. Sign-off figures come
 from the second whole `signoff run signoff/stlb.toml -j 12 --record` (recorded in
 `runs/signoff.csv` and excerpted in `runs/signoff_second.rst`), run by
-`make -j 3 signoff FINAL_FROM=6_route` with the flow of commit 4fab6bc, the grid of commit
-d333765 and the configuration of commit 2cac81b, on the routed database without the ECO. The
+`make -j 3 signoff FINAL_FROM=6_route` with the flow of commit 4fab6bc to detailed route (grid of
+commit d333765), the final stage of commit fe4f662 and the configuration of commit 2cac81b, on
+the routed database without the ECO. The
 idle power and the other own checks come from the same make run.
 
 | target | specification | measured | run |
