@@ -98,4 +98,19 @@ Figures
      - 58.6 mW
      - 58.6 mW
 
+Trials after the run
+--------------------
+
+- The grid of commit bba581e (two 2.0 um M9 straps of each net under every bump column and
+  between columns) was built on a copy of the final database by ``pdngen -ripup`` and
+  ``flow/stlb/pdn.tcl``; the signal wires lie on M1 to M7 and were left as they are. A query read
+  20 M9 straps of 2.0 um and 21 M8 straps of 2.0 um on each net.
+  ``signoff run --only power,ir``, with the configuration of that commit pointed at the copy,
+  passed: VDD 1.4806% (10.4 mV), VSS 1.773% (12.4 mV), both at way 7's macro. DRC was not run
+  on the copy.
+- ``signoff run --only slack,electrical,drc`` with the rewritten ``signoff/pending`` on the
+  same final database: slack OPEN (85 of 96 items passed), electrical OPEN (13 of 25), so the
+  new rows cover every miss of those two checks. Its drc result had not come when this record
+  was written.
+
 The layout picture ``runs/stlb_route.png`` is this run's (``make final``, M2 to M7).

@@ -17,7 +17,8 @@ open (runs/signoff_second.rst). IR failed only on two pending rows that the run 
 met, and they are removed. The routed utilization is 49.9% with 12,137 um2 of standard cells. The
 ECO route stopped with DRT-0206 (runs/eco_third.rst), so that run's final stage read the routed
 database. Its grid had 6.4 um M9 straps, which the rule deck does not allow; the flow now has
-two 2.0 um straps of each net instead (commit bba581e), not yet built through routing.
+two 2.0 um straps of each net instead (commit bba581e), not yet built through routing; on a
+copy of the final database it gave 1.48% and 1.77% of drop.
 `signoff/pending` lists every miss with its figure and cause.
 
 ## Targets and results
@@ -46,7 +47,7 @@ idle power and the other own checks come from the same make run.
 | setup and hold, every mode, SS and FF | slack at least 0 | setup -63.4 ps (func, capture and mbist at SS, 10 endpoints, BIST compare across the macro row); hold -0.2 ps (SS) and -2.2 ps (FF), 3 endpoints; AXI reset paths in shift met | second whole run, check `slack` |
 | port registers near the mean clock arrival | within 62.5 ps | every port register within the bound in every mode and corner (check `clocks`, 41 of 41 items); 365 of 1,050 were outside before the clock stage placed them | runs/cts_port_arrival.rst |
 | idle power | at most 15% of full load | 8.2% (1.73 of 21.1 mW of standard-cell power) on the final database with extracted parasitics; activity from the workload run on the synthesized netlist, 12% of pins annotated from the trace | `make check-idle-power` in the second whole run |
-| static IR drop | at most 3% at 1.25 x workload power (2.4% at the workload) | VDD 1.41%, VSS 1.80% at the workload with 6.4 um M9 straps, which break the deck's 2.0 um limit; the grid of two 2.0 um straps a net is not yet measured | second whole run, check `ir`; runs/signoff_second.rst |
+| static IR drop | at most 3% at 1.25 x workload power (2.4% at the workload) | VDD 1.41%, VSS 1.80% at the workload with 6.4 um M9 straps, which break the deck's 2.0 um limit; VDD 1.48%, VSS 1.77% with two 2.0 um straps a net, rebuilt on a copy of that database | second whole run, check `ir`; `signoff run --only power,ir` on the copy (runs/signoff_second.rst) |
 | workload power at TT | (for the IR drop) | 58.6 mW, of which 42.7 mW in the macros at 3 mW each when accessed | second whole run, check `power` |
 | memory BIST | passes on the final netlist | passes on the synthesized and the final netlist, every bench run from four starts | second whole run, check `gatesim` |
 | four-state control outputs after reset | none unknown | 0 unknown over 1,040 cycles after each reset (synthesized netlist) | `make check-xprop` |
@@ -99,8 +100,9 @@ short:
   6.4 um straps of the second run); the technology LEF states the limit only for M8. The flow
   now has two 2.0 um M9 straps of each net under every bump column and the same group half-way
   between columns, with the power sources on the new straps (commit bba581e). That grid is
-  built by the floorplan stage but not yet routed, and its drop is not measured: the 6.4 um
-  straps gave 1.41% and 1.80%, and 1.6 um straps 3.14% and 3.40%, against 2.4%.
+  built by the floorplan stage but not yet routed. Rebuilt on a copy of the final database, it
+  gave 1.48% on VDD and 1.77% on VSS against 2.4% (runs/signoff_second.rst); DRC was not run on
+  that copy.
 - **Setup after detailed route.** Global route left +20 ps at SS, and detailed route lost 83 ps
   on the BIST compare paths across the macro row (weak gates at up to 286 ps of slew), leaving
   -63.4 ps at 10 endpoints. The ECO's SS session repaired it to +6 ps in its own timing.
