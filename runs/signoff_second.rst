@@ -109,8 +109,7 @@ Trials after the run
   passed: VDD 1.4806% (10.4 mV), VSS 1.773% (12.4 mV), both at way 7's macro. DRC was not run
   on the copy.
 - ``signoff run --only slack,electrical,drc`` with the rewritten ``signoff/pending`` on the
-  same final database: slack OPEN (85 of 96 items passed), electrical OPEN (13 of 25), so the
-  new rows cover every miss of those two checks. Its drc result had not come when this record
-  was written.
+  same final database: slack OPEN (85 of 96 items passed), electrical OPEN (13 of 25) and
+  drc OPEN (3 of 4), so the new rows cover every miss of those three checks.
 
 The layout picture ``runs/stlb_route.png`` is this run's (``make final``, M2 to M7).
