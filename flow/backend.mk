@@ -86,7 +86,10 @@ export FINAL_FROM
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_FROM).odb $(FLOW_BUILD)/final.inputs
 	$(call run_stage,flow/stlb/final.tcl,6_final)
 
-$(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb
+# The final stage writes these beside its database. The empty recipe makes make look at their
+# dates again once the stage has run: without it, the third whole run's make took the GDS of
+# the build before as current and started the sign-off command on it.
+$(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb ;
 
 # GDS
 # The SRAMs have no layout in the kit and stay as their LEF abstracts.
