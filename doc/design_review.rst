@@ -101,7 +101,8 @@ cover column names the testbench runs and models that exercise the fix.
      - floorplan check ``make check-floorplan`` in CI on the placed
        database (run record *First placement of the full block*); routed
        utilization 49.9% of the core, check ``placement`` of the second
-       whole sign-off run (run record *Second whole sign-off run*)
+       and of the third whole sign-off run (run records *Second whole
+       sign-off run* and *Third whole sign-off run*)
    * - DR-10
      - About 2,500 register-block flops sat outside every root gate. At TT
        they were estimated at 2.4 mW with nothing pending, against an
@@ -111,8 +112,9 @@ cover column names the testbench runs and models that exercise the fix.
      - The register block's core registers get a root gate of their own,
        opened by an AXI access or a counter event.
      - idle power script ``make check-idle-power``; 8.2% on the final
-       database of the second whole sign-off run with extracted parasitics,
-       activity from the workload run on the synthesized netlist
+       databases of the second and of the third whole sign-off run with
+       extracted parasitics, activity from the workload run on the
+       synthesized netlist
    * - DR-11
      - A walk read the old page-table entry. The invalidation for the page
        found no copy and was acked, then the old fill was accepted, matched

@@ -26,3 +26,4 @@ signoff_second,sign-off,-0.063,-0.193,-0.002,0,8,23610,"whole run on the routed 
 grt_third,global route,0.020,0.000,0.010,0,,23655,"2.0 um M9 grid (commit bba581e), slew and cap margin 20%; SS session: 205 slew violations at the margin, setup -0.102 to +0.020 ns; FF session: 10 AXI reset hold buffers removed, 277 added, hold -0.027 to +0.010 ns; setup is SS alone, hold FF alone; 99,855 instances"
 route_fourth,detailed route,-0.000,-0.000,-0.005,0,0,23655,"14 threads, 80 min in the router, 38.6 GB peak; markers 23,521, 2,471, 1,540, 26, 1, 1, 0; 826,154 um; setup at SS alone, hold at FF alone after the SS session's edits (-0.001 at SS before them); lost 20 ps of setup against global route (83 ps in the build before)"
 eco_fourth,ECO,0.006,0.000,0.010,,274,23674,"SS session: 116 slew violations at the margin, 5 setup and 4 hold endpoints; FF session: 114 hold buffers; route of 494 nets stopped with DRT-1231 in its third pass (3,790 then 274 markers), on scan_enable_3 beside a new hold buffer; final ran on the routed database"
+signoff_third,sign-off,0.002,0.000,-0.007,0,0,23655,"whole run on the routed database of the third whole build (FINAL_FROM=6_route, ECO route stopped with DRT-1231): FAIL, 25 passed; drc clean with the 2.0 um M9 straps (only the stale pending row failed); IR 1.48% VDD, 1.77% VSS; setup met; hold -6.8 ps SS, -2.9 ps FF on two scan-input paths; slew 45 pins at SS"
