@@ -66,8 +66,14 @@ Misses::
   20% margin on the routed wires and repaired them, without the route.
 
 signoff/pending now holds two rows, hold and slew, with these figures. The setup and drc rows
-are removed. A partial run (``--only slack,electrical``) with the new rows is recorded below
-when it finished.
+are removed. A partial run on the same final database with the new rows
+(``signoff run signoff/stlb.toml --only slack,electrical -j 12``, its own ``--out``, 1,208 s)
+gave both checks OPEN::
+
+    SIGNOFF PARTIAL stlb (not signed off): 0 passed; open: slack, electrical; not run: ...
+
+so the two rows cover every miss of those checks. drc and ir were not run again: in the whole
+run only their stale pending rows failed.
 
 Figures (``runs/signoff.csv``, recorded by this run)
 ----------------------------------------------------
