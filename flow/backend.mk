@@ -12,6 +12,7 @@ ECO_PARASITICS_INPUTS = $(ECO_SETUP) flow/stlb/eco_parasitics.tcl
 ECO_SLOW_INPUTS = $(ECO_SETUP) flow/stlb/eco_slow.tcl
 ECO_FAST_INPUTS = $(ECO_SETUP) flow/stlb/eco_fast.tcl
 ECO_INPUTS = $(ECO_SETUP) flow/stlb/eco.tcl
+ECO_CLEAN_INPUTS = $(ECO_SETUP) flow/lib/eco_route.tcl flow/stlb/eco_clean.tcl
 FINAL_INPUTS = $(BACKEND_SETUP) flow/lib/stitch.tcl flow/lib/parasitics.tcl flow/lib/eco.tcl flow/stlb/final.tcl
 GDS_INPUTS = flow/lib/stream_gds.py
 IMAGE_INPUTS = flow/lib/layout_image.py
@@ -23,7 +24,7 @@ scan: $(FLOW_BUILD)/4_scan.odb
 cts: $(FLOW_BUILD)/5_cts.odb
 grt: $(FLOW_BUILD)/6_grt.odb
 route: $(FLOW_BUILD)/6_route.odb
-eco: $(FLOW_BUILD)/6_eco.odb
+eco: $(FLOW_BUILD)/6_eco_clean.odb
 final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/stlb_route.png
 views: $(addprefix $(VIEWS_DIR)/,stlb.gds stlb.lef stlb_ss.lib stlb_tt.lib stlb_ff.lib stlb.v stlb.sdc \
 	stlb_ss.spef stlb_ff.spef stlb_test_note.rst scan_chains.txt)
@@ -37,6 +38,7 @@ $(FLOW_BUILD)/eco_parasitics.inputs: INPUTS = $(ECO_PARASITICS_INPUTS)
 $(FLOW_BUILD)/eco_slow.inputs: INPUTS = $(ECO_SLOW_INPUTS)
 $(FLOW_BUILD)/eco_fast.inputs: INPUTS = $(ECO_FAST_INPUTS)
 $(FLOW_BUILD)/eco.inputs: INPUTS = $(ECO_INPUTS)
+$(FLOW_BUILD)/eco_clean.inputs: INPUTS = $(ECO_CLEAN_INPUTS)
 $(FLOW_BUILD)/final.inputs: INPUTS = $(FINAL_INPUTS)
 $(FLOW_BUILD)/final.inputs: STAMP_EXTRA = FINAL_FROM=$(FINAL_FROM)
 $(FLOW_BUILD)/gds.inputs: INPUTS = $(GDS_INPUTS)
@@ -78,10 +80,15 @@ $(FLOW_BUILD)/6_eco_fast.odb: $(FLOW_BUILD)/6_eco_slow.odb $(FLOW_BUILD)/eco_fas
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco_fast.odb $(FLOW_BUILD)/eco.inputs
 	$(call run_stage,flow/stlb/eco.tcl,6_eco)
 
-# The final stage reads the ECO database. FINAL_FROM=6_route runs it on the routed database
-# instead, for a build whose ECO route did not finish; the README says which one its figures
-# come from.
-FINAL_FROM ?= 6_eco
+# Markers that the ECO route leaves between its nets and kept wires: their nets are cleared and
+# routed again, in a stage of its own so that the ECO route's database is kept.
+$(FLOW_BUILD)/6_eco_clean.odb: $(FLOW_BUILD)/6_eco.odb $(FLOW_BUILD)/eco_clean.inputs
+	$(call run_stage,flow/stlb/eco_clean.tcl,6_eco_clean)
+
+# The final stage reads the ECO database after its marker rounds. FINAL_FROM=6_route runs it on
+# the routed database instead, for a build whose ECO route did not finish; the README says which
+# one its figures come from.
+FINAL_FROM ?= 6_eco_clean
 export FINAL_FROM
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_FROM).odb $(FLOW_BUILD)/final.inputs
 	$(call run_stage,flow/stlb/final.tcl,6_final)

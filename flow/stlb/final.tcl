@@ -4,8 +4,8 @@ source flow/lib/backend.tcl
 source flow/lib/stitch.tcl
 source flow/lib/parasitics.tcl
 source flow/lib/eco.tcl
-# FINAL_FROM names the database: 6_eco, or 6_route where the ECO route did not finish.
-set final_from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "6_eco"}]
+# FINAL_FROM names the database: 6_eco_clean, or 6_route where the ECO route did not finish.
+set final_from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "6_eco_clean"}]
 load_backend $build_dir/$final_from.odb
 rename_nets_apart
 
