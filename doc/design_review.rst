@@ -100,9 +100,10 @@ cover column names the testbench runs and models that exercise the fix.
        difference.
      - floorplan check ``make check-floorplan`` in CI on the placed
        database (run record *First placement of the full block*); routed
-       utilization 49.9% of the core, check ``placement`` of the second
-       and of the third whole sign-off run (run records *Second whole
-       sign-off run* and *Third whole sign-off run*)
+       utilization 49.9% of the core in the second and third whole
+       sign-off runs and 49.99% in the fourth, on the ECO database, check
+       ``placement`` (run records *Second whole sign-off run*, *Third
+       whole sign-off run* and *Fourth whole sign-off run*)
    * - DR-10
      - About 2,500 register-block flops sat outside every root gate. At TT
        they were estimated at 2.4 mW with nothing pending, against an
@@ -112,7 +113,7 @@ cover column names the testbench runs and models that exercise the fix.
      - The register block's core registers get a root gate of their own,
        opened by an AXI access or a counter event.
      - idle power script ``make check-idle-power``; 8.2% on the final
-       databases of the second and of the third whole sign-off run with
+       databases of the second, third and fourth whole sign-off runs with
        extracted parasitics, activity from the workload run on the
        synthesized netlist
    * - DR-11

@@ -27,3 +27,6 @@ grt_third,global route,0.020,0.000,0.010,0,,23655,"2.0 um M9 grid (commit bba581
 route_fourth,detailed route,-0.000,-0.000,-0.005,0,0,23655,"14 threads, 80 min in the router, 38.6 GB peak; markers 23,521, 2,471, 1,540, 26, 1, 1, 0; 826,154 um; setup at SS alone, hold at FF alone after the SS session's edits (-0.001 at SS before them); lost 20 ps of setup against global route (83 ps in the build before)"
 eco_fourth,ECO,0.006,0.000,0.010,,274,23674,"SS session: 116 slew violations at the margin, 5 setup and 4 hold endpoints; FF session: 114 hold buffers; route of 494 nets stopped with DRT-1231 in its third pass (3,790 then 274 markers), on scan_enable_3 beside a new hold buffer; final ran on the routed database"
 signoff_third,sign-off,0.002,0.000,-0.007,0,0,23655,"whole run on the routed database of the third whole build (FINAL_FROM=6_route, ECO route stopped with DRT-1231): FAIL, 25 passed; drc clean with the 2.0 um M9 straps (only the stale pending row failed); IR 1.48% VDD, 1.77% VSS; setup met; hold -6.8 ps SS, -2.9 ps FF on two scan-input paths; slew 45 pins at SS"
+eco_fifth,ECO,0.003,0.000,-0.032,0,489,23674,"ECO route with the DRT-1231 retry (commit 7693d8a): the first attempt stopped in pass 2 on u_lookup.op[96]/SE as before, the retry in the same session cleared scan_enable_3 and ran 11 passes (369 markers from the fifth on); the short round (61 nets) ended at 489 markers; hold is the two-corner session's AXI reset reading"
+eco_clean_first,ECO,-0.007,-0.007,-0.033,0,2,23674,"new marker round stage (commit 1f11da0): 129 signal and clock nets of the 489 markers cleared and routed again; markers 2441, 130, 52, 18, 18, 4, 4, 2, 2; two M6 markers at clock nets remain; 3,932 s"
+signoff_fourth,sign-off,-0.024,,-0.002,0,2,23674,"whole run on the ECO database after the marker round (commit 1f11da0): FAIL, 25 passed; electrical, drc and IR (1.48% VDD, 1.77% VSS) pass; routing and lvs fail on one M6 short (clknet_0_clk_regs to net13194); slack at SS: setup -7.1 ps (BIST compare), shift port budget -23.9 ps, hold -2.1 ps; FF and TT met; utilization 49.99%, 12,201 um2 of cells"
