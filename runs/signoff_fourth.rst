@@ -71,3 +71,16 @@ Cell area 12,201.0 um2 in 91,919 placed cells (100,063 instances with taps); uti
 49.99% of a 47,354 um2 core; die 268.704 x 179.820 um; wire 822,550 um with 1,016,236 vias;
 power 58.53 mW at TT on the workload, 42.69 mW of it in the macros; worst setup -0.024 ns
 (shift, SS) and hold -0.002 ns (shift, SS).
+
+Partial run with the pending rows
+---------------------------------
+
+``signoff run signoff/stlb.toml --only routing,lvs,slack -j 8 --out build/signoff-pending4``
+on the same final database, commit bd0e8e4. lvs (489 s) and slack (1,464 s) were OPEN, with
+every failing item under its pending row::
+
+    OPEN  lvs          6 of 7 items passed, 489 s
+    OPEN  slack        88 of 96 items passed, 1464 s
+
+routing had not finished when this record landed. Its two rows name the items that the whole
+run printed, but no run has shown them OPEN.
