@@ -15,12 +15,13 @@ SYNTH_INPUTS = design.json $(RTL_FILES) flow/stlb/setup.tcl flow/lib/synth.tcl
 FLOORPLAN_INPUTS = $(FLOW_SETUP) flow/lib/scan.tcl flow/stlb/floorplan.tcl flow/stlb/pdn.tcl
 PLACE_INPUTS = $(FLOW_SETUP) flow/stlb/place.tcl $(SDC_FILES)
 
-# A tool's output goes to its log, and the log's end is shown when it fails.
+# A tool's output goes to its log, and the log's end is shown when it fails. Its time and peak
+# memory go beside the log.
 define run_logged
 	@mkdir -p $(FLOW_BUILD)/logs
 	@echo "$(1) > $(2)"
-	@start=$$(date +%s); $(1) > $(2) 2>&1 || { tail -n 30 $(2); echo "failed, see $(2)"; exit 1; }; \
-	echo "done in $$(( $$(date +%s) - start )) s"
+	@/usr/bin/time -f "%e %M" -o $(2).time env $(1) > $(2) 2>&1 || { tail -n 30 $(2); echo "failed, see $(2)"; exit 1; }; \
+	read seconds peak < $(2).time; echo "done in $${seconds%.*} s, peak $$(( peak / 1048576 )).$$(( peak % 1048576 * 10 / 1048576 )) GB"
 endef
 
 OPENROAD = openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)

@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
 }
 
 # UTILIZATION
-# The floorplan stage records the scan netlist's cell area, from which the core was sized.
+# The floorplan stage records the scan netlist's cell area, the base of the routed estimate.
 set channel [open $size_report]
 set netlist_area [lindex [read $channel] 1]
 close $channel

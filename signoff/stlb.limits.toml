@@ -74,3 +74,18 @@ max = 6
 [[goal]]
 figure = "macro_area_um2"               # eight 256x128 SRAMs of 16.72 x 84 um
 min = 11235
+
+# OUTLINE
+# Fixed at RTL freeze: 3:2, with cells, taps and macros at 52% of the core. The routed area of
+# the frozen design is 23,674 um2 (12,201 um2 of cells, 237 um2 of taps, 11,236 um2 of macros),
+# so the core is about 45,500 um2 and the die, with its 1.08 um margin, about 46,300 um2.
+[[goal]]
+figure = "die_area_um2"
+min = 46000
+max = 46600
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.485
+max = 1.515

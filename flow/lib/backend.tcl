@@ -34,6 +34,8 @@ proc read_corners {} {
 # the flow would time rst_n into every flop, a capture-mode path that the sign-off
 # constraints settle.
 proc read_flow_constraints {} {
+    # With both corners loaded, the SDC measures clock arrivals at the slow one.
+    set ::sdc_corner [lindex $::backend_corners 0]
     read_sdc $::sdc_dir/func.sdc
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_pins -of_objects [get_cells -hierarchical *u_mbist.active_q*] -filter "direction == output"]

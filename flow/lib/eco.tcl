@@ -12,8 +12,10 @@ proc load_eco_corner {database corner} {
 }
 
 # The repair sessions change nets without a global router of their own. The route session then
-# routes globally again, and only the nets whose wires were cleared keep their guides.
+# routes globally again, and only the nets whose wires were cleared keep their guides. Registers
+# keep their masters, so that no clock net changes its pins and every clock wire stays.
 proc start_edits {} {
+    set_dont_touch [all_registers]
     set ::pins_before [net_pins]
     set ::masters_before [instance_masters]
 }
@@ -48,7 +50,11 @@ proc clear_changed_wires {before} {
     set cleared 0
     dict for {name pins} [net_pins] {
         if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-        set wire [[[ord::get_db_block] findNet $name] getWire]
+        set net [[ord::get_db_block] findNet $name]
+        if {[$net getSigType] eq "CLOCK"} {
+            error "eco: the edits changed the pins of clock net $name"
+        }
+        set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr cleared
@@ -82,8 +88,8 @@ proc drop_routed_guides {} {
 }
 
 # Nets named in the router's Short markers. A marker's sources read "net:NAME" (or
-# "obs:..." for a blockage). Supply nets are left alone; a short without a signal net is
-# reported, and its marker still counts in the stage's figures.
+# "obs:..." for a blockage). Supply and clock nets are left alone; a short without a signal
+# net is reported, and its marker still counts in the stage's figures.
 proc short_nets {report} {
     set channel [open $report]
     set lines [split [read $channel] \n]
@@ -98,7 +104,7 @@ proc short_nets {report} {
             set signal 0
             foreach {match name} $found {
                 set net [[ord::get_db_block] findNet $name]
-                if {$net eq "NULL" || [$net isSpecial]} continue
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
                 set signal 1
                 if {[lsearch -exact $nets $name] < 0} {
                     lappend nets $name

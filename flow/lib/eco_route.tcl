@@ -1,8 +1,7 @@
 # ROUTING AN ECO DATABASE
-# Procedures that lay the nets without wires on a routed database, shared by the stages after
-# the ECO route. The ECO route stage (flow/stlb/eco.tcl) has its own copy of the first three,
-# written before this file; moving them here would change that stage's inputs and route it
-# again.
+# The ECO route and its marker round lay only the nets without wires on the routed database.
+# Clock nets keep their wires: the fourth whole run's marker round laid the clock roots again,
+# and setup, hold and a port budget moved by up to 24 ps (runs/signoff_fourth.rst).
 
 proc clear_net_wire {net} {
     set wire [$net getWire]
@@ -53,8 +52,8 @@ proc route_cleared_nets {drc_report congestion_report} {
     }
 }
 
-# Every signal and clock net that a marker of the router's report names ("net:NAME" in its
-# sources). Supply nets keep their wires; a marker without another net still counts.
+# Every signal net that a marker of the router's report names ("net:NAME" in its sources).
+# Supply and clock nets keep their wires; a marker without another net still counts.
 proc marker_nets {report} {
     set channel [open $report]
     set text [read $channel]
@@ -66,7 +65,8 @@ proc marker_nets {report} {
             if {$net eq "NULL"} {
                 error "eco: the router's report $report names net $name, which the database does not have"
             }
-            if {[$net isSpecial] || [lsearch -exact $nets $name] >= 0} continue
+            if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+            if {[lsearch -exact $nets $name] >= 0} continue
             lappend nets $name
         }
     }

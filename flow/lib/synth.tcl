@@ -10,6 +10,17 @@ foreach lib [concat $slow_libs [list $macro_lib]] {
 read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# KEPT REGISTERS
+# Registers that share their inputs across instances are merged by flat synthesis into one
+# flop, which then drives every instance from wherever it is placed. The registers named in
+# keep_registers stay one per instance.
+yosys proc
+flatten
+foreach pattern $keep_registers {
+    select -assert-min 2 w:$pattern %ci1:+\[Q\] w:$pattern %d
+    setattr -set keep 1 w:$pattern %ci1:+\[Q\] w:$pattern %d
+}
+
 # GENERIC SYNTHESIS
 synth -top $design -flatten -noabc -extra-map +/choices/kogge-stone.v
 chformal -remove

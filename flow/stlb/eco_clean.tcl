@@ -13,15 +13,17 @@ file mkdir $reports
 # passes at the markers only, which stopped changing by the fourth pass in the ECO route.
 set route_passes 8
 set route_attempts 3
-set clean_rounds 1
+set clean_rounds 2
 
 # MARKERS LEFT BY THE ECO ROUTE
 # The ECO route gives guides only to the nets that the repairs changed, and the router does not
 # lay a net without guides again. A marker between such a net and another then stays: on the
 # third whole build's ECO database, 369 markers stayed from the 4th to the 10th pass, most of
-# them spacing at the clock root nets (runs/eco_fifth.rst). The round clears every signal and
-# clock net that a marker names and routes them again with guides. The ECO route's last report
-# is the newest of its two (the second round's, when that ran).
+# them spacing at the clock root nets (runs/eco_fifth.rst). A round clears every signal net that
+# a marker names and routes them again with guides. Clock nets keep their wires, since the
+# fourth whole run's round laid the clock roots again and moved timing by up to 24 ps. The ECO
+# route's last report is the newest of its two (the second round's, when that ran), and is the
+# detailed route's when the ECO changed nothing.
 set report $reports/6_eco_drc.rpt
 if {[file exists $reports/6_eco_second_drc.rpt]
         && [file mtime $reports/6_eco_second_drc.rpt] >= [file mtime $report]} {

@@ -9,11 +9,14 @@ report_stage 6_eco_slow_start
 
 # SLOW CORNER REPAIR
 # The global route sessions repaired with margins, so the routed database is changed only
-# where it misses: slew with scan_mode free always (it changes nothing without a violation),
+# where it misses: slew with scan_mode free always (it changes nothing without a violation
+# of its small margin),
 # setup and hold only when the corner's worst slack is negative. An unchanged database needs
 # no ECO route.
 set setup_margin 5                               ;# ps, the kit's time unit
 set hold_margin 10
+set slew_margin 5                                ;# percent of the limit
+set cap_margin 5
 start_edits
 repair_slew
 if {[sta::worst_slack_cmd max] < 0} {

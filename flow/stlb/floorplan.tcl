@@ -9,9 +9,9 @@ read_verilog $build_dir/1_synth.v
 link_design $design
 replace_scan_flops
 
-# CORE SIZE
-# The core is sized from the routed area, about 1.15 times the scan netlist's cells,
-# so utilization stays at 52% once the tree and repair buffers are in.
+# OUTLINE
+# The die is fixed, as chip integration holds it. Utilization is reported against the routed
+# estimate, and later area growth raises it.
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $macro_master} {
@@ -28,27 +28,15 @@ set macro_height [expr {[$macro_master_db getHeight] / $units}]
 set macro_area [expr {8 * $macro_width * $macro_height}]
 set netlist_area [cell_area]
 set routed_area [expr {$routed_area_factor * $netlist_area}]
-
-# Taps sit every 2 x 25 um in each row, staggered, plus an endcap at each row end.
-set tap_cell_area [expr {0.108 * 0.27}]
-set core_area [expr {($routed_area + $macro_area) / $utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-    set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-    set core_width [expr {$aspect_ratio * $core_height}]
-    set taps [expr {($core_height / 0.27) * ($core_width / (2.0 * $tap_distance) + 2)}]
-    set core_area [expr {($routed_area + $macro_area + $taps * $tap_cell_area) / $utilization}]
-}
-set core_width [expr {round($core_width / 0.216) * 0.216}]
-set core_height [expr {round($core_height / 0.54) * 0.54}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 file mkdir $build_dir/reports
 set size_file [open $build_dir/reports/2_floorplan.size w]
 puts $size_file "netlist_area $netlist_area"
 close $size_file
 utl::report [format "floorplan: netlist %.1f um2, routed estimate %.1f um2, macros %.1f um2" \
     $netlist_area $routed_area $macro_area]
-utl::report [format "floorplan: core %.3f x %.3f um" $core_width $core_height]
+utl::report [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

@@ -8,7 +8,7 @@ source flow/stlb/repair.tcl
 start_global_session ff $build_dir/6_grt_slow.odb 6_grt_fast
 
 # REPAIR
-set hold_margin 10                               ;# ps, the kit's time unit
+set hold_margin 20                               ;# ps, the kit's time unit
 repair_fast_corner $hold_margin
 finish_global_session 6_grt
 

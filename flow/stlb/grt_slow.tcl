@@ -7,11 +7,12 @@ source flow/stlb/repair.tcl
 start_global_session ss $build_dir/5_cts.odb 6_grt_slow
 
 # REPAIR
-# The detailed route of the last build lost up to 17.5 ps of setup against global route, on
-# u_relocate's level_q to current_valid_q paths (runs/signoff_first.rst), so setup is repaired
-# with a margin that covers it. The slow corner's hold misses were on scan inputs (-16 ps).
-set setup_margin 20                              ;# ps, the kit's time unit
-set hold_margin 10
+# Timing is closed here, ahead of detailed routing, with margins for what routing takes. The
+# fourth whole run lost 20 ps of setup from global to detailed route, and its ECO sessions
+# then found 114 hold fixes at a 10 ps margin. Its sign-off hold misses at SS were on scan
+# inputs (-2.1 ps), so the slow corner's hold gets the same margin as the fast one's.
+set setup_margin 35                              ;# ps, the kit's time unit
+set hold_margin 20
 repair_slow_corner $setup_margin $hold_margin
 finish_global_session 6_grt_slow
 

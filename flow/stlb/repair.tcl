@@ -70,8 +70,9 @@ proc route_globally {stage} {
 # The global route session of the first build on this grid left 12 slew misses after its
 # timing repair, and the routed database had 330 pins over the 320 ps limit (scan enables and
 # gate inputs, up to 529 ps), so slew and capacitance are repaired with a margin, and again
-# after the timing repair (runs/eco_third.rst).
-set slew_margin 20                               ;# percent of the limit
+# after the timing repair (runs/eco_third.rst). At 20% the ECO sessions of the fourth whole run
+# still found 116 slew pins over the margin after detailed routing.
+set slew_margin 30                               ;# percent of the limit
 set cap_margin 20
 
 proc repair_slew {} {

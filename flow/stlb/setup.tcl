@@ -39,6 +39,9 @@ set drive_buffer BUFx4f_ASAP7_75t_L             ;# ports and scan enables
 set clock_period_ps 1250
 set abc_load_ff 3.9                             ;# four BUFx2 inputs
 set slvt_share_max 0.35
+# Each way's BIST tag registers have the same inputs in every way. Merged, the compare paths of
+# all eight ways started at way 7 and crossed the macro row (runs/signoff_fourth.rst).
+set keep_registers {*.u_way.bist_background_q *.u_way.bist_expect_invert_q *.u_way.bist_compare_q}
 
 # SCAN
 set scan_enable_port scan_en
@@ -55,10 +58,15 @@ set scan_chains 16
 set scan_enable_bin 20.0                        ;# um, the side of a scan enable buffer's area
 
 # FLOORPLAN
-set utilization 0.52                            ;# cells, taps and macros over the core
-set routed_area_factor 1.15                     ;# routed cell area over the scan netlist's
-set aspect_ratio 1.5                            ;# width over height
+# The outline is the specification's, fixed at RTL freeze: 3:2, with the frozen design's routed
+# area (12,201 um2 of cells, 237 um2 of taps, 11,236 um2 of macros) at 52% of the core. The
+# routed cells grew 1.06 times over the scan netlist's in the fourth whole run.
+set die_width 263.52                            ;# core 1,210 sites
+set die_height 176.04                           ;# core 322 row pairs
 set core_margin 1.08                            ;# die edge to core edge, four rows
+set utilization 0.52                            ;# cells, taps and macros over the core
+set routed_area_factor 1.06                     ;# routed cell area over the scan netlist's
+set aspect_ratio 1.5                            ;# width over height
 set macro_way_regexp {way\D*(\d)}
 set side_strip 8.0                              ;# west and east, from the core edge to the macro row
 set channel_min 18.0
@@ -82,7 +90,9 @@ set bump_pitch 50.0                             ;# bump centres at 25 + 50k um f
 set bump_pad 16.0
 
 # PLACEMENT
-set place_density 0.60
+# At 0.60 the fourth whole run packed the cells into one block below the row's centre and left
+# the band's south-east and west corners empty. The band holds about 40% of cells on average.
+set place_density 0.50
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set setup_target_ns -0.06

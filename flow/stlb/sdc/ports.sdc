@@ -24,10 +24,20 @@ set_input_delay {*}$axi_arrival -max 1375 [get_ports axi_* -filter "direction ==
 set_input_delay {*}$axi_arrival -min 0 [get_ports axi_* -filter "direction == input"]
 set_output_delay {*}$axi_arrival -max 1375 [get_ports axi_* -filter "direction == output"]
 set_output_delay {*}$axi_arrival -min 0 [get_ports axi_* -filter "direction == output"]
-# axi_aresetn forces the AXI readies and valids low with no register in between, and one
-# AXI cycle cannot hold both port budgets. The gate path gets 625 ps on top of them.
-set_max_delay [expr {1375 + 625 + 1375}] -from [get_ports axi_aresetn] \
-    -to [get_ports {axi_*ready axi_*valid} -filter "direction == output"]
+# AXI RESET TO READIES AND VALIDS
+# axi_aresetn forces the AXI readies and valids low with no register in between, and one AXI
+# cycle cannot hold both port budgets, so the gate path gets 625 ps on top of them. Both port
+# delays count from the same mean clock arrival, which cancels. A path delay bound keeps the
+# input's reference latency at launch but drops the output's at capture (in shift, 374 ps
+# against none), so the bound leaves clock latency out and adds the mean arrival back once.
+if {$axi_clock_divided} {
+    set axi_clock clk_axi
+} else {
+    set axi_clock clk
+}
+set axi_latency [mean_clock_arrival $axi_clock [expr {[info exists ::sdc_corner] ? $::sdc_corner : ""}]]
+set_max_delay [expr {1375 + 625 + 1375 + $axi_latency}] -ignore_clock_latency \
+    -from [get_ports axi_aresetn] -to [get_ports {axi_*ready axi_*valid} -filter "direction == output"]
 
 # TAP PORTS
 set_input_delay {*}$tap_arrival -max 20000 [get_ports {tap_tms tap_tdi tap_trst_n}]
