@@ -2,39 +2,40 @@ import sys
 
 import pya
 
-LAYERS = {"die": (1, "#808080"), "macro": (2, "#4f81bd"), "cell": (3, "#c0504d")}
+from layout_image import draw, way_label
 
 
 def main(boxes_file, image_file):
-    layout = pya.Layout()
-    layout.dbu = 0.001
-    top = layout.create_cell("stlb")
-    indexes = {kind: layout.layer(number, 0) for kind, (number, _) in LAYERS.items()}
+    die = None
+    macros = []
+    cells = []
+    pins = []
     with open(boxes_file) as boxes:
-        for line in boxes:
-            kind, *corners = line.split()
-            box = pya.Box(*map(int, corners))
-            if kind == "die":
-                # The die is drawn as its edge, so that it hides nothing.
-                edge = [box.p1, pya.Point(box.right, box.bottom), box.p2, pya.Point(box.left, box.top), box.p1]
-                top.shapes(indexes[kind]).insert(pya.Path(edge, 200))
+        for number, line in enumerate(boxes, 1):
+            words = line.split()
+            kind = words[0] if words else ""
+            if kind == "macro" and len(words) == 6:
+                name, corners = words[1], words[2:]
+            elif kind in ("die", "cell", "pin") and len(words) == 5:
+                corners = words[1:]
             else:
-                top.shapes(indexes[kind]).insert(box)
+                print(f"place_image: cannot parse line {number} of {boxes_file}: {line.strip()}")
+                return 1
+            box = pya.DBox(*(int(corner) / 1000 for corner in corners))
+            if kind == "die":
+                die = box
+            elif kind == "macro":
+                macros.append((way_label(name), box))
+            elif kind == "cell":
+                cells.append(box)
+            else:
+                pins.append(box)
+    if die is None or not macros or not cells:
+        print(f"place_image: {boxes_file} lacks the die, the macros or the cells")
+        return 1
 
-    view = pya.LayoutView()
-    view.show_layout(layout, False)
-    for kind, (number, colour) in LAYERS.items():
-        properties = pya.LayerPropertiesNode()
-        properties.source = f"{number}/0"
-        properties.fill_color = int(colour[1:], 16)
-        properties.frame_color = int(colour[1:], 16)
-        properties.dither_pattern = 0
-        view.insert_layer(view.end_layers(), properties)
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.max_hier()
-    view.zoom_fit()
-    view.save_image(image_file, 900, 610)
+    draw(image_file, 900, 610, die, macros, cells, pins)
+    print(f"place_image: {len(macros)} macros, {len(cells)} logic cells, {len(pins)} pins, wrote {image_file}")
     return 0
 
 
