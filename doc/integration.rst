@@ -1,105 +1,267 @@
 Arlberg-STLB integration notes
 ==============================
 
-These notes are for the chip integration of ``stlb``, one copy per core. The
-block is delivered flat and hardened, with its own power grid up to M9, and
-is placed under the core's bump array. Ports and registers are specified in
-*Arlberg-STLB interface*, and the structure and budgets in *Arlberg-STLB
-plan*.
+``stlb`` is delivered as one flat hardened block, and the chip places one copy in each core,
+under the core's bump array. The block has its own power grid up to M9 and routes its signals
+on M1 to M7. Ports and registers are specified in *Arlberg-STLB interface*, the structure and
+budgets in *Arlberg-STLB plan*, and scan and memory test in *Arlberg-STLB test note*.
+
+The outline below is the one that the release database will have. The figures for power, IR
+drop and timing come from the fourth whole sign-off run, whose database had the previous,
+larger outline (core 266.544 x 177.660 um). They stand until the release run replaces them.
 
 Views
 -----
 
-``make views`` writes the hand-off views from the final database into
-``build/views/``.
+``make views`` writes the hand-off views from the final database into ``build/views``.
 
-================ ==================================================================
-file             contents
-================ ==================================================================
-``stlb.gds``     layout, streamed from the final database with the kit's layer map
-``stlb.lef``     abstract: outline, pins on M4 to M7, obstructions up to M9
-``stlb_*.lib``   timing models at SS, TT and FF, one corner per session
-``stlb.v``       final netlist with scan chains
-``stlb.sdc``     the functional-mode constraints
-``stlb_*.spef``  parasitics at the slow and fast corners
-================ ==================================================================
+.. list-table::
+   :header-rows: 1
 
-The Liberty models are written from constraints without a driving cell on
-the clock port, so their arcs do not include the port driver.
+   * - file
+     - contents
+   * - ``stlb.gds``
+     - layout, streamed from the final database with the kit's layer map
+   * - ``stlb.lef``
+     - abstract: outline, signal pins, VDD and VSS pins on the M8 and M9 straps, obstruction of the whole outline on M1 to M7
+   * - ``stlb_ss.lib``, ``stlb_tt.lib``, ``stlb_ff.lib``
+     - timing models, one corner each, written with the functional constraints
+   * - ``stlb.v``
+     - final netlist with the scan chains
+   * - ``stlb_func.sdc``, ``stlb_shift.sdc``, ``stlb_capture.sdc``, ``stlb_mbist.sdc``
+     - constraints of each mode, as the sign-off reads them
+   * - ``stlb_ss.spef``, ``stlb_ff.spef``
+     - parasitics of the final database
+   * - ``stlb_test_note.rst``, ``scan_chains.txt``
+     - chain summary and TAP codes, and the full chain order
 
-Clocks and resets
------------------
+The timing models are written without the input driving cells, so their arcs do not include
+a port driver. The model writer relates arcs only to clocks defined at ports, so the AXI ports
+get arcs added against ``clk``. The chip times them as two-cycle paths from the ``clk`` edges on
+which ``clk_axi`` rises.
 
-=============== =============================================================
-port            what the chip must provide
-=============== =============================================================
-``clk``         core clock, 800 MHz; 100 MHz during scan shift
-``clk_axi_en``  high in the ``clk`` cycle before each edge of the 400 MHz AXI
-                clock, driven from a ``clk`` register of the AXI divider
-``rst_n``       core reset, any timing; released synchronously inside
-``axi_aresetn`` AXI reset, synchronous to the AXI clock
-``tap_tck``     25 MHz test clock, asynchronous to ``clk``
-``tap_trst_n``  TAP reset, asynchronous
-=============== =============================================================
+Outline and pins
+----------------
 
-The AXI clock is made inside the block by gating ``clk`` with
-``clk_axi_en``. The AXI master must therefore be clocked by the same divided
-clock, with its edges on the ``clk`` edges that follow a cycle in which
-``clk_axi_en`` is high. In scan test, ``rst_n`` drives the core reset
-directly and must be held low for at least two ``clk`` cycles. Through the
-at-speed capture cycles it must stay high, because the capture-mode
-constraints hold it there and leave its paths untimed.
+The die is 263.52 x 176.04 um (46,390 um2, aspect 1.497), with the core 1.08 um inside it on
+every side (261.36 x 173.88 um). It is fixed by the specification's limits and derived in the
+section "Area and outline" of the plan. The eight SRAMs stand in one row along the north edge,
+way 0 at the west end and way 7 at the east end. In the floorplan stage of the build of commit
+f9c92d8, the row spans y = 90.72 to 174.72 um, with 20.0 um channels inside each pair, 10.53 um
+gaps between pairs and 8.0 um from the row's ends to the core edges.
 
-Each reset may be asserted alone. The block closes the ports of that domain
-at once, and the effect of each reset alone is given in the interface note.
+.. list-table::
+   :header-rows: 1
 
-Pins and floorplan
-------------------
+   * - edge
+     - ports
+     - pins
+     - layer
+   * - west
+     - ``l1_req_*``, ``l1_rsp_*``
+     - 133
+     - M4
+   * - east
+     - ``ptw_miss_*``, ``ptw_fill_*``, ``ptw_inv_*``, ``ptw_ack_*``
+     - 257
+     - M4
+   * - south
+     - ``axi_*`` (107 with ``axi_aresetn``), ``tap_*``, ``scan_*``, ``clk``, ``rst_n``, ``clk_axi_en``
+     - 149
+     - M5
 
-The outline is a 3:2 rectangle. The L1 request and response ports are on
-the west edge, the walker ports on the east edge, and the AXI, TAP, scan,
-clock and reset pins on the south edge, with ``clk`` at its centre. The eight
-SRAMs are in one row along the north edge. Signal pins are on M4 to M7, and
-the block routes signals on M1 to M7 only. M8 and M9 carry the power mesh.
+``clk`` sits at the centre of the south edge (x = 131.76 um on this die). The other pins are
+placed within their edge by the pin placer after global placement, so their positions are
+those of the release LEF. The block obstructs M1 to M7 over the whole outline, and M8 and M9
+hold its supply straps, so no chip signal can cross it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - what the chip must provide
+   * - ``clk``
+     - core clock, 800 MHz, and 100 MHz in scan shift
+   * - ``clk_axi_en``
+     - AXI phase, high in exactly one of every two ``clk`` cycles, driven from a ``clk`` register of the chip's AXI clock divider
+   * - ``tap_tck``
+     - test clock, 25 MHz at most, asynchronous to ``clk``
+
+The block makes its AXI clock ``clk_axi`` by gating ``clk`` with ``clk_axi_en``, so ``clk_axi``
+rises on each ``clk`` edge that follows a cycle with ``clk_axi_en`` high. The AXI master must be
+clocked by the chip's divided clock whose rising edges fall on those same ``clk`` edges. The
+AXI domain is a gated branch of the core tree, so the two domains are timed together and need no
+synchronizer. The TAP reaches the core only through two-flop synchronizers.
+
+``clk_axi_en`` counts as a control input of the core domain (500 ps outside the block). In scan
+shift the AXI gate is held open by ``scan_en`` and the pin is free. In capture and mbist it
+must alternate as in function.
+
+The port registers hang on ungated branches near the clock root. In the fourth whole sign-off
+run every port register was within 62.5 ps (5% of the period) of its clock's mean arrival, in
+every mode and corner (check ``clocks``, 41 of 41 items). The mean arrival of ``clk`` at SS
+was about 370 ps in the first clock tree (run record *Port registers at the mean clock
+arrival*, placement parasitics). The timing models are written with the propagated clock.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - behaviour
+   * - ``rst_n``
+     - core reset, asserted asynchronously, released through a two-flop synchronizer on ``clk``
+   * - ``axi_aresetn``
+     - AXI reset, sampled on ``clk_axi`` and gating the AXI readies and valids at once
+   * - ``tap_trst_n``
+     - TAP reset, asynchronous
+
+Each reset may be asserted alone, and each closes the ports of its own domain at once. The
+effect of each is given in the section "Resets alone" of the interface note.
+
+At power-on, all three are asserted with the clocks running and ``clk_axi_en`` alternating,
+so that ``axi_aresetn`` is seen on at least one ``clk_axi`` edge. The testbench holds them low for
+eight core cycles and releases them together. The order of release is free. After ``rst_n`` is
+released, the block writes all 2,048 entries invalid in 256 array slots and keeps the L1,
+walker and AXI ports closed until that flush has ended, about 260 core cycles (325 ns at
+800 MHz) after the release. A request at the first edge at which a port is ready is accepted.
+
+In scan test (``scan_mode`` high) ``rst_n`` bypasses its synchronizer and drives the core
+reset directly. It must then be held low for at least two ``clk`` cycles, and held high through
+every at-speed capture cycle.
+
+Port budgets, drivers and loads
+-------------------------------
+
+Every input is constrained as driven by a ``BUFx2_ASAP7_75t_L`` and every output as loaded with
+4 fF. Budgets are the time outside the block, counted from the mean clock arrival at the
+block's registers, and hold in every mode. The minimum external delay is 0 ps on every port,
+so port hold is met inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside the block
+   * - ``l1_*``
+     - ``clk``
+     - 500 ps, inputs and outputs
+   * - ``ptw_*``
+     - ``clk``
+     - 625 ps, inputs and outputs
+   * - ``axi_*``
+     - ``clk_axi``
+     - 1,375 ps, inputs and outputs
+   * - ``tap_tms``, ``tap_tdi``, ``tap_trst_n``
+     - ``tck``
+     - 20 ns (half a period) before the rising edge
+   * - ``tap_tdo``
+     - ``tck``
+     - 20 ns, launched on the falling edge and sampled on the next falling edge
+   * - ``rst_n``, ``clk_axi_en``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 40% of the period (500 ps, and 4 ns in scan shift)
+
+Two paths have a bound of their own:
+
+- ``axi_aresetn`` to the AXI readies and valids passes through a gate with no register. It gets
+  625 ps inside the block on top of the two AXI port budgets, 3,375 ps from the mean AXI clock
+  arrival in all. That is longer than one AXI cycle, so the AXI master must not expect these
+  outputs low at the first AXI edge after it asserts ``axi_aresetn``.
+- ``tap_trst_n`` is bounded to one TCK period (40 ns) at the TAP flops.
+
+In the fourth whole sign-off run, setup and hold were met at FF (+242 ps setup, +5.0 ps hold)
+and TT (+178 ps, +5.6 ps). At SS three items missed: setup by 7.1 ps on a BIST compare path
+across the macro row in func, capture and mbist, the shift mode's AXI output budget by 23.9 ps
+(``axi_aresetn`` to ``axi_wready``), and hold by 2.0 to 2.1 ps on one scan input. Synthesis
+now keeps the BIST tag registers one per way, which removes the cause of the first (see the
+test note). The other two stay open until the release run.
+
+Power grid and bumps
+--------------------
+
+The block has one supply, VDD (0.7 V at TT, 0.63 V at SS), and ground VSS. The grid has M1 and
+M2 rails, M5, M6 and M7 straps at low density to leave the signal tracks, and M8 and M9 under
+the bumps. M8 carries 2.0 um straps with VDD and VSS alternating every 4.2 um. Under each bump
+column lie two VSS straps and two VDD straps on M9, each 2.0 um wide and 1.0 um from the next,
+with centres 4.5 and 1.5 um west of the column for VSS and 1.5 and 4.5 um east of it for VDD.
+The same group of four repeats half-way between columns. The SRAMs take their supply on M4 from
+M5 straps above them.
+
+The bumps stand on a 50 um array with the first at (25, 25) um from the die origin, VDD and VSS
+alternating along both axes. Over this die that is 5 columns and 4 rows, 10 bumps of each net.
+The top row at y = 175 um lies on the core's top edge, so only the southern part of those pads
+lands on the straps. A 16 um pad covers both straps of its own net, so the chip connects each
+bump straight down to them. The M8 and M9 straps are pins in the LEF.
+
+The IR-drop check feeds each strap under a pad at seven points 2.4 um apart, as the pad lands
+on it. These sources are generated by ``scripts/bump_sources.py`` from the bump pitch and the
+die in ``flow/stlb/setup.tcl``, and must be generated again whenever either changes.
+
+IR-drop share
+-------------
+
+The specification allows 3% static drop per rail at 1.25 times the workload's power. Drop scales
+with current, so that is 2.4% at the workload's power. The block is flat, and its check counts
+from ideal supplies at the pad points down to the cells, so the whole 3% is the block's share.
+The drop above the bumps (package, bumps and anything the chip adds) comes on top of it and is
+the chip's own.
+
+=================== =================== =================== ===================
+rail                at the workload     at 1.25 x workload  limit at 1.25 x
+=================== =================== =================== ===================
+VDD                 1.48%               1.85%               3%
+VSS                 1.77% (12.4 mV)     2.21%               3%
+=================== =================== =================== ===================
+
+The workload figures come from the fourth whole sign-off run (check ``ir``, previous outline,
+the same 20 bumps), and the 1.25 x column scales them. The worst place was way 7's macro.
 
 Power
 -----
 
-The block has one supply, VDD at 0.7 V, and ground VSS. Its M9 straps lie
-under the core's bump array at a 50 um pitch, with VDD and VSS bumps
-alternating, so the chip connects the bumps straight down to them. Under
-each bump column lie two VSS straps and two VDD straps, each 2.0 um wide
-and 1.0 um from the next, with centres 4.5 and 1.5 um west of the column
-for VSS and 1.5 and 4.5 um east of it for VDD, so a 16 um pad covers both
-straps of its net; the same group repeats half-way between columns. M8
-carries 2.0 um straps, VDD and VSS alternating at 4.2 um
-(``flow/stlb/pdn.tcl``). This grid has not yet been through a routed build:
-the last one had a single 6.4 um M9 strap of each net, which breaks the
-rule deck's 2.0 um maximum width on M9 (the README's open list). The
-block's own static IR drop is held to 2.4% at the sustained workload's power
-(3% at 1.25 times it), with each SRAM counted at 3 mW. The chip's share of
-the drop budget above the block's straps is the chip's own.
+.. list-table::
+   :header-rows: 1
 
-Timing budgets
---------------
+   * - figure
+     - power
+     - run
+   * - workload at TT (sustained lookups and fills)
+     - 58.5 mW
+     - fourth whole sign-off run, check ``power``
+   * - of which the eight macros
+     - 42.7 mW
+     - each at 3 mW when accessed in every cycle
+   * - of which standard cells
+     - 15.8 mW
+     - the same run
+   * - current per rail at the workload
+     - 84 mA
+     - 58.5 mW at 0.7 V, about 8.4 mA per bump
+   * - standard cells at full load (idle check)
+     - 21.0 mW
+     - ``make check-idle-power``, fourth whole run
+   * - standard cells at idle (no request pending)
+     - 1.73 mW
+     - the same check, 8.2% of full load
 
-Port budgets hold in every mode and count from the mean clock arrival at the
-block's registers.
-
-============== ============= ==============================
-ports          clock         outside the block
-============== ============= ==============================
-``l1_*``       ``clk``       500 ps, inputs and outputs
-``ptw_*``      ``clk``       625 ps, inputs and outputs
-``axi_*``      ``clk_axi``   1,375 ps, inputs and outputs
-``tap_*``      ``tck``       half a period
-============== ============= ==============================
+The two full-load figures differ in method. The ``power`` check takes activity from the workload
+run of the testbench. The idle check simulates the synthesized netlist for its activity,
+annotates the registers and ports from the trace (about 12% of the pins), lets OpenSTA propagate
+the rest, and reads power on the final database with extracted parasitics. The idle figure
+counts standard cells only, because the SRAM model has no power tables. Both runs used the
+previous outline.
 
 Test
 ----
 
-Scan uses 16 chains between ``scan_in[i]`` and ``scan_out[i]``, with
-``scan_mode`` and ``scan_en``. The chain order, the inversion of each chain
-and the TAP instruction codes are in the *Arlberg-STLB test note*, which
-``make views`` writes beside the other views. Memory BIST is started and read
-through the TAP, as the interface note describes.
+Scan uses 16 chains from ``scan_in[i]`` to ``scan_out[i]`` under ``scan_mode`` and ``scan_en``,
+and memory BIST is started and read through the TAP. The chip must give the tester access to
+these pins and hold them as the mode table of the test note states. The chain order, the TAP
+codes and the BIST sequence are in *Arlberg-STLB test note*.

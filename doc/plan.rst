@@ -4,9 +4,12 @@ Arlberg-STLB plan
 Arlberg-STLB (``stlb``) is the second-level TLB of one server core. It holds
 2,048 translations in eight ways of 256 entries, and each way is one
 ``fakeram_256x128`` single-port SRAM whose 128-bit word is one entry. The
-block is built flat in ASAP7 for 800 MHz at the SS corner (0.63 V, 100 C),
-with about 50,000 placed instances. Ports, registers, the entry format and
-the outcome wherever requests meet are given in the note *Arlberg-STLB
+block is built flat in ASAP7 for 800 MHz at the SS corner (0.63 V, 100 C).
+The specification plans about 50,000 placed instances. The block has about
+twice that (89,380 cells in the synthesis of commit f9c92d8, 100,063 placed
+instances with taps in the fourth whole sign-off run), and the section "Area
+and outline" counts them by unit. Ports, registers, the entry format and the
+outcome wherever requests meet are given in the note *Arlberg-STLB
 interface*. This note gives the structure behind them and derives the main
 sizes and margins.
 
@@ -242,10 +245,10 @@ because the TAP must keep working during test and the synchronizers hold
 asynchronous-reset flops. In test mode ``rst_n`` drives the core reset
 directly.
 
-With about 11,700 flops (*estimate*, see the area table) a chain holds about
-732 flops. Lengths that differ by at most one flop are within 0.14% of each
-other, inside the specification's 1%. One load at 100 MHz takes
-732 x 10 ns = 7.3 us.
+The synthesis of commit f9c92d8 has 12,006 flops on the chains (86 more stay
+off them), so a chain holds 750 or 751 flops. Lengths that differ by at most
+one flop are within 0.13% of each other, inside the specification's 1%. One
+load at 100 MHz takes 751 x 10 ns = 7.5 us.
 
 The TAP has a 4-bit instruction register with BYPASS, IDCODE, MBIST_CTRL and
 MBIST_STATUS. TDO changes on the falling edge of TCK. The block has no chip
@@ -255,54 +258,104 @@ A BIST run first closes the L1 and walker ports and waits until nothing is
 in flight. March C- has 10 operations per word, so four backgrounds on 256
 words take 10 x 256 x 4 = 10,240 cycles (12.8 us at 800 MHz), on all eight
 macros at once. Each way slice compares the read data of its macro and keeps
-a sticky fail bit. When the run ends or is aborted, the 256-slot flush runs
-before the ports reopen. An aborted run can leave the complement of a
-background in the array, and 0xF0F0... reads as a valid 1 GB global entry
-with correct parity. A TAP reset aborts a running BIST in the same way.
+a sticky fail bit. The background, the expect inversion and the compare flag
+of each read are registered in every way slice beside its compare
+(``bist_background_q``, ``bist_expect_invert_q``, ``bist_compare_q``), and
+synthesis keeps these registers one per way. Flat synthesis had merged them
+into one set in way 7, whose compare paths then crossed the macro row to
+every way and missed setup by 7.1 ps at SS in the fourth whole sign-off run.
+When the run ends or is aborted, the 256-slot flush runs before the ports
+reopen. An aborted run can leave the complement of a background in the
+array, and 0xF0F0... reads as a valid 1 GB global entry with correct parity.
+A TAP reset aborts a running BIST in the same way. The chain order, the TAP
+codes and the BIST sequence with its cycle counts are in *Arlberg-STLB test
+note*.
 
 Area and outline
 ----------------
 
-The cell area is estimated per unit from its flop count, with all flops
-counted as scan flops (``SDFHx1``, 0.3645 um2), plus an estimate of the
-logic.
+Flat synthesis keeps the names of registers but not of logic cells. We
+counted the synthesized netlist of commit f9c92d8 by unit as follows. Flops
+are counted by the name prefix of their unit. Each logic cell is counted
+with the unit whose registers it reaches through the fewest levels of logic,
+and with the unit that has more of them on a tie. The rest are the root
+clock gates with their enable logic, the reset synchronizers, the output
+port drivers, the ties and seven flops that synthesis left unnamed. Areas
+count the flops as the scan flops (``SDFHx1``) that replace them at the
+floorplan, so they add up to the floorplan stage's 11,592 um2.
 
-=========================== ====== =========== =========== ===========
-unit (*estimate*)           flops  flops (um2) logic (um2) total (um2)
-=========================== ====== =========== =========== ===========
-register block              5,000  1,820       330         2,150
-lookup pipeline, hit select 1,520  550         600         1,150
-way slices (8)              530    190         345         535
-relocation engine           2,650  970         620         1,590
-miss queue                  1,800  655         290         945
-TAP, BIST, synchronizers    200    75          80          155
-total                       11,700 4,260       2,265       6,525
-=========================== ====== =========== =========== ===========
+=================== ================== ====== ====== ===========
+unit                name prefix        cells  flops  area (um2)
+=================== ================== ====== ====== ===========
+register block      ``u_regs``         26,197 4,999  3,663
+relocation engine   ``u_relocate``     16,631 1,172  1,876
+miss queue          ``u_missq``        14,818 1,747  1,873
+lookup pipeline     ``u_lookup``       15,060 1,029  1,804
+way slices (8)      ``g_way[N].u_way`` 10,246 1,744  1,447
+response queue      ``u_response``     2,922  570    408
+refresh queue       ``u_refresh``      2,115  587    347
+invalidation engine ``u_inval``        480    102    67
+TAP                 ``u_tap``          263    80     43
+BIST controller     ``u_mbist``        242    51     35
+rest                                   406    11     30
+total                                  89,380 12,092 11,592
+=================== ================== ====== ====== ===========
 
-The register block is large because it holds active and staged keys
-(2 x 2,304 bits) and eight 32-bit counters. The relocation engine holds the
-16 candidate entries of 128 bits with their positions and ages. Placement,
-tree and repair add 8 to 24% on ASAP7, and we plan on 1.15 times, about
-7,500 um2 of placed cells.
+The lookup pipeline includes the hashes and the hit select, which are its
+submodules. The register block holds active and staged keys (2 x 2,304 bits)
+and eight 32-bit counters. A way slice has 218 flops, where the estimate had
+about 66, because it registers its 128-bit read word and the tag of the
+access beside the macro. The relocation engine has less than half of the
+estimated 2,650 flops, because CANDIDATES went from 16 to 8. Of the 12,092
+flops, 86 stay off the scan chains (the TAP and the synchronizers).
 
-The macros take 8 x 16.72 x 84 = 11,236 um2. The outline follows from 52%
-utilization (cells, taps and macros over the core) and a 3:2 aspect ratio.
+The synthesis before it gave 88,690 cells and 12,025 flops. The new one has
+28 more flops in the way slices, the BIST tag registers that are now kept
+one per way, and 39 more in the relocation engine, which came with the same
+change to the synthesis script and which we did not trace further.
 
-================== ========================== ============
-quantity           arithmetic                 value
-================== ========================== ============
-core area          (7,500 + 11,236) / 0.52    36,030 um2
-core width         sqrt(1.5 x 36,030)         232.5 um
-core height        232.5 / 1.5                155.0 um
-macro row          8 x 16.72                  133.8 um
-side strips        2 x 8                      16.0 um
-four channels      (232.5 - 133.8 - 16.0) / 4 20.7 um each
-band below the row 155.0 - 84 - 3 (halo)      68 um
-================== ========================== ============
+The outline is the specification's, locked at RTL freeze: a 3:2 rectangle
+with cells, taps and macros at 52% of the core, sized from the routed area of
+the frozen design in the fourth whole sign-off run. The core is then put on
+the site and row grid, and the die adds four rows of margin on every side.
 
-The outline is fixed from the routed cell area measured at RTL freeze, and
-the channels take whatever width it leaves. Sized from the netlist alone
-(1.0 times) the channels would be 19.1 um, and at 1.24 times 21.5 um.
+================================ ============================ ==================
+quantity                         arithmetic                   value
+================================ ============================ ==================
+routed area of the frozen design 12,201 + 237 (taps) + 11,236 23,674 um2
+core area at 52%                 23,674 / 0.52                45,527 um2
+core height at 3:2               sqrt(45,527 / 1.5)           174.2 um
+core width                       1.5 x 174.2                  261.3 um
+core width on the site grid      1,210 sites x 0.216          261.36 um
+core height on the row grid      322 row pairs x 0.54         173.88 um
+core area                        261.36 x 173.88              45,445 um2
+die                              core + 2 x 1.08              263.52 x 176.04 um
+================================ ============================ ==================
+
+The die (46,390 um2, aspect 1.497) lies inside the specification's limits of
+46,000 to 46,600 um2 and 1.485 to 1.515. The frozen design's routed area
+fills 52.1% of this core. Placement, tree and repair grew the cell area 1.06
+times over the scan netlist's in that run (12,201 against 11,508 um2), where
+we had planned 1.15. The new netlist has 11,592 um2 after scan replacement,
+so at the same growth it routes to about 12,290 um2, and with 234 um2 of
+taps the utilization comes to 52.3%.
+
+The macros take 8 x 16.72 x 84 = 11,236 um2. They stand in one row, and the
+width across the row is shared out as follows (floorplan stage of the build
+of commit f9c92d8).
+
+================== ========================================= =========
+quantity           arithmetic                                value
+================== ========================================= =========
+macro row          8 x 16.72                                 133.76 um
+side strips        2 x 8                                     16.0 um
+four channels      (261.36 - 133.76 - 16.0) / 4, at most 20  20.0 um
+three pair gaps    (261.36 - 133.76 - 16.0 - 4 x 20) / 3     10.53 um
+band below the row 332 rows x 0.27                           89.64 um
+================== ========================================= =========
+
+The channels are held at 20 um, and the width beyond goes into the gaps
+between pairs.
 
 Floorplan
 ---------
@@ -324,9 +377,9 @@ Floorplan
 
 Each pair has 534 signal pins (267 per macro) on its two channel edges.
 About 620 signals leave each pair southwards: two 128-bit read words, two
-128-bit write words, the request tag, indexes and controls. A 20.7 um
-channel alone has 431 M5 and 323 M7 tracks, which these signals would fill
-to 82%. Routed over the macros as well, the pair's 54 um give about 1,970
+128-bit write words, the request tag, indexes and controls. A 20 um channel
+alone has about 416 M5 and 312 M7 tracks, which these signals would fill to
+85%. Routed over the macros as well, the pair's 53 um give about 1,950
 vertical tracks, of which about a third are used. We keep cell density in
 the channels below that of the band. Should the channels still overflow, the
 first step is one relocation write per slot, which halves the write words
@@ -335,13 +388,13 @@ and lowers the throughput bound below to 0.86.
 ===== ============================================================= ==== ====== ======
 edge  ports                                                         pins length pitch
 ===== ============================================================= ==== ====== ======
-west  ``l1_req_``, ``l1_rsp_``                                      133  155 um 1.2 um
-east  ``ptw_miss_``, ``ptw_fill_``, ``ptw_inv_``, ``ptw_ack_``      257  155 um 0.6 um
-south ``axi_``, ``tap_``, ``scan_``, clocks, resets, ``clk_axi_en`` 149  232 um 1.6 um
+west  ``l1_req_``, ``l1_rsp_``                                      133  176 um 1.3 um
+east  ``ptw_miss_``, ``ptw_fill_``, ``ptw_inv_``, ``ptw_ack_``      257  176 um 0.7 um
+south ``axi_``, ``tap_``, ``scan_``, clocks, resets, ``clk_axi_en`` 149  264 um 1.8 um
 ===== ============================================================= ==== ====== ======
 
-The AXI interface takes 106 pins with 12-bit addresses and no protection
-signals.
+The AXI interface takes 107 pins with ``axi_aresetn``, 12-bit addresses and
+no protection signals.
 
 Clocking
 --------
@@ -395,9 +448,31 @@ edges path (*estimate*)                                        launch logic, wir
 ===== ======================================================== ====== =========== ============== ======
 
 All figures are in picoseconds. The first stage has the most logic, and the
-second and fourth carry the long wires. With these margins we expect LVT to
-serve most paths, which keeps SLVT well under the specification's 35% of
-instances.
+second and fourth carry the long wires.
+
+Vt plan
+-------
+
+We had expected LVT to serve most paths. As built, RVT is the main flavour.
+Synthesis maps the logic with the LVT, RVT and SLVT libraries of the SS
+corner together, for a delay of 1,250 ps, and ABC chose RVT for three
+quarters of the cells. The flow lists LVT first, so the cells that it
+chooses itself are LVT: the flops and their scan twins, the ties, and the
+buffers of placement repair, the clock tree and hold repair. The stage
+budgets above count the flops at LVT, and those buffers drive the long wires
+between the macros and the band. The placement stage removes ABC's buffers,
+most of them SLVT, and buffers again, so SLVT falls from 10% of the
+synthesized cells to 3.5% of the final ones.
+
+================================ ============ ============ ============ ======
+netlist                          LVT          RVT          SLVT         cells
+================================ ============ ============ ============ ======
+synthesized, commit f9c92d8      13,374 (15%) 66,808 (75%) 9,198 (10%)  89,380
+final, fourth whole sign-off run 20,170 (22%) 68,556 (75%) 3,193 (3.5%) 91,919
+================================ ============ ============ ============ ======
+
+The final count is ``make check-slvt`` on the final database, without taps.
+SLVT stays far below the specification's 35% of instances.
 
 Array slots and throughput
 --------------------------
@@ -461,9 +536,9 @@ macros                    8 x 3 mW                24 mW
 standard cells, full load TT Liberty              13.5 mW
 workload power            24 + 13.5               37.5 mW
 current per rail          37.5 mW / 0.7 V         54 mA
-bump sites                (232 / 50) x (155 / 50) 12 to 15
-bumps per rail            half the sites          6 to 8
-current per bump          54 mA / 7               about 7.7 mA
+bump sites                5 columns x 4 rows      20
+bumps per rail            half the sites          10
+current per bump          54 mA / 10              about 5.4 mA
 allowed drop              0.024 x 0.7 V           16.8 mV
 ========================= ======================= ============
 
@@ -486,8 +561,8 @@ contributor (*estimate*)               arithmetic                      power
 ungated port registers                 about 400 flops at about 1 uW   0.4 mW
 AXI domain at 400 MHz                  about 100 flops at about 0.5 uW 0.05 mW
 clock root and trunk to the root gates hand estimate                   0.3 mW
-leakage                                50,000 instances at about 1 nW  0.05 mW
-total                                  5.9% of full load               0.8 mW
+leakage                                100,000 instances at about 1 nW 0.1 mW
+total                                  6.3% of full load               0.85 mW
 ====================================== =============================== =======
 
 The register block is the largest risk, because its 5,000 flops would take
