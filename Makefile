@@ -30,6 +30,7 @@ signoff-run: final
 
 signoff-views: final
 	$(MAKE) views FLOW_THREADS=4
+	$(MAKE) check-views check-views-bad
 
 signoff-checks: final
 	$(MAKE) checks checks-bad check-floorplan check-floorplan-bad

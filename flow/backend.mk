@@ -26,8 +26,8 @@ grt: $(FLOW_BUILD)/6_grt.odb
 route: $(FLOW_BUILD)/6_route.odb
 eco: $(FLOW_BUILD)/6_eco_clean.odb
 final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/stlb_route.png
-views: $(addprefix $(VIEWS_DIR)/,stlb.gds stlb.lef stlb_ss.lib stlb_tt.lib stlb_ff.lib stlb.v stlb.sdc \
-	stlb_ss.spef stlb_ff.spef stlb_test_note.rst scan_chains.txt)
+views: $(addprefix $(VIEWS_DIR)/,stlb.gds stlb.lef stlb_ss.lib stlb_tt.lib stlb_ff.lib stlb.v \
+	$(foreach mode,$(FLOW_MODES),stlb_$(mode).sdc) stlb_ss.spef stlb_ff.spef stlb_test_note.rst scan_chains.txt)
 
 $(FLOW_BUILD)/scan.inputs: INPUTS = $(SCAN_INPUTS)
 $(FLOW_BUILD)/cts.inputs: INPUTS = $(CTS_INPUTS)
@@ -113,14 +113,28 @@ $(FLOW_BUILD)/stlb_route.png: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/image.inpu
 		-rd layer_properties=$(KIT_DIR)/KLayout/asap7.lyp -rd width=900 -rd height=640 -rd out_file=$@,$(FLOW_BUILD)/logs/6_image.log)
 
 # VIEWS
-# One openroad session for each corner, run one after another.
+# One openroad session for each corner and then one for each mode's constraints, run one after
+# another. The SS session writes the abstract as well.
+VIEWS_MODE_INPUTS = $(VIEWS_INPUTS) $(foreach mode,shift capture mbist,flow/stlb/sdc/$(mode).sdc)
+$(FLOW_BUILD)/views_modes.inputs: INPUTS = $(VIEWS_MODE_INPUTS)
+
 $(VIEWS_DIR)/stlb_%.lib: $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/views.inputs
 	@mkdir -p $(VIEWS_DIR)
 	$(call run_logged,VIEW_CORNER=$(shell echo $* | tr a-z A-Z) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/lib/views.tcl,$(FLOW_BUILD)/logs/views_$*.log)
 
+# The constraints are written at SS, the corner the block is closed at. Their one figure that
+# depends on the corner, the AXI reset bound's mean clock arrival, is SS's.
+$(VIEWS_DIR)/stlb_%.sdc: $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/views_modes.inputs
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_logged,VIEW_CORNER=SS VIEW_MODE=$* VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/lib/views.tcl,$(FLOW_BUILD)/logs/views_$*.log)
+
 $(VIEWS_DIR)/stlb_tt.lib: | $(VIEWS_DIR)/stlb_ss.lib
 $(VIEWS_DIR)/stlb_ff.lib: | $(VIEWS_DIR)/stlb_tt.lib
-$(VIEWS_DIR)/stlb.lef $(VIEWS_DIR)/stlb.sdc: $(VIEWS_DIR)/stlb_ss.lib
+$(VIEWS_DIR)/stlb_func.sdc: | $(VIEWS_DIR)/stlb_ff.lib
+$(VIEWS_DIR)/stlb_shift.sdc: | $(VIEWS_DIR)/stlb_func.sdc
+$(VIEWS_DIR)/stlb_capture.sdc: | $(VIEWS_DIR)/stlb_shift.sdc
+$(VIEWS_DIR)/stlb_mbist.sdc: | $(VIEWS_DIR)/stlb_capture.sdc
+$(VIEWS_DIR)/stlb.lef: $(VIEWS_DIR)/stlb_ss.lib
 
 # ASAP7 has one set of extraction rules, so the slow and the fast SPEF are one extraction.
 $(VIEWS_DIR)/stlb_ss.spef $(VIEWS_DIR)/stlb_ff.spef: $(FLOW_BUILD)/6_final.spef
@@ -143,3 +157,33 @@ $(VIEWS_DIR)/stlb_test_note.rst: $(FLOW_BUILD)/6_final.odb
 $(VIEWS_DIR)/scan_chains.txt: $(FLOW_BUILD)/6_final.odb
 	@mkdir -p $(VIEWS_DIR)
 	cp $(FLOW_BUILD)/scan_chains.txt $@
+
+# READ-BACK
+# The views as they stand are read back by the tools of the chip flow. The targets don't
+# depend on the views, so they never start the flow: run make views first.
+.PHONY: check-views check-views-bad compare-views
+VIEWS_CHECK_DIR ?= $(FLOW_BUILD)/check_views
+
+check-views:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_CHECK_DIR) \
+	    > $(VIEWS_CHECK_DIR)/check_views.log 2>&1; \
+	status=$$?; grep -E "^check_views: " $(VIEWS_CHECK_DIR)/check_views.log; exit $$status
+
+# The check must reject an abstract with an L1 pin on the south edge, and for that reason.
+check-views-bad:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@tclsh tests/cases/views_l1_pin_south.tcl $(VIEWS_DIR) $(VIEWS_CHECK_DIR)/case_pin_south
+	@if $(PYTHON) scripts/check_views.py --views $(VIEWS_CHECK_DIR)/case_pin_south --parts lef \
+	        --work $(VIEWS_CHECK_DIR)/case_work > $(VIEWS_CHECK_DIR)/check_views_bad.log 2>&1; then \
+	    echo "check_views passed an abstract with l1_req_valid on the south edge"; exit 1; fi
+	@grep "^check_views: FAIL stlb.lef pins on their sides.*l1_req_valid on south" $(VIEWS_CHECK_DIR)/check_views_bad.log
+	@echo "check_views rejected the bad abstract"
+
+# Port timing of each model against the block's own, functional mode, at each corner. The block
+# side takes one openroad session a corner, and COMPARE_FLAGS=--reuse-block takes its figures
+# from the last run instead.
+compare-views:
+	@mkdir -p $(FLOW_BUILD)/compare_views
+	set -o pipefail; $(PYTHON) scripts/compare_views.py --views $(VIEWS_DIR) --work $(FLOW_BUILD)/compare_views $(COMPARE_FLAGS) \
+	    | tee $(FLOW_BUILD)/compare_views/table.txt
