@@ -40,6 +40,13 @@ a port driver. The model writer relates arcs only to clocks defined at ports, so
 get arcs added against ``clk``. The chip times them as two-cycle paths from the ``clk`` edges on
 which ``clk_axi`` rises.
 
+The models leave out the block's derates and clock uncertainty, the SRAM's 10% derate on its
+typical-only view, and every mode but the functional one. Each output arc has one
+clock-to-output table, filled with the late path, so a hold check at the chip on the block's
+outputs is optimistic by up to 256 ps at SS (``l1_rsp_valid``). Hold at those outputs must be
+checked against the netlist and SPEF. The comparison of each model with the block's own port
+timing is in the run record *Hand-off views: first read-back and model comparison*.
+
 Outline and pins
 ----------------
 
