@@ -111,17 +111,25 @@ check-slvt-bad:
 	$(call expect_fail,slvt_share,CHECK_INPUT=$(CHECK_CASES)/slvt_heavy.v $(CHECK_OPENROAD) scripts/slvt_share.tcl)
 
 # IDLE POWER
-# The workload runs on the synthesized netlist, because Verilator stops with an internal fault
-# when it builds the traced bench with the routed one. Registers and ports keep their names
-# through the flow, and power reads the routed database with its parasitics.
+# Verilator faults when it traces the routed netlist, and Icarus cannot compile the bench, so
+# the bench runs on the RTL in Verilator and Icarus drives the routed netlist with the recorded
+# port values, checks its outputs against the RTL's and traces every cell pin in the windows.
+# Power reads the same netlist with the extracted SPEF beside it.
 check-idle-power: check-models
 	$(call run_check,idle_power,TT_LIBS="$(TT_LIBS)" $(PYTHON) scripts/idle_power.py --threads $(CHECK_THREADS) \
-	  --netlist $(STLB_BUILD)/1_synth.v --database $(STLB_BUILD)/6_final.odb)
+	  --netlist $(STLB_BUILD)/6_final.v --models $(CHECK_MODELS) --work $(CHECK_BUILD)/idle_power)
 
+# The traces without cell pins must fail on the annotated share alone.
 check-idle-power-bad:
 	$(call expect_fail,idle_power,TT_LIBS="$(TT_LIBS)" $(PYTHON) scripts/idle_power.py \
 	  --database $(CHECK_CASES)/idle_power_gate_open.v --load-vcd $(CHECK_CASES)/idle_power_gate_open.load.vcd \
 	  --idle-vcd $(CHECK_CASES)/idle_power_gate_open.idle.vcd --work $(CHECK_BUILD)/idle_power_bad)
+	@TT_LIBS="$(TT_LIBS)" $(PYTHON) scripts/idle_power.py --database $(CHECK_CASES)/idle_power_gate_open.v \
+	  --load-vcd $(CHECK_CASES)/idle_power_ports_only.load.vcd --idle-vcd $(CHECK_CASES)/idle_power_ports_only.idle.vcd \
+	  --work $(CHECK_BUILD)/idle_power_ports_only > $(CHECK_BUILD)/idle_power-ports-only-bad.log 2>&1; status=$$?; \
+	  grep -E '^idle_power: FAIL' $(CHECK_BUILD)/idle_power-ports-only-bad.log || cat $(CHECK_BUILD)/idle_power-ports-only-bad.log; \
+	  test $$status -eq 1 && grep -q '^idle_power: FAIL.*: [0-9.]*% of pins annotated, fewer than [0-9]*%$$' \
+	    $(CHECK_BUILD)/idle_power-ports-only-bad.log
 
 # SCAN CHAINS ON THE DATABASE
 check-chains:

@@ -28,7 +28,7 @@ if {[file extension $design] eq ".odb"} {
 create_clock -name clk -period 1250 [get_ports clk]
 
 # PARASITICS
-# The flow's extracted SPEF beside the database is used when it is there.
+# The extracted SPEF beside the netlist or database is read when it is there.
 set spef [file rootname $design].spef
 if {[file exists $spef]} {
     read_spef $spef
@@ -42,5 +42,7 @@ if {[file exists $spef]} {
 
 # ACTIVITY AND POWER
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
+puts "ANNOTATION BEGIN"
 report_activity_annotation
+puts "ANNOTATION END"
 report_power > $::env(POWER_REPORT)
