@@ -12,10 +12,9 @@ proc load_eco_corner {database corner} {
 }
 
 # The repair sessions change nets without a global router of their own. The route session then
-# routes globally again, and only the nets whose wires were cleared keep their guides. Registers
-# keep their masters, so that no clock net changes its pins and every clock wire stays.
+# routes globally again, and only the nets whose wires were cleared keep their guides. No clock
+# net may change its pins, so that every clock wire stays.
 proc start_edits {} {
-    set_dont_touch [all_registers]
     set ::pins_before [net_pins]
     set ::masters_before [instance_masters]
 }

@@ -19,8 +19,13 @@ set slew_margin 5                                ;# percent of the limit
 set cap_margin 5
 start_edits
 repair_slew
+# Registers keep their masters during setup repair, so no clock net changes its pins. Hold
+# repair only adds buffers, and with the registers untouchable it stopped with RSZ-3009 on a
+# register's output that fed only registers.
 if {[sta::worst_slack_cmd max] < 0} {
+    set_dont_touch [all_registers]
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    unset_dont_touch [all_registers]
 }
 if {[sta::worst_slack_cmd min] < 0} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
