@@ -9,9 +9,10 @@ load_backend $build_dir/6_eco_fast.odb
 set reports $build_dir/reports
 file mkdir $reports
 
-# The router stops after ten passes: on the first ECO database its markers stayed at 124 from
-# the 3rd to the 17th pass and rose to 420 by the 20th, at up to 7 minutes a pass.
-set route_passes 10
+# The router stops before its stubborn-tiles pass (the fifth). On the fifth whole build that pass
+# grew the session from 33 GB to 49 GB and the kernel killed it, with the markers unchanged at
+# 99 since the second pass. The marker round takes what is left.
+set route_passes 4
 set route_attempts 3
 
 # An ECO database that the repair sessions left unchanged is the routed one, and so are its
