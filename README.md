@@ -10,15 +10,18 @@ register block and a power grid up to M9 under 50 um bumps.
 
 ![routed layout, M2 to M7](runs/stlb_route.png)
 
-**Status: not signed off.** The RTL is frozen at commit 8d44a59 (its RTL files are unchanged since
-1557b87). The fourth whole sign-off run (runs/signoff_fourth.rst), the first on the ECO
-database, ended SIGNOFF FAIL with 25 checks passed. Slew, drc and IR are clean, and FF and TT
-timing is met. Three checks fail: one M6 short between `clknet_0_clk_regs` and `net13194`
-(routing and lvs), and three timing misses at SS: setup -7.1 ps on a BIST compare path, the
-shift mode's AXI port budget -23.9 ps, and hold -2.1 ps on one scan input. All of them come from
-the ECO marker round, which laid the clock root nets again and left two router markers
-(runs/eco_fifth.rst). The routed utilization is 49.99% with 12,201 um2 of standard cells.
-`signoff/pending` lists every miss with its figure and cause.
+**Status: not signed off.** The fifth whole build (runs/build_fifth.rst) is the first on the
+specification's locked outline: die 263.52 x 176.04 um (46,390 um2, aspect 1.497), both outline
+goals met. Its ECO route was killed for memory, so the final stage and the whole sign-off ran on
+the routed database (`make -j 3 signoff FINAL_FROM=6_route`, commits c664f3a to 8a11258):
+SIGNOFF FAIL with 26 passed. Routing, lvs, drc, IR, clocks, goals and every own check pass
+(idle power 11.0% on the final netlist with 100% of pins annotated). slack fails (setup -42.1 ps
+at SS in capture on u_mbist.active_q to SRAM write data, -20.3 ps on l1_rsp_ready, hold -1.1 ps
+at FF, shift output hold -7.7 ps at FF) and electrical fails (slew 0.455 ns on the core reset
+synchronizer's SETN). The ECO that mends these ran but its route did not finish. The BIST
+compare path and the shift-mode AXI bound of the fourth run no longer miss. The table below
+still gives the fourth whole run's figures where no newer one is named; `signoff/pending` lists
+every miss of the fifth.
 
 ## Targets and results
 
