@@ -25,8 +25,10 @@ model:
 .PHONY: signoff-run signoff-views signoff-checks
 signoff: signoff-run signoff-views signoff-checks
 
+# Its time and peak memory go to build/signoff_run.time, outside the folder that it empties
+# (scripts/stage_times.py reads them).
 signoff-run: final
-	signoff run signoff/stlb.toml -j $(THREADS) --record --out build/signoff/stlb
+	/usr/bin/time -f "%e %M" -o build/signoff_run.time signoff run signoff/stlb.toml -j $(THREADS) --record --out build/signoff/stlb
 
 signoff-views: final
 	$(MAKE) views FLOW_THREADS=4

@@ -5,7 +5,9 @@ BACKEND_SETUP = $(FLOW_SETUP) flow/lib/backend.tcl $(SDC_FILES)
 SCAN_INPUTS = $(BACKEND_SETUP) flow/lib/stitch.tcl flow/stlb/scan.tcl
 CTS_INPUTS = $(BACKEND_SETUP) flow/stlb/clock.tcl
 GRT_SLOW_INPUTS = $(BACKEND_SETUP) flow/stlb/repair.tcl flow/stlb/grt_slow.tcl
-GRT_INPUTS = $(BACKEND_SETUP) flow/stlb/repair.tcl flow/stlb/grt_fast.tcl
+GRT_FAST_INPUTS = $(BACKEND_SETUP) flow/stlb/repair.tcl flow/stlb/grt_fast.tcl
+GRT_SETUP_INPUTS = $(BACKEND_SETUP) flow/stlb/repair.tcl flow/stlb/grt_setup.tcl
+GRT_INPUTS = $(BACKEND_SETUP) flow/stlb/repair.tcl flow/stlb/grt_hold.tcl
 ROUTE_INPUTS = $(BACKEND_SETUP) flow/lib/parasitics.tcl flow/stlb/route.tcl
 ECO_SETUP = $(BACKEND_SETUP) flow/stlb/repair.tcl flow/lib/eco.tcl flow/lib/parasitics.tcl
 ECO_PARASITICS_INPUTS = $(ECO_SETUP) flow/stlb/eco_parasitics.tcl
@@ -32,6 +34,8 @@ views: $(addprefix $(VIEWS_DIR)/,stlb.gds stlb.lef stlb_ss.lib stlb_tt.lib stlb_
 $(FLOW_BUILD)/scan.inputs: INPUTS = $(SCAN_INPUTS)
 $(FLOW_BUILD)/cts.inputs: INPUTS = $(CTS_INPUTS)
 $(FLOW_BUILD)/grt_slow.inputs: INPUTS = $(GRT_SLOW_INPUTS)
+$(FLOW_BUILD)/grt_fast.inputs: INPUTS = $(GRT_FAST_INPUTS)
+$(FLOW_BUILD)/grt_setup.inputs: INPUTS = $(GRT_SETUP_INPUTS)
 $(FLOW_BUILD)/grt.inputs: INPUTS = $(GRT_INPUTS)
 $(FLOW_BUILD)/route.inputs: INPUTS = $(ROUTE_INPUTS)
 $(FLOW_BUILD)/eco_parasitics.inputs: INPUTS = $(ECO_PARASITICS_INPUTS)
@@ -58,12 +62,20 @@ $(FLOW_BUILD)/4_scan.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/scan.inputs
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_scan.odb $(FLOW_BUILD)/cts.inputs
 	$(call run_stage,flow/stlb/clock.tcl,5_cts)
 
-# Global route and its repair run in two sessions, one for each corner (flow/stlb/repair.tcl).
+# Global route and its repair run in sessions of one corner each (flow/stlb/repair.tcl): SS,
+# FF, then SS again for the setup that the hold buffers cost and FF again for the hold that
+# that repair costs.
 $(FLOW_BUILD)/6_grt_slow.odb: $(FLOW_BUILD)/5_cts.odb $(FLOW_BUILD)/grt_slow.inputs
 	$(call run_stage,flow/stlb/grt_slow.tcl,6_grt_slow)
 
-$(FLOW_BUILD)/6_grt.odb: $(FLOW_BUILD)/6_grt_slow.odb $(FLOW_BUILD)/grt.inputs
-	$(call run_stage,flow/stlb/grt_fast.tcl,6_grt)
+$(FLOW_BUILD)/6_grt_fast.odb: $(FLOW_BUILD)/6_grt_slow.odb $(FLOW_BUILD)/grt_fast.inputs
+	$(call run_stage,flow/stlb/grt_fast.tcl,6_grt_fast)
+
+$(FLOW_BUILD)/6_grt_setup.odb: $(FLOW_BUILD)/6_grt_fast.odb $(FLOW_BUILD)/grt_setup.inputs
+	$(call run_stage,flow/stlb/grt_setup.tcl,6_grt_setup)
+
+$(FLOW_BUILD)/6_grt.odb: $(FLOW_BUILD)/6_grt_setup.odb $(FLOW_BUILD)/grt.inputs
+	$(call run_stage,flow/stlb/grt_hold.tcl,6_grt)
 
 $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_grt.odb $(FLOW_BUILD)/route.inputs
 	$(call run_stage,flow/stlb/route.tcl,6_route)

@@ -30,3 +30,7 @@ signoff_third,sign-off,0.002,0.000,-0.007,0,0,23655,"whole run on the routed dat
 eco_fifth,ECO,0.003,0.000,-0.032,0,489,23674,"ECO route with the DRT-1231 retry (commit 7693d8a): the first attempt stopped in pass 2 on u_lookup.op[96]/SE as before, the retry in the same session cleared scan_enable_3 and ran 11 passes (369 markers from the fifth on); the short round (61 nets) ended at 489 markers; hold is the two-corner session's AXI reset reading"
 eco_clean_first,ECO,-0.007,-0.007,-0.033,0,2,23674,"new marker round stage (commit 1f11da0): 129 signal and clock nets of the 489 markers cleared and routed again; markers 2441, 130, 52, 18, 18, 4, 4, 2, 2; two M6 markers at clock nets remain; 3,932 s"
 signoff_fourth,sign-off,-0.024,,-0.002,0,2,23674,"whole run on the ECO database after the marker round (commit 1f11da0): FAIL, 25 passed; electrical, drc and IR (1.48% VDD, 1.77% VSS) pass; routing and lvs fail on one M6 short (clknet_0_clk_regs to net13194); slack at SS: setup -7.1 ps (BIST compare), shift port budget -23.9 ps, hold -2.1 ps; FF and TT met; utilization 49.99%, 12,201 um2 of cells"
+grt_fifth,global route,0.003,,0.011,0,,,"fifth whole build (f9c92d8, FF session 39f3186), locked outline 263.52 x 176.04 um; SS session 1,089 s: setup margin 35 ps reached only +3 ps (u_relocate.level_q), hold +22 ps; FF session 822 s: 1,020 hold buffers at a 12 ps margin, hold +11 ps; 1,054,012 um (runs/build_fifth.rst)"
+route_fifth,detailed route,,,,0,0,,"fifth whole build: 5,070 s, 36.1 GB peak; markers 22,232, 2,259, 1,187, 34, 1, 1, 0 (runs/build_fifth.rst)"
+eco_fifth_build,ECO,0.006,0.000,0.010,,,,"fifth whole build (c664f3a): SS session read -42 ps on u_mbist.active_q to SRAM write data (FF hold buffers from global route), repaired to +6 ps; FF session 27 hold buffers; ECO route of 78 nets killed for memory at 49 GB in the stubborn-tiles pass, markers at 99 since pass 2 (runs/build_fifth.rst)"
+signoff_fifth,sign-off,-0.042,,-0.001,0,0,,"whole run on the routed database of the fifth whole build (FINAL_FROM=6_route, commit 8a11258): FAIL, 26 passed; routing, lvs, drc, IR, goals (46,390.1 um2, aspect 1.49693) pass; setup -42.1 ps capture/SS, -20.3 ps l1_rsp_ready; hold -1.1 ps FF; shift output hold -7.7 ps FF; slew 0.455 ns at the reset synchronizers' SETN (runs/build_fifth.rst)"

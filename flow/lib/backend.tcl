@@ -42,17 +42,32 @@ proc read_flow_constraints {} {
 
     # Paths from scan_en are left out, because it is constant in every sign-off mode.
     set_false_path -from [get_ports scan_en]
+
+    # Shift mode defines no clk_axi, so its AXI outputs hold against clk's mean arrival, not
+    # clk_axi's. The fifth whole build missed that hold by 7.7 ps at FF on 30 axi_rdata outputs,
+    # which func alone does not time. A second hold requirement against clk adds shift's check.
+    set_output_delay {*}[at_mean_arrival clk] -min 0 -add_delay [get_ports axi_* -filter "direction == output"]
 }
 
-proc load_backend {database {tree_built 1}} {
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# from the timing it reads in (at_mean_arrival). Stages that time wires read the constraints
+# only once the wires' parasitics are in (constrain 0, then constrain_backend), so that they
+# pick the register that sign-off picks from the extracted layout.
+proc load_backend {database {tree_built 1} {constrain 1}} {
     set_thread_count $::thread_count
     read_corners
     read_db $database
     set ::clock_tree_built $tree_built
-    read_flow_constraints
+    if {$constrain} {
+        constrain_backend
+    }
     set_wire_parasitics
     set_wire_rc -clock -layer $::clock_wire_layer
-    if {$tree_built} {
+}
+
+proc constrain_backend {} {
+    read_flow_constraints
+    if {$::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
 }

@@ -5,10 +5,11 @@
 # session changed are estimated in the fast one.
 proc load_eco_corner {database corner} {
     set ::backend_corners [list $corner]
-    load_backend $database
+    load_backend $database 1 0
     rename_nets_apart
     apply_dont_use
     read_spef -corner $corner $::build_dir/6_eco_start.spef
+    constrain_backend
 }
 
 # The repair sessions change nets without a global router of their own. The route session then

@@ -5,7 +5,7 @@ source flow/lib/eco.tcl
 source flow/lib/eco_route.tcl
 source flow/lib/parasitics.tcl
 source flow/stlb/repair.tcl
-load_backend $build_dir/6_eco_fast.odb
+load_backend $build_dir/6_eco_fast.odb 1 0
 set reports $build_dir/reports
 file mkdir $reports
 
@@ -45,4 +45,5 @@ if {[llength $unrouted] == 0} {
 }
 save_stage 6_eco
 read_routed_parasitics $build_dir/6_eco.spef
+constrain_backend
 report_stage 6_eco 0 $violations

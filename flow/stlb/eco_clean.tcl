@@ -5,7 +5,7 @@ source flow/lib/eco.tcl
 source flow/lib/eco_route.tcl
 source flow/lib/parasitics.tcl
 source flow/stlb/repair.tcl
-load_backend $build_dir/6_eco.odb
+load_backend $build_dir/6_eco.odb 1 0
 set reports $build_dir/reports
 file mkdir $reports
 
@@ -48,4 +48,5 @@ for {set round 1} {$violations > 0 && $round <= $clean_rounds} {incr round} {
 }
 save_stage 6_eco_clean
 read_routed_parasitics $build_dir/6_eco_clean.spef
+constrain_backend
 report_stage 6_eco_clean 0 $violations

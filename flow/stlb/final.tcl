@@ -6,7 +6,7 @@ source flow/lib/parasitics.tcl
 source flow/lib/eco.tcl
 # FINAL_FROM names the database: 6_eco_clean, or 6_route where the ECO route did not finish.
 set final_from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "6_eco_clean"}]
-load_backend $build_dir/$final_from.odb
+load_backend $build_dir/$final_from.odb 1 0
 rename_nets_apart
 
 # FILL
@@ -38,6 +38,7 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/6_final.v
 
 # PARASITICS
 read_routed_parasitics $build_dir/6_final.spef
+constrain_backend
 report_clock_skew -setup
 report_clock_skew -hold
 report_stage 6_final

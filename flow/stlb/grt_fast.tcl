@@ -12,7 +12,7 @@ start_global_session ff $build_dir/6_grt_slow.odb 6_grt_fast
 # the repair ran for over 15 minutes; the ECO's fast session mends what routing takes.
 set hold_margin 12                               ;# ps, the kit's time unit
 repair_fast_corner $hold_margin
-finish_global_session 6_grt
+finish_global_session 6_grt_fast
 
 # Hold at FF must be within 5 ps of met before detailed routing.
-save_global_session 6_grt min -0.005
+save_global_session 6_grt_fast min -0.005

@@ -17,13 +17,18 @@ proc set_layer_adjustments {} {
     set_global_routing_layer_adjustment M5-M7 0.20
 }
 
-# A global route session loads one corner and routes from the given database.
+# A global route session loads one corner and routes from the given database. It reads the
+# constraints once the global routes' parasitics are in, so that the port budgets count from
+# the register nearest the mean clock arrival with wires. Read before them, the budgets of the
+# fifth whole build counted from a register picked without wires, and sign-off found 20.3 ps
+# of setup on l1_rsp_ready that the flow had not seen (runs/build_sixth.rst).
 proc start_global_session {corner database stage} {
     set ::backend_corners [list $corner]
-    load_backend $database
+    load_backend $database 1 0
     apply_dont_use
     file mkdir $::build_dir/reports
     route_globally $stage
+    constrain_backend
     report_stage ${stage}_start 0
 }
 
@@ -81,9 +86,11 @@ proc repair_slew {} {
     set_case_analysis 0 [get_ports scan_mode]
 }
 
-proc repair_slow_corner {setup_margin hold_margin} {
+# setup_options go to the setup repair: the session after the fast corner's passes
+# -skip_buffer_removal, so that the hold buffers stay.
+proc repair_slow_corner {setup_margin hold_margin {setup_options {}}} {
     repair_slew
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_options
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
     repair_slew
 }
@@ -118,5 +125,9 @@ proc repair_fast_corner {hold_margin} {
     if {[llength $buffers] > 0} {
         remove_buffers {*}$buffers
     }
+    repair_fast_hold $hold_margin
+}
+
+proc repair_fast_hold {hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 }

@@ -2,7 +2,7 @@ source flow/stlb/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/backend.tcl
 source flow/lib/parasitics.tcl
-load_backend $build_dir/6_grt.odb
+load_backend $build_dir/6_grt.odb 1 0
 set reports $build_dir/reports
 file mkdir $reports
 
@@ -32,4 +32,5 @@ if {$antenna_nets > 0} {
 # The database is written ahead of extraction, which drops the router's patches.
 save_stage 6_route
 read_routed_parasitics $build_dir/6_route.spef
+constrain_backend
 report_stage 6_route 0 $violations
