@@ -3,23 +3,24 @@ source flow/lib/flow.tcl
 source flow/lib/backend.tcl
 source flow/stlb/repair.tcl
 
-# GLOBAL ROUTE, SLOW CORNER
-start_global_session ss $build_dir/5_cts.odb 6_grt_slow
-
 # TIE CELLS
 # Synthesis maps each constant to one tie cell (hilomap -singleton). The tie-high cell drove
 # the set and reset inputs of 50 flops, from the TAP on the west edge to the reset
 # synchronizers at the south edge's centre, 120 um away, and the repair does not buffer a tie
 # cell's net: sign-off read 0.455 ns of slew against the 0.32 ns limit on the synchronizers'
-# SETN pins in the fifth whole build. Each load now gets its own tie cell beside it.
-global_route -start_incremental
-foreach tie [list $tie_high $tie_low] {
-    lassign $tie master port
-    repair_tie_fanout -separation 0.5 [get_lib_pins */$master/$port]
+# SETN pins in the fifth whole build. Each load now gets its own tie cell beside it, before
+# the global route (with the router's incremental state open, repair_tie_fanout crashed in
+# the detailed placer).
+proc split_tie_cells {} {
+    foreach tie [list $::tie_high $::tie_low] {
+        lassign $tie master port
+        repair_tie_fanout -separation 0.5 [get_lib_pins */$master/$port]
+    }
+    detailed_placement
 }
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+
+# GLOBAL ROUTE, SLOW CORNER
+start_global_session ss $build_dir/5_cts.odb 6_grt_slow split_tie_cells
 
 # REPAIR
 # Timing is closed here, ahead of detailed routing, with margins for what routing takes. The

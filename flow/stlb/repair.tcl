@@ -22,10 +22,14 @@ proc set_layer_adjustments {} {
 # the register nearest the mean clock arrival with wires. Read before them, the budgets of the
 # fifth whole build counted from a register picked without wires, and sign-off found 20.3 ps
 # of setup on l1_rsp_ready that the flow had not seen (runs/build_sixth.rst).
-proc start_global_session {corner database stage} {
+# A prepare command edits the netlist before the global route.
+proc start_global_session {corner database stage {prepare {}}} {
     set ::backend_corners [list $corner]
     load_backend $database 1 0
     apply_dont_use
+    if {$prepare ne ""} {
+        uplevel #0 $prepare
+    }
     file mkdir $::build_dir/reports
     route_globally $stage
     constrain_backend
