@@ -37,6 +37,12 @@ signoff-views: final
 signoff-checks: final
 	$(MAKE) checks checks-bad check-floorplan check-floorplan-bad
 
+# RELEASE
+# The sign-off command with the release bars on the final database: an open item fails.
+.PHONY: release
+release: final
+	signoff run signoff/stlb.toml --release -j $(THREADS) --out build/signoff/release
+
 # CI
 ci:
 	bash .ci/test
