@@ -9,10 +9,11 @@ load_backend $build_dir/6_eco_fast.odb 1 0
 set reports $build_dir/reports
 file mkdir $reports
 
-# The router stops before its stubborn-tiles pass (the fifth). On the fifth whole build that pass
-# grew the session from 33 GB to 49 GB and the kernel killed it, with the markers unchanged at
-# 99 since the second pass. The marker round takes what is left.
-set route_passes 4
+# The router stops before its stubborn-tiles pass, the fifth, which -droute_end_iter counts as
+# 4 (its passes count from 0 to the limit). On the fifth and sixth whole builds that pass grew
+# the session from 37 GB to 49 GB and the kernel killed it, with the markers unchanged at 99
+# and 100 since the second pass. The marker round takes what is left.
+set route_passes 3
 set route_attempts 3
 
 # An ECO database that the repair sessions left unchanged is the routed one, and so are its

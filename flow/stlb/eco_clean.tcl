@@ -12,7 +12,7 @@ file mkdir $reports
 # A round costs about an hour with 14 threads: pin access, two passes over the whole die, then
 # passes at the markers only, which stopped changing by the fourth pass in the ECO route. It
 # stops before the stubborn-tiles pass, whose memory outgrew the machine in the ECO route.
-set route_passes 4
+set route_passes 3
 set route_attempts 3
 set clean_rounds 2
 
