@@ -162,3 +162,72 @@ proc rename_nets_apart {} {
     }
     utl::report "$renamed nets renamed apart from instances"
 }
+
+# SLEW AT FAR LOADS
+# repair_design judges slew on its own wire estimate, not on the routed parasitics. In the
+# sixth whole build it passed over a scan enable net whose far loads read 346 ps against the
+# 320 ps limit, 26 ps at its BUFx24 driver, from the resistance of a 40 um run. Each net with
+# loads over the limit gets a buffer for those loads and their neighbours within 12 um,
+# placed halfway between the driver and them.
+proc split_slow_loads {buffer_cell} {
+    set report $::build_dir/reports/eco_slow_loads.rpt
+    report_check_types -max_slew -violators > $report
+    set channel [open $report]
+    set lines [split [read $channel] \n]
+    close $channel
+    set far {}
+    foreach line $lines {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)$} $line -> name]} continue
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            error "eco: slew report names $name, which is not a pin"
+        }
+        dict lappend far [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set count 0
+    dict for {net_name pins} $far {
+        set net [get_nets $net_name]
+        set drivers [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] != 1} {
+            error "eco: net $net_name of slow loads has [llength $drivers] drivers"
+        }
+        lassign [pin_location [lindex $drivers 0]] driver_x driver_y
+        set slow {}
+        foreach pin $pins {
+            lappend slow [pin_location $pin]
+        }
+        set loads {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            lassign [pin_location $load] x y
+            foreach point $slow {
+                lassign $point slow_x slow_y
+                if {abs($x - $slow_x) + abs($y - $slow_y) <= 12.0} {
+                    lappend loads [get_full_name $load]
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                    break
+                }
+            }
+        }
+        set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
+        set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
+        incr count
+        utl::report "eco: [llength $loads] loads of $net_name moved to eco_slew_$count at [format {%.2f %.2f} $x $y]"
+        insert_buffer -buffer_cell $buffer_cell -net $net_name -load_pins $loads -location [list $x $y] \
+            -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+    }
+    return $count
+}
+
+# A pin's instance origin in um.
+proc pin_location {pin} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL"} {
+        error "eco: no instance of [get_full_name $pin] in the database"
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}

@@ -9,15 +9,18 @@ report_stage 6_eco_slow_start
 
 # SLOW CORNER REPAIR
 # The global route sessions repaired with margins, so the routed database is changed only
-# where it misses: slew with scan_mode free always (it changes nothing without a violation
-# of its small margin),
-# setup and hold only when the corner's worst slack is negative. An unchanged database needs
+# where it misses: far loads over the slew limit on the routed parasitics, slew with
+# scan_mode free on the repair's own estimate (it changes nothing without a violation of its
+# small margin), setup when the worst slack is negative, and hold when the worst slack is
+# below the margin. The sixth whole build's flow read +0.2 ps of hold at SS on scan_in[5] to
+# u_regs.active_key[1332]/SI, and sign-off in shift read -0.6 ps. An unchanged database needs
 # no ECO route.
 set setup_margin 5                               ;# ps, the kit's time unit
 set hold_margin 10
 set slew_margin 5                                ;# percent of the limit
 set cap_margin 5
 start_edits
+split_slow_loads BUFx12f_ASAP7_75t_R
 repair_slew
 # Registers keep their masters during setup repair, so no clock net changes its pins. Hold
 # repair only adds buffers, and with the registers untouchable it stopped with RSZ-3009 on a
@@ -27,7 +30,7 @@ if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     unset_dont_touch [all_registers]
 }
-if {[sta::worst_slack_cmd min] < 0} {
+if {[sta::worst_slack_cmd min] < $hold_margin * 1e-12} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 }
 finish_edits
