@@ -6,9 +6,8 @@ under the core's bump array. The block has its own power grid up to M9 and route
 on M1 to M7. Ports and registers are specified in *Arlberg-STLB interface*, the structure and
 budgets in *Arlberg-STLB plan*, and scan and memory test in *Arlberg-STLB test note*.
 
-The outline below is the one that the release database will have. The figures for power, IR
-drop and timing come from the fourth whole sign-off run, whose database had the previous,
-larger outline (core 266.544 x 177.660 um). They stand until the release run replaces them.
+The figures for power, IR drop and timing come from the release run, the sixth whole build's
+sign-off (``runs/build_sixth.rst``), on the outline below.
 
 Views
 -----
@@ -53,8 +52,8 @@ Outline and pins
 The die is 263.52 x 176.04 um (46,390 um2, aspect 1.497), with the core 1.08 um inside it on
 every side (261.36 x 173.88 um). It is fixed by the specification's limits and derived in the
 section "Area and outline" of the plan. The eight SRAMs stand in one row along the north edge,
-way 0 at the west end and way 7 at the east end. In the floorplan stage of the build of commit
-f9c92d8, the row spans y = 90.72 to 174.72 um, with 20.0 um channels inside each pair, 10.53 um
+way 0 at the west end and way 7 at the east end. In the release build the row spans
+y = 90.72 to 174.72 um, with 20.0 um channels inside each pair, 10.53 um
 gaps between pairs and 8.0 um from the row's ends to the core edges.
 
 .. list-table::
@@ -107,11 +106,11 @@ synchronizer. The TAP reaches the core only through two-flop synchronizers.
 shift the AXI gate is held open by ``scan_en`` and the pin is free. In capture and mbist it
 must alternate as in function.
 
-The port registers hang on ungated branches near the clock root. In the fourth whole sign-off
-run every port register was within 62.5 ps (5% of the period) of its clock's mean arrival, in
-every mode and corner (check ``clocks``, 41 of 41 items). The mean arrival of ``clk`` at SS
-was about 370 ps in the first clock tree (run record *Port registers at the mean clock
-arrival*, placement parasitics). The timing models are written with the propagated clock.
+The port registers hang on ungated branches near the clock root. In the release run every
+port register was within 62.5 ps (5% of the period) of its clock's mean arrival, in every mode
+and corner (check ``clocks``, 41 of 41 items). The mean arrival of ``clk`` in func is 356 ps at
+SS, 261 ps at TT and 208 ps at FF, and that of ``clk_axi`` 268, 196 and 156 ps. The timing
+models are written with the propagated clock.
 
 Resets
 ------
@@ -183,12 +182,20 @@ Two paths have a bound of their own:
   outputs low at the first AXI edge after it asserts ``axi_aresetn``.
 - ``tap_trst_n`` is bounded to one TCK period (40 ns) at the TAP flops.
 
-In the fourth whole sign-off run, setup and hold were met at FF (+242 ps setup, +5.0 ps hold)
-and TT (+178 ps, +5.6 ps). At SS three items missed: setup by 7.1 ps on a BIST compare path
-across the macro row in func, capture and mbist, the shift mode's AXI output budget by 23.9 ps
-(``axi_aresetn`` to ``axi_wready``), and hold by 2.0 to 2.1 ps on one scan input. Synthesis
-now keeps the BIST tag registers one per way, which removes the cause of the first (see the
-test note). The other two stay open until the release run.
+In the release run every mode met setup and hold at SS, TT and FF. The worst slacks are given
+below in ps, setup and then hold, the same in func, capture and mbist.
+
+======== ================== ================== ==================
+mode     SS                 TT                 FF
+======== ================== ================== ==================
+func     +0.6, +20.8        +177.4, +13.5      +266.2, +3.3
+shift    +325.0, +20.0      +411.1, +13.5      +459.1, +3.3
+======== ================== ================== ==================
+
+The worst setup path at SS lies inside the block (``u_relocate.pair_q[1]`` to
+``u_relocate.current_valid_q[0]``), and so does the worst hold path at FF (a scan shift link
+into ``u_lookup.request_page_q[122]``). The worst port paths are output setup at SS, +164 ps on
+``l1_req_ready``, and the reset recovery inside the block, +360 ps.
 
 Power grid and bumps
 --------------------
@@ -223,12 +230,12 @@ the chip's own.
 =================== =================== =================== ===================
 rail                at the workload     at 1.25 x workload  limit at 1.25 x
 =================== =================== =================== ===================
-VDD                 1.48%               1.85%               3%
-VSS                 1.77% (12.4 mV)     2.21%               3%
+VDD                 1.50% (10.5 mV)     1.88%               3%
+VSS                 1.53% (10.7 mV)     1.91%               3%
 =================== =================== =================== ===================
 
-The workload figures come from the fourth whole sign-off run (check ``ir``, previous outline,
-the same 20 bumps), and the 1.25 x column scales them. The worst place was way 7's macro.
+The workload figures come from the release run (check ``ir``), and the 1.25 x column scales
+them. The worst places were the macros of ways 1 (VDD) and 3 (VSS).
 
 Power
 -----
@@ -240,30 +247,29 @@ Power
      - power
      - run
    * - workload at TT (sustained lookups and fills)
-     - 58.5 mW
-     - fourth whole sign-off run, check ``power``
+     - 59.5 mW
+     - release run, check ``power``
    * - of which the eight macros
-     - 42.7 mW
+     - 42.6 mW
      - each at 3 mW when accessed in every cycle
    * - of which standard cells
-     - 15.8 mW
-     - the same run
+     - 16.9 mW
+     - the same run, 1.1 mW of it leakage
    * - current per rail at the workload
-     - 84 mA
-     - 58.5 mW at 0.7 V, about 8.4 mA per bump
+     - 85 mA
+     - 59.5 mW at 0.7 V, about 8.5 mA per bump
    * - standard cells at full load (idle check)
-     - 21.0 mW
-     - ``make check-idle-power``, fourth whole run
+     - 16.3 mW
+     - ``make check-idle-power``, release run
    * - standard cells at idle (no request pending)
-     - 1.73 mW
-     - the same check, 8.2% of full load
+     - 1.80 mW
+     - the same check, 11.0% of full load
 
 The two full-load figures differ in method. The ``power`` check takes activity from the workload
-run of the testbench. The idle check simulates the synthesized netlist for its activity,
-annotates the registers and ports from the trace (about 12% of the pins), lets OpenSTA propagate
-the rest, and reads power on the final database with extracted parasitics. The idle figure
-counts standard cells only, because the SRAM model has no power tables. Both runs used the
-previous outline.
+run of the testbench on the RTL. The idle check replays the workload's inputs into the final
+netlist in Icarus, traces every cell pin in the load and idle windows (100% of pins annotated),
+and reads power on the final database with extracted parasitics. The idle figure counts
+standard cells only, because the SRAM model has no power tables.
 
 Test
 ----

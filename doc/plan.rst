@@ -6,8 +6,8 @@ Arlberg-STLB (``stlb``) is the second-level TLB of one server core. It holds
 ``fakeram_256x128`` single-port SRAM whose 128-bit word is one entry. The
 block is built flat in ASAP7 for 800 MHz at the SS corner (0.63 V, 100 C).
 The specification plans about 50,000 placed instances. The block has about
-twice that (89,380 cells in the synthesis of commit f9c92d8, 100,063 placed
-instances with taps in the fourth whole sign-off run), and the section "Area
+twice that (89,380 cells in the synthesis of commit f9c92d8, 104,115 placed
+instances with taps in the release build), and the section "Area
 and outline" counts them by unit. Ports, registers, the entry format and the
 outcome wherever requests meet are given in the note *Arlberg-STLB
 interface*. This note gives the structure behind them and derives the main
@@ -462,13 +462,14 @@ buffers of placement repair, the clock tree and hold repair. The stage
 budgets above count the flops at LVT, and those buffers drive the long wires
 between the macros and the band. The placement stage removes ABC's buffers,
 most of them SLVT, and buffers again, so SLVT falls from 10% of the
-synthesized cells to 3.5% of the final ones.
+synthesized cells to 4.1% of the final ones in the release build.
 
 ================================ ============ ============ ============ ======
 netlist                          LVT          RVT          SLVT         cells
 ================================ ============ ============ ============ ======
 synthesized, commit f9c92d8      13,374 (15%) 66,808 (75%) 9,198 (10%)  89,380
 final, fourth whole sign-off run 20,170 (22%) 68,556 (75%) 3,193 (3.5%) 91,919
+final, release build             21,061 (22%) 71,099 (74%) 3,909 (4.1%) 96,069
 ================================ ============ ============ ============ ======
 
 The final count is ``make check-slvt`` on the final database, without taps.

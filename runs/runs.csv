@@ -34,3 +34,9 @@ grt_fifth,global route,0.003,,0.011,0,,,"fifth whole build (f9c92d8, FF session 
 route_fifth,detailed route,,,,0,0,,"fifth whole build: 5,070 s, 36.1 GB peak; markers 22,232, 2,259, 1,187, 34, 1, 1, 0 (runs/build_fifth.rst)"
 eco_fifth_build,ECO,0.006,0.000,0.010,,,,"fifth whole build (c664f3a): SS session read -42 ps on u_mbist.active_q to SRAM write data (FF hold buffers from global route), repaired to +6 ps; FF session 27 hold buffers; ECO route of 78 nets killed for memory at 49 GB in the stubborn-tiles pass, markers at 99 since pass 2 (runs/build_fifth.rst)"
 signoff_fifth,sign-off,-0.042,,-0.001,0,0,,"whole run on the routed database of the fifth whole build (FINAL_FROM=6_route, commit 8a11258): FAIL, 26 passed; routing, lvs, drc, IR, goals (46,390.1 um2, aspect 1.49693) pass; setup -42.1 ps capture/SS, -20.3 ps l1_rsp_ready; hold -1.1 ps FF; shift output hold -7.7 ps FF; slew 0.455 ns at the reset synchronizers' SETN (runs/build_fifth.rst)"
+grt_sixth,global route,0.036,0.000,0.014,0,,24093,"sixth whole build (e8fcc2e): four sessions; SS 396 s: 50 tie-high and 2 tie-low cells split, setup +35 ps, hold +21 ps; FF 355 s: 896 hold buffers; SS again 224 s: setup -77 -> +36 ps after the hold buffers; FF again 569 s: 1,936 hold buffers at 15 ps, hold +14 ps; wns is the third session's; 1,062,545 um; 104,111 instances (runs/build_sixth.rst)"
+route_sixth,detailed route,0.000,0.000,,0,0,24093,"sixth whole build: 1,725 s, 36.1 GB peak; markers 13,847, 1,911, 1,063, 18, 3, 3, 0; 876,809 um; SS setup +0.3 ps, FF hold +3.3 ps in the ECO sessions (runs/build_sixth.rst)"
+eco_sixth_first,ECO,0.000,0.000,0.003,,94,24093,"sixth whole build, ECO of 7ec7742: slew repair 2 buffers on its own estimate, no setup or hold edit; ECO route of 4 nets 1,082 s, 36.3 GB, 100 markers all at kept clock wires; marker round 1,175 s, 94 left; the router's checker at sign-off found none"
+signoff_sixth_first,sign-off,0.001,,-0.001,0,0,24093,"whole run on the first ECO database of the sixth build: FAIL, 26 passed; routing, lvs, drc, IR (1.50% VDD, 1.53% VSS), goals pass; electrical: one scan enable net at 0.346 ns (limit 0.32) at 12 to 13 pins; slack: hold -0.64 ps at SS in shift on scan_in[5]; setup +0.6 ps at SS; 1,806 s, 12.5 GB"
+eco_sixth,ECO,0.000,0.000,0.003,,94,24093,"sixth whole build, ECO of 01e9a07: 15 far loads of a scan enable net split to a BUFx12f on the routed parasitics, 2 slew buffers, 1 hold buffer at SS (scan_in[5]); ECO route of 8 nets 1,201 s, 36.2 GB; marker round 1,166 s, 94 markers at kept clock wires left"
+signoff_sixth,sign-off,0.001,,0.003,0,0,24093,"release run, whole sign-off on the ECO database of the sixth build (01e9a07): PASS, 28 passed, pending empty; setup +0.61 ps SS, hold +3.29 ps FF, +20.0 ps SS; slew 0.302 ns worst; IR 1.50% VDD, 1.53% VSS; power 59.48 mW; 876,707 um; 1,902 s, 12.7 GB (runs/build_sixth.rst)"

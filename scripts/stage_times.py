@@ -3,7 +3,7 @@
 
 Reads the '<seconds> <peak kB>' files that the flow's run_logged writes beside each stage log
 (FLOW_BUILD/logs/*.log.time) and the sign-off command's time file, and prints one CSV row per
-stage: build, commit, stage, seconds, peak GB. A time file that can't be parsed is an error.
+stage: build, commit, stage, seconds, peak GB, in the order the stages ended. A time file that can't be parsed is an error.
 
     python3 scripts/stage_times.py --build sixth --commit abc1234 build/stlb/logs build/signoff_run.time
 """
@@ -29,7 +29,7 @@ def main():
     files = []
     for source in map(pathlib.Path, args.sources):
         if source.is_dir():
-            found = sorted(source.glob("*.log.time"))
+            found = sorted(source.glob("*.log.time"), key=lambda path: path.stat().st_mtime)
             if not found:
                 raise SystemExit(f"stage_times: no *.log.time in {source}")
             files += found

@@ -1,0 +1,41 @@
+build,commit,stage,seconds,peak_gb
+fifth,f9c92d8,1_synth,154,0.9
+fifth,f9c92d8,2_floorplan,18,0.6
+fifth,f9c92d8,3_place,606,1.1
+fifth,f9c92d8,4_scan,160,1.5
+fifth,f9c92d8,5_cts,905,2.1
+fifth,f9c92d8,6_grt_slow,1089,2.5
+fifth,39f3186,6_grt,822,2.5
+fifth,39f3186,6_route,5070,36.1
+sixth,492844b,1_synth,75,0.9
+sixth,492844b,2_floorplan,12,0.7
+sixth,492844b,3_place,221,1.2
+sixth,492844b,4_scan,54,1.6
+sixth,492844b,5_cts,323,2.1
+sixth,e8fcc2e,6_grt_slow,396,2.6
+sixth,e8fcc2e,6_grt_fast,355,2.6
+sixth,e8fcc2e,6_grt_setup,224,2.6
+sixth,e8fcc2e,6_grt,569,2.6
+sixth,b796d43,6_route,1725,36.1
+sixth,01e9a07,6_eco_parasitics,39,0.5
+sixth,01e9a07,6_eco_slow,92,2.2
+sixth,01e9a07,6_eco_fast,71,2.2
+sixth,01e9a07,6_eco,1201,36.2
+sixth,01e9a07,6_eco_clean,1166,36.2
+sixth,01e9a07,6_final,168,3.9
+sixth,01e9a07,6_gds,16,1.2
+sixth,01e9a07,6_image,9,1.0
+sixth,01e9a07,views_ss,86,2.3
+sixth,01e9a07,views_tt,62,1.9
+sixth,01e9a07,views_ff,61,1.9
+sixth,01e9a07,views_func,52,1.9
+sixth,01e9a07,views_shift,42,1.7
+sixth,01e9a07,views_capture,58,1.9
+sixth,01e9a07,views_mbist,52,1.9
+sixth,01e9a07,signoff_run,1902,12.7
+sixth-first-eco,7ec7742,6_eco_parasitics,34,0.5
+sixth-first-eco,7ec7742,6_eco_slow,86,2.2
+sixth-first-eco,7ec7742,6_eco_fast,69,2.2
+sixth-first-eco,7ec7742,6_eco,1082,36.3
+sixth-first-eco,7ec7742,6_eco_clean,1175,36.6
+sixth-first-eco,7ec7742,signoff_run,1806,12.5

@@ -10,51 +10,42 @@ register block and a power grid up to M9 under 50 um bumps.
 
 ![routed layout, M2 to M7](runs/stlb_route.png)
 
-**Status: not signed off.** The fifth whole build (runs/build_fifth.rst) is the first on the
-specification's locked outline: die 263.52 x 176.04 um (46,390 um2, aspect 1.497), both outline
-goals met. Its ECO route was killed for memory, so the final stage and the whole sign-off ran on
-the routed database (`make -j 3 signoff FINAL_FROM=6_route`, commits c664f3a to 8a11258):
-SIGNOFF FAIL with 26 passed. Routing, lvs, drc, IR, clocks, goals and every own check pass
-(idle power 11.0% on the final netlist with 100% of pins annotated). slack fails (setup -42.1 ps
-at SS in capture on u_mbist.active_q to SRAM write data, -20.3 ps on l1_rsp_ready, hold -1.1 ps
-at FF, shift output hold -7.7 ps at FF) and electrical fails (slew 0.455 ns on the core reset
-synchronizer's SETN). The ECO that mends these ran but its route did not finish. The BIST
-compare path and the shift-mode AXI bound of the fourth run no longer miss. The table below
-still gives the fourth whole run's figures where no newer one is named; `signoff/pending` lists
-every miss of the fifth.
+**Status: signed off.** The sixth whole build, on the specification's locked outline (die
+263.52 x 176.04 um, 46,390 um2, aspect 1.497), gives **SIGNOFF PASS** with 28 checks passed
+and `signoff/pending` empty, and every own check passes and fails on its bad input. The
+sign-off with the release bars (`make release`) is recorded in `doc/release.rst`. Setup at SS
+is met by only +0.6 ps and hold at FF by +3.3 ps; see Open.
 
 ## Targets and results
 
-Figures come from the runs named. Bench, coverage and mutant figures come from the RTL and bench
-of commit 8d44a59. Layout figures come from the run records in `runs/`, all with
-CANDIDATES = 8, on the flow scripts of the commit that each record names. Sign-off figures come
-from the fourth whole `signoff run signoff/stlb.toml -j 11 --record` (recorded in
-`runs/signoff.csv` and excerpted in `runs/signoff_fourth.rst`), run by
-`make -j 3 signoff FLOW_THREADS=14 THREADS=11` on commit 1f11da0. Its database is the third
-whole build (commit 31ee339) through the ECO sessions, then the ECO route of commit 7693d8a and
-the marker round of commit 1f11da0 (runs/eco_fifth.rst). The idle power and the other own checks
-come from the same make run.
+Every figure below comes from the sixth whole build and its sign-off run (`runs/build_sixth.rst`),
+made by `make -j 3 signoff FLOW_THREADS=14 THREADS=11` from an empty build folder; the flow
+scripts and constraints it ran are those of commit 01e9a07, and the sign-off command's
+record is in `runs/signoff.csv`. Bench, coverage and mutant figures come from the sign-off
+command's own runs on the frozen RTL. The protocol models were last run on commit 8d44a59.
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 | --- | --- | --- | --- |
-| sustained lookups per cycle, one fill per 128 lookups | at least 0.8 | 0.945 | bench run `test=workload` on the RTL, whole sign-off run |
-| hit latency | at most 6 core cycles | 6 | every bench run on the RTL |
+| sustained lookups per cycle, one fill per 128 lookups | at least 0.8 | 0.945 | check `bench` (`test=workload`) |
+| hit latency | at most 6 core cycles | 6 | check `bench` |
 | replacement candidates | 16 planned, 8 to 24 accepted | 8, nearest to 50,000 instances | runs/candidates.rst |
-| placed instances | about 50,000 | 100,063 after the ECO (91,919 cells without taps; 88,690 synthesized) | runs/eco_fifth.rst |
-| routed utilization, 3:2 outline | 52% | 49.99% of a 47,354 um2 core (cells, taps and macros); 12,201 um2 of standard cells, die 48,318 um2 | fourth whole run, check `placement` |
-| SLVT share | at most 35% | 3.5% (LVT 20,170, RVT 68,556, SLVT 3,193 of 91,919 cells) | `make check-slvt` on the final database of the fourth whole run |
-| macros | eight 256x128 SRAMs | 11,236 um2 | floorplan |
-| scan | 16 chains within 1%, lockup latches at crossings | 16 chains of 746 to 747 flops (0.13%), 7 lockup latches, all 16 shift on the post-route netlist | `make check-chains`, `make check-scan-sim` |
-| routing on M1 to M7 | no overflow, clean detailed route | overflow 0; detailed route clean after 7 passes (runs/eco_fourth.rst); after the ECO route and its marker round, 2 router markers and 822,550 um of wire; check `routing` fails on 1 M6 short, check `drc` passes (0 markers in the judged rules) | runs/eco_fifth.rst, fourth whole run |
-| setup and hold, every mode, SS and FF | slack at least 0 | FF and TT met (setup +242 ps FF, hold +5.0 ps FF); at SS setup -7.1 ps (BIST compare), shift port budget -23.9 ps (`axi_aresetn` to `axi_wready`), hold -2.1 ps (one scan input) | fourth whole run, check `slack` |
-| port registers near the mean clock arrival | within 62.5 ps | every port register within the bound in every mode and corner (check `clocks`, 41 of 41 items); 365 of 1,050 were outside before the clock stage placed them | runs/cts_port_arrival.rst |
-| idle power | at most 15% of full load | 8.2% (1.73 of 21.0 mW of standard-cell power) on the final database with extracted parasitics; activity from the workload run on the synthesized netlist, 12% of pins annotated from the trace | `make check-idle-power` in the fourth whole run |
-| static IR drop | at most 3% at 1.25 x workload power (2.4% at the workload) | VDD 1.48%, VSS 1.77% at the workload, with two 2.0 um M9 straps of each net under every bump column | fourth whole run, check `ir` |
-| workload power at TT | (for the IR drop) | 58.5 mW, of which 42.7 mW in the macros at 3 mW each when accessed | fourth whole run, check `power` |
-| memory BIST | passes on the final netlist | passes on the synthesized and the final netlist, every bench run from four starts | fourth whole run, check `gatesim` |
-| four-state control outputs after reset | none unknown | 0 unknown over 1,040 cycles after each reset (synthesized netlist) | `make check-xprop` |
-| coverage | 90% of lines and branches | 99.83% of lines, 99.66% of branches | `signoff run --only coverage`, doc/verification.rst |
-| mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 18 of 20 | `signoff run --only mutants`, doc/verification.rst |
+| placed instances | about 50,000 | 96,069 cells without taps and fill (89,380 synthesized), 104,115 instances with taps | check `design`, final stage |
+| die, locked outline | 46,000 to 46,600 um2, aspect 1.485 to 1.515 | 263.52 x 176.04 um, 46,390.1 um2, aspect 1.4969 | check `goals` |
+| routed utilization | 52% | 53.0% of the 45,445 um2 core (12,623 um2 of cells, 11,236 um2 of macros) | check `placement` |
+| SLVT share | at most 35% | 4.1% (LVT 21,061, RVT 71,099, SLVT 3,909 of 96,069 cells) | `make check-slvt` |
+| scan | 16 chains within 1%, lockup latches at crossings | 16 chains of 750 to 751 flops (0.13%), 7 lockup latches, all 16 shift on the final netlist | `make check-chains`, `make check-scan-sim` |
+| routing on M1 to M7 | no overflow, clean detailed route | global route overflow 0; 876,707 um of wire, no marker from the router's checker | check `routing` |
+| layout rules and connectivity | kit's DRC deck clean, LVS clean | 0 judged DRC markers, LVS 7 of 7 | checks `drc`, `lvs` |
+| setup and hold, every mode, SS, TT and FF | slack at least 0 | met in every mode at every corner; worst setup +0.6 ps at SS (`u_relocate.pair_q[1]` to `current_valid_q[0]`), worst hold +3.3 ps at FF (a scan shift link), +20.0 ps at SS | check `slack` |
+| slew and capacitance | within the limits | met in every mode and corner; worst slew 0.302 ns at SS against 0.32 ns | check `electrical` |
+| port registers near the mean clock arrival | within 62.5 ps | every port register within the bound in every mode and corner, 41 of 41 items | check `clocks` |
+| idle power | at most 15% of full load | 11.0% (1.80 of 16.3 mW of standard-cell power at TT), on the final netlist with its own gate-level activity, 100% of pins annotated | `make check-idle-power` |
+| static IR drop | at most 3% at 1.25 x workload power (2.4% at the workload) | VDD 1.50%, VSS 1.53% at the workload (1.88% and 1.91% at 1.25 x), from the 20 bumps over the die | check `ir` |
+| workload power at TT | (for the IR drop) | 59.5 mW, of which 42.6 mW in the macros at 3 mW each when accessed | check `power` |
+| memory BIST | passes on the final netlist | passes on the synthesized and the final netlist, every bench run (24 of 24) | check `gatesim` |
+| four-state control outputs after reset | none unknown | 0 unknown over 1,040 cycles after each reset | `make check-xprop` |
+| coverage | 90% of lines and branches | 99.83% of lines, 99.66% of branches | check `coverage`, doc/verification.rst |
+| mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 18 of 20 | check `mutants`, doc/verification.rst |
 | protocol models | no error, under 5 minutes each | both pass (1.07 M and 2.62 M states) | `make model`, doc/models.rst |
 
 ## Layout of the repository
@@ -73,8 +64,8 @@ come from the same make run.
 ## Building
 
 Required tools: the `signoff` command (the project's sign-off), Yosys with `read_slang`,
-OpenROAD, Verilator, Icarus Verilog, KLayout, and rumur for `make model`. The ASAP7 platform
-is read from `$FLOW_HOME/platforms/asap7`.
+OpenROAD, Verilator, Icarus Verilog, KLayout, GNU time, and rumur for `make model`. The ASAP7
+platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 | --- | --- |
@@ -82,47 +73,76 @@ is read from `$FLOW_HOME/platforms/asap7`.
 | `make bench` | the testbench on the RTL through `signoff run --only lock,design,bench` |
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place` | flow stages to placement |
-| `make scan`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | back-end stages to the GDS and the layout picture; `grt` repairs in one session for SS and one for FF; `eco` repairs in one session for each corner, routes the changed nets, then clears the nets of the markers left and routes them again |
-| `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, test note |
-| `make -j 3 signoff` | every stage from a clean checkout to GDS, then the whole sign-off (recorded in `runs/signoff.csv`), the views and the project's own checks side by side (hours) |
+| `make scan`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | back-end stages to the GDS and the layout picture; `grt` repairs in four sessions of one corner each (SS, FF, SS, FF); `eco` repairs what the routed parasitics show in one session for each corner, routes the changed nets, then clears the signal nets of the markers left and routes them again |
+| `make views` | hand-off views (below) |
+| `make -j 3 signoff` | every stage from a clean checkout to GDS, then the whole sign-off (recorded in `runs/signoff.csv`), the views and the project's own checks side by side |
+| `make release` | the sign-off command with the release bars, on the final database |
 
 Each stage is redone when the content of its inputs changes (and, for the final stage, when
 `FINAL_FROM` changes). `build/` may be a link to a folder elsewhere; the flow writes only below
-it. In the third whole build, with 14 threads, the stages from the floorplan to the clock tree
-took 31 minutes, global route 21 minutes, detailed route 89 minutes at a peak of 38.6 GB and the
-ECO sessions 5 minutes (runs/eco_fourth.rst). The ECO route then took 175 minutes with one
-DRT-1231 retry and its second round, and the marker round 66 minutes, at a peak of 41.2 GB
-(runs/eco_fifth.rst). The final stage took 5 minutes, and the sign-off command 83 minutes at
-`-j 11` (runs/signoff_fourth.rst). Synthesis took 3.5 minutes in the build before.
-Don't change a stage's inputs while `make signoff` runs: its sub-makes read the stamps again.
+it. Don't change a stage's inputs while `make signoff` runs: its sub-makes read the stamps again.
+
+In the sixth whole build, with 14 threads on a 15-core machine with 48 GB, the stages took
+(`runs/stage_times.csv`):
+
+| stages | time | peak memory |
+| --- | --- | --- |
+| synthesis, floorplan, placement, scan, clock tree | 11.4 min | 2.1 GB |
+| global route, four sessions | 25.7 min | 2.6 GB |
+| detailed route | 28.8 min | 36.1 GB |
+| ECO sessions, ECO route of 8 nets, marker round | 42.8 min | 36.2 GB |
+| final stage, GDS, picture | 3.2 min | 3.9 GB |
+| sign-off command (`-j 11`), beside the views and own checks | 31.7 min | 12.7 GB |
+
+The stages add up to 112 minutes to the final database, and `make -j 3 signoff` to about 2.4
+hours from an empty build folder. The router stays below 40 GB only because the ECO route and
+its marker round stop before the router's stubborn-tiles pass, which the kernel killed at 49 GB
+in two earlier runs.
+
+## Hand-off views
+
+`make views` writes the views into `build/views` from the final database (`build/stlb/6_final.odb`,
+the ECO database after its marker round, with fill). They are never committed.
+
+| view | how it is made |
+| --- | --- |
+| `stlb.gds` | streamed by KLayout from the final DEF with the kit's cell GDS; the SRAMs stay as their LEF abstracts, since the kit has no layout for them |
+| `stlb.lef` | OpenROAD's abstract, with VDD and VSS pins on the M8 and M9 straps and obstructions on M1 to M7 |
+| `stlb_ss.lib`, `stlb_tt.lib`, `stlb_ff.lib` | OpenROAD's timing model, one session for each corner, written with the functional constraints minus their input drivers, with AXI arcs added against `clk` |
+| `stlb.v`, `stlb_ss.spef`, `stlb_ff.spef` | the final netlist and the extracted parasitics that the sign-off run read (one set of extraction rules serves both corners) |
+| `stlb_func.sdc`, `stlb_shift.sdc`, `stlb_capture.sdc`, `stlb_mbist.sdc` | each mode's constraints as the sign-off reads them, written with the built tree |
+| `scan_chains.txt`, `stlb_test_note.rst` | the chain order from the final database, and the chain summary and TAP codes |
+
+`make check-views` reads every view back with the tools that consume it (the LEF and GDS with
+OpenROAD and KLayout, the Liberty with OpenSTA and Yosys, the netlist and SPEF with OpenSTA)
+and fails on a bad abstract (`make check-views-bad`). `make compare-views` compares each model's
+port timing with the block's own; the record is `runs/views_release.rst`.
 
 ## Open
 
-`signoff/pending` lists every miss of the fourth whole sign-off run with its figure and cause. In
-short:
+Nothing is pending in `signoff/pending`. What remains weak or unchecked:
 
-- **Short and router markers.** The ECO route's retry after DRT-1231 worked in the same session.
-  It ended with 489 markers at wires that it kept, which the router does not lay again. The
-  marker round cleared the 129 nets that those markers name and routed them again. It left 2
-  markers, one of them a real M6 short between `clknet_0_clk_regs` and `net13194`, so routing and
-  lvs fail (runs/eco_fifth.rst). A second round on those four nets is the next step: about an
-  hour, since the router's first two passes visit the whole die.
-- **Timing at SS.** Setup -7.1 ps (BIST compare across the macro row), the shift mode's AXI port
-  budget -23.9 ps, and hold -2.1 ps on one scan input. The ECO route ended at +3 ps setup. The
-  marker round laid the clock root nets again, which moved these. A timing ECO after the marker
-  rounds, or marker rounds that keep the clock roots, are the choices; neither has run.
-- The ECO route script keeps its own copy of the retry procedures, which the marker round takes
-  from `flow/lib/eco_route.tcl`. It also keeps a log line that the logger cannot print when net
-  names carry brackets. Both change at that stage's next run, since the script is one of its
-  inputs.
-- **Idle power.** The own check simulates the synthesized netlist, because Verilator stops
-  with an internal fault building the traced bench with the routed netlist, and reads power on
-  the final database. Only registers and ports get activity from the trace (about 12% of the
-  pins); OpenSTA propagates the rest.
-- The block is larger than planned (100,063 instances against about 50,000), mainly because the
-  register block holds staged and active hash keys (4,608 flops). The plan's "LVT as the main
-  flavour" is not met (RVT 68,556 of 91,919 cells).
+- **Thin margins.** Setup at SS is met by +0.6 ps on the relocation paths, and hold at FF by
+  +3.3 ps on a scan shift link. Global route's last session, which repairs hold at FF alone, cost
+  those relocation paths 52 ps of SS setup (+36 to -16 ps at global route), and detailed
+  routing and the ECO left +0.6 ps. A hold repair at global route with both corners loaded kept
+  SS setup positive in a session run by hand (runs/build_sixth.rst). It is not yet in the flow,
+  because with both corners loaded `clk_axi`'s latency mixes them and the repair also buffers
+  hold misses that neither corner alone has.
+- **ECO route cost.** The ECO route of 8 nets took 20 minutes, since the router's first passes
+  visit the whole die, and the marker round another 19 minutes. The router reports 100 spacing
+  markers at kept clock wires in every ECO run; the router's checker in the `routing` check finds
+  none, and the marker round, which leaves clock nets alone, cannot clear them. The round's last
+  message says "no signal or clock net" where it means no signal net.
+- **Models.** The Liberty models are optimistic by up to 256 ps on early clock-to-output (one
+  table per arc, filled with the late path), and leave out derates, clock uncertainty, the
+  SRAM's typical-only view and the test modes (runs/views_release.rst). Hold at the block's
+  outputs must be checked at the chip against the netlist and SPEF.
+- The block is larger than planned (104,115 instances against about 50,000), mainly because
+  the register block holds staged and active hash keys (4,608 flops). The plan's "LVT as the
+  main flavour" is not met (RVT 71,099 of 96,069 cells); doc/plan.rst gives the reasons.
 - Six mutants survive (four general, two control), within both bars (doc/verification.rst).
+- The protocol models (`make model`) were not run again on this build's commit; the RTL has
+  not changed since they last passed on commit 8d44a59.
 - The stage scripts share their first lines, which source the flow library, and `duplicates`
-  lists those pairs (the ECO, global route and final scripts). They are stage inputs: folding
-  them would rebuild every stage from the floorplan, so it waits for the next build.
+  lists those pairs. They are stage inputs, so folding them rebuilds every stage.
