@@ -42,9 +42,9 @@ which ``clk_axi`` rises.
 The models leave out the block's derates and clock uncertainty, the SRAM's 10% derate on its
 typical-only view, and every mode but the functional one. Each output arc has one
 clock-to-output table, filled with the late path, so a hold check at the chip on the block's
-outputs is optimistic by up to 256 ps at SS (``l1_rsp_valid``). Hold at those outputs must be
+outputs is optimistic by up to 291 ps at SS (``l1_rsp_valid``). Hold at those outputs must be
 checked against the netlist and SPEF. The comparison of each model with the block's own port
-timing is in the run record *Hand-off views: first read-back and model comparison*.
+timing is in the run record *Hand-off views of the release build*.
 
 Outline and pins
 ----------------

@@ -175,7 +175,7 @@ IR drop, VDD and VSS      1.50%, 1.53%          1.50%, 1.53%
 
 The own checks on the same database: SLVT 4.1% of 96,069 cells, chains 16 of 750 to 751 flops
 (0.13%) with 7 lockup latches, 16 of 16 chains shift on the final netlist, 0 unknown control
-outputs after reset, idle power 11.0% (1.80 of 16.3 mW, 100% of pins annotated), and 51 of 51
+outputs after reset, idle power 11.0% (1.80 of 16.3 mW, 100% of pins annotated), and 50 of 50
 read-back checks of the views. Each fails on its bad input in the same run.
 
 Stage times

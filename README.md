@@ -134,7 +134,7 @@ Nothing is pending in `signoff/pending`. What remains weak or unchecked:
   markers at kept clock wires in every ECO run; the router's checker in the `routing` check finds
   none, and the marker round, which leaves clock nets alone, cannot clear them. The round's last
   message says "no signal or clock net" where it means no signal net.
-- **Models.** The Liberty models are optimistic by up to 256 ps on early clock-to-output (one
+- **Models.** The Liberty models are optimistic by up to 291 ps on early clock-to-output (one
   table per arc, filled with the late path), and leave out derates, clock uncertainty, the
   SRAM's typical-only view and the test modes (runs/views_release.rst). Hold at the block's
   outputs must be checked at the chip against the netlist and SPEF.
