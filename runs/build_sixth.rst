@@ -207,3 +207,13 @@ What was not done
 - The scan stage's figures line reads -4.19 ns of setup on ``u_mbist.active_q`` to the SRAMs'
   write data, before the clock tree and its repair. It was not looked into, since the clock
   stage's repair meets it (5_cts: wns 0.000 ns).
+
+Release bars
+------------
+
+``make release THREADS=4`` ran ``signoff run signoff/stlb.toml --release`` on the same final
+database after the whole run, beside ``make compare-views`` and a clean-clone CI run, in 63
+minutes at a peak of 9.9 GB::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS stlb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -13,7 +13,8 @@ register block and a power grid up to M9 under 50 um bumps.
 **Status: signed off.** The sixth whole build, on the specification's locked outline (die
 263.52 x 176.04 um, 46,390 um2, aspect 1.497), gives **SIGNOFF PASS** with 28 checks passed
 and `signoff/pending` empty, and every own check passes and fails on its bad input. The
-sign-off with the release bars (`make release`) is recorded in `doc/release.rst`. Setup at SS
+sign-off with the release bars (`make release`) on the same database also gives SIGNOFF PASS
+(29 checks), and this is release 1.0 (`doc/release.rst`). Setup at SS
 is met by only +0.6 ps and hold at FF by +3.3 ps; see Open.
 
 ## Targets and results
