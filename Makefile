@@ -30,9 +30,12 @@ signoff: signoff-run signoff-views signoff-checks
 signoff-run: final
 	/usr/bin/time -f "%e %M" -o build/signoff_run.time signoff run signoff/stlb.toml -j $(THREADS) --record --out build/signoff/stlb
 
+# The views take one session for each mode and corner, three at a time with two threads each.
 signoff-views: final
-	$(MAKE) views FLOW_THREADS=4
+	$(MAKE) -j 3 views FLOW_THREADS=2
 	$(MAKE) check-views check-views-bad
+	$(MAKE) compare-views
+	$(MAKE) -j 3 compare-views-bad
 
 signoff-checks: final
 	$(MAKE) checks checks-bad check-floorplan check-floorplan-bad

@@ -23,8 +23,10 @@ Views
      - layout, streamed from the final database with the kit's layer map
    * - ``stlb.lef``
      - abstract: outline, signal pins, VDD and VSS pins on the M8 and M9 straps, obstruction of the whole outline on M1 to M7
-   * - ``stlb_ss.lib``, ``stlb_tt.lib``, ``stlb_ff.lib``
-     - timing models, one corner each, written with the functional constraints
+   * - ``stlb_MODE_CORNER_max.lib``, ``stlb_MODE_CORNER_min.lib``
+     - timing models for each mode (``func``, ``shift``, ``capture``, ``mbist``) and corner (``ss``, ``tt``, ``ff``): the late library for late analysis, the early one for early analysis (section "Timing models")
+   * - ``stlb_chip.sdc``
+     - the constraints that a chip applies to an instance of the block timed with the models
    * - ``stlb.v``
      - final netlist with the scan chains
    * - ``stlb_func.sdc``, ``stlb_shift.sdc``, ``stlb_capture.sdc``, ``stlb_mbist.sdc``
@@ -34,17 +36,110 @@ Views
    * - ``stlb_test_note.rst``, ``scan_chains.txt``
      - chain summary and TAP codes, and the full chain order
 
-The timing models are written without the input driving cells, so their arcs do not include
-a port driver. The model writer relates arcs only to clocks defined at ports, so the AXI ports
-get arcs added against ``clk``. The chip times them as two-cycle paths from the ``clk`` edges on
-which ``clk_axi`` rises.
+Timing models
+-------------
 
-The models leave out the block's derates and clock uncertainty, the SRAM's 10% derate on its
-typical-only view, and every mode but the functional one. Each output arc has one
-clock-to-output table, filled with the late path, so a hold check at the chip on the block's
-outputs is optimistic by up to 291 ps at SS (``l1_rsp_valid``). Hold at those outputs must be
-checked against the netlist and SPEF. The comparison of each model with the block's own port
-timing is in the run record *Hand-off views of the release build*.
+Each model is written from the block's own timing of the final database: the flat netlist
+with its extracted parasitics and the mode's sign-off constraints, at one corner, in an
+OpenROAD session of its own. Every arc is measured port by port over a grid of transitions at
+the data inputs (5, 20, 60 and 180 ps), transitions at the clock pins (10, 50, 100 and 200 ps)
+and loads at the outputs (1, 4, 16 and 64 fF), and every table holds those points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs
+     - pins
+     - from
+   * - ``setup_rising`` and ``hold_rising``; ``recovery_rising`` and ``removal_rising`` where the worst path ends at an asynchronous pin (``rst_n``, ``tap_trst_n``)
+     - every input that the mode times, against ``clk`` or ``tap_tck``, by the input's and the clock pin's transition
+     - setup from the latest paths, hold from the earliest; the same in both libraries
+   * - ``rising_edge`` (``falling_edge`` for ``tap_tdo``), with the output transition
+     - every output launched at a register, by the clock pin's transition and the load
+     - the latest paths in the late library, the earliest in the early one
+   * - ``combinational``
+     - ``axi_aresetn`` to the AXI readies and valids; in shift also ``rst_n`` to the ports that the core reset closes
+     - the longest paths in the late library, the shortest in the early one
+   * - ``min_clock_tree_path``, ``max_clock_tree_path``
+     - ``clk``, ``tap_tck``
+     - the insertion delay, as OpenROAD's model writer gives it
+
+Each arc counts from the ideal edge of its clock at the block's clock pin, so the chip's own
+clock arrival at the pin comes on top. A setup value counts back from the edge that the chip's
+setup check takes: one period of the launching clock after launch, which is the next ``clk``
+edge, two ``clk`` cycles for the AXI ports (with the chip's multicycle below), and the next
+rising ``tap_tck`` edge for the TAP ports. A hold value counts forward from the launching edge.
+The clock periods are those of the mode: 1.25 ns, and 10 ns in shift; 40 ns for ``tap_tck``.
+
+Margins
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - applied by
+   * - the block's on-chip variation, 0.95 early and 1.05 late on cells and nets, on every path behind a port, the block's clock tree included
+     - the model
+   * - the SRAM's 10% (0.90 and 1.10), since its view is typical only
+     - the model
+   * - the tables' interpolation between measured points
+     - the model: 1 ps on every arc, setup and hold later, late arcs longer and early arcs shorter
+   * - clock uncertainty, 40 ps at setup and 10 ps at hold in the block
+     - the chip: its own uncertainty on ``clk`` and ``tck`` reaches the model's checks. A chip whose uncertainty is smaller sets the block's values on the instance's clock pins
+   * - the chip's derates
+     - the chip, on its own cells and nets only: ``stlb_chip.sdc`` sets a derate of 1.0 on the instance, since the model already carries the block's
+   * - the port drivers and loads, and the clock's arrival at ``clk`` and ``tap_tck``
+     - the chip, on its own nets with the model's pin capacitances
+   * - pessimism removal on the clock path that the chip's launch shares with the block's capture
+     - the chip, up to the block's clock pin; the model's arcs have none inside the block
+
+Timed this way, a chip path is never more optimistic than the block's sign-off for the same
+port. ``make compare-views`` shows it for every port, arc kind, mode and corner (below).
+
+Chip constraints
+~~~~~~~~~~~~~~~~
+
+``stlb_chip.sdc`` is sourced after the chip's clocks, with ``stlb_instance`` set to the
+instance's name and ``stlb_mode`` to the mode the chip times. It sets:
+
+- the mode's test controls by case analysis on the instance's pins: ``scan_mode`` and
+  ``scan_en`` low in func and mbist, both high in shift, and ``scan_mode`` high, ``scan_en`` low
+  and ``rst_n`` high in capture. Each model holds only for its mode's values.
+- a derate of 1.0 on the instance, early and late.
+- outside shift, two-cycle paths at the AXI ports::
+
+      set_multicycle_path -setup -end 2 -to [get_pins $stlb_instance/axi_* -filter "direction == input"]
+      set_multicycle_path -hold -end 1 -to [get_pins $stlb_instance/axi_* -filter "direction == input"]
+      set_multicycle_path -setup -start 2 -through [get_pins $stlb_instance/axi_* -filter "direction == output"]
+      set_multicycle_path -hold -start 1 -through [get_pins $stlb_instance/axi_* -filter "direction == output"]
+
+A Liberty arc relates only to a pin of the block, and ``clk_axi`` is made inside it, so the AXI
+arcs are related to ``clk``. The chip may time those ports in two ``clk`` cycles because the
+block launches its AXI outputs and captures its AXI inputs only on the ``clk`` edges on which
+its ``clk_axi`` rises, and the AXI master's clock rises on those same edges (section "Clocks").
+The setup multicycle gives the second cycle, and the hold multicycle puts the hold check back
+on the launching edge, where the block's own constraints have it. The paths from
+``axi_aresetn`` through the block's gate to the readies and valids pass the output pins and so
+get two AXI cycles as well, which is what the section "Port budgets, drivers and loads" asks of
+the master. In scan shift the AXI gate is held open, and the AXI ports are timed in one ``clk``
+cycle of 10 ns.
+
+Test modes
+~~~~~~~~~~
+
+The chip times scan shift at 100 MHz with the shift models, at-speed capture with the capture
+models and memory BIST with the mbist models, each with ``stlb_mode`` set to match. The four
+modes' port timing differs: shift runs ``clk`` at 10 ns and times ``scan_in`` and ``scan_out``
+through the chains, capture holds ``rst_n`` high and times the core with the gates following
+their own enables, and mbist times the ports with the BIST controller owning the array. So each
+mode has models of its own, and none stands for another. The TAP ports (``tap_tms``,
+``tap_tdi``, ``tap_tdo``, ``tap_trst_n``) have arcs against ``tap_tck`` in every mode.
+``tap_trst_n`` is asynchronous, as IEEE 1149.1 has it, and its recovery and removal arcs give
+the release that the block bounds to one ``tap_tck`` period at the TAP flops.
+
+Hold at the block's outputs is timed at the chip with the early libraries, whose clock-to-output
+arcs are the block's earliest paths.
 
 Outline and pins
 ----------------

@@ -18,7 +18,7 @@ ECO_CLEAN_INPUTS = $(ECO_SETUP) flow/lib/eco_route.tcl flow/stlb/eco_clean.tcl
 FINAL_INPUTS = $(BACKEND_SETUP) flow/lib/stitch.tcl flow/lib/parasitics.tcl flow/lib/eco.tcl flow/stlb/final.tcl
 GDS_INPUTS = flow/lib/stream_gds.py
 IMAGE_INPUTS = flow/lib/layout_image.py
-VIEWS_INPUTS = $(BACKEND_SETUP) flow/lib/views.tcl
+VIEWS_INPUTS = $(BACKEND_SETUP) flow/lib/views.tcl flow/lib/timing_model.tcl
 
 .PHONY: scan cts grt route eco final views
 
@@ -28,7 +28,9 @@ grt: $(FLOW_BUILD)/6_grt.odb
 route: $(FLOW_BUILD)/6_route.odb
 eco: $(FLOW_BUILD)/6_eco_clean.odb
 final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/stlb_route.png
-views: $(addprefix $(VIEWS_DIR)/,stlb.gds stlb.lef stlb_ss.lib stlb_tt.lib stlb_ff.lib stlb.v \
+VIEW_CORNERS = ss tt ff
+VIEW_MODELS = $(foreach mode,$(FLOW_MODES),$(foreach corner,$(VIEW_CORNERS),stlb_$(mode)_$(corner)_max.lib stlb_$(mode)_$(corner)_min.lib))
+views: $(addprefix $(VIEWS_DIR)/,stlb.gds stlb.lef $(VIEW_MODELS) stlb_chip.sdc stlb.v \
 	$(foreach mode,$(FLOW_MODES),stlb_$(mode).sdc) stlb_ss.spef stlb_ff.spef stlb_test_note.rst scan_chains.txt)
 
 $(FLOW_BUILD)/scan.inputs: INPUTS = $(SCAN_INPUTS)
@@ -125,28 +127,34 @@ $(FLOW_BUILD)/stlb_route.png: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/image.inpu
 		-rd layer_properties=$(KIT_DIR)/KLayout/asap7.lyp -rd width=900 -rd height=640 -rd out_file=$@,$(FLOW_BUILD)/logs/6_image.log)
 
 # VIEWS
-# One openroad session for each corner and then one for each mode's constraints, run one after
-# another. The SS session writes the abstract as well.
+# One openroad session for each mode and corner writes the late and the early model, and one
+# for each mode its constraints. The func session at SS writes the abstract as well.
 VIEWS_MODE_INPUTS = $(VIEWS_INPUTS) $(foreach mode,shift capture mbist,flow/stlb/sdc/$(mode).sdc)
 $(FLOW_BUILD)/views_modes.inputs: INPUTS = $(VIEWS_MODE_INPUTS)
 
-$(VIEWS_DIR)/stlb_%.lib: $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/views.inputs
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(shell echo $(word 2,$(subst _, ,$(1))) | tr a-z A-Z)
+
+$(VIEWS_DIR)/stlb_%_max.lib: $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/views_modes.inputs
 	@mkdir -p $(VIEWS_DIR)
-	$(call run_logged,VIEW_CORNER=$(shell echo $* | tr a-z A-Z) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/lib/views.tcl,$(FLOW_BUILD)/logs/views_$*.log)
+	$(call run_logged,VIEW_PART=model VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+		VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/lib/views.tcl,$(FLOW_BUILD)/logs/views_$*.log)
+
+$(VIEWS_DIR)/stlb_%_min.lib: $(VIEWS_DIR)/stlb_%_max.lib
+	@test -s $@ || { echo "views: $< was written without $@"; exit 1; }
 
 # The constraints are written at SS, the corner the block is closed at. Their one figure that
 # depends on the corner, the AXI reset bound's mean clock arrival, is SS's.
 $(VIEWS_DIR)/stlb_%.sdc: $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/views_modes.inputs
 	@mkdir -p $(VIEWS_DIR)
-	$(call run_logged,VIEW_CORNER=SS VIEW_MODE=$* VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/lib/views.tcl,$(FLOW_BUILD)/logs/views_$*.log)
+	$(call run_logged,VIEW_PART=sdc VIEW_CORNER=SS VIEW_MODE=$* VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/lib/views.tcl,$(FLOW_BUILD)/logs/views_$*.log)
 
-$(VIEWS_DIR)/stlb_tt.lib: | $(VIEWS_DIR)/stlb_ss.lib
-$(VIEWS_DIR)/stlb_ff.lib: | $(VIEWS_DIR)/stlb_tt.lib
-$(VIEWS_DIR)/stlb_func.sdc: | $(VIEWS_DIR)/stlb_ff.lib
-$(VIEWS_DIR)/stlb_shift.sdc: | $(VIEWS_DIR)/stlb_func.sdc
-$(VIEWS_DIR)/stlb_capture.sdc: | $(VIEWS_DIR)/stlb_shift.sdc
-$(VIEWS_DIR)/stlb_mbist.sdc: | $(VIEWS_DIR)/stlb_capture.sdc
-$(VIEWS_DIR)/stlb.lef: $(VIEWS_DIR)/stlb_ss.lib
+$(VIEWS_DIR)/stlb.lef: $(VIEWS_DIR)/stlb_func_ss_max.lib
+
+# The chip's constraints for an instance of the block, as written.
+$(VIEWS_DIR)/stlb_chip.sdc: flow/stlb/chip.sdc
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 # ASAP7 has one set of extraction rules, so the slow and the fast SPEF are one extraction.
 $(VIEWS_DIR)/stlb_ss.spef $(VIEWS_DIR)/stlb_ff.spef: $(FLOW_BUILD)/6_final.spef
@@ -173,7 +181,7 @@ $(VIEWS_DIR)/scan_chains.txt: $(FLOW_BUILD)/6_final.odb
 # READ-BACK
 # The views as they stand are read back by the tools of the chip flow. The targets don't
 # depend on the views, so they never start the flow: run make views first.
-.PHONY: check-views check-views-bad compare-views
+.PHONY: check-views check-views-bad compare-views compare-views-bad
 VIEWS_CHECK_DIR ?= $(FLOW_BUILD)/check_views
 
 check-views:
@@ -192,10 +200,34 @@ check-views-bad:
 	@grep "^check_views: FAIL stlb.lef pins on their sides.*l1_req_valid on south" $(VIEWS_CHECK_DIR)/check_views_bad.log
 	@echo "check_views rejected the bad abstract"
 
-# Port timing of each model against the block's own, functional mode, at each corner. The block
-# side takes one openroad session a corner, and COMPARE_FLAGS=--reuse-block takes its figures
+# Port timing of each mode's late and early model at each corner against the block's own, with
+# the chip's stated margins on the model side (runs/views_1_0_1.rst). The block side takes one
+# openroad session for each mode and corner, and COMPARE_FLAGS=--reuse-block takes its figures
 # from the last run instead.
+COMPARE_DIR = $(FLOW_BUILD)/compare_views
+COMPARE_JOBS ?= 4
 compare-views:
-	@mkdir -p $(FLOW_BUILD)/compare_views
-	set -o pipefail; $(PYTHON) scripts/compare_views.py --views $(VIEWS_DIR) --work $(FLOW_BUILD)/compare_views $(COMPARE_FLAGS) \
-	    | tee $(FLOW_BUILD)/compare_views/table.txt
+	@mkdir -p $(COMPARE_DIR)
+	set -o pipefail; $(PYTHON) scripts/compare_views.py --views $(VIEWS_DIR) --work $(COMPARE_DIR) \
+	    --jobs $(COMPARE_JOBS) $(COMPARE_FLAGS) | tee $(COMPARE_DIR)/table.txt
+
+# Release 1.0's models, one library for each corner and functional mode only, are the bad input:
+# the comparison must find them optimistic. They are written again from the final database by
+# release 1.0's writer (tests/cases/views_release_1_0.tcl) and compared with the block figures
+# of the last compare-views run where those exist.
+VIEWS_1_0_DIR = $(FLOW_BUILD)/views_release_1_0
+$(VIEWS_1_0_DIR)/stlb_%.lib: $(FLOW_BUILD)/6_final.spef tests/cases/views_release_1_0.tcl $(BACKEND_SETUP)
+	@mkdir -p $(VIEWS_1_0_DIR)
+	$(call run_logged,VIEW_CORNER=$(shell echo $* | tr a-z A-Z) VIEWS_DIR=$(VIEWS_1_0_DIR) \
+		$(OPENROAD) tests/cases/views_release_1_0.tcl,$(FLOW_BUILD)/logs/views_release_1_0_$*.log)
+
+compare-views-bad: $(addprefix $(VIEWS_1_0_DIR)/,stlb_ss.lib stlb_tt.lib stlb_ff.lib)
+	@mkdir -p $(COMPARE_DIR)
+	cp flow/stlb/chip.sdc $(VIEWS_1_0_DIR)/stlb_chip.sdc
+	@if $(PYTHON) scripts/compare_views.py --views $(VIEWS_1_0_DIR) --work $(COMPARE_DIR) --modes func \
+	        --max-lib "stlb_{corner}.lib" --min-lib "stlb_{corner}.lib" --reuse-block --jobs $(COMPARE_JOBS) \
+	        > $(COMPARE_DIR)/table_release_1_0.txt 2>&1; then \
+	    echo "compare_views passed release 1.0's models"; exit 1; fi
+	@grep -E "^compare_views: FAIL [0-9]+ figures" $(COMPARE_DIR)/table_release_1_0.txt
+	@grep -q "optimistic by" $(COMPARE_DIR)/table_release_1_0.txt
+	@echo "compare_views rejected release 1.0's models"

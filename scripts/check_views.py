@@ -12,6 +12,7 @@ from checklib import Check
 
 CORNERS = ("ss", "tt", "ff")
 MODES = ("func", "shift", "capture", "mbist")
+SIDES = ("max", "min")
 
 check = Check("check_views")
 failures = []
@@ -35,7 +36,7 @@ def listed(items):
 # could not run.
 def tcl_part(tool, part, views, work, extra=None):
     env = dict(os.environ, CHECK_PART=part, CHECK_VIEWS=str(views), CHECK_WORK=str(work), **(extra or {}))
-    name = part + (f"_{extra['CHECK_CORNER']}" if extra else "")
+    name = part + (f"_{Path(extra['CHECK_LIB']).stem}" if extra else "")
     log = work / f"{name}.log"
     command = {
         "openroad": ["openroad", "-exit", "-no_init", "-no_splash", "-threads", "2", "scripts/check_views.tcl"],
@@ -142,14 +143,15 @@ def layout_part(views, work, kit):
 
 
 # LIBERTY IN YOSYS
-def yosys_part(views, work, corner, ports):
-    lib = views / f"stlb_{corner}.lib"
-    out = work / f"yosys_{corner}.json"
-    log = work / f"yosys_{corner}.log"
+def yosys_part(views, work, lib_name, ports):
+    lib = views / lib_name
+    stem = Path(lib_name).stem
+    out = work / f"yosys_{stem}.json"
+    log = work / f"yosys_{stem}.log"
     check.run(["yosys", "-q", "-p", f"read_liberty -lib {lib}; write_json {out}"], log)
     modules = json.loads(out.read_text())["modules"]
     if "stlb" not in modules:
-        verdict(False, f"Yosys reads a module stlb from stlb_{corner}.lib")
+        verdict(False, f"Yosys reads a module stlb from {lib_name}")
         return
     bits = {}
     for name, port in modules["stlb"]["ports"].items():
@@ -164,7 +166,7 @@ def yosys_part(views, work, corner, ports):
     wrong = [name for name in ports if name in bits and bits[name] != ports[name]]
     extra = [name for name in bits if name not in ports]
     verdict(not missing and not wrong and not extra,
-            f"Yosys reads stlb_{corner}.lib with the netlist's {len(ports)} ports"
+            f"Yosys reads {lib_name} with the netlist's {len(ports)} ports"
             f" (missing: {listed(missing)}; wrong direction: {listed(wrong)}; extra: {listed(extra)})")
 
 
@@ -202,7 +204,8 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     kit = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7"
 
-    expected = ["stlb.gds", "stlb.lef", "stlb.v"] + [f"stlb_{corner}.lib" for corner in CORNERS] \
+    models = [(mode, f"stlb_{mode}_{corner}_{side}.lib") for mode in MODES for corner in CORNERS for side in SIDES]
+    expected = ["stlb.gds", "stlb.lef", "stlb.v", "stlb_chip.sdc"] + [name for _, name in models] \
         + ["stlb_ss.spef", "stlb_ff.spef"] + [f"stlb_{mode}.sdc" for mode in MODES]
     absent = [name for name in expected if not (views / name).is_file() or (views / name).stat().st_size == 0]
     verdict(not absent, f"every view is in {views} (missing or empty: {listed(absent)})")
@@ -240,9 +243,10 @@ def main():
         layout_part(views, work, kit)
 
     # LIBERTY
-    for corner in CORNERS if "liberty" in parts else ():
-        tcl_part("sta", "liberty", views, work, {"CHECK_CORNER": corner})
-        yosys_part(views, work, corner, ports)
+    # Each mode's late and early model at each corner, in OpenSTA and in Yosys.
+    for mode, lib_name in models if "liberty" in parts else ():
+        tcl_part("sta", "liberty", views, work, {"CHECK_LIB": lib_name, "CHECK_MODE": mode})
+        yosys_part(views, work, lib_name, ports)
 
     if failures:
         print(f"check_views: FAIL {len(failures)} of the checks above failed")

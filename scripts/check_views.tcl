@@ -146,21 +146,22 @@ if {$part eq "netlist"} {
 
 # LIBERTY
 if {$part eq "liberty"} {
-    set corner $::env(CHECK_CORNER)
-    set lib_file [need $views_dir/stlb_$corner.lib]
+    set lib_name $::env(CHECK_LIB)
+    set mode $::env(CHECK_MODE)
+    set lib_file [need $views_dir/$lib_name]
     read_liberty $lib_file
     set cell [sta::find_liberty_cell $design]
     if {$cell eq "NULL" || $cell eq ""} {
-        check 0 "stlb_$corner.lib has a cell $design"
+        check 0 "$lib_name has a cell $design"
         finish
     }
 
-    # Pins held constant in the functional mode have no arcs in its model.
+    # Pins held constant in the mode have no arcs in its model.
     set constants {}
-    set channel [open [need $views_dir/stlb_func.sdc]]
+    set channel [open [need $views_dir/stlb_$mode.sdc]]
     foreach line [split [read $channel] \n] {
-        if {[regexp {^set_case_analysis \S+ \[get_ports \{(\S+)\}\]} $line -> port]} {
-            lappend constants $port
+        if {[regexp {^set_case_analysis \S+ \[get_ports \{([^\}]+)\}\]} $line -> ports]} {
+            lappend constants {*}$ports
         }
     }
     close $channel
@@ -195,10 +196,10 @@ if {$part eq "liberty"} {
             lappend wrong $name
         }
     }
-    check {[llength $missing] == 0} "stlb_$corner.lib has every port of the netlist (missing: [listed $missing])"
-    check {[llength $wrong] == 0} "stlb_$corner.lib port directions match the netlist (wrong: [listed $wrong])"
+    check {[llength $missing] == 0} "$lib_name has every port of the netlist (missing: [listed $missing])"
+    check {[llength $wrong] == 0} "$lib_name port directions match the netlist (wrong: [listed $wrong])"
     check {[dict exists $pins VDD] && [dict get $pins VDD] eq "supply" && [dict exists $pins VSS] && [dict get $pins VSS] eq "supply"} \
-        "stlb_$corner.lib has VDD and VSS as supply pins"
+        "$lib_name has VDD and VSS as supply pins"
 
     set arcs {}
     foreach arc_set [$cell timing_arc_sets] {
@@ -209,7 +210,7 @@ if {$part eq "liberty"} {
     foreach clock $clocks {
         set roles [lmap arc [expr {[dict exists $arcs $clock] ? [dict get $arcs $clock] : {}}] {lindex $arc 1}]
         check {"min clock tree path" in $roles && "max clock tree path" in $roles} \
-            "stlb_$corner.lib gives clock pin $clock its insertion delay"
+            "$lib_name gives clock pin $clock its insertion delay"
     }
     set no_checks {}
     set no_outputs {}
@@ -231,9 +232,9 @@ if {$part eq "liberty"} {
         }
     }
     check {[llength $no_checks] == 0} \
-        "stlb_$corner.lib has setup and hold against a clock pin at every input but [join $constants {, }] and those without a load (none: [listed $no_checks])"
+        "$lib_name has setup and hold against a clock pin at every input but [join $constants {, }] and those without a load (none: [listed $no_checks])"
     check {[llength $no_outputs] == 0} \
-        "stlb_$corner.lib has a clock-to-output arc at every output but the tied ones (none: [listed $no_outputs]; without arcs: [join $arcless {, }])"
+        "$lib_name has a clock-to-output arc at every output but the tied ones (none: [listed $no_outputs]; without arcs: [join $arcless {, }])"
     finish
 }
 

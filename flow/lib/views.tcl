@@ -3,7 +3,8 @@ source flow/lib/flow.tcl
 source flow/lib/backend.tcl
 set corner $::env(VIEW_CORNER)
 set views_dir $::env(VIEWS_DIR)
-set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : ""}]
+set mode $::env(VIEW_MODE)
+set part $::env(VIEW_PART)                      ;# sdc, or model
 set name [string tolower $corner]
 file mkdir $views_dir
 
@@ -21,7 +22,7 @@ read_spef $build_dir/6_final.spef
 
 # MODE CONSTRAINTS
 # A mode's constraints are written as the sign-off reads them, in a session of their own.
-if {$mode ne ""} {
+if {$part eq "sdc"} {
     set ::clock_tree_built 1
     read_sdc $sdc_dir/$mode.sdc
     set_propagated_clock [all_clocks]
@@ -30,157 +31,44 @@ if {$mode ne ""} {
     exit
 }
 
-# TIMING MODEL
-# write_timing_model counts an input's driving cell into every arc from it, so the model is
-# written with the functional constraints minus their drivers.
+# TIMING MODELS
+# write_timing_model counts an input's driving cell into every arc from it, and the model's own
+# arcs are measured at set transitions, so the constraints are read without their drivers. The
+# model leaves clock uncertainty to the chip and keeps the block's derates.
+#
+# The constraints count each port's delay from a reference register's clock pin once the tree
+# is built, and the block's required times at the inputs then take credit for the clock path
+# that the reference register shares with the capturing one. A chip's launch shares no clock
+# path inside the block, so the constraints are read as before the tree, where each port's
+# delay counts from its clock's ideal edge, and the clocks are propagated after.
+source flow/lib/timing_model.tcl
+set model_guard_ps 1.0
 rename set_driving_cell ""
 proc set_driving_cell {args} {}
+set ::clock_tree_built 0
+read_sdc $sdc_dir/$mode.sdc
 set ::clock_tree_built 1
-read_sdc $sdc_dir/func.sdc
 set_propagated_clock [all_clocks]
-set lib_file $views_dir/stlb_$name.lib
-write_timing_model -library_name stlb_$name -cell_name $design $lib_file.raw
+set skeleton_file $views_dir/stlb_${mode}_$name.skeleton.lib
+write_timing_model -library_name stlb_${mode}_$name -cell_name $design $skeleton_file
+set channel [open $skeleton_file]
+set skeleton [read $channel]
+close $channel
+file delete $skeleton_file
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+measure_model
+foreach side {max min} {
+    set library stlb_${mode}_${name}_$side
+    set axi_cycles [expr {[llength [get_clocks -quiet clk_axi]] ? "two clk cycles" : "one clk cycle"}]
+    set comment "$mode mode at $corner, [expr {$side eq "max" ? "late" : "early"}] arcs; clock uncertainty is the chip's; AXI arcs count $axi_cycles"
+    set channel [open $views_dir/$library.lib w]
+    puts -nonewline $channel [model_liberty $skeleton $side $library $comment]
+    close $channel
+}
 report_checks -path_delay min_max -digits 3
-set channel [open $lib_file.raw]
-set liberty [read $channel]
-close $channel
 
-# AXI PORT ARCS
-# The model writer relates arcs only to clocks defined at ports. clk_axi is generated at the AXI
-# clock gate, so the AXI ports come out with no arcs, and they are added here against clk. A
-# setup value counts back from the clk_axi edge that captures, two clk cycles after launch, and
-# a hold value from the launching edge, so the chip times these ports as two-cycle paths.
-# The writer leaves out derates and clock uncertainty, which the chip's constraints apply, so
-# these arcs are measured without them as well.
-unset_timing_derate
-set_clock_uncertainty 0 [all_clocks]
-set_false_path -from [all_inputs] -to [all_outputs]
-
-# Allowed arrivals at an input and arrivals at an output, in ps from the launching edge, for one
-# transition. Only paths launched at registers count at an output, and those keep their clock
-# pin for pessimism removal.
-proc port_times {port_name transition side kind} {
-    set times {}
-    set vertex [lindex [[sta::find_pin $port_name] vertices] 0]
-    set paths [$vertex path_iterator $transition $side]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        set tag [$path tag]
-        if {$kind eq "arrival" && [string match "* crpr_pin null *" $tag]} continue
-        set value [expr {$kind eq "arrival" ? [$path arrival] : [$path required]}]
-        if {[regexp {^\S+ \S+ \S+ clk_axi \^ } $tag] && abs($value) < 1e-3} {
-            lappend times [expr {$value * 1e12}]
-        }
-    }
-    $paths finish
-    if {![llength $times]} {
-        error "views: $port_name has no $side $kind from clk_axi"
-    }
-    set latest [expr {($side eq "max") == ($kind eq "arrival")}]
-    return [tcl::mathfunc::[expr {$latest ? "max" : "min"}] {*}$times]
-}
-
-proc liberty_values {values} {
-    return [join [lmap value $values {format %.5f $value}] ,]
-}
-
-proc timing_group {type tables} {
-    set text "      timing() \{\n        related_pin : \"clk\";\n        timing_type : $type;\n"
-    foreach {table template index values} $tables {
-        append text "        $table\($template\) \{\n"
-        if {$index ne ""} {
-            append text "          index_1(\"$index\");\n"
-        }
-        append text "          values(\"[liberty_values $values]\");\n        \}\n"
-    }
-    return "$text      \}\n"
-}
-
-sta::worst_slack_cmd max
-sta::find_requireds
-set axi_period [expr {2 * $clock_period_ps}]
-set arcs {}
-# The address bits below the word, axi_araddr[1:0] and axi_awaddr[1:0], have no load and get no arc.
-foreach port [get_ports axi_* -filter "direction == input"] {
-    set port_name [get_full_name $port]
-    set loads 0
-    set pins [[sta::find_pin $port_name] connected_pin_iterator]
-    while {[$pins has_next]} {
-        incr loads [[$pins next] is_load]
-    }
-    $pins finish
-    if {!$loads} continue
-    set setup {}
-    set hold {}
-    foreach transition {rise fall} {
-        lappend setup [expr {$axi_period - [port_times $port_name $transition max required]}]
-        lappend hold [port_times $port_name $transition min required]
-    }
-    dict set arcs $port_name [timing_group setup_rising [list rise_constraint scalar "" [lindex $setup 0] \
-        fall_constraint scalar "" [lindex $setup 1]]][timing_group hold_rising [list \
-        rise_constraint scalar "" [lindex $hold 0] fall_constraint scalar "" [lindex $hold 1]]]
-}
-
-# Clock-to-output at the loads of the writer's own output tables.
-if {![regexp {cell_rise\((\w+)\) \{\s*index_1\("([^"]+)"\)} $liberty -> template index]} {
-    error "views: no output table in $lib_file.raw"
-}
-set loads [lmap load [split $index ,] {string trim $load}]
-# axi_bresp[0] and axi_rresp[0] are tied low and get no arc.
-set outputs {}
-foreach port [get_ports axi_* -filter "direction == output"] {
-    if {[sta::pin_sim_logic_value [sta::find_pin [get_full_name $port]]] ni {0 1}} {
-        lappend outputs $port
-    }
-}
-set tables {}
-foreach load $loads {
-    set_load $load $outputs
-    sta::worst_slack_cmd max
-    foreach port $outputs {
-        set port_name [get_full_name $port]
-        set vertex [lindex [[sta::find_pin $port_name] vertices] 0]
-        foreach transition {rise fall} {
-            dict lappend tables $port_name,$transition [port_times $port_name $transition max arrival]
-            dict lappend tables $port_name,${transition}_slew [expr {[$vertex slew $transition max] * 1e12}]
-        }
-    }
-}
-foreach port $outputs {
-    set port_name [get_full_name $port]
-    set groups {}
-    foreach {table key} {cell_rise rise rise_transition rise_slew cell_fall fall fall_transition fall_slew} {
-        lappend groups $table $template $index [dict get $tables $port_name,$key]
-    }
-    dict set arcs $port_name [timing_group rising_edge $groups]
-}
-dict for {port_name text} $arcs {
-    set start [string first "    pin(\"$port_name\") \{\n" $liberty]
-    if {$start < 0} {
-        error "views: no pin $port_name in $lib_file.raw"
-    }
-    set at [expr {[string first "\n" $liberty $start] + 1}]
-    set liberty [string range $liberty 0 [expr {$at - 1}]]$text[string range $liberty $at end]
-}
-
-# SUPPLY PINS
-# The writer gives the supplies as signal inputs. They become supply pins at the corner's voltage.
-regexp {nom_voltage\s*:\s*([0-9.]+);} $liberty -> voltage
-foreach {supply type level} [list VDD primary_power $voltage VSS primary_ground 0] {
-    set pattern "\n    pin\\(\"$supply\"\\) \\{\[^\}\]*\\}\n"
-    set replacement "\n    pg_pin(\"$supply\") {\n      pg_type : $type;\n      voltage_name : \"$supply\";\n    }\n"
-    if {![regsub $pattern $liberty $replacement liberty]} {
-        error "views: no pin $supply in $lib_file.raw"
-    }
-    regsub {(\n  nom_voltage[^\n]*\n)} $liberty "\\1  voltage_map ($supply, $level);\n" liberty
-}
-regsub {comment\s*: "";} $liberty "comment : \"AXI ports are timed against clk as two-cycle paths from the clk_axi edges\";" liberty
-set channel [open $lib_file w]
-puts -nonewline $channel $liberty
-close $channel
-file delete $lib_file.raw
-
-if {$corner ne "SS"} {
+if {$corner ne "SS" || $mode ne "func"} {
     exit
 }
 
