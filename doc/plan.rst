@@ -569,6 +569,23 @@ total                                  6.3% of full load               0.85 mW
 The register block is the largest risk, because its 5,000 flops would take
 about 5 mW at idle if left ungated.
 
+Next database change
+--------------------
+
+Release 1.0.1 leaves the database as release 1.0 built it. The next build that changes it
+takes this in:
+
+- The BIST mode flop ``u_mbist.active_q`` drives the write-data selects of all eight ways and
+  the next scan cell from one output. The placed stage's worst paths do not include it
+  (``3_place.paths``). From the scan stage, which swaps it for its scan twin, to the clock
+  stage's repair, that output carries 372 loads and 360 fF with no buffer (4.68 ns of slew in
+  ``4_scan.electrical``), so the scan stage's figures line reads -4.19 ns and the tree stage's
+  before its repair (``5_cts_tree``) -3.99 ns, on paths from that flop to the SRAMs' write
+  data. Those stages' timing is not meaningful for that net. The plan is to give each way its
+  own copy of the flop in the RTL, placed by its way's SRAM, and failing that to buffer the net
+  in the scan stage right after the swap, so that every stage's figures line reads the design's
+  own paths.
+
 Verification
 ------------
 

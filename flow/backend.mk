@@ -18,7 +18,7 @@ ECO_CLEAN_INPUTS = $(ECO_SETUP) flow/lib/eco_route.tcl flow/stlb/eco_clean.tcl
 FINAL_INPUTS = $(BACKEND_SETUP) flow/lib/stitch.tcl flow/lib/parasitics.tcl flow/lib/eco.tcl flow/stlb/final.tcl
 GDS_INPUTS = flow/lib/stream_gds.py
 IMAGE_INPUTS = flow/lib/layout_image.py
-VIEWS_INPUTS = $(BACKEND_SETUP) flow/lib/views.tcl flow/lib/timing_model.tcl
+VIEWS_INPUTS = $(BACKEND_SETUP) flow/lib/final_session.tcl flow/lib/views.tcl flow/lib/timing_model.tcl flow/lib/port_pairs.tcl
 
 .PHONY: scan cts grt route eco final views
 
@@ -216,7 +216,7 @@ compare-views:
 # release 1.0's writer (tests/cases/views_release_1_0.tcl) and compared with the block figures
 # of the last compare-views run where those exist.
 VIEWS_1_0_DIR = $(FLOW_BUILD)/views_release_1_0
-$(VIEWS_1_0_DIR)/stlb_%.lib: $(FLOW_BUILD)/6_final.spef tests/cases/views_release_1_0.tcl $(BACKEND_SETUP)
+$(VIEWS_1_0_DIR)/stlb_%.lib: $(FLOW_BUILD)/6_final.spef tests/cases/views_release_1_0.tcl flow/lib/final_session.tcl flow/lib/timing_model.tcl $(BACKEND_SETUP)
 	@mkdir -p $(VIEWS_1_0_DIR)
 	$(call run_logged,VIEW_CORNER=$(shell echo $* | tr a-z A-Z) VIEWS_DIR=$(VIEWS_1_0_DIR) \
 		$(OPENROAD) tests/cases/views_release_1_0.tcl,$(FLOW_BUILD)/logs/views_release_1_0_$*.log)

@@ -67,61 +67,50 @@ proc data_ports {direction} {
     return $names
 }
 
+# Times at a port for one transition and side, in ps from the launching edge, as
+# {{clock edge} value}: required times at an input (the latest allowed arrival on the max side,
+# the earliest on the min side), arrivals at an output. At an output only paths launched at
+# registers count: they keep their clock pin for pessimism removal, where a path from an input
+# does not. clk_axi's edges are clk's.
+proc port_times {name transition side kind} {
+    set found {}
+    set keep_latest [expr {($side eq "max") == ($kind eq "arrival")}]
+    set vertex [lindex [[port_pin $name] vertices] 0]
+    set paths [$vertex path_iterator $transition $side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        set tag [$path tag]
+        set launch [launch_of $tag]
+        if {$launch eq "" || ![finite [$path $kind]]} continue
+        if {$kind eq "arrival" && [string match "* crpr_pin null *" $tag]} continue
+        lassign $launch clock edge
+        set value [expr {[$path $kind] - [[sta::find_clock $clock] time $edge]}]
+        if {$kind eq "arrival" && $clock eq "clk_axi"} {
+            set clock clk
+        }
+        set key [list $clock $edge]
+        if {[dict exists $found $key]} {
+            set value [expr {$keep_latest ? max($value, [dict get $found $key]) : min($value, [dict get $found $key])}]
+        }
+        dict set found $key $value
+    }
+    $paths finish
+    return $found
+}
+
 # Rows: kind, port, reference (launching clock, or the input of a pair), edge (the launching
 # edge, or the transition at the input of a pair), transition, side, value.
-proc port_rows {inputs outputs pairs} {
+proc port_rows {inputs outputs} {
     sta::worst_slack_cmd max
     sta::find_requireds
     set rows {}
-    foreach name $inputs {
-        set vertex [lindex [[port_pin $name] vertices] 0]
-        foreach side {max min} {
-            foreach transition {rise fall} {
-                set found {}
-                set paths [$vertex path_iterator $transition $side]
-                while {[$paths has_next]} {
-                    set path [$paths next]
-                    set launch [launch_of [$path tag]]
-                    if {$launch eq "" || ![finite [$path required]]} continue
-                    lassign $launch clock edge
-                    set value [expr {[$path required] - [[sta::find_clock $clock] time $edge]}]
-                    set key [list $clock $edge]
-                    if {[dict exists $found $key]} {
-                        set value [expr {$side eq "max" ? min($value, [dict get $found $key]) : max($value, [dict get $found $key])}]
+    foreach {kind names row_kind} [list required $inputs check arrival $outputs output] {
+        foreach name $names {
+            foreach side {max min} {
+                foreach transition {rise fall} {
+                    dict for {key value} [port_times $name $transition $side $kind] {
+                        lappend rows [list $row_kind $name {*}$key $transition $side [ps $value]]
                     }
-                    dict set found $key $value
-                }
-                $paths finish
-                dict for {key value} $found {
-                    lappend rows [list check $name {*}$key $transition $side [ps $value]]
-                }
-            }
-        }
-    }
-    # At an output only paths launched at registers count: they keep their clock pin for
-    # pessimism removal, where a path from an input does not. clk_axi's edges are clk's.
-    foreach name $outputs {
-        set vertex [lindex [[port_pin $name] vertices] 0]
-        foreach side {max min} {
-            foreach transition {rise fall} {
-                set found {}
-                set paths [$vertex path_iterator $transition $side]
-                while {[$paths has_next]} {
-                    set path [$paths next]
-                    set tag [$path tag]
-                    set launch [launch_of $tag]
-                    if {$launch eq "" || [string match "* crpr_pin null *" $tag] || ![finite [$path arrival]]} continue
-                    lassign $launch clock edge
-                    set value [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]
-                    set key [list [expr {$clock eq "clk_axi" ? "clk" : $clock}] $edge]
-                    if {[dict exists $found $key]} {
-                        set value [expr {$side eq "max" ? max($value, [dict get $found $key]) : min($value, [dict get $found $key])}]
-                    }
-                    dict set found $key $value
-                }
-                $paths finish
-                dict for {key value} $found {
-                    lappend rows [list output $name {*}$key $transition $side [ps $value]]
                 }
             }
         }
@@ -261,7 +250,7 @@ proc measure {} {
     launch_at_edges $launches
     # The paths from inputs to outputs are compared as pairs, and the port figures leave them out.
     set_false_path -from [all_inputs] -to [all_outputs]
-    lappend rows {*}[port_rows $inputs $outputs {}]
+    lappend rows {*}[port_rows $inputs $outputs]
     write_rows $::out_file $rows
 }
 
@@ -271,14 +260,8 @@ proc measure {} {
 if {$side in {ports block}} {
     source flow/lib/flow.tcl
     source flow/lib/backend.tcl
-    set_thread_count $thread_count
-    source $platform_dir/liberty_suppressions.tcl
-    foreach lib [corner_libs $corner] {
-        read_liberty $lib
-    }
-    read_liberty $macro_lib
-    read_db $build_dir/6_final.odb
-    read_spef $build_dir/6_final.spef
+    source flow/lib/final_session.tcl
+    load_final_corner $corner
     set ::clock_tree_built 1
     if {$side eq "ports"} {
         # The drivers are the same in every mode.

@@ -91,46 +91,27 @@ proc model_update {{from_scratch 0}} {
     sta::find_requireds
 }
 
-# Required times at an input for one transition and side, in ps from the launching edge, as
-# {clock value} for each launching clock: the latest allowed arrival (max) or the earliest (min).
-proc model_input_requireds {name transition side} {
+# Times at a port for one transition and side, in ps from the launching edge, as
+# {{clock edge} value}: at an input the required time (kind required), the latest allowed
+# arrival on the max side and the earliest on the min side; at an output the arrival (kind
+# arrival) of paths launched at registers, which keep their clock pin for pessimism removal.
+proc model_port_times {name transition side kind} {
     set found {}
-    set vertex [lindex [[model_port_pin $name] vertices] 0]
-    set paths [$vertex path_iterator $transition $side]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        set launch [model_tag_launch [$path tag]]
-        if {$launch eq "" || ![model_finite [$path required]]} continue
-        lassign $launch clock edge
-        set value [model_ps [expr {[$path required] - [[sta::find_clock $clock] time $edge]}]]
-        if {[dict exists $found $clock]} {
-            set value [expr {$side eq "max" ? min($value, [dict get $found $clock]) : max($value, [dict get $found $clock])}]
-        }
-        dict set found $clock $value
-    }
-    $paths finish
-    return $found
-}
-
-# Clock-to-output at an output for one transition and side, in ps from the launching edge, as
-# {clock edge value}: paths launched at registers only, which keep their clock pin for
-# pessimism removal.
-proc model_output_arrivals {name transition side} {
-    set found {}
+    set keep_latest [expr {($side eq "max") == ($kind eq "arrival")}]
     set vertex [lindex [[model_port_pin $name] vertices] 0]
     set paths [$vertex path_iterator $transition $side]
     while {[$paths has_next]} {
         set path [$paths next]
         set tag [$path tag]
         set launch [model_tag_launch $tag]
-        if {$launch eq "" || [string match "* crpr_pin null *" $tag] || ![model_finite [$path arrival]]} continue
-        lassign $launch clock edge
-        set value [model_ps [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]]
-        set key [list $clock $edge]
-        if {[dict exists $found $key]} {
-            set value [expr {$side eq "max" ? max($value, [dict get $found $key]) : min($value, [dict get $found $key])}]
+        set time [$path $kind]
+        if {$launch eq "" || ![model_finite $time]} continue
+        if {$kind eq "arrival" && [string match "* crpr_pin null *" $tag]} continue
+        set value [model_ps [expr {$time - [[sta::find_clock [lindex $launch 0]] time [lindex $launch 1]]}]]
+        if {[dict exists $found $launch]} {
+            set value [expr {$keep_latest ? max($value, [dict get $found $launch]) : min($value, [dict get $found $launch])}]
         }
-        dict set found $key $value
+        dict set found $launch $value
     }
     $paths finish
     return $found
@@ -269,8 +250,8 @@ proc measure_model {} {
             foreach input $inputs {
                 foreach side {max min} {
                     foreach transition {rise fall} {
-                        dict for {clock value} [model_input_requireds $input $transition $side] {
-                            dict set ::model_figures [list check $input $clock $side $transition $clock_slew $data_slew] $value
+                        dict for {launch value} [model_port_times $input $transition $side required] {
+                            dict set ::model_figures [list check $input [lindex $launch 0] $side $transition $clock_slew $data_slew] $value
                         }
                     }
                 }
@@ -278,7 +259,7 @@ proc measure_model {} {
             foreach output $outputs {
                 foreach side {max min} {
                     foreach transition {rise fall} {
-                        dict for {key value} [model_output_arrivals $output $transition $side] {
+                        dict for {key value} [model_port_times $output $transition $side arrival] {
                             dict set ::model_figures [list launch $output {*}$key $side $transition $clock_slew $load] $value
                         }
                         dict set ::model_figures [list slew $output $side $transition $clock_slew $load] \
@@ -544,7 +525,12 @@ proc model_liberty {skeleton side library comment} {
         error "timing model: no comment line in the writer's library"
     }
 
-    # The writer gives the supplies as signal inputs. They become supply pins at the corner's voltage.
+    return [model_supply_pins $text]
+}
+
+# The model writer gives the supplies as signal inputs. They become supply pins at the corner's
+# voltage.
+proc model_supply_pins {text} {
     regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage
     foreach {supply type level} [list VDD primary_power $voltage VSS primary_ground 0] {
         set pattern "\n    pin\\(\"$supply\"\\) \\{\[^\}\]*\\}\n"

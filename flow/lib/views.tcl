@@ -11,14 +11,8 @@ file mkdir $views_dir
 # ONE CORNER
 # Each corner has a session of its own. With several loaded, every view would get the slow
 # corner's clock-to-output, and the mean clock arrival in the constraints would need a corner.
-set_thread_count $thread_count
-source $platform_dir/liberty_suppressions.tcl
-foreach lib [corner_libs $corner] {
-    read_liberty $lib
-}
-read_liberty $macro_lib
-read_db $build_dir/6_final.odb
-read_spef $build_dir/6_final.spef
+source flow/lib/final_session.tcl
+load_final_corner $corner
 
 # MODE CONSTRAINTS
 # A mode's constraints are written as the sign-off reads them, in a session of their own.

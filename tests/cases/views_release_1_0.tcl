@@ -9,14 +9,8 @@ set corner $::env(VIEW_CORNER)
 set views_dir $::env(VIEWS_DIR)
 set name [string tolower $corner]
 file mkdir $views_dir
-set_thread_count $thread_count
-source $platform_dir/liberty_suppressions.tcl
-foreach lib [corner_libs $corner] {
-    read_liberty $lib
-}
-read_liberty $macro_lib
-read_db $build_dir/6_final.odb
-read_spef $build_dir/6_final.spef
+source flow/lib/final_session.tcl
+load_final_corner $corner
 
 # TIMING MODEL
 # write_timing_model counts an input's driving cell into every arc from it, so the model is
@@ -153,15 +147,8 @@ dict for {port_name text} $arcs {
 
 # SUPPLY PINS
 # The writer gives the supplies as signal inputs. They become supply pins at the corner's voltage.
-regexp {nom_voltage\s*:\s*([0-9.]+);} $liberty -> voltage
-foreach {supply type level} [list VDD primary_power $voltage VSS primary_ground 0] {
-    set pattern "\n    pin\\(\"$supply\"\\) \\{\[^\}\]*\\}\n"
-    set replacement "\n    pg_pin(\"$supply\") {\n      pg_type : $type;\n      voltage_name : \"$supply\";\n    }\n"
-    if {![regsub $pattern $liberty $replacement liberty]} {
-        error "views: no pin $supply in $lib_file.raw"
-    }
-    regsub {(\n  nom_voltage[^\n]*\n)} $liberty "\\1  voltage_map ($supply, $level);\n" liberty
-}
+source flow/lib/timing_model.tcl
+set liberty [model_supply_pins $liberty]
 regsub {comment\s*: "";} $liberty "comment : \"AXI ports are timed against clk as two-cycle paths from the clk_axi edges\";" liberty
 set channel [open $lib_file w]
 puts -nonewline $channel $liberty

@@ -109,15 +109,19 @@ the ECO database after its marker round, with fill). They are never committed.
 | --- | --- |
 | `stlb.gds` | streamed by KLayout from the final DEF with the kit's cell GDS; the SRAMs stay as their LEF abstracts, since the kit has no layout for them |
 | `stlb.lef` | OpenROAD's abstract, with VDD and VSS pins on the M8 and M9 straps and obstructions on M1 to M7 |
-| `stlb_ss.lib`, `stlb_tt.lib`, `stlb_ff.lib` | OpenROAD's timing model, one session for each corner, written with the functional constraints minus their input drivers, with AXI arcs added against `clk` |
+| `stlb_MODE_CORNER_max.lib`, `stlb_MODE_CORNER_min.lib` | timing models for each mode (func, shift, capture, mbist) and corner (ss, tt, ff), one OpenROAD session each: the late library for `read_liberty -max`, the early one for `-min`, measured port by port from the block's own timing with its derates (doc/integration.rst, "Timing models") |
+| `stlb_chip.sdc` | the constraints a chip applies to an instance timed with the models: the mode's test controls, no chip derate on the instance, two-cycle AXI paths |
 | `stlb.v`, `stlb_ss.spef`, `stlb_ff.spef` | the final netlist and the extracted parasitics that the sign-off run read (one set of extraction rules serves both corners) |
 | `stlb_func.sdc`, `stlb_shift.sdc`, `stlb_capture.sdc`, `stlb_mbist.sdc` | each mode's constraints as the sign-off reads them, written with the built tree |
 | `scan_chains.txt`, `stlb_test_note.rst` | the chain order from the final database, and the chain summary and TAP codes |
 
 `make check-views` reads every view back with the tools that consume it (the LEF and GDS with
-OpenROAD and KLayout, the Liberty with OpenSTA and Yosys, the netlist and SPEF with OpenSTA)
-and fails on a bad abstract (`make check-views-bad`). `make compare-views` compares each model's
-port timing with the block's own; the record is `runs/views_release.rst`.
+OpenROAD and KLayout, each of the 24 Liberty models with OpenSTA and Yosys, the netlist and
+SPEF with OpenSTA) and fails on a bad abstract (`make check-views-bad`). `make compare-views`
+times a chip wrapper that holds the models, with the chip's stated margins, against the block's
+own timing for every port, arc kind, mode and corner, and fails on any optimistic figure or on
+pessimism over 5% of the port's budget; `make compare-views-bad` shows it failing on release
+1.0's models. The record is `runs/views_1_0_1.rst`.
 
 ## Open
 
