@@ -15,8 +15,7 @@ set out_file $::env(COMPARE_OUT)
 # sign-off timing (side "ports", one session for each corner). The driver's own delay is left
 # out on both sides: it belongs to the chip's clock and data paths, and a chip computes it on
 # its own net, where the sign-off puts it on the block's routed net and a wrapper on the model's
-# lumped pin capacitance (at SS 55 ps late and 48 ps early on the routed clk net, 36 ps on the
-# lumped one).
+# lumped pin capacitance, which differ by several ps at clk (runs/views_1_0_1.rst).
 
 proc port_pin {name} {
     set pin [sta::find_pin $name]
