@@ -84,7 +84,7 @@ Margins
    * - the SRAM's 10% (0.90 and 1.10), since its view is typical only
      - the model
    * - the tables' interpolation between measured points
-     - the model: 1 ps on every arc, setup and hold later, late arcs longer and early arcs shorter
+     - the model: 2 ps on every arc, setup and hold later, late arcs longer and early arcs shorter
    * - clock uncertainty, 40 ps at setup and 10 ps at hold in the block
      - the chip: its own uncertainty on ``clk`` and ``tck`` reaches the model's checks. A chip whose uncertainty is smaller sets the block's values on the instance's clock pins
    * - the chip's derates

@@ -231,10 +231,18 @@ if {$part eq "liberty"} {
             lappend no_outputs $name
         }
     }
-    check {[llength $no_checks] == 0} \
-        "$lib_name has setup and hold against a clock pin at every input but [join $constants {, }] and those without a load (none: [listed $no_checks])"
-    check {[llength $no_outputs] == 0} \
-        "$lib_name has a clock-to-output arc at every output but the tied ones (none: [listed $no_outputs]; without arcs: [join $arcless {, }])"
+    # In the test modes the block itself times no path at some ports (in shift the scan enable
+    # selects every flop's scan input, so the functional inputs reach no check), so there the
+    # ports without arcs are listed, and make compare-views holds every port that the block
+    # times against the model. The functional mode's models must have arcs at every port.
+    if {$mode eq "func"} {
+        check {[llength $no_checks] == 0} \
+            "$lib_name has setup and hold against a clock pin at every input but [join $constants {, }] and those without a load (none: [listed $no_checks])"
+        check {[llength $no_outputs] == 0} \
+            "$lib_name has a clock-to-output arc at every output but the tied ones (none: [listed $no_outputs]; without arcs: [join $arcless {, }])"
+    } else {
+        check 1 "$lib_name, $mode mode: [llength $no_checks] inputs without setup and hold ([listed $no_checks]) and [llength $no_outputs] outputs without clock-to-output ([listed $no_outputs]), left to make compare-views"
+    }
     finish
 }
 

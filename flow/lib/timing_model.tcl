@@ -72,7 +72,7 @@ proc model_data_ports {direction} {
     set names {}
     foreach port [get_ports * -filter "direction == $direction"] {
         set name [get_full_name $port]
-        if {$name in {clk tap_tck VDD VSS}} continue
+        if {$name in {clk tap_tck VDD VSS} || $name in $::held_ports} continue
         if {[sta::pin_sim_logic_value [model_port_pin $name]] in {0 1}} continue
         if {$direction eq "input" && ![model_has_load $name]} continue
         lappend names $name
@@ -82,6 +82,15 @@ proc model_data_ports {direction} {
 
 # A new clock transition is timed from scratch: OpenSTA keeps a generated clock's latency when
 # only a transition at a port changes, so clk_axi's arcs would keep the first one's.
+# A new load at the outputs. OpenSTA did not take a changed load into an output's delay on the
+# extracted parasitics, and dropped the net's wire once the load changed again (ptw_ack_valid in
+# shift read the same at 1 and 4 fF, and its wire was gone at 16), so the parasitics are read
+# again after each change.
+proc model_set_load {load outputs} {
+    set_load $load [get_ports $outputs]
+    read_spef $::build_dir/6_final.spef
+}
+
 proc model_update {{from_scratch 0}} {
     if {$from_scratch} {
         sta::delays_invalid
@@ -176,15 +185,22 @@ proc measure_model {} {
         dict set pair_clocks $input model_from_[dict size $pair_clocks]
         create_clock -name [dict get $pair_clocks $input] -period 1e6
     }
-    foreach from {rise fall} {
-        foreach input $pair_inputs {
-            unset_input_delay [get_ports $input]
-            set_input_delay 0 -clock [dict get $pair_clocks $input] -$from [get_ports $input]
-        }
-        foreach slew $::model_data_slews {
-            foreach load $::model_loads {
-                set_input_transition $slew [get_ports $inputs]
-                set_load $load [get_ports $outputs]
+    # The clock pins at the clock grid's ends, for the gates that the pairs' paths share with
+    # paths from registers.
+    set_input_transition -max [lindex $::model_clock_slews end] $clocks
+    set_input_transition -min [lindex $::model_clock_slews 0] $clocks
+    foreach load $::model_loads {
+        model_set_load $load $outputs
+        foreach from {rise fall} {
+            foreach input $pair_inputs {
+                unset_input_delay [get_ports $input]
+                set_input_delay 0 -clock [dict get $pair_clocks $input] -$from [get_ports $input]
+            }
+            foreach slew $::model_data_slews {
+                # The pair's own input at the grid's transition, the others at the grid's ends.
+                set_input_transition -max [lindex $::model_data_slews end] [get_ports $inputs]
+                set_input_transition -min [lindex $::model_data_slews 0] [get_ports $inputs]
+                set_input_transition $slew [get_ports $pair_inputs]
                 model_update
                 foreach pair $candidates {
                     lassign $pair input output
@@ -203,11 +219,10 @@ proc measure_model {} {
                                 }
                             }
                             $paths finish
-                            dict lappend ::model_figures [list pair $input $output $side $from $to] $value
-                        }
-                        if {$from eq "rise"} {
-                            foreach to {rise fall} {
-                                dict lappend ::model_figures [list pair_slew $input $output $side $to] [model_pin_slew $output $to $side]
+                            dict set ::model_figures [list pair $input $output $side $from $to $slew $load] $value
+                            if {$from eq "rise"} {
+                                dict set ::model_figures [list pair_slew $input $output $side $to $slew $load] \
+                                    [model_pin_slew $output $to $side]
                             }
                         }
                     }
@@ -226,7 +241,7 @@ proc measure_model {} {
     foreach pair $candidates {
         lassign $pair input output
         foreach key [dict keys $::model_figures [list pair $input $output *]] {
-            if {[llength [lsearch -all -not -exact [dict get $::model_figures $key] ""]]} {
+            if {[dict get $::model_figures $key] ne ""} {
                 lappend pairs $pair
                 break
             }
@@ -236,15 +251,19 @@ proc measure_model {} {
     puts "timing model: [llength $pairs] port pairs measured at [clock format [clock seconds] -format %T]"
 
     # INPUT CHECKS AND CLOCK-TO-OUTPUT
-    # The grids of the inputs (data transition by clock transition) and of the outputs (clock
-    # transition by load) are filled by the same updates.
+    # OpenSTA gives a pin one transition, the worst of the paths that reach it, so a gate on a
+    # path from a register to an output slows with the transition at any input whose path
+    # passes the same gate. Clock-to-output is therefore measured with every data input at the
+    # data grid's largest transition on the late side and its smallest on the early side. The
+    # input checks take the data grid at every input together.
     set_false_path -from [all_inputs] -to [all_outputs]
+    set slowest [lindex $::model_data_slews end]
+    set fastest [lindex $::model_data_slews 0]
     foreach clock_slew $::model_clock_slews {
         set_input_transition $clock_slew $clocks
         set from_scratch 1
-        foreach data_slew $::model_data_slews load $::model_loads {
+        foreach data_slew $::model_data_slews {
             set_input_transition $data_slew [get_ports $inputs]
-            set_load $load [get_ports $outputs]
             model_update $from_scratch
             set from_scratch 0
             foreach input $inputs {
@@ -256,6 +275,15 @@ proc measure_model {} {
                     }
                 }
             }
+        }
+    }
+    set_input_transition -max $slowest [get_ports $inputs]
+    set_input_transition -min $fastest [get_ports $inputs]
+    foreach load $::model_loads {
+        model_set_load $load $outputs
+        foreach clock_slew $::model_clock_slews {
+            set_input_transition $clock_slew $clocks
+            model_update 1
             foreach output $outputs {
                 foreach side {max min} {
                     foreach transition {rise fall} {
@@ -432,7 +460,13 @@ proc model_output_text {output side} {
         set passes {}
         foreach from {rise fall} {
             foreach to {rise fall} {
-                set values [dict get $::model_figures [list pair $input $output $side $from $to]]
+                # One value for each grid point, data transition by load.
+                set values {}
+                foreach slew $::model_data_slews {
+                    foreach load $::model_loads {
+                        lappend values [dict get $::model_figures [list pair $input $output $side $from $to $slew $load]]
+                    }
+                }
                 if {"" ni $values} {
                     dict set passes $from,$to $values
                 }
@@ -452,15 +486,16 @@ proc model_output_text {output side} {
             if {![llength $candidates]} continue
             set values {}
             set slews {}
-            foreach index [lsearch -all $::model_data_slews *] {
+            set point 0
+            foreach slew $::model_data_slews {
                 set row {}
                 set slew_row {}
-                foreach load_index [lsearch -all $::model_loads *] {
-                    set point [expr {$index * [llength $::model_loads] + $load_index}]
+                foreach load $::model_loads {
                     set worst [lmap candidate $candidates {lindex $candidate $point}]
                     set worst [expr {$side eq "max" ? [tcl::mathfunc::max {*}$worst] : [tcl::mathfunc::min {*}$worst]}]
                     lappend row [expr {$worst + $guard}]
-                    lappend slew_row [lindex [dict get $::model_figures [list pair_slew $input $output $side $to]] $point]
+                    lappend slew_row [dict get $::model_figures [list pair_slew $input $output $side $to $slew $load]]
+                    incr point
                 }
                 lappend values $row
                 lappend slews $slew_row
@@ -488,6 +523,7 @@ proc model_liberty {skeleton side library comment} {
     set lines [split $skeleton \n]
     set out {}
     set skipping 0
+    set output 0
     set group {}
     foreach line $lines {
         if {$skipping} {
@@ -508,6 +544,15 @@ proc model_liberty {skeleton side library comment} {
         }
         if {[regexp {^library \(} $line]} {
             set line "library ($library) \{"
+        }
+        # An output's tables hold its wire inside the block, where the writer gives the wire as
+        # the pin's capacitance as well, which a chip would add to its own load.
+        if {[regexp {^    pin\(} $line]} {
+            set output 0
+        } elseif {$line eq "      direction : output;"} {
+            set output 1
+        } elseif {$output && [regexp {^      capacitance : } $line]} {
+            set line "      capacitance : 0.0000;"
         }
         lappend out $line
         if {[regexp {^  nom_voltage } $line]} {

@@ -36,12 +36,15 @@ if {$part eq "sdc"} {
 # path inside the block, so the constraints are read as before the tree, where each port's
 # delay counts from its clock's ideal edge, and the clocks are propagated after.
 source flow/lib/timing_model.tcl
-set model_guard_ps 1.0
+# Every arc carries 2 ps against the tables' interpolation between measured points, which the
+# comparison found up to 1.06 ps at the specification's transitions (runs/views_1_0_1.rst).
+set model_guard_ps 2.0
 rename set_driving_cell ""
 proc set_driving_cell {args} {}
 set ::clock_tree_built 0
 read_sdc $sdc_dir/$mode.sdc
 set ::clock_tree_built 1
+free_clock_gate_test_enables
 set_propagated_clock [all_clocks]
 set skeleton_file $views_dir/stlb_${mode}_$name.skeleton.lib
 write_timing_model -library_name stlb_${mode}_$name -cell_name $design $skeleton_file
