@@ -95,7 +95,8 @@ Margins
      - the chip, up to the block's clock pin; the model's arcs have none inside the block
 
 Timed this way, a chip path is never more optimistic than the block's sign-off for the same
-port. ``make compare-views`` shows it for every port, arc kind, mode and corner (below).
+port. ``make compare-views`` shows it for every port, arc kind, mode and corner (section
+"Comparison" below).
 
 Chip constraints
 ~~~~~~~~~~~~~~~~
@@ -140,6 +141,18 @@ the release that the block bounds to one ``tap_tck`` period at the TAP flops.
 
 Hold at the block's outputs is timed at the chip with the early libraries, whose clock-to-output
 arcs are the block's earliest paths.
+
+Comparison
+~~~~~~~~~~
+
+In the release 1.0.1 build, ``make compare-views`` compared 25,920 figures in the four modes at
+SS, TT and FF: every figure of the block had its counterpart in the models, none was
+optimistic, and the largest pessimism was 3.2 ps, against bounds of 25 to 69 ps on the L1,
+walker and AXI ports. Release 1.0's models failed the same comparison with 6,067 figures, up to
++276 ps on early clock-to-output. In mbist, ``scan_in[7]`` to ``[11]`` and ``scan_out[6]`` to
+``[10]`` have no arcs, because OpenSTA passes no clock edge through a clock gate that the BIST
+state holds open; scan does not run in that mode. The method and the tables are in the run
+record *Timing models of release 1.0.1*.
 
 Outline and pins
 ----------------

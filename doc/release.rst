@@ -1,3 +1,76 @@
+Arlberg-STLB release 1.0.1
+==========================
+
+Release 1.0.1 replaces the Liberty models of release 1.0 and changes nothing in the block. Its
+stage inputs are those of release 1.0 (commit 8aef264): every stage stamp of the flow holds the
+same hashes, so ``make signoff`` on this commit rebuilds the same database, and the sign-off
+verdict of release 1.0 stands for it. The commit that adds this note is release 1.0.1.
+
+What changed
+------------
+
+- **Timing models.** ``make views`` writes a late and an early model for each mode (func,
+  shift, capture, mbist) and corner (SS, TT, FF), 24 libraries in all
+  (``stlb_MODE_CORNER_max.lib`` for ``read_liberty -max``, ``..._min.lib`` for ``-min``). They
+  are measured port by port from the block's own timing of the final database: setup and
+  recovery from the latest paths, hold and removal from the earliest, clock-to-output and the
+  port-to-port arcs (``axi_aresetn``, and ``rst_n`` in shift) from the latest paths in the late
+  library and the earliest in the early one, over grids of input and clock transitions and
+  loads. They carry the block's derates and the SRAM's, and 2 ps against interpolation; the
+  chip applies its own clock uncertainty.
+- **Chip constraints.** ``stlb_chip.sdc`` sets the mode's test controls, no chip derate on the
+  instance and the AXI two-cycle paths. *Arlberg-STLB integration notes*, section "Timing
+  models", gives the margins, the AXI multicycles and their reason, and the test modes; hold at
+  the block's outputs is now timed with the early models, not with the netlist.
+- **Comparison that fails.** ``make compare-views`` times a chip wrapper with the models and
+  the chip's stated margins against the block for every port, arc kind, mode and corner, and
+  fails on any optimistic figure or on pessimism over 5% of the port's budget.
+  ``make compare-views-bad`` writes release 1.0's models again and must see them fail.
+- **Read-back.** ``make check-views`` reads each of the 24 libraries with OpenSTA and Yosys.
+- **Records.** ``runs/views_1_0_1.rst`` (models and comparison, before and after),
+  ``runs/build_1_0_1.rst`` (the whole run of this release), run times in the README from that
+  run, and the plan's entry for the BIST mode flop's unbuffered net between the scan stage
+  and the clock tree's repair.
+
+What was run
+------------
+
+The release 1.0.1 build (``runs/build_1_0_1.rst``): one ``make -j 3 signoff FLOW_THREADS=14
+THREADS=11`` in a fresh clone with an empty build folder on a 15-core machine with 47 GB,
+started on commit df76694, whose views' scripts it replaced with those of f8ffd8d (the same as
+this release's) before its views step. No stage input differs between these commits and
+release 1.0.
+
+- 138 minutes of stages to the final database, and 3 hours 14 minutes (11,657 s) for the whole
+  make, with the router's peak at 36.6 GB in the ECO marker round. Sessions that developed the
+  models ran beside it from placement to the ECO's first session, which slowed those stages.
+- The final netlist and DEF equal those of a rebuild of release 1.0 byte for byte, and every
+  stage's figures line is the same.
+- ``signoff run signoff/stlb.toml -j 11 --record``: **SIGNOFF PASS**, 27 checks passed, setup
+  +0.607 ps and hold +3.292 ps, ``runs/signoff.csv`` unchanged. ``lock`` was not applicable in
+  the clone's folder and passed in this checkout (``--only lock``). No file that the sign-off
+  reads changed, so ``make release`` was not run again, and release 1.0's verdict with the
+  release bars stands.
+- ``make check-views``: every view read back, the 24 libraries with OpenSTA and Yosys.
+- ``make compare-views``: 25,920 figures in 12 mode and corner pairs, none optimistic, the
+  largest pessimism 3.2 ps (of a 69 ps bound). ``make compare-views-bad``: release 1.0's models
+  fail with 6,067 figures, up to +276 ps on early clock-to-output at SS.
+- The project's own checks, each also on its bad input, in the same run.
+
+Open
+----
+
+- The comparison holds the models against the block at one transition and load per port;
+  elsewhere the tables interpolate, against which each arc carries 2 ps (1.06 ps found).
+- In mbist, five chains' scan ports have no arcs (a clock gate held open by the BIST state
+  passes no clock edge in OpenSTA). The shift models leave the clock gates' test enables free
+  for the same reason.
+- The block side of the comparison reads the block's timing as the writer does, so a fault
+  common to both would not show.
+- Setup at SS is met by +0.6 ps and hold at FF by +3.3 ps, as in release 1.0.
+- The BIST mode flop's net is unbuffered from the scan stage to the clock stage's repair, so
+  those stages' figures lines read -4 ns; planned for the next database change.
+
 Arlberg-STLB release 1.0
 ========================
 

@@ -40,3 +40,7 @@ eco_sixth_first,ECO,0.000,0.000,0.003,,94,24093,"sixth whole build, ECO of 7ec77
 signoff_sixth_first,sign-off,0.001,,-0.001,0,0,24093,"whole run on the first ECO database of the sixth build: FAIL, 26 passed; routing, lvs, drc, IR (1.50% VDD, 1.53% VSS), goals pass; electrical: one scan enable net at 0.346 ns (limit 0.32) at 12 to 13 pins; slack: hold -0.64 ps at SS in shift on scan_in[5]; setup +0.6 ps at SS; 1,806 s, 12.5 GB"
 eco_sixth,ECO,0.000,0.000,0.003,,94,24093,"sixth whole build, ECO of 01e9a07: 15 far loads of a scan enable net split to a BUFx12f on the routed parasitics, 2 slew buffers, 1 hold buffer at SS (scan_in[5]); ECO route of 8 nets 1,201 s, 36.2 GB; marker round 1,166 s, 94 markers at kept clock wires left"
 signoff_sixth,sign-off,0.001,,0.003,0,0,24093,"release run, whole sign-off on the ECO database of the sixth build (01e9a07): PASS, 28 passed, pending empty; setup +0.61 ps SS, hold +3.29 ps FF, +20.0 ps SS; slew 0.302 ns worst; IR 1.50% VDD, 1.53% VSS; power 59.48 mW; 876,707 um; 1,902 s, 12.7 GB (runs/build_sixth.rst)"
+scan_1_0_1,scan,-4.192,-4175.480,-0.008,,,23057,"release 1.0.1 build (df76694, stage inputs of release 1.0): timing not meaningful for u_mbist.active_q, whose output carries 372 loads and 360 fF unbuffered from the flop swap to the clock stage's repair (4.68 ns of slew); the paths to the SRAMs' write data give the -4.19 ns (doc/plan.rst, Next database change)"
+cts_tree_1_0_1,clock tree before repair,-3.993,-3966.585,-0.133,,,23398,"release 1.0.1 build: the same net, not yet repaired; the clock stage's repair meets it (5_cts: wns 0.000 ns, hold 0.010 ns)"
+final_1_0_1,final,0.001,0.000,-0.027,,,24093,"release 1.0.1 build: every figures line from placement to the final stage equal to a rebuild of release 1.0; final netlist and DEF byte for byte the same; 137.7 min of stages, 36.6 GB peak (runs/build_1_0_1.rst)"
+signoff_1_0_1,sign-off,0.001,,0.003,0,0,24093,"release 1.0.1 build: PASS, 27 passed (lock not applicable in the clone's folder, passes in the checkout); setup +0.607 ps, hold +3.292 ps; runs/signoff.csv unchanged; 2,292 s, 10.9 GB; views: compare-views PASS 25,920 figures, none optimistic; release 1.0's models FAIL 6,067 figures (runs/views_1_0_1.rst)"

@@ -39,3 +39,41 @@ sixth-first-eco,7ec7742,6_eco_fast,69,2.2
 sixth-first-eco,7ec7742,6_eco,1082,36.3
 sixth-first-eco,7ec7742,6_eco_clean,1175,36.6
 sixth-first-eco,7ec7742,signoff_run,1806,12.5
+release_1_0_1,df76694,1_synth,82,0.9
+release_1_0_1,df76694,2_floorplan,13,0.7
+release_1_0_1,df76694,3_place,358,1.2
+release_1_0_1,df76694,4_scan,63,1.6
+release_1_0_1,df76694,5_cts,376,2.1
+release_1_0_1,df76694,6_grt_slow,464,2.6
+release_1_0_1,df76694,6_grt_fast,480,2.6
+release_1_0_1,df76694,6_grt_setup,241,2.6
+release_1_0_1,df76694,6_grt,789,2.6
+release_1_0_1,df76694,6_route,2165,36.1
+release_1_0_1,df76694,6_eco_parasitics,50,0.5
+release_1_0_1,df76694,6_eco_slow,117,2.2
+release_1_0_1,df76694,6_eco_fast,85,2.2
+release_1_0_1,df76694,6_eco,1278,36.3
+release_1_0_1,df76694,6_eco_clean,1462,36.6
+release_1_0_1,df76694,6_final,211,3.9
+release_1_0_1,df76694,6_gds,17,1.2
+release_1_0_1,df76694,6_image,10,1.0
+release_1_0_1,df76694,views_func_ss,724,2.4
+release_1_0_1,df76694,views_func_tt,738,1.9
+release_1_0_1,df76694,views_func_ff,746,1.9
+release_1_0_1,df76694,views_shift_tt,819,2.0
+release_1_0_1,df76694,views_shift_ss,834,2.0
+release_1_0_1,df76694,views_shift_ff,848,2.0
+release_1_0_1,df76694,views_capture_ss,690,1.9
+release_1_0_1,df76694,views_capture_tt,706,2.0
+release_1_0_1,df76694,views_capture_ff,702,1.9
+release_1_0_1,df76694,views_mbist_ss,614,1.9
+release_1_0_1,df76694,views_mbist_tt,618,1.9
+release_1_0_1,df76694,views_func,78,1.9
+release_1_0_1,df76694,views_shift,58,1.7
+release_1_0_1,df76694,views_mbist_ff,662,1.9
+release_1_0_1,df76694,views_capture,71,1.9
+release_1_0_1,df76694,views_mbist,71,1.9
+release_1_0_1,df76694,views_release_1_0_tt,70,1.9
+release_1_0_1,df76694,views_release_1_0_ss,72,1.9
+release_1_0_1,df76694,views_release_1_0_ff,73,1.9
+release_1_0_1,df76694,signoff_run,2292,10.9

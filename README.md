@@ -10,19 +10,25 @@ register block and a power grid up to M9 under 50 um bumps.
 
 ![routed layout, M2 to M7](runs/stlb_route.png)
 
-**Status: signed off.** The sixth whole build, on the specification's locked outline (die
-263.52 x 176.04 um, 46,390 um2, aspect 1.497), gives **SIGNOFF PASS** with 28 checks passed
-and `signoff/pending` empty, and every own check passes and fails on its bad input. The
-sign-off with the release bars (`make release`) on the same database also gives SIGNOFF PASS
-(29 checks), and this is release 1.0 (`doc/release.rst`). Setup at SS
-is met by only +0.6 ps and hold at FF by +3.3 ps; see Open.
+**Status: signed off, release 1.0.1.** The sixth whole build, on the specification's locked
+outline (die 263.52 x 176.04 um, 46,390 um2, aspect 1.497), gives **SIGNOFF PASS** with 28
+checks passed and `signoff/pending` empty, and every own check passes and fails on its bad
+input. The sign-off with the release bars (`make release`) on the same database also gives
+SIGNOFF PASS (29 checks); that is release 1.0. Release 1.0.1 (`doc/release.rst`) replaces the
+timing models with a late and an early model for each mode and corner, which `make
+compare-views` finds nowhere optimistic against the block, and changes no stage input: its
+whole build from an empty folder (`runs/build_1_0_1.rst`) made the same database and again
+gave SIGNOFF PASS. Setup at SS is met by only +0.6 ps and hold at FF by +3.3 ps; see Open.
 
 ## Targets and results
 
 Every figure below comes from the sixth whole build and its sign-off run (`runs/build_sixth.rst`),
 made by `make -j 3 signoff FLOW_THREADS=14 THREADS=11` from an empty build folder; the flow
 scripts and constraints it ran are those of commit 01e9a07, and the sign-off command's
-record is in `runs/signoff.csv`. Bench, coverage and mutant figures come from the sign-off
+record is in `runs/signoff.csv`. The release 1.0.1 build, the same command on a fresh clone
+(`runs/build_1_0_1.rst`), made the same netlist and DEF byte for byte, and its sign-off
+(27 checks passed; `lock` not applicable in that clone's folder, and passed in this checkout)
+wrote the same figures to `runs/signoff.csv`. Bench, coverage and mutant figures come from the sign-off
 command's own runs on the frozen RTL. The protocol models were last run on commit 8d44a59.
 
 | target | specification | measured | source |
@@ -83,22 +89,29 @@ Each stage is redone when the content of its inputs changes (and, for the final 
 `FINAL_FROM` changes). `build/` may be a link to a folder elsewhere; the flow writes only below
 it. Don't change a stage's inputs while `make signoff` runs: its sub-makes read the stamps again.
 
-In the sixth whole build, with 14 threads on a 15-core machine with 48 GB, the stages took
-(`runs/stage_times.csv`):
+In the release 1.0.1 build (`runs/build_1_0_1.rst`), one `make -j 3 signoff FLOW_THREADS=14
+THREADS=11` from an empty build folder in a fresh clone on a 15-core machine with 47 GB, the
+stages took (`runs/stage_times.csv`, build `release_1_0_1`):
 
 | stages | time | peak memory |
 | --- | --- | --- |
-| synthesis, floorplan, placement, scan, clock tree | 11.4 min | 2.1 GB |
-| global route, four sessions | 25.7 min | 2.6 GB |
-| detailed route | 28.8 min | 36.1 GB |
-| ECO sessions, ECO route of 8 nets, marker round | 42.8 min | 36.2 GB |
-| final stage, GDS, picture | 3.2 min | 3.9 GB |
-| sign-off command (`-j 11`), beside the views and own checks | 31.7 min | 12.7 GB |
+| synthesis, floorplan, placement, scan, clock tree | 14.9 min | 2.1 GB |
+| global route, four sessions | 32.9 min | 2.6 GB |
+| detailed route | 36.1 min | 36.1 GB |
+| ECO sessions, ECO route of 8 nets, marker round | 49.9 min | 36.6 GB |
+| final stage, GDS, picture | 4.0 min | 3.9 GB |
+| sign-off command (`-j 11`), beside the views | 38.2 min | 10.9 GB |
+| views (12 model and 4 constraint sessions, three at a time) | 49 min | 2.4 GB |
+| read-back, comparison, release 1.0's models | 6 min | 2.0 GB |
 
-The stages add up to 112 minutes to the final database, and `make -j 3 signoff` to about 2.4
-hours from an empty build folder. The router stays below 40 GB only because the ECO route and
-its marker round stop before the router's stubborn-tiles pass, which the kernel killed at 49 GB
-in two earlier runs.
+The stages add up to 138 minutes to the final database, and the whole `make -j 3 signoff` took
+3 hours 14 minutes (11,657 s), with the router's peak at 36.6 GB in the marker round. That run
+started on commit df76694 and took the views' scripts of f8ffd8d (the same as release 1.0.1's)
+before its views step; no stage input differs. From placement to the ECO's first session,
+sessions of two to six threads that developed the models ran beside it, so those stages are
+slower than on an idle machine (placement 358 s, against 221 s in the sixth build). The router
+stays below 40 GB only because the ECO route and its marker round stop before the router's
+stubborn-tiles pass, which the kernel killed at 49 GB in two earlier runs.
 
 ## Hand-off views
 
@@ -139,10 +152,19 @@ Nothing is pending in `signoff/pending`. What remains weak or unchecked:
   markers at kept clock wires in every ECO run; the router's checker in the `routing` check finds
   none, and the marker round, which leaves clock nets alone, cannot clear them. The round's last
   message says "no signal or clock net" where it means no signal net.
-- **Models.** The Liberty models are optimistic by up to 291 ps on early clock-to-output (one
-  table per arc, filled with the late path), and leave out derates, clock uncertainty, the
-  SRAM's typical-only view and the test modes (runs/views_release.rst). Hold at the block's
-  outputs must be checked at the chip against the netlist and SPEF.
+- **Models.** The release 1.0.1 models match the block's own timing within the comparison's
+  rules, with these limits (runs/views_1_0_1.rst). The comparison holds them against the
+  block at one condition per port (the specification's BUFx2 transition and 4 fF); elsewhere
+  the tables interpolate between measured points, against which every arc carries 2 ps (1.06 ps
+  of error found). The block side of the comparison reads the stored paths at each port, as the
+  model writer does, so a fault common to both queries would not show. In mbist, five chains'
+  `scan_in` and `scan_out` have no arcs, because a clock gate held open by the BIST state passes
+  no clock edge in OpenSTA (the scan ports are not used in that mode). The shift models hold
+  `scan_en` at the scan cells and leave the clock gates' test enables free, so that OpenSTA
+  passes the clock through them; the sign-off command times shift with the port held.
+  The SRAM's view is typical only, so every model carries its 10% derate. `duplicates` lists
+  the writer's and the comparison's port queries as the same shape; they are kept apart so that
+  the comparison does not run the writer's code.
 - The block is larger than planned (104,115 instances against about 50,000), mainly because
   the register block holds staged and active hash keys (4,608 flops). The plan's "LVT as the
   main flavour" is not met (RVT 71,099 of 96,069 cells); doc/plan.rst gives the reasons.
