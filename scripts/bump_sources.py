@@ -5,7 +5,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SETUP = ROOT / "flow/stlb/setup.tcl"
-CONFIG = ROOT / "signoff/stlb.toml"
+CONFIG = ROOT / "signoff/stlb.common.toml"
 BEGIN = "# BUMP SOURCES"
 END = "# END OF BUMP SOURCES"
 
