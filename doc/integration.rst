@@ -9,10 +9,25 @@ budgets in *Arlberg-STLB plan*, and scan and memory test in *Arlberg-STLB test n
 The figures for power, IR drop and timing come from the release run, the sixth whole build's
 sign-off (``runs/build_sixth.rst``), on the outline below.
 
+Walker: invalidation kind 5
+---------------------------
+
+From release 1.1 the walker can send kind 5, which removes every valid entry of
+``ptw_inv_vmid`` that is not global, for any ASID. A guest's address-space switch that keeps its
+kernel mappings global should use it in place of kind 3, which also drops the global entries and
+makes the guest walk them again. Kind 5 takes as long as kinds 2 and 3 (a scan of 512 array
+slots), is ordered against fills and marks waiting misses stale exactly as they are, and its ack
+means the same. ``ptw_inv_vpn`` and ``ptw_inv_asid`` are ignored.
+
+Release 1.0.x treats kinds 5 to 7 as 4 and removes every entry, which is safe but costly. The
+walker's driver can tell the releases apart by the TAP IDCODE: version 0x2 (0x2571_B001) from
+release 1.1, 0x1 before. Kinds 6 and 7 still act as 4.
+
 Views
 -----
 
-``make views`` writes the hand-off views from the final database into ``build/views``.
+``make views`` writes the hand-off views of release 1.1, the ECO's final database, into
+``build/eco1/views``, and those of release 1.0.1 into ``build/views``.
 
 .. list-table::
    :header-rows: 1

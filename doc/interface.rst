@@ -268,7 +268,9 @@ Walker ports
    * - ``ptw_inv_ready``
      - out
      - 1
-     - low from an accepted invalidation until its ack has been taken
+     - low from an accepted invalidation until its ack has been taken, and
+       while ``l1_req_ready`` is low for a reset flush, a key commit or a
+       BIST run
    * - ``ptw_inv_kind``
      - in
      - 3
@@ -284,7 +286,7 @@ Walker ports
    * - ``ptw_inv_vmid``
      - in
      - 8
-     - for kinds 0 to 3
+     - for kinds 0 to 3 and 5
    * - ``ptw_ack_valid``
      - out
      - 1
@@ -311,7 +313,10 @@ It may answer misses in any order, and may hold up to 16 walks.
    * - 3
      - has the VMID
    * - 4
-     - any entry (kinds 5 to 7 act as 4)
+     - any entry (kinds 6 and 7 act as 4)
+   * - 5
+     - has the VMID and is not global, for any ASID (from release 1.1;
+       release 1.0.x treats 5 as 4)
 
 An entry covers a VA when the VA's page number at the entry's size equals the
 entry's page number.
@@ -626,7 +631,7 @@ read-only registers are ignored.
 
 Staged keys and way enables change nothing until a commit. A commit waits
 until no lookup, fill, insertion, refresh or invalidation is in progress,
-holds lookups and fills off, runs the invalidate-all scan (256 slots), copies
+holds lookups, fills and new invalidations off, runs the invalidate-all scan (256 slots), copies
 the staged values into the active ones, and then reopens the ports. The
 ``COMMIT`` write's B response is sent when the commit has ended. Reset gives
 the staged and active values alike.
@@ -719,7 +724,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register.
      - data register
    * - 0b0001
      - IDCODE
-     - 32 bits, 0x1571_B001
+     - 32 bits, 0x2571_B001 from release 1.1 (0x1571_B001 in release
+       1.0.x)
    * - 0b1000
      - MBIST_CTRL
      - 1 bit: run

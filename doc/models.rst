@@ -29,6 +29,14 @@ pipeline 2,615,939  14,282,399  232        175 s      pass
 About 100 s of the pipeline run is rumur's liveness pass, after 70 s of
 search.
 
+Release 1.1 adds invalidation kind 5, which changes only which entries an
+invalidation's scan matches. Its acceptance, ordering against fills, stale
+marking, scan slots and ack are those of kinds 2 and 3. The message model
+abstracts an invalidation to the set of keys it removes, and the pipeline
+model's scan to its slots, so neither changes, and both still hold. We ran
+``make model`` again on the release 1.1 sources: the same state counts and
+a pass for both (21 s and 148 s).
+
 Message model
 -------------
 
