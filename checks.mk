@@ -5,6 +5,7 @@ CHECK_BUILD := build/checks
 CHECK_MODELS := $(CHECK_BUILD)/models
 CHECK_CASES := tests/cases
 STLB_BUILD ?= $(or $(FLOW_BUILD),build/stlb)
+CHECK_DESIGN ?= design.json
 PYTHON ?= python3
 CHECK_OPENROAD := openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
 
@@ -95,7 +96,7 @@ check-scan-sim-bad: check-models
 
 # FOUR-STATE SIMULATION AFTER RESET
 check-xprop: check-models
-	$(call run_check,xprop_sim,$(PYTHON) scripts/xprop_sim.py --netlist $(STLB_BUILD)/1_synth.v)
+	$(call run_check,xprop_sim,$(PYTHON) scripts/xprop_sim.py --design $(CHECK_DESIGN) --netlist $(STLB_BUILD)/1_synth.v)
 
 check-xprop-bad: check-models
 	$(call expect_fail,xprop_sim,$(PYTHON) scripts/xprop_sim.py --rtl $(CHECK_CASES)/xprop_unreset_valid.v \
@@ -117,7 +118,7 @@ check-slvt-bad:
 # Power reads the same netlist with the extracted SPEF beside it.
 check-idle-power: check-models
 	$(call run_check,idle_power,TT_LIBS="$(TT_LIBS)" $(PYTHON) scripts/idle_power.py --threads $(CHECK_THREADS) \
-	  --netlist $(STLB_BUILD)/6_final.v --models $(CHECK_MODELS) --work $(CHECK_BUILD)/idle_power)
+	  --design $(CHECK_DESIGN) --netlist $(STLB_BUILD)/6_final.v --models $(CHECK_MODELS) --work $(CHECK_BUILD)/idle_power)
 
 # The traces without cell pins must fail on the annotated share alone.
 check-idle-power-bad:

@@ -178,3 +178,72 @@ cover column names the testbench runs and models that exercise the fix.
      - The walker drops every walk in flight when ``rst_n`` is asserted and
        sends no fill for it. The rule is in the interface note.
      - Murphi message model
+
+Release 1.1: invalidation kind 5
+--------------------------------
+
+The ECO that adds kind 5 changes the compare logic of every way, so its plan
+(*Release 1.1: invalidation kind 5*) was reviewed the same way, from the
+requirements, the plan, the interface note, the RTL patch and the edit's
+placement report. The cases worked by hand without a fault were the new mode
+in each way slice for every entry type and page size, kind 5 against fills
+at the same edge and one edge either side, lookups before, during and after
+the scan, a pending or arriving key commit and BIST request, the first edge
+after each reset, and kinds 0 to 4, 6 and 7. The findings were these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 30 12
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - DR-17
+     - The new cells of ways 2, 3 and 5 stood in the gaps behind the macros,
+       not in the channels that the ECO plan named: channel 1 got 2 of 471
+       cells, the gaps either side of pair 1 got 105. Their nets cross a
+       macro to reach the SRAM pins in the channel.
+     - medium
+     - The edit now aims each new cell at the mean of the pins it connects
+       to, not of the cells' centres, of which a macro's lies behind its
+       back edge. The released placement has the tag and result registers
+       of ways 2 and 3, and half of way 5's, in those gaps (way 2 at x 65
+       to 75 um, way 3 at 130 to 134 um), so the cones stay next to them
+       there, and the ECO plan says so.
+     - ECO record: placement picture, setup at SS of those ways' compare
+       paths
+   * - DR-18
+     - The plan estimated 457 cells of the old cones to lose their values
+       and the edit removed 363. Dead chains left behind would pass the
+       equivalence check.
+     - low
+     - The removal follows each removed cell's inputs until no cell is left
+       without a load, and the edit now counts the logic cells without a
+       load before and after and stops if the count grows. The other cells
+       still drive logic of the released netlist whose values the patched
+       synthesis computes another way.
+     - ECO edit stage (``eco: ... dead cells removed``, count check)
+   * - DR-19
+     - With uniform random values, a way's kill register shows the change on
+       1 pattern in 2^17, so 16,384 patterns find it with about 12%
+       probability. The plan did not say how the cone finder saw all 16.
+     - low
+     - Most patterns are drawn at odds far from even, and register outputs
+       are inverted in half of them (flops give only QN), so compares of up
+       to 16 bits come out equal. A net may stand for a frozen one only if
+       each of its values occurs in 256 patterns or more and both have the
+       same register and port leaves. The check ``rtl`` showed why: the
+       first edit fed the sweep's scan register from a frozen net that
+       combined the core reset with an AXI address decode, equal to the
+       wanted reset term in every pattern drawn. The plan now says so.
+     - checks ``rtl`` and ``equiv`` of the ECO configuration
+   * - DR-20
+     - Nothing at the ports told release 1.1 from 1.0.1, while kind 5
+       removes different entries on each.
+     - low
+     - The same ECO raises the IDCODE version field from 0x1 to 0x2
+       (0x2571_B001). The interface note, the test note and the integration
+       notes give both values.
+     - bench runs test=mbist and test=ports (IDCODE reads)
