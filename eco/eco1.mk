@@ -161,7 +161,18 @@ eco1-checks: eco1
 	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_BUILD) CHECK_BUILD=$(ECO1_BUILD)/checks \
 	    CHECK_DESIGN=$(ECO1_SRC)/design.json checks checks-bad
 	$(MAKE) --no-print-directory eco1-bench-bad
-	@CHECK_DB=$(ECO1_BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl > $(ECO1_BUILD)/logs/check_floorplan.log 2>&1; \
-	status=$$?; grep -E "^(PASS|FAIL|OPEN|check_floorplan)" $(ECO1_BUILD)/logs/check_floorplan.log; exit $$status
+	@CHECK_STAGE=routed CHECK_DB=$(ECO1_BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(ECO1_BUILD)/logs/check_floorplan.log 2>&1; \
+	status=$$?; grep -E "^(FAIL|OPEN|INFO|check_floorplan)" $(ECO1_BUILD)/logs/check_floorplan.log; exit $$status
+	$(MAKE) --no-print-directory eco1-floorplan-bad
+
+# The routed form of the floorplan check must reject the floorplan whose way 2 faces west.
+.PHONY: eco1-floorplan-bad
+eco1-floorplan-bad: $(FROZEN_BUILD)/3_place.odb
+	@$(OPENROAD) tests/cases/floorplan_way2_west.tcl > $(ECO1_BUILD)/logs/case_way2_west.log 2>&1
+	@if CHECK_STAGE=routed CHECK_DB=$(FROZEN_BUILD)/case_way2_west.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	        > $(ECO1_BUILD)/logs/check_floorplan_bad.log 2>&1; then \
+	    echo "check_floorplan passed a floorplan whose way 2 faces west"; exit 1; fi
+	@grep "^FAIL way 2 orientation" $(ECO1_BUILD)/logs/check_floorplan_bad.log
 
 endif
