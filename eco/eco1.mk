@@ -141,7 +141,8 @@ $(addprefix eco1-bench-bad-,$(ECO1_MUTANTS)): eco1-bench-bad-%:
 # The views of the ECO's database, which is what ships, with the frozen design's view rules.
 # The abstract must keep release 1.0.1's pins and outline.
 eco1-views: eco1
-	$(MAKE) --no-print-directory -j 3 FLOW_BUILD=$(ECO1_BUILD) VIEWS_DIR=$(ECO1_VIEWS) FLOW_THREADS=2 view-files
+	$(MAKE) --no-print-directory -j 3 FLOW_BUILD=$(ECO1_BUILD) VIEWS_DIR=$(ECO1_VIEWS) FLOW_THREADS=2 \
+	    -o $(ECO1_BUILD)/6_route.odb view-files
 	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_BUILD) VIEWS_DIR=$(ECO1_VIEWS) check-views
 	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_BUILD) VIEWS_DIR=$(ECO1_VIEWS) compare-views
 	$(PYTHON) eco/compare_abstracts.py $(VIEWS_DIR)/stlb.lef $(ECO1_VIEWS)/stlb.lef
