@@ -44,3 +44,10 @@ scan_1_0_1,scan,-4.192,-4175.480,-0.008,,,23057,"release 1.0.1 build (df76694, s
 cts_tree_1_0_1,clock tree before repair,-3.993,-3966.585,-0.133,,,23398,"release 1.0.1 build: the same net, not yet repaired; the clock stage's repair meets it (5_cts: wns 0.000 ns, hold 0.010 ns)"
 final_1_0_1,final,0.001,0.000,-0.027,,,24093,"release 1.0.1 build: every figures line from placement to the final stage equal to a rebuild of release 1.0; final netlist and DEF byte for byte the same; 137.7 min of stages, 36.6 GB peak (runs/build_1_0_1.rst)"
 signoff_1_0_1,sign-off,0.001,,0.003,0,0,24093,"release 1.0.1 build: PASS, 27 passed (lock not applicable in the clone's folder, passes in the checkout); setup +0.607 ps, hold +3.292 ps; runs/signoff.csv unchanged; 2,292 s, 10.9 GB; views: compare-views PASS 25,920 figures, none optimistic; release 1.0's models FAIL 6,067 figures (runs/views_1_0_1.rst)"
+eco1_first_edit,ECO edit,,,,,,,"release 1.1 ECO, first cone set (boundaries matched by value alone): 475 cells added, 367 removed, 734 nets cleared on release 1.0.1's final database; equiv passed against its golden netlist, rtl failed on u_inval.sweep_scan_q (a boundary net with the core reset and an AXI address decode) and cascaded to 2,520 registers (runs/eco1_kind5.rst); dropped"
+eco1_first_round1,ECO route,-0.055,-0.108,-0.027,0,169,24104,"first cone set, first round: SS session 5 hold buffers, FF session 27; ECO route of 1,250 nets and 22 nets in shorts; ways 0 and 1 kill registers -55 ps at SS from the SRAM through the new cones, unseen by the sessions since the new nets had no wires"
+eco1_first_round2,ECO route,0.005,0.000,-0.027,0,155,24106,"first cone set, second round on the routed first round: 6 slow-load splits, 4 slew buffers, 2 cells resized to a faster threshold voltage, setup -55 to +5 ps; ECO route 155 markers; stopped in the marker round when the cone fault was found"
+eco1_edit,ECO edit,,,,,,,"release 1.1 ECO: 481 cells added (cone boundaries need equal values, each value in 256 patterns or more, and equal leaves), 367 removed, 736 nets cleared; rtl and equiv pass on the golden netlist before the layout"
+eco1_round1,ECO route,-0.055,-0.108,-0.027,0,176,24104,"first round: SS session 5 hold buffers, FF session 27 (hold -7 to +10 ps); ECO route of 1,258 nets, 20 nets in shorts routed again; kill registers of ways 0 and 1 -55 ps at SS"
+eco1_round2,ECO route,0.006,0.000,-0.027,0,74,24106,"second round on the routed first round: 6 slow-load splits, 4 slew buffers, 2 cells to faster VT, setup -55 to +5 ps; ECO route of 25 nets (48 min, 37.6 GB), 163 markers; marker round cleared 6 nets, 74 markers left, none with a signal net"
+signoff_eco1,sign-off,0.006,,0.010,0,0,24106,"release 1.1 ECO database (signoff/stlb-eco1.toml): PASS, 29 passed, pending empty; setup +6.16 ps SS, hold +9.99 ps FF; frozen 7 of 7; cells added 523, removed 367, resized 1, moved 0, nets rerouted 1,652; IR 1.53%; 59.52 mW; 882,734 um; 2,693 s, 12.3 GB; views and compare-views PASS (25,920 figures), abstract pins and outline equal release 1.0.1's (runs/eco1_kind5.rst)"
