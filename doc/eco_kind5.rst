@@ -92,9 +92,12 @@ if a logic cell without a load is left. The cones land next to the
 registers they feed: in the channels for ways 0, 1, 4, 6 and 7, and in the
 gaps behind the macros for ways 2 and 3 and part of way 5, where the
 released placement put those slices' tag and result registers. The flow's
-ECO sessions then repair slew, setup and hold at SS and FF, its ECO route
-lays the cleared and new nets, its marker round follows, and its final
-stage fills and writes the GDS.
+ECO sessions then repair slew, setup and hold at SS and FF, and its ECO
+route lays the cleared and new nets. Those sessions see the new nets
+without wires, so they run a second time on the routed result, where the
+first build read -55 ps of setup at SS on the kill registers of ways 0 and
+1. The second ECO route, the flow's marker round and its final stage, which
+fills and writes the GDS, follow.
 
 Sign-off
 --------

@@ -7,7 +7,9 @@ on M1 to M7. Ports and registers are specified in *Arlberg-STLB interface*, the 
 budgets in *Arlberg-STLB plan*, and scan and memory test in *Arlberg-STLB test note*.
 
 The figures for power, IR drop and timing come from the release run, the sixth whole build's
-sign-off (``runs/build_sixth.rst``), on the outline below.
+sign-off (``runs/build_sixth.rst``), on the outline below. Release 1.1's ECO database keeps that
+outline, those pins and that grid; its sign-off (``runs/eco1_kind5.rst``) gives 59.5 mW at the
+workload, 1.53% of drop on the worse net, and setup and hold met in every mode and corner.
 
 Walker: invalidation kind 5
 ---------------------------

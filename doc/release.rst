@@ -1,5 +1,65 @@
-Arlberg-STLB release 1.0.1
-==========================
+Arlberg-STLB release 1.1
+========================
+
+Release 1.1 adds invalidation kind 5 to the block of release 1.0.1, as an ECO on release
+1.0.1's final database. The frozen design's RTL, testbench and flow scripts are those of
+release 1.0.1, and every stage stamp of its build is unchanged, so ``make`` still builds
+release 1.0.1 and ``make release-1.0.1`` and ``make views-1.0.1`` still sign it off and write
+its views. The database that ships is the ECO's (``build/eco1``). The commit that adds this
+note is release 1.1.
+
+What changed for the walker
+---------------------------
+
+- **Kind 5** removes every valid entry of ``ptw_inv_vmid`` that is not global, for any ASID.
+  ``ptw_inv_vpn`` and ``ptw_inv_asid`` are ignored. It is ordered against fills, marks waiting
+  misses stale, scans the array in 512 slots and acks exactly as kinds 2 and 3 do. Kinds 6 and
+  7 still act as 4; release 1.0.x treats 5 as 4.
+- **IDCODE** version 0x2 (0x2571_B001) tells release 1.1 from 1.0.x (0x1571_B001).
+- Nothing else at the ports changes: the same pins, outline and abstract, timing models
+  written again from the ECO's database.
+
+What was run
+------------
+
+On the database of the release 1.0.1 build (``runs/build_1_0_1.rst``), kept in its build
+folder, with this checkout's ECO stages run one after another (record ``runs/eco1_kind5.rst``):
+
+- The frozen design's 19 stage stamps are those of the release 1.0.1 build, so ``make`` takes
+  its database as current and rebuilds nothing.
+- Patched testbench: ``make eco1-bench`` PASS (12 runs, 0.945 lookups per cycle, hit latency 6
+  cycles); coverage 99.83% of lines and 99.66% of branches; mutants 26 of 30 and 19 of 20 (one
+  drawn in the new logic, caught); ``make eco1-bench-bad``: the bench fails each of the six
+  mutants of the new logic in ``tests/cases``.
+- ``make model``: both protocol models pass unchanged.
+- The ECO: 21 register inputs, 481 cells added and 367 removed, two rounds of the flow's ECO
+  sessions and route, setup at SS from -55 ps after the first round to +6 ps.
+- Sign-off of the ECO's database under ``signoff/stlb-eco1.toml``: **SIGNOFF PASS**, 29 checks
+  passed, ``signoff/pending`` empty; setup +6.2 ps at SS, hold +10.0 ps at FF; ``frozen`` 7 of 7
+  (ports, pins, pin order, outline, placement of every start cell but the 367 removed, clock
+  tree); ``equiv`` against the golden netlist and ``rtl`` against the patched RTL pass.
+- Views of the ECO's database: ``check-views`` PASS, ``compare-views`` PASS (25,920 figures,
+  none optimistic), abstract pins and outline equal to release 1.0.1's.
+- Own checks on the ECO's database: scan shift of all 16 chains, chain balance and lockups,
+  four-state outputs after reset, SLVT share, idle power (11.0%) and the floorplan in its routed
+  form pass, and each fails its bad input.
+- The bench figures above come from that sign-off run (coverage 99.83% of lines and 99.66% of
+  branches; mutants 26 of 30 and 19 of 20).
+
+Open
+----
+
+- No uninterrupted ``make -j 3 signoff`` of this commit from an empty build folder was run; the
+  ECO's stages ran one by one on the kept release 1.0.1 database (times in the README).
+- The scripted ECO does not yet connect new flops to the clock tree and the scan chains; this
+  patch needs none.
+- ``equiv`` compares the layout with the frozen synthesis carrying the edit, not with the
+  patched synthesis, which names and merges some unchanged registers otherwise; ``rtl``
+  compares it with the patched RTL.
+
+
+Release 1.0.1
+=============
 
 Release 1.0.1 replaces the Liberty models of release 1.0 and changes nothing in the block. Its
 stage inputs are those of release 1.0 (commit 8aef264): every stage stamp of the flow holds the

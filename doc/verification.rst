@@ -140,3 +140,38 @@ Not checked
 - Counter saturation, which needs 2^32 events.
 - The ``dropped_refreshes`` counter beyond the cases where it must stay 0.
 - The STATUS flush bit, which cannot be read while the flush holds the AXI readies low.
+
+Release 1.1: invalidation kind 5
+--------------------------------
+
+The bench of release 1.1 is the bench above with ``eco/eco1/bench.patch``, written from the
+revised interface note by someone other than the author of the RTL patch. It adds no run. The
+reference model removes, for kind 5, every valid entry of the VMID that is not global; kinds 6
+and 7 act as 4; and a scan writes a parity-failed entry invalid without counting it, as the
+note says, where the model had given up its exact counters. The page table needed no change.
+
+============ ===================================================================================
+run          kind 5 cases
+============ ===================================================================================
+inval        non-global pages of one VMID in every size and three ASIDs removed, its global pages
+             and another VMID's pages kept, with a VA and ASID in the payload that the kind must
+             ignore, then kind 3 on the same VMID removing the globals; parity-failed entries of
+             both VMIDs dropped without counting; a fill of the VMID one edge before, at the same
+             edge and one edge after, and a global fill at the same edge; lookups queued across
+             the scan; kinds 5, 6 and 7 in the old loop of codes
+resets       kind 5 and a lookup presented during a core reset, each taken at the first edge its
+             port opens
+regs         kind 5 held while a key commit is pending, and a commit written during a kind 5 scan
+mbist        a BIST request during a kind 5 scan, a kind 5 held while BIST owns the array, and one
+             presented with a TAP reset
+============ ===================================================================================
+
+The six mutants of the new logic in ``tests/cases/eco1_mutant_*.patch`` (no scan for kind 5,
+the flag ignored by the ways, the flag in pair 0 only, kind 5 compared as 2, the flag raised
+for kind 3, kind 6 decoded as 5) each fail the bench (``make eco1-bench-bad``): test=inval or
+test=resets reports a walk for a page that must hit or an answer for a page that must miss.
+The kind 3 step of the first case was added because the old kind 3 test has no global page in
+its VMID, so the flag raised for kind 3 would have survived; that survival was not measured.
+
+Not repeated for kind 5: the AXI reset, which does not close the walker port, and the core
+reset with ``scan_mode`` high.

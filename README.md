@@ -6,54 +6,53 @@ one `fakeram_256x128` SRAM per way. Each way indexes with its own H3 hash, and a
 relocates occupants along their alternate positions to choose the oldest of up to 8
 candidates. The block is implemented flat in ASAP7 at 800 MHz (SS, 0.63 V, 100 C), with
 full scan in 16 chains, March C- memory BIST through an IEEE 1149.1 TAP, a 32-bit AXI4-Lite
-register block and a power grid up to M9 under 50 um bumps.
+register block and a power grid up to M9 under 50 um bumps. Release 1.1 adds invalidation kind
+5 (every non-global entry of one VMID) as an ECO on release 1.0.1's laid-out database.
 
-![routed layout, M2 to M7](runs/stlb_route.png)
+![routed layout of release 1.1, M2 to M7](runs/stlb_route.png)
 
-**Status: signed off, release 1.0.1.** The sixth whole build, on the specification's locked
-outline (die 263.52 x 176.04 um, 46,390 um2, aspect 1.497), gives **SIGNOFF PASS** with 28
-checks passed and `signoff/pending` empty, and every own check passes and fails on its bad
-input. The sign-off with the release bars (`make release`) on the same database also gives
-SIGNOFF PASS (29 checks); that is release 1.0. Release 1.0.1 (`doc/release.rst`) replaces the
-timing models with a late and an early model for each mode and corner, which `make
-compare-views` finds nowhere optimistic against the block, and changes no stage input: its
-whole build from an empty folder (`runs/build_1_0_1.rst`) made the same database and again
-gave SIGNOFF PASS. Setup at SS is met by only +0.6 ps and hold at FF by +3.3 ps; see Open.
+**Status: signed off, release 1.1.** The database that ships is the ECO's
+(`build/eco1/6_final.odb`, views in `build/eco1/views`): release 1.0.1's final database with
+481 cells of new logic, 367 removed and 42 repair cells, under the specification's locked
+outline (die 263.52 x 176.04 um). Its own sign-off (`signoff/stlb-eco1.toml`, the same limits,
+a `[frozen]` table on release 1.0.1's database) gives **SIGNOFF PASS** with 29 checks passed and
+`signoff/pending` empty, every own check passes on it and fails on its bad input, and its views
+read back and compare clean (`runs/eco1_kind5.rst`, `doc/release.rst`). Release 1.0.1 stays
+buildable: its stage stamps are unchanged, and `make release-1.0.1` and `make views-1.0.1`
+sign it off and write its views. See Open for what was not run.
 
 ## Targets and results
 
-Every figure below comes from the sixth whole build and its sign-off run (`runs/build_sixth.rst`),
-made by `make -j 3 signoff FLOW_THREADS=14 THREADS=11` from an empty build folder; the flow
-scripts and constraints it ran are those of commit 01e9a07, and the sign-off command's
-record is in `runs/signoff.csv`. The release 1.0.1 build, the same command on a fresh clone
-(`runs/build_1_0_1.rst`), made the same netlist and DEF byte for byte, and its sign-off
-(27 checks passed; `lock` not applicable in that clone's folder, and passed in this checkout)
-wrote the same figures to `runs/signoff.csv`. Bench, coverage and mutant figures come from the sign-off
-command's own runs on the frozen RTL. The protocol models were last run on commit 8d44a59.
+Every figure below is release 1.1's, from the ECO's sign-off run on its final database
+(`signoff run signoff/stlb-eco1.toml`, recorded under `stlb-eco1` in `runs/signoff.csv`) and
+the project's own checks on the same database, made with the scripts of commit 1c892ec and the
+documents of the release commit (`runs/eco1_kind5.rst`). Bench, coverage and mutant figures
+come from that run on the patched RTL. The protocol models were run on commit f407e26.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
 | sustained lookups per cycle, one fill per 128 lookups | at least 0.8 | 0.945 | check `bench` (`test=workload`) |
 | hit latency | at most 6 core cycles | 6 | check `bench` |
 | replacement candidates | 16 planned, 8 to 24 accepted | 8, nearest to 50,000 instances | runs/candidates.rst |
-| placed instances | about 50,000 | 96,069 cells without taps and fill (89,380 synthesized), 104,115 instances with taps | check `design`, final stage |
+| placed instances | about 50,000 | 96,225 cells without taps and fill (89,490 in the golden netlist), 104,271 instances with taps | check `size`, final stage |
 | die, locked outline | 46,000 to 46,600 um2, aspect 1.485 to 1.515 | 263.52 x 176.04 um, 46,390.1 um2, aspect 1.4969 | check `goals` |
-| routed utilization | 52% | 53.0% of the 45,445 um2 core (12,623 um2 of cells, 11,236 um2 of macros) | check `placement` |
-| SLVT share | at most 35% | 4.1% (LVT 21,061, RVT 71,099, SLVT 3,909 of 96,069 cells) | `make check-slvt` |
-| scan | 16 chains within 1%, lockup latches at crossings | 16 chains of 750 to 751 flops (0.13%), 7 lockup latches, all 16 shift on the final netlist | `make check-chains`, `make check-scan-sim` |
-| routing on M1 to M7 | no overflow, clean detailed route | global route overflow 0; 876,707 um of wire, no marker from the router's checker | check `routing` |
+| routed utilization | 52% | 53.0% of the 45,445 um2 core (12,636 um2 of cells, 11,236 um2 of macros) | check `placement` |
+| SLVT share | at most 35% | 4.1% (LVT 21,059, RVT 71,229, SLVT 3,937 of 96,225 cells) | `make check-slvt` |
+| scan | 16 chains within 1%, lockup latches at crossings | 16 chains of 750 to 751 flops (0.13%), 7 lockup latches, all 16 shift on the final netlist; the ECO adds no flop | `make check-chains`, `make check-scan-sim` |
+| routing on M1 to M7 | no overflow, clean detailed route | 882,734 um of wire, no marker from the router's checker | check `routing` |
 | layout rules and connectivity | kit's DRC deck clean, LVS clean | 0 judged DRC markers, LVS 7 of 7 | checks `drc`, `lvs` |
-| setup and hold, every mode, SS, TT and FF | slack at least 0 | met in every mode at every corner; worst setup +0.6 ps at SS (`u_relocate.pair_q[1]` to `current_valid_q[0]`), worst hold +3.3 ps at FF (a scan shift link), +20.0 ps at SS | check `slack` |
-| slew and capacitance | within the limits | met in every mode and corner; worst slew 0.302 ns at SS against 0.32 ns | check `electrical` |
+| setup and hold, every mode, SS, TT and FF | slack at least 0 | met in every mode at every corner; worst setup +6.2 ps at SS, worst hold +10.0 ps at FF, +20.4 ps at SS | check `slack` |
+| slew and capacitance | within the limits | met in every mode and corner | check `electrical` |
 | port registers near the mean clock arrival | within 62.5 ps | every port register within the bound in every mode and corner, 41 of 41 items | check `clocks` |
-| idle power | at most 15% of full load | 11.0% (1.80 of 16.3 mW of standard-cell power at TT), on the final netlist with its own gate-level activity, 100% of pins annotated | `make check-idle-power` |
-| static IR drop | at most 3% at 1.25 x workload power (2.4% at the workload) | VDD 1.50%, VSS 1.53% at the workload (1.88% and 1.91% at 1.25 x), from the 20 bumps over the die | check `ir` |
+| idle power | at most 15% of full load | 11.0% (1.80 of 16.4 mW of standard-cell power at TT), on the final netlist with its own gate-level activity, 100% of pins annotated | `make check-idle-power` |
+| static IR drop | at most 3% at 1.25 x workload power (2.4% at the workload) | worst net 1.53% at the workload, from the 20 bumps over the die | check `ir` |
 | workload power at TT | (for the IR drop) | 59.5 mW, of which 42.6 mW in the macros at 3 mW each when accessed | check `power` |
 | memory BIST | passes on the final netlist | passes on the synthesized and the final netlist, every bench run (24 of 24) | check `gatesim` |
 | four-state control outputs after reset | none unknown | 0 unknown over 1,040 cycles after each reset | `make check-xprop` |
 | coverage | 90% of lines and branches | 99.83% of lines, 99.66% of branches | check `coverage`, doc/verification.rst |
-| mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 18 of 20 | check `mutants`, doc/verification.rst |
+| mutants | 85% of 30 and 70% of 20 caught | 26 of 30 and 19 of 20 | check `mutants`, doc/verification.rst |
 | protocol models | no error, under 5 minutes each | both pass (1.07 M and 2.62 M states) | `make model`, doc/models.rst |
+| ECO's own targets | cells added at most 600, removed 500, resized 100, moved 0; nets rerouted 2,000 | 523, 367, 1, 0; 1,652 | check `goals` |
 
 ## Layout of the repository
 
@@ -62,11 +61,12 @@ command's own runs on the frozen RTL. The protocol models were last run on commi
 | `rtl/` | SystemVerilog RTL, one module per file; `design.json` lists the files |
 | `tb/`, `model/` | self-checking testbench and reference model; `model/murphi/` the protocol models |
 | `flow/` | Tcl flow library (`flow/lib`), block scripts and SDC by mode (`flow/stlb`), make rules |
-| `signoff/` | sign-off configuration, the specification's limits, and the list of open items |
+| `signoff/` | sign-off configurations (`stlb.toml` for the frozen design, `stlb-eco1.toml` for the ECO, both including `stlb.common.toml` and the specification's limits), and the list of open items |
+| `eco/` | the release 1.1 ECO: patches of the sources, the cone comparison, the database and netlist edits, its make rules |
 | `scripts/` | the project's own checks (floorplan, scan shift, four-state simulation, SLVT, idle power, chains) |
-| `doc/` | plan, interface, design review, models, integration notes, verification |
+| `doc/` | plan, ECO plan, interface, design review, models, integration notes, verification, release notes |
 | `runs/` | run table, run records and layout pictures |
-| `tests/cases/` | bad inputs that show the own checks failing |
+| `tests/cases/` | bad inputs that show the own checks failing, and mutants of the ECO's logic that the bench must fail |
 
 ## Building
 
@@ -81,9 +81,11 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place` | flow stages to placement |
 | `make scan`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | back-end stages to the GDS and the layout picture; `grt` repairs in four sessions of one corner each (SS, FF, SS, FF); `eco` repairs what the routed parasitics show in one session for each corner, routes the changed nets, then clears the signal nets of the markers left and routes them again |
-| `make views` | hand-off views (below) |
-| `make -j 3 signoff` | every stage from a clean checkout to GDS, then the whole sign-off (recorded in `runs/signoff.csv`), the views and the project's own checks side by side |
-| `make release` | the sign-off command with the release bars, on the final database |
+| `make views` | hand-off views of release 1.1 (below); `make views-1.0.1` writes release 1.0.1's |
+| `make -j 3 signoff` | every stage from a clean checkout to release 1.0.1's GDS, its whole sign-off (recorded in `runs/signoff.csv`), views and own checks side by side; then the ECO, its sign-off under `signoff/stlb-eco1.toml`, its views and the own checks on its database |
+| `make release` | the sign-off command with the release bars, on the ECO's final database (release 1.1); `make release-1.0.1` on the frozen design's |
+| `make eco1` | the release 1.1 ECO (`eco/eco1.mk`): patched copy of the sources, its synthesis, the cone comparison, the edit of release 1.0.1's final database, two rounds of the flow's ECO sessions and route, the final stage, the picture of the new cells |
+| `make eco1-bench`, `make eco1-bench-bad` | the patched testbench through `signoff run signoff/stlb-eco1.toml --only lock,design,bench`, and the bench on each mutant of the new logic in `tests/cases`, which must fail |
 
 Each stage is redone when the content of its inputs changes (and, for the final stage, when
 `FINAL_FROM` changes). `build/` may be a link to a folder elsewhere; the flow writes only below
@@ -113,10 +115,23 @@ slower than on an idle machine (placement 358 s, against 221 s in the sixth buil
 stays below 40 GB only because the ECO route and its marker round stop before the router's
 stubborn-tiles pass, which the kernel killed at 49 GB in two earlier runs.
 
+The release 1.1 ECO's steps, run one after another from this checkout on the kept release 1.0.1
+database with FLOW_THREADS=12 and other runs beside them (`runs/eco1_kind5.rst`), took:
+
+| step | time | peak memory |
+| --- | --- | --- |
+| patched synthesis, cone comparison, edit | 97 s, about 20 s, 31 s | 1.0 GB, not measured, 1.9 GB |
+| first round: ECO sessions, ECO route of 1,258 nets | 3.4 min, 42 min | 37.8 GB |
+| second round: ECO sessions, ECO route of 25 nets, marker round | 3.6 min, 48 min, 22 min | 37.6 GB |
+| final stage, GDS, pictures | 3.4 min | 4.1 GB |
+| sign-off command (`-j 8`), beside the views and the own checks | 45 min | 12.3 GB |
+
 ## Hand-off views
 
-`make views` writes the views into `build/views` from the final database (`build/stlb/6_final.odb`,
-the ECO database after its marker round, with fill). They are never committed.
+`make views` writes release 1.1's views into `build/eco1/views` from the ECO's final database
+(`build/eco1/6_final.odb`, after its marker round, with fill), and release 1.0.1's into
+`build/views`; the ECO's abstract must keep release 1.0.1's pins and outline
+(`eco/compare_abstracts.py`). They are never committed.
 
 | view | how it is made |
 | --- | --- |
@@ -134,11 +149,35 @@ SPEF with OpenSTA) and fails on a bad abstract (`make check-views-bad`). `make c
 times a chip wrapper that holds the models, with the chip's stated margins, against the block's
 own timing for every port, arc kind, mode and corner, and fails on any optimistic figure or on
 pessimism over 5% of the port's budget; `make compare-views-bad` shows it failing on release
-1.0's models. The record is `runs/views_1_0_1.rst`.
+1.0's models. The record is `runs/views_1_0_1.rst`; on the ECO's views the comparison passed
+25,920 figures, none optimistic (`runs/eco1_kind5.rst`).
 
 ## Open
 
-Nothing is pending in `signoff/pending`. What remains weak or unchecked:
+What remains open or weak for release 1.1:
+
+- **No uninterrupted build of release 1.1.** The ECO ran on the database of the release 1.0.1
+  build with its stages one after another, beside other runs, and `make -j 3 signoff` of this
+  commit from an empty folder was not run. Its make rules were run stage by stage
+  (`runs/eco1_kind5.rst`), so time and memory figures of a whole run are not given.
+- **New registers.** The scripted ECO adds cells, not registers: the patch adds none, and
+  `eco/cones.py` stops if a changed module gains one. Connecting new flops to the clock tree and
+  the scan chains is not written.
+- **Golden netlist.** The patched synthesis names and merges some unchanged registers otherwise
+  (the relocation engine's candidate store, copies of head pointers), so `equiv` compares the
+  layout with the frozen synthesis carrying the same edit (`build/eco1/1_synth_eco.v`), and
+  `rtl` compares it with the patched RTL.
+- **Cone boundaries.** The cone finder matches nets by simulation (16,384 patterns, values that
+  occur in 256 patterns or more, equal leaves), not by proof. A wrong match once passed our
+  simulation and was found by `rtl`, which stays the proof.
+- **ECO route cost.** Each ECO route visits the whole die: 42 and 48 minutes at 37.8 GB, and the
+  marker round 22 minutes, for 1,258 and 25 nets.
+- **Placement of the new cones.** The cones of ways 2, 3 and part of 5 stand in the gaps behind
+  the macros, next to their slices' registers, which the released placement put there.
+- `duplicates` lists `eco/eco_boxes.tcl` and `eco/eco_image.py` beside the flow's picture
+  scripts, which are stage inputs of the frozen design and stay as they are.
+
+What remains from release 1.0.1:
 
 - **Thin margins.** Setup at SS is met by +0.6 ps on the relocation paths, and hold at FF by
   +3.3 ps on a scan shift link. Global route's last session, which repairs hold at FF alone, cost
@@ -169,7 +208,7 @@ Nothing is pending in `signoff/pending`. What remains weak or unchecked:
   the register block holds staged and active hash keys (4,608 flops). The plan's "LVT as the
   main flavour" is not met (RVT 71,099 of 96,069 cells); doc/plan.rst gives the reasons.
 - Six mutants survive (four general, two control), within both bars (doc/verification.rst).
-- The protocol models (`make model`) were not run again on this build's commit; the RTL has
-  not changed since they last passed on commit 8d44a59.
+- The protocol models (`make model`) passed again this session on the release 1.1 sources
+  (commit f407e26); kind 5 changes only which entries a scan matches (doc/models.rst).
 - The stage scripts share their first lines, which source the flow library, and `duplicates`
   lists those pairs. They are stage inputs, so folding them rebuilds every stage.
