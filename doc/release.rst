@@ -38,6 +38,8 @@ folder, with this checkout's ECO stages run one after another (record ``runs/eco
   passed, ``signoff/pending`` empty; setup +6.2 ps at SS, hold +10.0 ps at FF; ``frozen`` 7 of 7
   (ports, pins, pin order, outline, placement of every start cell but the 367 removed, clock
   tree); ``equiv`` against the golden netlist and ``rtl`` against the patched RTL pass.
+- ``make release`` (the release bars) on the same database: **SIGNOFF PASS**, 30 checks passed,
+  ``record`` 23 of 23 within 2% of ``runs/signoff.csv``.
 - Views of the ECO's database: ``check-views`` PASS, ``compare-views`` PASS (25,920 figures,
   none optimistic), abstract pins and outline equal to release 1.0.1's.
 - Own checks on the ECO's database: scan shift of all 16 chains, chain balance and lockups,

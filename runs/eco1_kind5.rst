@@ -186,7 +186,8 @@ What failed or went unchecked
 - No uninterrupted ``make -j 3 signoff`` of this commit from an empty build folder was run.
   The ECO's stages ran one after another on the kept release 1.0.1 database, with other runs
   beside them (the mutant benches, the rtl bisection), so their times are not those of a
-  clean run. ``make release`` ran on the ECO's database (below, if recorded).
+  clean run. ``make release`` on the ECO's database gave SIGNOFF PASS with 30 checks
+  (``record`` 23 of 23), beside nothing but this record's writing.
 - The scripted ECO does not connect new flops to the clock tree or the scan chains; this patch
   adds none, and the cone finder stops if a changed module gains a register.
 - The views' sub-make was first started without ``-o build/eco1/6_route.odb`` and began to

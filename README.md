@@ -17,7 +17,8 @@ register block and a power grid up to M9 under 50 um bumps. Release 1.1 adds inv
 outline (die 263.52 x 176.04 um). Its own sign-off (`signoff/stlb-eco1.toml`, the same limits,
 a `[frozen]` table on release 1.0.1's database) gives **SIGNOFF PASS** with 29 checks passed and
 `signoff/pending` empty, every own check passes on it and fails on its bad input, and its views
-read back and compare clean (`runs/eco1_kind5.rst`, `doc/release.rst`). Release 1.0.1 stays
+read back and compare clean (`runs/eco1_kind5.rst`, `doc/release.rst`). `make release`, the
+release bars on the same database, also gives SIGNOFF PASS (30 checks); that is release 1.1. Release 1.0.1 stays
 buildable: its stage stamps are unchanged, and `make release-1.0.1` and `make views-1.0.1`
 sign it off and write its views. See Open for what was not run.
 
