@@ -99,7 +99,7 @@ $(ECO1_BUILD)/eco1_cells.png: $(ECO1_BUILD)/6_final.gds eco/eco_boxes.tcl eco/ec
 	    -rd start=$(FROZEN_BUILD)/6_final.v -rd out=$@
 
 define run_logged_eco1
-	@mkdir -p $(ECO1_BUILD)/logs $(ECO1_BUILD)/reports
+	@mkdir -p $(ECO1_BUILD)/logs $(ECO1_BUILD)/reports $(dir $(2))
 	@echo "$(1) > $(2)"
 	@/usr/bin/time -f "%e %M" -o $(2).time env $(1) > $(2) 2>&1 || { tail -n 30 $(2); echo "failed, see $(2)"; exit 1; }
 endef
