@@ -46,9 +46,11 @@ signoff-views: final
 signoff-checks: final
 	$(MAKE) checks checks-bad check-floorplan check-floorplan-bad
 
+# The bad abstract is made from the ECO's views, so its case runs after them, not beside them.
 .PHONY: eco1-views-all
 eco1-views-all: eco1
-	$(MAKE) --no-print-directory eco1-views eco1-views-bad
+	$(MAKE) --no-print-directory eco1-views
+	$(MAKE) --no-print-directory eco1-views-bad
 
 # VIEWS
 # The views that ship are the ECO's (build/eco1/views, make views). Release 1.0.1's are made in
