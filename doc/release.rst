@@ -53,6 +53,9 @@ Open
 
 - No uninterrupted ``make -j 3 signoff`` of this commit from an empty build folder was run; the
   ECO's stages ran one by one on the kept release 1.0.1 database (times in the README).
+  A later build from an empty folder (``runs/build_1_1.rst``) rebuilt release 1.0.1 byte for
+  byte and signed it off, and its ECO gave a database byte for byte this one; it did not run
+  through, on two faults of the ECO's make rules (fixed in 4b34bff and 66772b7).
 - The scripted ECO does not yet connect new flops to the clock tree and the scan chains; this
   patch needs none.
 - ``equiv`` compares the layout with the frozen synthesis carrying the edit, not with the

@@ -184,6 +184,9 @@ What failed or went unchecked
 -----------------------------
 
 - No uninterrupted ``make -j 3 signoff`` of this commit from an empty build folder was run.
+  A later build from an empty folder (``runs/build_1_1.rst``) rebuilt release 1.0.1 byte for
+  byte and signed it off, and its ECO gave a database byte for byte this one; it did not run
+  through, on two faults of the ECO's make rules (fixed in 4b34bff and 66772b7).
   The ECO's stages ran one after another on the kept release 1.0.1 database, with other runs
   beside them (the mutant benches, the rtl bisection), so their times are not those of a
   clean run. ``make release`` on the ECO's database gave SIGNOFF PASS with 30 checks

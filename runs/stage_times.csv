@@ -77,3 +77,55 @@ release_1_0_1,df76694,views_release_1_0_tt,70,1.9
 release_1_0_1,df76694,views_release_1_0_ss,72,1.9
 release_1_0_1,df76694,views_release_1_0_ff,73,1.9
 release_1_0_1,df76694,signoff_run,2292,10.9
+release_1_1,52393e1,1_synth,68,0.9
+release_1_1,52393e1,2_floorplan,10,0.7
+release_1_1,52393e1,3_place,233,1.2
+release_1_1,52393e1,4_scan,53,1.6
+release_1_1,52393e1,5_cts,340,2.1
+release_1_1,52393e1,6_grt_slow,474,2.6
+release_1_1,52393e1,6_grt_fast,537,2.6
+release_1_1,52393e1,6_grt_setup,232,2.6
+release_1_1,52393e1,6_grt,998,2.6
+release_1_1,52393e1,6_route,2157,36.5
+release_1_1,52393e1,6_eco_parasitics,44,0.5
+release_1_1,52393e1,6_eco_slow,107,2.2
+release_1_1,52393e1,6_eco_fast,90,2.2
+release_1_1,52393e1,6_eco,1245,36.7
+release_1_1,52393e1,6_eco_clean,1114,36.1
+release_1_1,52393e1,6_final,173,3.9
+release_1_1,52393e1,6_gds,16,1.2
+release_1_1,52393e1,6_image,10,1.0
+release_1_1,52393e1,views_func_ss,557,2.4
+release_1_1,52393e1,views_func_tt,563,1.9
+release_1_1,52393e1,views_func_ff,589,1.9
+release_1_1,52393e1,views_shift_ss,678,2.0
+release_1_1,52393e1,views_shift_tt,687,2.0
+release_1_1,52393e1,views_shift_ff,697,2.0
+release_1_1,52393e1,views_capture_ss,514,2.0
+release_1_1,52393e1,views_capture_tt,527,2.0
+release_1_1,52393e1,views_capture_ff,533,2.0
+release_1_1,52393e1,views_mbist_ss,469,1.9
+release_1_1,52393e1,views_mbist_tt,497,1.9
+release_1_1,52393e1,views_func,67,1.9
+release_1_1,52393e1,views_shift,50,1.7
+release_1_1,52393e1,views_capture,63,1.9
+release_1_1,52393e1,views_mbist_ff,535,1.9
+release_1_1,52393e1,views_mbist,57,1.9
+release_1_1,52393e1,views_release_1_0_tt,64,1.9
+release_1_1,52393e1,views_release_1_0_ss,65,1.9
+release_1_1,52393e1,views_release_1_0_ff,65,1.9
+release_1_1,52393e1,signoff_run,1809,10.6
+release_1_1,52393e1,eco1_1_synth,69,0.9
+release_1_1,4b34bff,eco1_first_6_eco1_edit,33,1.8
+release_1_1,4b34bff,eco1_first_6_eco_parasitics,39,0.7
+release_1_1,4b34bff,eco1_first_6_eco_slow,105,2.4
+release_1_1,4b34bff,eco1_first_6_eco_fast,81,2.4
+release_1_1,4b34bff,eco1_first_6_eco,2708,37.4
+release_1_1,4b34bff,eco1_6_eco_parasitics,47,0.7
+release_1_1,4b34bff,eco1_6_eco_slow,116,2.4
+release_1_1,4b34bff,eco1_6_eco_fast,80,2.4
+release_1_1,4b34bff,eco1_6_eco,2418,36.8
+release_1_1,4b34bff,eco1_6_eco_clean,1275,36.9
+release_1_1,4b34bff,eco1_6_final,182,3.9
+release_1_1,4b34bff,eco1_6_gds,16,1.2
+release_1_1,4b34bff,eco1_6_image,9,1.0

@@ -92,40 +92,39 @@ Each stage is redone when the content of its inputs changes (and, for the final 
 `FINAL_FROM` changes). `build/` may be a link to a folder elsewhere; the flow writes only below
 it. Don't change a stage's inputs while `make signoff` runs: its sub-makes read the stamps again.
 
-In the release 1.0.1 build (`runs/build_1_0_1.rst`), one `make -j 3 signoff FLOW_THREADS=14
-THREADS=11` from an empty build folder in a fresh clone on a 15-core machine with 47 GB, the
-stages took (`runs/stage_times.csv`, build `release_1_0_1`):
+The release 1.1 build (`runs/build_1_1.rst`) ran from an empty build folder in a fresh clone on
+a 15-core machine with 47 GB, with nothing else running. It is two makes, not the one
+uninterrupted `make -j 3 signoff` that was planned. `make -j 3 signoff FLOW_THREADS=14
+THREADS=11` on the release commit 52393e1 built and signed off release 1.0.1 and then stopped
+at the ECO's database edit, whose log folder did not exist (fixed in 4b34bff). The rest of the
+target (`make eco1`, then `make -j 3 eco1-signoff eco1-views-all eco1-checks`) ran on 4b34bff
+in the same folder, reached the ECO's final database, and failed at the ECO's bad-abstract case,
+which started before the views it reads (fixed in 66772b7, not run). Its sign-off and own checks
+were stopped unfinished, so that the record could land within the session. The stages took
+(`runs/stage_times.csv`, build `release_1_1`):
 
 | stages | time | peak memory |
 | --- | --- | --- |
-| synthesis, floorplan, placement, scan, clock tree | 14.9 min | 2.1 GB |
-| global route, four sessions | 32.9 min | 2.6 GB |
-| detailed route | 36.1 min | 36.1 GB |
-| ECO sessions, ECO route of 8 nets, marker round | 49.9 min | 36.6 GB |
-| final stage, GDS, picture | 4.0 min | 3.9 GB |
-| sign-off command (`-j 11`), beside the views | 38.2 min | 10.9 GB |
-| views (12 model and 4 constraint sessions, three at a time) | 49 min | 2.4 GB |
-| read-back, comparison, release 1.0's models | 6 min | 2.0 GB |
+| release 1.0.1: synthesis, floorplan, placement, scan, clock tree | 11.7 min | 2.1 GB |
+| global route, four sessions | 37.4 min | 2.6 GB |
+| detailed route | 36.0 min | 36.5 GB |
+| ECO sessions, ECO route of 8 nets, marker round | 43.3 min | 36.7 GB |
+| final stage, GDS, picture | 3.3 min | 3.9 GB |
+| sign-off command (`-j 11`), beside the views and own checks | 30.2 min | 10.6 GB |
+| views, read-back and comparison, own checks, side by side | 47.5 min | 2.4 GB |
+| release 1.1 ECO: patched synthesis, cone comparison, edit | 69 s, 12 s, 33 s | 1.8 GB |
+| first round: ECO sessions, ECO route | 3.8 min, 45.1 min | 37.4 GB |
+| second round: ECO sessions, ECO route | 4.1 min, 40.3 min | 36.8 GB |
+| marker round | 21.2 min | 36.9 GB |
+| final stage, GDS, pictures | 3.5 min | 3.9 GB |
 
-The stages add up to 138 minutes to the final database, and the whole `make -j 3 signoff` took
-3 hours 14 minutes (11,657 s), with the router's peak at 36.6 GB in the marker round. That run
-started on commit df76694 and took the views' scripts of f8ffd8d (the same as release 1.0.1's)
-before its views step; no stage input differs. From placement to the ECO's first session,
-sessions of two to six threads that developed the models ran beside it, so those stages are
-slower than on an idle machine (placement 358 s, against 221 s in the sixth build). The router
-stays below 40 GB only because the ECO route and its marker round stop before the router's
-stubborn-tiles pass, which the kernel killed at 49 GB in two earlier runs.
-
-The release 1.1 ECO's steps, run one after another from this checkout on the kept release 1.0.1
-database with FLOW_THREADS=12 and other runs beside them (`runs/eco1_kind5.rst`), took:
-
-| step | time | peak memory |
-| --- | --- | --- |
-| patched synthesis, cone comparison, edit | 97 s, about 20 s, 31 s | 1.0 GB, not measured, 1.9 GB |
-| first round: ECO sessions, ECO route of 1,258 nets | 3.4 min, 42 min | 37.8 GB |
-| second round: ECO sessions, ECO route of 25 nets, marker round | 3.6 min, 48 min, 22 min | 37.6 GB |
-| final stage, GDS, pictures | 3.4 min | 4.1 GB |
-| sign-off command (`-j 8`), beside the views and the own checks | 45 min | 12.3 GB |
+Release 1.0.1's part took 2 hours 57 minutes to the end of its sign-off, views and checks, and
+the ECO 120 minutes. The rebuilt release 1.0.1 database is byte for byte the released one (netlist,
+DEF, chain order; 19 stamps equal; SIGNOFF PASS, 27 checks, setup +0.607 ps, hold +3.292 ps),
+and the ECO's final netlist, DEF and chain order are byte for byte those of the database signed
+off for release 1.1. The ECO's sign-off with its views and own checks took 45 minutes in the ECO's
+development build (`runs/eco1_kind5.rst`), so one uninterrupted run takes about 6 hours. The
+router's peak was 37.4 GB, in the ECO's first route.
 
 ## Hand-off views
 
@@ -157,10 +156,12 @@ pessimism over 5% of the port's budget; `make compare-views-bad` shows it failin
 
 What remains open or weak for release 1.1:
 
-- **No uninterrupted build of release 1.1.** The ECO ran on the database of the release 1.0.1
-  build with its stages one after another, beside other runs, and `make -j 3 signoff` of this
-  commit from an empty folder was not run. Its make rules were run stage by stage
-  (`runs/eco1_kind5.rst`), so time and memory figures of a whole run are not given.
+- **No uninterrupted build of release 1.1.** One `make -j 3 signoff` of the release commit from
+  an empty folder stopped at the ECO's edit, and its continuation at the ECO's bad-abstract
+  case: two faults of the ECO's make rules, both fixed, the second fix not yet run. The ECO's
+  sign-off, views and own checks were not run in that build; its database is byte for byte the
+  one they passed on. Whole-run time and peak memory are therefore not measured; by the stage
+  times the run takes about 6 hours (`runs/build_1_1.rst`).
 - **New registers.** The scripted ECO adds cells, not registers: the patch adds none, and
   `eco/cones.py` stops if a changed module gains one. Connecting new flops to the clock tree and
   the scan chains is not written.
