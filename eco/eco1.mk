@@ -87,7 +87,9 @@ $(ECO1_BUILD)/6_route.odb: $(ECO1_FIRST)/6_eco.odb
 	cp $(ECO1_FIRST)/scan_chains.txt $(ECO1_FIRST)/test_note.rst $(ECO1_BUILD)/
 	cp $< $@
 
-$(ECO1_BUILD)/6_final.gds $(ECO1_BUILD)/stlb_route.png: $(ECO1_BUILD)/6_route.odb
+# One sub-make makes both files: a grouped target (&:), since with two plain targets a parallel
+# make ran this recipe twice at once, and the two sub-makes raced on the same stamps.
+$(ECO1_BUILD)/6_final.gds $(ECO1_BUILD)/stlb_route.png &: $(ECO1_BUILD)/6_route.odb
 	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_BUILD) -o $(ECO1_BUILD)/6_route.odb \
 	    $(ECO1_BUILD)/6_final.gds $(ECO1_BUILD)/stlb_route.png
 
