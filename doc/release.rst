@@ -53,9 +53,13 @@ Open
 
 - No uninterrupted ``make -j 3 signoff`` of this commit from an empty build folder was run; the
   ECO's stages ran one by one on the kept release 1.0.1 database (times in the README).
-  A later build from an empty folder (``runs/build_1_1.rst``) rebuilt release 1.0.1 byte for
-  byte and signed it off, and its ECO gave a database byte for byte this one; it did not run
-  through, on two faults of the ECO's make rules (fixed in 4b34bff and 66772b7).
+  Two later attempts from an empty folder (``runs/build_1_1.rst``) each stopped on a fault of
+  the ECO's make rules, which this commit has: the edit's log folder was not made, the
+  bad-abstract case started before the views, and under ``make -j 3`` the second round's
+  final stage ran twice at once. Commits 4b34bff, 66772b7 and 7264451 fix them and change no
+  stage input; build release 1.1 from an empty folder with 7264451 or later. In those attempts
+  release 1.0.1 rebuilt and signed off as released, and the ECO gave the same figures as this
+  database; there the ECO's database gave SIGNOFF PASS under ``signoff/stlb-eco1.toml`` (28 checks; ``lock`` not applicable in the clone), its views read back and compared clean, and the own checks passed and failed their bad inputs.
 - The scripted ECO does not yet connect new flops to the clock tree and the scan chains; this
   patch needs none.
 - ``equiv`` compares the layout with the frozen synthesis carrying the edit, not with the

@@ -184,9 +184,10 @@ What failed or went unchecked
 -----------------------------
 
 - No uninterrupted ``make -j 3 signoff`` of this commit from an empty build folder was run.
-  A later build from an empty folder (``runs/build_1_1.rst``) rebuilt release 1.0.1 byte for
-  byte and signed it off, and its ECO gave a database byte for byte this one; it did not run
-  through, on two faults of the ECO's make rules (fixed in 4b34bff and 66772b7).
+  Two later attempts from an empty folder (``runs/build_1_1.rst``) each stopped on a fault of
+  the ECO's make rules (fixed in 4b34bff, 66772b7 and 7264451); in them release 1.0.1 rebuilt
+  and signed off as released, and the ECO gave the same figures lines as this record's;
+  there the ECO's database gave SIGNOFF PASS under ``signoff/stlb-eco1.toml`` (28 checks; ``lock`` not applicable in the clone), its views read back and compared clean, and the own checks passed and failed their bad inputs.
   The ECO's stages ran one after another on the kept release 1.0.1 database, with other runs
   beside them (the mutant benches, the rtl bisection), so their times are not those of a
   clean run. ``make release`` on the ECO's database gave SIGNOFF PASS with 30 checks

@@ -53,3 +53,4 @@ eco1_round2,ECO route,0.006,0.000,-0.027,0,74,24106,"second round on the routed 
 signoff_eco1,sign-off,0.006,,0.010,0,0,24106,"release 1.1 ECO database (signoff/stlb-eco1.toml): PASS, 29 passed, pending empty; setup +6.16 ps SS, hold +9.99 ps FF; frozen 7 of 7; cells added 523, removed 367, resized 1, moved 0, nets rerouted 1,652; IR 1.53%; 59.52 mW; 882,734 um; 2,693 s, 12.3 GB; views and compare-views PASS (25,920 figures), abstract pins and outline equal release 1.0.1's (runs/eco1_kind5.rst)"
 release_eco1,sign-off,0.006,,0.010,0,0,24106,"make release on the release 1.1 ECO database: SIGNOFF PASS, 30 passed (record 23 of 23 within 2% of runs/signoff.csv); that is release 1.1"
 build_1_1,make -j 3 signoff from an empty folder,,,,,,,"release 1.0.1 rebuilt byte for byte, SIGNOFF PASS 27, setup +0.607 ps, hold +3.292 ps; ECO final database byte for byte the signed-off release 1.1 one; stopped at the ECO edit (missing log folder, 4b34bff) and at the bad-abstract case (66772b7); ECO sign-off not run in this build; runs/build_1_1.rst"
+build_1_1_second,make -j 3 signoff from an empty folder,0.006,,0.010,0,0,24106,"second attempt, commit a8f0e01 on a new machine: release 1.0.1 SIGNOFF PASS 27 (setup +0.607 ps, hold +3.292 ps), figures lines equal to the records; ECO stopped after its final stage (one sub-make run twice under -j 3, fixed in 7264451); continuation on 7264451: ECO SIGNOFF PASS 28 (lock n/a in clone), setup +6.157 ps, hold +9.985 ps, views and own checks pass; 5 h 52 min in two makes, router 36.9 GB (runs/build_1_1.rst)"

@@ -129,3 +129,72 @@ release_1_1,4b34bff,eco1_6_eco_clean,1275,36.9
 release_1_1,4b34bff,eco1_6_final,182,3.9
 release_1_1,4b34bff,eco1_6_gds,16,1.2
 release_1_1,4b34bff,eco1_6_image,9,1.0
+release_1_1_second,a8f0e01,1_synth,85,0.9
+release_1_1_second,a8f0e01,2_floorplan,11,0.7
+release_1_1_second,a8f0e01,3_place,255,1.2
+release_1_1_second,a8f0e01,4_scan,65,1.6
+release_1_1_second,a8f0e01,5_cts,406,2.1
+release_1_1_second,a8f0e01,6_grt_slow,543,2.6
+release_1_1_second,a8f0e01,6_grt_fast,551,2.6
+release_1_1_second,a8f0e01,6_grt_setup,271,2.6
+release_1_1_second,a8f0e01,6_grt,1056,2.6
+release_1_1_second,a8f0e01,6_route,2309,36.2
+release_1_1_second,a8f0e01,6_eco_parasitics,48,0.5
+release_1_1_second,a8f0e01,6_eco_slow,115,2.2
+release_1_1_second,a8f0e01,6_eco_fast,88,2.2
+release_1_1_second,a8f0e01,6_eco,1421,36.4
+release_1_1_second,a8f0e01,6_eco_clean,1231,36.2
+release_1_1_second,a8f0e01,6_final,169,3.9
+release_1_1_second,a8f0e01,6_gds,15,1.2
+release_1_1_second,a8f0e01,6_image,8,1.0
+release_1_1_second,a8f0e01,views_shift,54,1.7
+release_1_1_second,a8f0e01,views_func,65,1.9
+release_1_1_second,a8f0e01,views_capture,69,1.9
+release_1_1_second,a8f0e01,views_mbist,56,1.8
+release_1_1_second,a8f0e01,views_func_ss,608,2.4
+release_1_1_second,a8f0e01,views_func_tt,619,1.9
+release_1_1_second,a8f0e01,views_func_ff,631,1.9
+release_1_1_second,a8f0e01,views_shift_ss,693,2.0
+release_1_1_second,a8f0e01,views_shift_tt,688,2.0
+release_1_1_second,a8f0e01,views_shift_ff,690,2.0
+release_1_1_second,a8f0e01,views_capture_ss,570,1.9
+release_1_1_second,a8f0e01,views_capture_tt,577,2.0
+release_1_1_second,a8f0e01,views_capture_ff,600,1.9
+release_1_1_second,a8f0e01,views_mbist_ss,533,1.9
+release_1_1_second,a8f0e01,views_mbist_tt,538,1.9
+release_1_1_second,a8f0e01,views_mbist_ff,544,1.9
+release_1_1_second,a8f0e01,views_release_1_0_ss,69,1.9
+release_1_1_second,a8f0e01,views_release_1_0_ff,71,1.9
+release_1_1_second,a8f0e01,views_release_1_0_tt,72,1.9
+release_1_1_second,a8f0e01,signoff_run,1953,10.3
+release_1_1_second,a8f0e01,eco1_1_synth,76,0.9
+release_1_1_second,a8f0e01,eco1_first_6_eco1_edit,32,1.8
+release_1_1_second,a8f0e01,eco1_first_6_eco_parasitics,39,0.7
+release_1_1_second,a8f0e01,eco1_first_6_eco_slow,94,2.4
+release_1_1_second,a8f0e01,eco1_first_6_eco_fast,71,2.4
+release_1_1_second,a8f0e01,eco1_first_6_eco,2412,36.9
+release_1_1_second,a8f0e01,eco1_6_eco_parasitics,40,0.7
+release_1_1_second,a8f0e01,eco1_6_eco_slow,106,2.4
+release_1_1_second,a8f0e01,eco1_6_eco_fast,78,2.4
+release_1_1_second,a8f0e01,eco1_6_eco,2303,36.7
+release_1_1_second,a8f0e01,eco1_6_eco_clean,1219,36.4
+release_1_1_second,a8f0e01,eco1_6_final,170,3.9
+release_1_1_second,a8f0e01,eco1_6_gds,15,1.2
+release_1_1_second,a8f0e01,eco1_6_image,8,1.0
+release_1_1_second,7264451,eco1_views_func_ss,553,2.4
+release_1_1_second,7264451,eco1_views_func_tt,556,1.9
+release_1_1_second,7264451,eco1_views_func_ff,564,2.0
+release_1_1_second,7264451,eco1_views_shift_ss,587,2.0
+release_1_1_second,7264451,eco1_views_shift_tt,591,2.0
+release_1_1_second,7264451,eco1_views_shift_ff,612,2.0
+release_1_1_second,7264451,eco1_views_capture_ss,651,1.9
+release_1_1_second,7264451,eco1_views_capture_tt,671,1.9
+release_1_1_second,7264451,eco1_views_capture_ff,685,1.9
+release_1_1_second,7264451,eco1_views_mbist_ss,620,1.9
+release_1_1_second,7264451,eco1_views_mbist_tt,622,1.9
+release_1_1_second,7264451,eco1_views_func,66,1.9
+release_1_1_second,7264451,eco1_views_mbist_ff,630,1.9
+release_1_1_second,7264451,eco1_views_shift,52,1.7
+release_1_1_second,7264451,eco1_views_capture,65,1.9
+release_1_1_second,7264451,eco1_views_mbist,61,1.9
+release_1_1_second,7264451,eco1_signoff_run,2233,13.7

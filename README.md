@@ -92,39 +92,43 @@ Each stage is redone when the content of its inputs changes (and, for the final 
 `FINAL_FROM` changes). `build/` may be a link to a folder elsewhere; the flow writes only below
 it. Don't change a stage's inputs while `make signoff` runs: its sub-makes read the stamps again.
 
-The release 1.1 build (`runs/build_1_1.rst`) ran from an empty build folder in a fresh clone on
-a 15-core machine with 47 GB, with nothing else running. It is two makes, not the one
-uninterrupted `make -j 3 signoff` that was planned. `make -j 3 signoff FLOW_THREADS=14
-THREADS=11` on the release commit 52393e1 built and signed off release 1.0.1 and then stopped
-at the ECO's database edit, whose log folder did not exist (fixed in 4b34bff). The rest of the
-target (`make eco1`, then `make -j 3 eco1-signoff eco1-views-all eco1-checks`) ran on 4b34bff
-in the same folder, reached the ECO's final database, and failed at the ECO's bad-abstract case,
-which started before the views it reads (fixed in 66772b7, not run). Its sign-off and own checks
-were stopped unfinished, so that the record could land within the session. The stages took
-(`runs/stage_times.csv`, build `release_1_1`):
+The release 1.1 build (`runs/build_1_1.rst`) was to be one uninterrupted `make -j 3 signoff`
+of the release commit from an empty build folder, with nothing else running. Two attempts were
+made, each in a fresh clone on a 15-core machine with 47 GB; each stopped on a fault of the
+ECO's make rules that shows only in an empty folder or under a parallel make, and the rest of the target ran after the
+fix in the same folder. The first (commit 52393e1) stopped at the ECO's database edit and at
+its bad-abstract case (fixed in 4b34bff and 66772b7). The second (commit a8f0e01, on a machine
+set up anew) stopped after the ECO's final stage: a parallel make had started one sub-make twice
+at once, and the copy that lost the race on a stage stamp failed (fixed in 7264451). The times
+below are the second attempt's (`runs/stage_times.csv`, build `release_1_1_second`):
 
 | stages | time | peak memory |
 | --- | --- | --- |
-| release 1.0.1: synthesis, floorplan, placement, scan, clock tree | 11.7 min | 2.1 GB |
-| global route, four sessions | 37.4 min | 2.6 GB |
-| detailed route | 36.0 min | 36.5 GB |
-| ECO sessions, ECO route of 8 nets, marker round | 43.3 min | 36.7 GB |
-| final stage, GDS, picture | 3.3 min | 3.9 GB |
-| sign-off command (`-j 11`), beside the views and own checks | 30.2 min | 10.6 GB |
-| views, read-back and comparison, own checks, side by side | 47.5 min | 2.4 GB |
-| release 1.1 ECO: patched synthesis, cone comparison, edit | 69 s, 12 s, 33 s | 1.8 GB |
-| first round: ECO sessions, ECO route | 3.8 min, 45.1 min | 37.4 GB |
-| second round: ECO sessions, ECO route | 4.1 min, 40.3 min | 36.8 GB |
-| marker round | 21.2 min | 36.9 GB |
-| final stage, GDS, pictures | 3.5 min | 3.9 GB |
+| release 1.0.1: synthesis, floorplan, placement, scan, clock tree | 13.7 min | 2.1 GB |
+| global route, four sessions | 40.4 min | 2.6 GB |
+| detailed route | 38.5 min | 36.2 GB |
+| ECO sessions, ECO route of 8 nets, marker round | 48.4 min | 36.4 GB |
+| final stage, GDS, picture | 3.2 min | 3.9 GB |
+| sign-off command (`-j 11`), beside the views and own checks | 32.6 min | 10.3 GB |
+| views, read-back and comparison, own checks, side by side | 49 min | 2.4 GB |
+| release 1.1 ECO: patched synthesis, cone comparison, edit | 76 s, 32 s for the edit | 1.8 GB |
+| first round: ECO sessions, ECO route | 3.4 min, 40.2 min | 36.9 GB |
+| second round: ECO sessions, ECO route | 3.7 min, 38.4 min | 36.7 GB |
+| marker round | 20.3 min | 36.4 GB |
+| final stage, GDS, pictures | 3.2 min | 3.9 GB |
+| ECO's sign-off command (`-j 11`), beside its views and own checks | 37.2 min | 13.7 GB |
+| ECO's views, read-back, comparison, abstracts and their bad case, own checks and mutant benches, side by side | 48 min | 2.4 GB |
 
-Release 1.0.1's part took 2 hours 57 minutes to the end of its sign-off, views and checks, and
-the ECO 120 minutes. The rebuilt release 1.0.1 database is byte for byte the released one (netlist,
-DEF, chain order; 19 stamps equal; SIGNOFF PASS, 27 checks, setup +0.607 ps, hold +3.292 ps),
-and the ECO's final netlist, DEF and chain order are byte for byte those of the database signed
-off for release 1.1. The ECO's sign-off with its views and own checks took 45 minutes in the ECO's
-development build (`runs/eco1_kind5.rst`), so one uninterrupted run takes about 6 hours. The
-router's peak was 37.4 GB, in the ECO's first route.
+Release 1.0.1's part took 3 hours 13 minutes to the end of its sign-off, views and checks, and
+the ECO 111 minutes; the make stopped there after 5 hours 4 minutes. The rest of the target
+started 29 s later on commit 7264451 and took 48 minutes, so the whole target took 5 hours 52 minutes
+of wall time in two makes. The largest process was the router at 36.9 GB (GNU time), and the
+machine's used memory peaked at 37.5 GB (a sampler reading `free` every 30 s). The figures
+lines that earlier records give (scan, clock tree, global route, final stage, both ECO rounds,
+marker round) are equal; release 1.0.1 signed off as released
+(SIGNOFF PASS, 27 checks, setup +0.607 ps, hold +3.292 ps, `runs/signoff.csv` unchanged) and
+the ECO's database gave SIGNOFF PASS under `signoff/stlb-eco1.toml` (28 checks, `lock` not applicable in the clone; setup +6.157 ps, hold +9.985 ps, `runs/signoff.csv` unchanged), its views read back and compared clean (25,920 figures) with the abstract equal to release 1.0.1's, and every own check passed and failed its bad input. Most stages took 3 to 25% longer than in the first attempt on the
+earlier machine; the cause was not looked into.
 
 ## Hand-off views
 
@@ -156,12 +160,13 @@ pessimism over 5% of the port's budget; `make compare-views-bad` shows it failin
 
 What remains open or weak for release 1.1:
 
-- **No uninterrupted build of release 1.1.** One `make -j 3 signoff` of the release commit from
-  an empty folder stopped at the ECO's edit, and its continuation at the ECO's bad-abstract
-  case: two faults of the ECO's make rules, both fixed, the second fix not yet run. The ECO's
-  sign-off, views and own checks were not run in that build; its database is byte for byte the
-  one they passed on. Whole-run time and peak memory are therefore not measured; by the stage
-  times the run takes about 6 hours (`runs/build_1_1.rst`).
+- **No uninterrupted build of release 1.1.** Two attempts at one `make -j 3 signoff` from an
+  empty folder each stopped on a fault of the ECO's make rules that shows only in an empty
+  folder or under a parallel make (4b34bff, 66772b7, 7264451 fix them). In the second, the
+  rest of the target ran after the fix in the same folder, and the ECO's database signed off, its views compared clean and the own checks passed there. The whole run's time
+  and memory above therefore come from two makes, not one; one uninterrupted run of commit
+  7264451 or later has not been made. A dry run (`make -n -j 3 eco1`) showed the third fault;
+  no such dry run of the whole target is part of CI.
 - **New registers.** The scripted ECO adds cells, not registers: the patch adds none, and
   `eco/cones.py` stops if a changed module gains one. Connecting new flops to the clock tree and
   the scan chains is not written.
