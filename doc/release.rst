@@ -1,3 +1,42 @@
+Arlberg-STLB release 1.1.1
+==========================
+
+Release 1.1.1 is release 1.1 with the three faults of the ECO's make rules fixed, so that
+``make -j 3 signoff`` can run from an empty build folder. It changes nothing in the block: no
+stage input of the frozen design or of the ECO differs from release 1.1 (commit 52393e1), and
+the database that ships, its views, the IDCODE (0x2571_B001) and the walker interface are
+release 1.1's. The commit that adds this note is release 1.1.1.
+
+What changed
+------------
+
+- ``eco/eco1.mk``: each logged step makes its own log folder (commit 4b34bff); in an empty
+  folder the database edit found no ``build/eco1/first/logs``.
+- ``Makefile``: the ECO's bad-abstract case runs after the ECO's views (commit 66772b7);
+  under ``make -j 3`` it started first and found no views.
+- ``eco/eco1.mk``: the second round's final stage and picture are one grouped target (commit
+  7264451); under ``make -j 3`` its sub-make ran twice at once and one copy failed on a stage
+  stamp.
+
+What was run
+------------
+
+Before this commit (``runs/build_1_1.rst``, second attempt): from an empty build folder on
+commit a8f0e01, release 1.0.1 rebuilt and signed off as released (SIGNOFF PASS, 27 checks) and
+the ECO gave the figures of release 1.1's database; the make stopped on the third fault, and
+after its fix (7264451) the rest of the target ran in the same folder: the ECO's database gave
+SIGNOFF PASS under ``signoff/stlb-eco1.toml`` (28 checks; ``lock`` not applicable in the
+clone), its views read back and compared clean, and the own checks passed and failed their bad
+inputs.
+
+Open
+----
+
+- When this commit was made, no uninterrupted ``make -j 3 signoff`` of it from an empty build
+  folder had run; ``runs/build_1_1.rst`` records the runs of it.
+- The other open items of release 1.1 below stand.
+
+
 Arlberg-STLB release 1.1
 ========================
 

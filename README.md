@@ -11,14 +11,16 @@ register block and a power grid up to M9 under 50 um bumps. Release 1.1 adds inv
 
 ![routed layout of release 1.1, M2 to M7](runs/stlb_route.png)
 
-**Status: signed off, release 1.1.** The database that ships is the ECO's
+**Status: signed off, release 1.1 (1.1.1: make rules fixed, same block).** The database that ships is the ECO's
 (`build/eco1/6_final.odb`, views in `build/eco1/views`): release 1.0.1's final database with
 481 cells of new logic, 367 removed and 42 repair cells, under the specification's locked
 outline (die 263.52 x 176.04 um). Its own sign-off (`signoff/stlb-eco1.toml`, the same limits,
 a `[frozen]` table on release 1.0.1's database) gives **SIGNOFF PASS** with 29 checks passed and
 `signoff/pending` empty, every own check passes on it and fails on its bad input, and its views
 read back and compare clean (`runs/eco1_kind5.rst`, `doc/release.rst`). `make release`, the
-release bars on the same database, also gives SIGNOFF PASS (30 checks); that is release 1.1. Release 1.0.1 stays
+release bars on the same database, also gives SIGNOFF PASS (30 checks); that is release 1.1.
+Release 1.1.1 is the same block with the ECO's make rules fixed so that `make -j 3 signoff`
+runs from an empty build folder (`doc/release.rst`). Release 1.0.1 stays
 buildable: its stage stamps are unchanged, and `make release-1.0.1` and `make views-1.0.1`
 sign it off and write its views. See Open for what was not run.
 
