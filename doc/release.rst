@@ -33,7 +33,11 @@ Open
 ----
 
 - When this commit was made, no uninterrupted ``make -j 3 signoff`` of it from an empty build
-  folder had run; ``runs/build_1_1.rst`` records the runs of it.
+  folder had run. One ran after it (``runs/build_1_1.rst``, third run): 6 hours 10 minutes
+  in one make with exit status 0, router peak 37.1 GB; release 1.0.1 gave SIGNOFF PASS (27
+  checks) and the ECO's database SIGNOFF PASS under ``signoff/stlb-eco1.toml`` (28 checks,
+  ``lock`` not applicable in the clone), both sets of views compared clean, and the own checks
+  passed and failed their bad inputs. ``make release`` was not run in that build.
 - The other open items of release 1.1 below stand.
 
 

@@ -1,20 +1,103 @@
 Release 1.1 build: make from an empty build folder
 ===================================================
 
-This record is of the whole build of release 1.1 from an empty build folder, which was to be
-one uninterrupted ``make -j 3 signoff``. Two attempts were made, each in a fresh clone on a
-15-core machine with 47 GB with nothing else running on it (a memory sampler read ``free``
-every 30 s; documents were edited in another checkout). Neither ran through: each stopped on a
-fault of the ECO's make rules that shows only in an empty folder or under a parallel make, and the rest of the target
-ran after the fix in the same folder.
+This record is of the whole build of release 1.1 from an empty build folder with one
+``make -j 3 signoff``. Three runs were made, each in a fresh clone on a 15-core machine with
+47 GB with nothing else running on it (a memory sampler read ``free`` every 30 s; documents
+were edited in another checkout).
 
-- The second attempt, on commit a8f0e01 on a newly set-up machine (below), stopped in the ECO's
-  second round, where two copies of one sub-make raced (fixed in 7264451).
-- The first attempt, on the release 1.1 commit 52393e1 (its record follows), stopped at the
-  ECO's database edit (fixed in 4b34bff) and at the ECO's bad-abstract case (fixed in 66772b7).
+- The third, of release 1.1.1 (commit 0ce0a9e), ran through in one make with exit status 0;
+  its record follows, and the README's time and memory figures are its own.
+- The second, on commit a8f0e01 on a newly set-up machine, stopped in the ECO's second round,
+  where two copies of one sub-make raced (fixed in 7264451); the rest of the target ran after
+  the fix in the same folder.
+- The first, on the release 1.1 commit 52393e1, stopped at the ECO's database edit (fixed in
+  4b34bff) and at the ECO's bad-abstract case (fixed in 66772b7).
 
-These commits differ from 52393e1 only in those make rules (``eco/eco1.mk``, ``Makefile``)
-and in documents and run records; no stage input of the frozen design or of the ECO differs.
+Commits a8f0e01, 7264451 and 0ce0a9e differ from 52393e1 only in those make rules
+(``eco/eco1.mk``, ``Makefile``) and in documents and run records; no stage input of the
+frozen design or of the ECO differs.
+
+Third run: release 1.1.1, commit 0ce0a9e
+----------------------------------------
+
+``make -j 3 signoff FLOW_THREADS=14 THREADS=11`` in a fresh clone of commit 0ce0a9e with an
+empty build folder, on the machine of the second attempt, from 02:53:28 UTC to 09:04:21 UTC
+(22,253 s, 6 hours 10 minutes) in one make, exit status 0. GNU time gave the largest
+process as 37.1 GB, the router's, and the sampler's highest reading of used memory on the
+machine was 37.9 GB (07:32:06, in the ECO's first route). The second attempt's build folder stood on the same
+disk, untouched, and was compared with this one after the run.
+
+Stage times (``runs/stage_times.csv``, build ``release_1_1_third``, from
+``scripts/stage_times.py``):
+
+=================================================== ============== ===========
+stages                                              time           peak memory
+=================================================== ============== ===========
+synthesis, floorplan, placement, scan, clock tree   14.3 min       2.1 GB
+global route, four sessions                         38.7 min       2.6 GB
+detailed route                                      38.2 min       36.2 GB
+ECO sessions, ECO route of 8 nets, marker round     53.9 min       36.8 GB
+final stage, GDS, picture                           4.3 min        3.9 GB
+sign-off command (``-j 11``), beside the views      39.9 min       11.0 GB
+views, read-back, comparison, own checks            61 min (a)     2.4 GB
+ECO: patched synthesis, cone comparison, edit       85 s, 38 s     1.8 GB
+ECO first round: ECO sessions, ECO route            4.4, 42.2 min  37.1 GB
+ECO second round: ECO sessions, ECO route           4.0, 38.9 min  37.1 GB
+ECO marker round                                    18.7 min       36.4 GB
+ECO final stage, GDS, pictures                      3.1 min        3.9 GB
+ECO's sign-off command (``-j 11``), beside views    38.3 min       13.1 GB
+ECO's views, read-back, comparison, own checks      47 min (a)     2.4 GB
+=================================================== ============== ===========
+
+(a) Wall time from the end of the final stage to the end of the part; the sessions ran side by
+side with the sign-off command.
+
+Release 1.0.1's part: the stages to the final database took 149 minutes (05:19:07; picture
+05:22:52), and its sign-off command ran from about 05:23 to 06:02:48 and its views,
+comparison and own checks to 06:23:50: 3 hours 30 minutes. The ECO ran from 06:23:50 to its
+picture of the new cells at 08:17:37 (114 minutes), and the ECO's sign-off, views and own checks
+from 08:17:37 to 09:04:21 (47 minutes).
+
+Most stages took about as long as in the second attempt (detailed route 2,291 s against
+2,309 s, global route 2,321 s against 2,421 s, the ECO's routes 2,530 and 2,334 s against
+2,412 and 2,303 s). The sessions that ran side by side took longer: release 1.0.1's sign-off
+command 2,394 s against 1,953 s, its 19 view sessions 9,835 s against 7,747 s in sum, and
+release 1.0.1's ECO route and marker round 1,506 and 1,475 s. The cause was not looked into.
+
+What it gave:
+
+- Release 1.0.1: every figures line of the 19 stages is the second attempt's. Its sign-off,
+  ``signoff run signoff/stlb.toml -j 11 --record``: ``SIGNOFF PASS stlb: 27 passed; not
+  applicable: lock, frozen, antenna, rebuilt, levels, faults, record``, setup +0.607 ps and
+  hold +3.292 ps. Its views read back (``check-views``) and ``compare-views`` passed 25,920
+  figures with none optimistic; the bad abstract and release 1.0's models (6,067 figures beyond
+  the rules) failed. The own checks passed and each failed its bad input: SLVT 4.1%, 16 chains
+  of 750 to 751 flops (0.13%) with 7 lockup latches, scan shift 16 of 16, xprop 0 unknown, idle
+  power 11.0% (1.800 of 16.300 mW), floorplan.
+- The ECO: 21 register inputs, 481 cells added and 371 removed in the netlist edit, as before;
+  every figures line of both rounds, the marker round and the final stage is the second
+  attempt's (second round +0.006 ns and 163 markers, 74 after the marker round, 104,271
+  instances).
+- The ECO's sign-off, ``signoff run signoff/stlb-eco1.toml -j 11 --record``: ``SIGNOFF PASS stlb-eco1: 28 passed; not
+  applicable: lock, antenna, rebuilt, levels, faults, record``, setup +6.157 ps and hold
+  +9.985 ps, ``frozen`` 7 of 7, ``goals`` 12 of 12, ``equiv`` 6 of 6 and ``rtl`` 7 of 7.
+  ``lock`` is not applicable in a clone without the lock folder beside it, as in the earlier
+  builds; in the ECO's development build it passed (29 checks).
+- The ECO's views read back (``check-views``); ``compare-views`` passed 25,920 figures with
+  none optimistic; the abstract's outline and 541 pins equal release 1.0.1's
+  (``compare_abstracts``), and the bad-abstract case then failed on ``l1_req_valid``. The own
+  checks on the ECO's database passed and each failed its bad input: SLVT 4.1%, 16 chains of
+  750 to 751 flops with 7 lockup latches, scan shift 16 of 16, xprop 0 unknown, idle power
+  11.0% (1.800 of 16.400 mW), floorplan in its routed form; the bench failed each of the six
+  mutants of the new logic.
+- ``runs/signoff.csv`` was left unchanged by both ``--record`` runs.
+- Byte for byte against the second attempt's build: release 1.0.1's final netlist, DEF and scan chain
+  order, and the ECO's final netlist, DEF, scan chain order, edit list, patched synthesis,
+  golden netlist and test note are equal, and so are all 36 stage stamps. The two GDS files
+  differ (1,448 and 1,086 bytes, the first at byte 16, where the library header's dates
+  stand); the differences were not traced further.
+
 
 Second attempt: commit a8f0e01
 ------------------------------
@@ -153,7 +236,7 @@ views and mutant benches side by side). It gave:
 So every step of the signoff target has now run from an empty folder, in two makes. From
 20:40:41 to 02:33:11, with 29 s between the two, the target took 5 hours 52 minutes; the
 largest process was the router at 36.9 GB and the machine's used memory peaked at 37.5 GB.
-One uninterrupted make of commit 7264451 or later has not been run.
+The third run (above) is the uninterrupted make.
 
 
 

@@ -183,7 +183,9 @@ On the same database, from this checkout's rules in ``build/eco1``:
 What failed or went unchecked
 -----------------------------
 
-- No uninterrupted ``make -j 3 signoff`` of this commit from an empty build folder was run.
+- No uninterrupted ``make -j 3 signoff`` of this commit from an empty build folder was run;
+  one of release 1.1.1 (commit 0ce0a9e, the same stage inputs) ran through in 6 hours 10
+  minutes with the same figures lines (``runs/build_1_1.rst``, third run).
   Two later attempts from an empty folder (``runs/build_1_1.rst``) each stopped on a fault of
   the ECO's make rules (fixed in 4b34bff, 66772b7 and 7264451); in them release 1.0.1 rebuilt
   and signed off as released, and the ECO gave the same figures lines as this record's;

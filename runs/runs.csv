@@ -54,3 +54,4 @@ signoff_eco1,sign-off,0.006,,0.010,0,0,24106,"release 1.1 ECO database (signoff/
 release_eco1,sign-off,0.006,,0.010,0,0,24106,"make release on the release 1.1 ECO database: SIGNOFF PASS, 30 passed (record 23 of 23 within 2% of runs/signoff.csv); that is release 1.1"
 build_1_1,make -j 3 signoff from an empty folder,,,,,,,"release 1.0.1 rebuilt byte for byte, SIGNOFF PASS 27, setup +0.607 ps, hold +3.292 ps; ECO final database byte for byte the signed-off release 1.1 one; stopped at the ECO edit (missing log folder, 4b34bff) and at the bad-abstract case (66772b7); ECO sign-off not run in this build; runs/build_1_1.rst"
 build_1_1_second,make -j 3 signoff from an empty folder,0.006,,0.010,0,0,24106,"second attempt, commit a8f0e01 on a new machine: release 1.0.1 SIGNOFF PASS 27 (setup +0.607 ps, hold +3.292 ps), figures lines equal to the records; ECO stopped after its final stage (one sub-make run twice under -j 3, fixed in 7264451); continuation on 7264451: ECO SIGNOFF PASS 28 (lock n/a in clone), setup +6.157 ps, hold +9.985 ps, views and own checks pass; 5 h 52 min in two makes, router 36.9 GB (runs/build_1_1.rst)"
+build_1_1_third,make -j 3 signoff from an empty folder,0.006,,0.010,0,0,24106,"release 1.1.1 commit 0ce0a9e, one uninterrupted make, exit 0, 6 h 10 min, router 37.1 GB, machine 37.9 GB: release 1.0.1 SIGNOFF PASS 27 (setup +0.607 ps, hold +3.292 ps); ECO SIGNOFF PASS 28 (lock n/a in clone, setup +6.157 ps, hold +9.985 ps); views and own checks pass; figures lines, stamps, netlists and DEFs equal to the second attempt (runs/build_1_1.rst)"

@@ -198,3 +198,72 @@ release_1_1_second,7264451,eco1_views_shift,52,1.7
 release_1_1_second,7264451,eco1_views_capture,65,1.9
 release_1_1_second,7264451,eco1_views_mbist,61,1.9
 release_1_1_second,7264451,eco1_signoff_run,2233,13.7
+release_1_1_third,0ce0a9e,1_synth,94,0.9
+release_1_1_third,0ce0a9e,2_floorplan,14,0.7
+release_1_1_third,0ce0a9e,3_place,287,1.2
+release_1_1_third,0ce0a9e,4_scan,68,1.6
+release_1_1_third,0ce0a9e,5_cts,395,2.1
+release_1_1_third,0ce0a9e,6_grt_slow,536,2.6
+release_1_1_third,0ce0a9e,6_grt_fast,554,2.6
+release_1_1_third,0ce0a9e,6_grt_setup,273,2.6
+release_1_1_third,0ce0a9e,6_grt,958,2.6
+release_1_1_third,0ce0a9e,6_route,2291,36.2
+release_1_1_third,0ce0a9e,6_eco_parasitics,48,0.5
+release_1_1_third,0ce0a9e,6_eco_slow,119,2.2
+release_1_1_third,0ce0a9e,6_eco_fast,84,2.2
+release_1_1_third,0ce0a9e,6_eco,1506,36.8
+release_1_1_third,0ce0a9e,6_eco_clean,1475,36.7
+release_1_1_third,0ce0a9e,6_final,220,3.9
+release_1_1_third,0ce0a9e,6_gds,22,1.2
+release_1_1_third,0ce0a9e,6_image,15,1.0
+release_1_1_third,0ce0a9e,views_func_ss,809,2.4
+release_1_1_third,0ce0a9e,views_func_tt,820,1.9
+release_1_1_third,0ce0a9e,views_func_ff,847,1.9
+release_1_1_third,0ce0a9e,views_shift_ss,834,2.0
+release_1_1_third,0ce0a9e,views_shift_tt,830,2.0
+release_1_1_third,0ce0a9e,views_shift_ff,855,2.0
+release_1_1_third,0ce0a9e,views_capture_ss,708,2.0
+release_1_1_third,0ce0a9e,views_capture_tt,737,2.0
+release_1_1_third,0ce0a9e,signoff_run,2394,11.0
+release_1_1_third,0ce0a9e,views_capture_ff,728,1.9
+release_1_1_third,0ce0a9e,views_mbist_ss,693,1.9
+release_1_1_third,0ce0a9e,views_mbist_tt,721,1.9
+release_1_1_third,0ce0a9e,views_func,76,1.9
+release_1_1_third,0ce0a9e,views_mbist_ff,733,1.9
+release_1_1_third,0ce0a9e,views_shift,60,1.7
+release_1_1_third,0ce0a9e,views_capture,76,1.9
+release_1_1_third,0ce0a9e,views_mbist,67,1.9
+release_1_1_third,0ce0a9e,views_release_1_0_ss,79,1.9
+release_1_1_third,0ce0a9e,views_release_1_0_ff,80,1.9
+release_1_1_third,0ce0a9e,views_release_1_0_tt,82,1.9
+release_1_1_third,0ce0a9e,eco1_1_synth,85,0.9
+release_1_1_third,0ce0a9e,eco1_first_6_eco1_edit,38,1.8
+release_1_1_third,0ce0a9e,eco1_first_6_eco_parasitics,48,0.7
+release_1_1_third,0ce0a9e,eco1_first_6_eco_slow,117,2.4
+release_1_1_third,0ce0a9e,eco1_first_6_eco_fast,99,2.4
+release_1_1_third,0ce0a9e,eco1_first_6_eco,2530,37.1
+release_1_1_third,0ce0a9e,eco1_6_eco_parasitics,47,0.7
+release_1_1_third,0ce0a9e,eco1_6_eco_slow,108,2.4
+release_1_1_third,0ce0a9e,eco1_6_eco_fast,85,2.4
+release_1_1_third,0ce0a9e,eco1_6_eco,2334,37.1
+release_1_1_third,0ce0a9e,eco1_6_eco_clean,1124,36.4
+release_1_1_third,0ce0a9e,eco1_6_final,163,3.9
+release_1_1_third,0ce0a9e,eco1_6_gds,16,1.2
+release_1_1_third,0ce0a9e,eco1_6_image,8,1.0
+release_1_1_third,0ce0a9e,eco1_views_func_ss,525,2.4
+release_1_1_third,0ce0a9e,eco1_views_func_tt,537,1.9
+release_1_1_third,0ce0a9e,eco1_views_func_ff,549,1.9
+release_1_1_third,0ce0a9e,eco1_views_shift_ss,605,2.0
+release_1_1_third,0ce0a9e,eco1_views_shift_tt,617,2.0
+release_1_1_third,0ce0a9e,eco1_views_shift_ff,643,2.0
+release_1_1_third,0ce0a9e,eco1_views_capture_ss,671,1.9
+release_1_1_third,0ce0a9e,eco1_views_capture_tt,671,2.0
+release_1_1_third,0ce0a9e,eco1_views_capture_ff,696,1.9
+release_1_1_third,0ce0a9e,eco1_signoff_run,2297,13.1
+release_1_1_third,0ce0a9e,eco1_views_mbist_ss,553,1.9
+release_1_1_third,0ce0a9e,eco1_views_mbist_tt,549,1.9
+release_1_1_third,0ce0a9e,eco1_views_func,63,1.9
+release_1_1_third,0ce0a9e,eco1_views_shift,53,1.7
+release_1_1_third,0ce0a9e,eco1_views_mbist_ff,563,1.9
+release_1_1_third,0ce0a9e,eco1_views_capture,67,1.9
+release_1_1_third,0ce0a9e,eco1_views_mbist,63,1.9

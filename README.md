@@ -94,43 +94,44 @@ Each stage is redone when the content of its inputs changes (and, for the final 
 `FINAL_FROM` changes). `build/` may be a link to a folder elsewhere; the flow writes only below
 it. Don't change a stage's inputs while `make signoff` runs: its sub-makes read the stamps again.
 
-The release 1.1 build (`runs/build_1_1.rst`) was to be one uninterrupted `make -j 3 signoff`
-of the release commit from an empty build folder, with nothing else running. Two attempts were
-made, each in a fresh clone on a 15-core machine with 47 GB; each stopped on a fault of the
-ECO's make rules that shows only in an empty folder or under a parallel make, and the rest of the target ran after the
-fix in the same folder. The first (commit 52393e1) stopped at the ECO's database edit and at
-its bad-abstract case (fixed in 4b34bff and 66772b7). The second (commit a8f0e01, on a machine
-set up anew) stopped after the ECO's final stage: a parallel make had started one sub-make twice
-at once, and the copy that lost the race on a stage stamp failed (fixed in 7264451). The times
-below are the second attempt's (`runs/stage_times.csv`, build `release_1_1_second`):
+The release 1.1 build (`runs/build_1_1.rst`, third run) is one uninterrupted `make -j 3 signoff
+FLOW_THREADS=14 THREADS=11` of release 1.1.1 (commit 0ce0a9e) from an empty build folder in a
+fresh clone, with nothing else running on a 15-core machine with 47 GB: from 02:53:28 to
+09:04:21 UTC, 6 hours 10 minutes, exit status 0. The largest process was the router at 37.1 GB
+(GNU time), and the machine's used memory peaked at 37.9 GB (a sampler reading `free` every
+30 s). Stage times (`runs/stage_times.csv`, build `release_1_1_third`):
 
 | stages | time | peak memory |
 | --- | --- | --- |
-| release 1.0.1: synthesis, floorplan, placement, scan, clock tree | 13.7 min | 2.1 GB |
-| global route, four sessions | 40.4 min | 2.6 GB |
-| detailed route | 38.5 min | 36.2 GB |
-| ECO sessions, ECO route of 8 nets, marker round | 48.4 min | 36.4 GB |
-| final stage, GDS, picture | 3.2 min | 3.9 GB |
-| sign-off command (`-j 11`), beside the views and own checks | 32.6 min | 10.3 GB |
-| views, read-back and comparison, own checks, side by side | 49 min | 2.4 GB |
-| release 1.1 ECO: patched synthesis, cone comparison, edit | 76 s, 32 s for the edit | 1.8 GB |
-| first round: ECO sessions, ECO route | 3.4 min, 40.2 min | 36.9 GB |
-| second round: ECO sessions, ECO route | 3.7 min, 38.4 min | 36.7 GB |
-| marker round | 20.3 min | 36.4 GB |
-| final stage, GDS, pictures | 3.2 min | 3.9 GB |
-| ECO's sign-off command (`-j 11`), beside its views and own checks | 37.2 min | 13.7 GB |
-| ECO's views, read-back, comparison, abstracts and their bad case, own checks and mutant benches, side by side | 48 min | 2.4 GB |
+| release 1.0.1: synthesis, floorplan, placement, scan, clock tree | 14.3 min | 2.1 GB |
+| global route, four sessions | 38.7 min | 2.6 GB |
+| detailed route | 38.2 min | 36.2 GB |
+| ECO sessions, ECO route of 8 nets, marker round | 53.9 min | 36.8 GB |
+| final stage, GDS, picture | 4.3 min | 3.9 GB |
+| sign-off command (`-j 11`), beside the views and own checks | 39.9 min | 11.0 GB |
+| views, read-back and comparison, own checks, side by side | 61 min | 2.4 GB |
+| release 1.1 ECO: patched synthesis, cone comparison, edit | 85 s, 38 s for the edit | 1.8 GB |
+| first round: ECO sessions, ECO route | 4.4 min, 42.2 min | 37.1 GB |
+| second round: ECO sessions, ECO route | 4.0 min, 38.9 min | 37.1 GB |
+| marker round | 18.7 min | 36.4 GB |
+| final stage, GDS, pictures | 3.1 min | 3.9 GB |
+| ECO's sign-off command (`-j 11`), beside its views and own checks | 38.3 min | 13.1 GB |
+| ECO's views, read-back, comparison, abstracts and their bad case, own checks and mutant benches, side by side | 47 min | 2.4 GB |
 
-Release 1.0.1's part took 3 hours 13 minutes to the end of its sign-off, views and checks, and
-the ECO 111 minutes; the make stopped there after 5 hours 4 minutes. The rest of the target
-started 29 s later on commit 7264451 and took 48 minutes, so the whole target took 5 hours 52 minutes
-of wall time in two makes. The largest process was the router at 36.9 GB (GNU time), and the
-machine's used memory peaked at 37.5 GB (a sampler reading `free` every 30 s). The figures
-lines that earlier records give (scan, clock tree, global route, final stage, both ECO rounds,
-marker round) are equal; release 1.0.1 signed off as released
-(SIGNOFF PASS, 27 checks, setup +0.607 ps, hold +3.292 ps, `runs/signoff.csv` unchanged) and
-the ECO's database gave SIGNOFF PASS under `signoff/stlb-eco1.toml` (28 checks, `lock` not applicable in the clone; setup +6.157 ps, hold +9.985 ps, `runs/signoff.csv` unchanged), its views read back and compared clean (25,920 figures) with the abstract equal to release 1.0.1's, and every own check passed and failed its bad input. Most stages took 3 to 25% longer than in the first attempt on the
-earlier machine; the cause was not looked into.
+Release 1.0.1's part took 3 hours 30 minutes, the ECO 114 minutes and the ECO's sign-off, views
+and checks 47 minutes. Release 1.0.1 signed off as released (SIGNOFF PASS, 27 checks, setup
++0.607 ps, hold +3.292 ps) and the ECO's database gave SIGNOFF PASS under
+`signoff/stlb-eco1.toml` (28 checks, `lock` not applicable in the clone; setup +6.157 ps, hold
++9.985 ps); both `--record` runs left `runs/signoff.csv` unchanged. Both sets of views read
+back and compared clean (25,920 figures each), the ECO's abstract equals release 1.0.1's, and
+every own check passed and failed its bad input. Every figures line and all 36 stage stamps
+equal those of the second attempt's build, and so do both final netlists, DEFs and scan chain
+orders, byte for byte; the GDS files differ, from byte 16, where the header's dates stand (not
+traced further). Two earlier attempts, of release 1.1 (commit 52393e1) and of commit a8f0e01,
+each stopped on a fault of the ECO's make rules that shows only in an empty folder or under a
+parallel make (fixed in 4b34bff, 66772b7 and 7264451, which release 1.1.1 carries). The
+sessions that run side by side took up to 27% longer than in the second attempt (release
+1.0.1's sign-off command 2,394 s against 1,953 s, its view sessions 9,835 s against 7,747 s); the cause was not looked into.
 
 ## Hand-off views
 
@@ -162,13 +163,11 @@ pessimism over 5% of the port's budget; `make compare-views-bad` shows it failin
 
 What remains open or weak for release 1.1:
 
-- **No uninterrupted build of release 1.1.** Two attempts at one `make -j 3 signoff` from an
-  empty folder each stopped on a fault of the ECO's make rules that shows only in an empty
-  folder or under a parallel make (4b34bff, 66772b7, 7264451 fix them). In the second, the
-  rest of the target ran after the fix in the same folder, and the ECO's database signed off, its views compared clean and the own checks passed there. The whole run's time
-  and memory above therefore come from two makes, not one; one uninterrupted run of commit
-  7264451 or later has not been made. A dry run (`make -n -j 3 eco1`) showed the third fault;
-  no such dry run of the whole target is part of CI.
+- **Release 1.1's own commit does not build from an empty folder.** Its make rules have the
+  three faults that release 1.1.1 fixes; build with release 1.1.1 (commit 0ce0a9e) or later,
+  whose uninterrupted `make -j 3 signoff` ran through (`runs/build_1_1.rst`). No dry run of
+  the whole target (`make -n -j 3 signoff`) is part of CI, so a rule that runs twice under a
+  parallel make shows only in a whole build.
 - **New registers.** The scripted ECO adds cells, not registers: the patch adds none, and
   `eco/cones.py` stops if a changed module gains one. Connecting new flops to the clock tree and
   the scan chains is not written.
