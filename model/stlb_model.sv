@@ -39,7 +39,7 @@ package stlb_model_pkg;
   localparam logic [11:0] REG_COUNTER_BASE = 12'h040;
   localparam logic [11:0] REG_KEY_BASE = 12'h400;
   localparam logic [31:0] BLOCK_ID = 32'h5374_4C42;
-  localparam logic [31:0] IDCODE = 32'h1571_B001;
+  localparam logic [31:0] IDCODE = 32'h2571_B001;
 
   // Expected outcome of one lookup
   typedef enum int {
@@ -206,6 +206,7 @@ package stlb_model_pkg;
       1: return e.vmid == vmid && covers(e.size, e.vpn, vpn);
       2: return e.vmid == vmid && e.asid == asid && !e.global_page;
       3: return e.vmid == vmid;
+      5: return e.vmid == vmid && !e.global_page;
       default: return 1'b1;
     endcase
   endfunction
@@ -232,6 +233,7 @@ package stlb_model_pkg;
     bit           trace;
     longint       settle_until;
     bit           invalidation_open;
+    bit           scan_dropped_parity;
 
     walk_t        walks [TAGS];
     request_t     requests [IDS];
@@ -269,6 +271,7 @@ package stlb_model_pkg;
       exact = 1'b1;
       settle_until = 0;
       invalidation_open = 1'b0;
+      scan_dropped_parity = 1'b0;
       unsent_at_invalidation.delete();
       for (int t = 0; t < TAGS; t++) begin
         walks[t] = '{default: 0};
@@ -413,6 +416,10 @@ package stlb_model_pkg;
             settle_until = recent_fills[f].open_until;
           end
         end
+      end
+      // A lookup during the scan may reach a parity-failed entry first and count it
+      if (invalidation_open && scan_dropped_parity) begin
+        counter_known[CNT_PARITY_ERRORS] = 1'b0;
       end
       outcome = EXPECT_EITHER;
       if (exact) begin
@@ -612,7 +619,8 @@ package stlb_model_pkg;
     function int invalidate(int kind, logic [35:0] vpn, logic [15:0] asid, logic [7:0] vmid);
       int removed;
       removed = 0;
-      if (kind > 4) begin
+      scan_dropped_parity = 1'b0;
+      if (kind > 5) begin
         kind = 4;
       end
 
@@ -638,9 +646,12 @@ package stlb_model_pkg;
           if (!e.valid) begin
             continue;
           end
+          // A scan writes a parity-failed entry invalid without counting it
           if (!parity_ok(e)) begin
             if (kind >= 2) begin
-              lose_exactness("a scan met a parity error");
+              array[w][s].valid = 1'b0;
+              refreshed[w][s] = 1'b0;
+              scan_dropped_parity = 1'b1;
             end
             continue;
           end

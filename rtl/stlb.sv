@@ -160,6 +160,7 @@ module stlb
   match_mode_t takeover_mode;
   logic [15:0] takeover_asid;
   logic [7:0] takeover_vmid;
+  logic takeover_keep_global;
   logic probe_request;
   logic probe_write;
   logic [VPN_BITS-1:0] probe_vpn;
@@ -297,6 +298,7 @@ module stlb
     .takeover_mode       (takeover_mode),
     .takeover_asid       (takeover_asid),
     .takeover_vmid       (takeover_vmid),
+    .takeover_keep_global (takeover_keep_global),
     .probe_request       (probe_request),
     .probe_write         (probe_write),
     .probe_vpn           (probe_vpn),
@@ -455,6 +457,7 @@ module stlb
     .takeover_mode       (takeover_mode),
     .takeover_asid       (takeover_asid),
     .takeover_vmid       (takeover_vmid),
+    .takeover_keep_global (takeover_keep_global),
     .probe_request       (probe_request),
     .probe_write         (probe_write),
     .probe_vpn           (probe_vpn),

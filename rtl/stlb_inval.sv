@@ -27,6 +27,7 @@ module stlb_inval
   output match_mode_t         takeover_mode,
   output logic [15:0]         takeover_asid,
   output logic [7:0]          takeover_vmid,
+  output logic                takeover_keep_global,
 
   output logic                probe_request,
   output logic                probe_write,
@@ -201,7 +202,7 @@ module stlb_inval
 
   // TAKEOVER SWEEP
   // A scan reads two indexes and then writes both, since each kill bit waits one slot for its write.
-  assign sweep_start_scan = inv_state == INV_ORDER && !(wait_fill_q && fill_busy) && (kind_q == 3'd2 || kind_q == 3'd3);
+  assign sweep_start_scan = inv_state == INV_ORDER && !(wait_fill_q && fill_busy) && (kind_q == 3'd2 || kind_q == 3'd3 || kind_q == 3'd5);
   assign sweep_start = (inv_state == INV_ORDER && !(wait_fill_q && fill_busy) && kind_q >= 3'd2)
                     || (ctrl_state == CTRL_FLUSH && !sweep_active_q && !sweep_end)
                     || (ctrl_state == CTRL_COMMIT_DRAIN && drained);
@@ -239,6 +240,7 @@ module stlb_inval
   assign takeover_mode = match_mode_t'(kind_q == 3'd2 ? MATCH_ASID : MATCH_VMID);
   assign takeover_asid = asid_q;
   assign takeover_vmid = vmid_q;
+  assign takeover_keep_global = kind_q == 3'd5;
 
   // FLUSH, COMMIT AND BIST
   assign drained = !lookup_busy && !refresh_busy && !relocate_busy && !fill_busy && (inv_state == INV_IDLE || inv_state == INV_ACK);

@@ -29,6 +29,7 @@ module stlb_lookup
   input  match_mode_t                takeover_mode,
   input  logic [15:0]                takeover_asid,
   input  logic [7:0]                 takeover_vmid,
+  input  logic                       takeover_keep_global,
 
   input  logic                       probe_request,
   input  logic                       probe_write,
@@ -271,6 +272,10 @@ module stlb_lookup
         op_d.asid = takeover_asid;
         op_d.vmid = takeover_vmid;
         op_d.mode = takeover_mode;
+        // A sweep compares no page size, so size bit 0 of each pair carries kind 5's keep-global flag to the ways.
+        for (int pair = 0; pair < PAIRS; pair++) begin
+          op_d.size[pair*2] = takeover_keep_global;
+        end
       end
       OWNER_PROBE: begin
         op_d.read = probe_write ? '0 : '1;

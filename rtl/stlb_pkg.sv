@@ -28,6 +28,7 @@ package stlb_pkg;
   // COMPARE MODES
   // Mode 0 serves lookups and invalidation kind 0, the others follow invalidation kinds 1 to 3.
   // Kind 4 reads nothing, because its sweep writes every index.
+  // Kind 5 takes the VMID mode with size bit 0 set in every pair, which spares global entries.
   typedef enum logic [1:0] {
     MATCH_LOOKUP = 2'd0,
     MATCH_VA     = 2'd1,

@@ -13,7 +13,7 @@ module stlb_tap (
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
-  localparam logic [31:0] IDCODE = 32'h1571_B001;
+  localparam logic [31:0] IDCODE = 32'h2571_B001;
 
   // STATES
   // Encodings follow the example state assignment of IEEE 1149.1.

@@ -133,7 +133,7 @@ module stlb_way
       MATCH_LOOKUP: mode_match = size_match && vpn_match && vmid_match && (asid_match || entry_global);
       MATCH_VA: mode_match = size_match && vpn_match && vmid_match;
       MATCH_ASID: mode_match = vmid_match && asid_match && !entry_global;
-      default: mode_match = vmid_match;
+      default: mode_match = vmid_match && !(size_q[0] && entry_global);
     endcase
   end
 

@@ -184,6 +184,9 @@ module stlb_tb;
   longint walk_count [page_key_t];
   longint fills_bad_seen = 0;
   longint misses_seen = 0;
+  longint fill_accepted_cycle = -1;
+  longint accept_cycles [$];
+  bit     accept_recording = 1'b0;
 
   // FAILURE REPORT
   function automatic void fail(string message);
@@ -534,6 +537,9 @@ module stlb_tb;
                    outcome.name());
         end
         requested[key] = key;
+        if (accept_recording) begin
+          accept_cycles.push_back(cycle);
+        end
         accepted_total++;
         measure_accept();
         l1_fired = 1'b1;
@@ -587,6 +593,7 @@ module stlb_tb;
         if (kind == FILL_BAD) begin
           fills_bad_seen++;
         end
+        fill_accepted_cycle = cycle;
         fill_fired = 1'b1;
       end
 
@@ -604,11 +611,18 @@ module stlb_tb;
         model.settle_until = (model.settle_until > cycle + 4) ? model.settle_until : cycle + 4;
         acks_seen++;
         last_ack_cycle = cycle;
+        if (trace) begin
+          $display("%0d ack", cycle);
+        end
       end
       if (ptw_inv_valid && ptw_inv_ready) begin
         inv_number++;
         inv_outstanding = 1'b1;
         inv_accepted_cycle = cycle;
+        if (trace) begin
+          $display("%0d invalidation kind %0d page %h asid %h vmid %h", cycle, ptw_inv_kind, ptw_inv_vpn, ptw_inv_asid,
+                   ptw_inv_vmid);
+        end
         pages.invalidation_accepted(inv_number, int'(ptw_inv_kind), ptw_inv_vpn, ptw_inv_asid, ptw_inv_vmid, cycle);
         model.accept_invalidation(cycle);
         void'(model.invalidate(int'(ptw_inv_kind), ptw_inv_vpn, ptw_inv_asid, ptw_inv_vmid));
