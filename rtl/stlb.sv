@@ -103,6 +103,8 @@ module stlb
   // BIST
   logic mbist_run;
   logic [10:0] mbist_status;
+  logic mbist_status_toggle;
+  logic mbist_status_ack;
   logic bist_request;
   logic bist_grant;
   logic bist_active;
@@ -121,6 +123,8 @@ module stlb
   owner_t slot_owner;
   owner_t op_owner;
   logic write_load;
+  logic [WAYS-1:0] write_ways;
+  logic [WAYS*8-1:0] write_index;
   array_op_t op;
   logic [ENTRY_BITS-1:0] write_data_even;
   logic [ENTRY_BITS-1:0] write_data_odd;
@@ -139,7 +143,7 @@ module stlb
   logic result_valid;
   logic result_hit;
   logic result_multi_hit;
-  logic result_parity_fail;
+  logic [WAYS-1:0] result_parity_ways;
   logic result_fresh;
   logic [5:0] result_id;
   logic [VPN_BITS-1:0] result_vpn;
@@ -148,8 +152,7 @@ module stlb
   logic [ENTRY_BITS-1:0] result_entry;
   logic [2:0] result_way;
   logic [7:0] result_index;
-  logic [2:0] result_parity_way;
-  logic [7:0] result_parity_index;
+  logic [WAYS*8-1:0] result_parity_index;
 
   // Takeover and probe
   logic takeover_request;
@@ -170,6 +173,10 @@ module stlb
   logic inval_busy;
   logic inval_unit_busy;
   logic stale_mark;
+  logic [2:0] stale_kind;
+  logic [VPN_BITS-1:0] stale_vpn;
+  logic [15:0] stale_asid;
+  logic [7:0] stale_vmid;
 
   // Relocation
   logic insert_start;
@@ -192,6 +199,7 @@ module stlb
   logic [7:0] refresh_index;
   logic [ENTRY_BITS-1:0] refresh_data;
   logic refresh_dropped;
+  logic [3:0] parity_count;
   logic refresh_busy;
 
   // Miss queue
@@ -323,6 +331,8 @@ module stlb
     .slot_owner          (slot_owner),
     .op_owner            (op_owner),
     .write_load          (write_load),
+    .write_ways          (write_ways),
+    .write_index         (write_index),
     .op                  (op),
     .write_data_even     (write_data_even),
     .write_data_odd      (write_data_odd),
@@ -334,7 +344,7 @@ module stlb
     .result_valid        (result_valid),
     .result_hit          (result_hit),
     .result_multi_hit    (result_multi_hit),
-    .result_parity_fail  (result_parity_fail),
+    .result_parity_ways  (result_parity_ways),
     .result_fresh        (result_fresh),
     .result_id           (result_id),
     .result_vpn          (result_vpn),
@@ -343,7 +353,6 @@ module stlb
     .result_entry        (result_entry),
     .result_way          (result_way),
     .result_index        (result_index),
-    .result_parity_way   (result_parity_way),
     .result_parity_index (result_parity_index),
     .accepted            (lookup_accepted),
     .busy                (lookup_busy)
@@ -412,6 +421,8 @@ module stlb
     .now                 (now),
     .drop_all            (drop_all),
     .write_load          (write_load),
+    .write_ways          (write_ways),
+    .write_index         (write_index),
     .lookup_accepted     (lookup_accepted),
     .result_valid        (result_valid),
     .result_hit          (result_hit),
@@ -419,8 +430,7 @@ module stlb
     .result_entry        (result_entry),
     .result_way          (result_way),
     .result_index        (result_index),
-    .result_parity_fail  (result_parity_fail),
-    .result_parity_way   (result_parity_way),
+    .result_parity_ways  (result_parity_ways),
     .result_parity_index (result_parity_index),
     .request             (refresh_request),
     .grant               (grant),
@@ -430,6 +440,7 @@ module stlb
     .op_index            (refresh_index),
     .op_data             (refresh_data),
     .dropped             (refresh_dropped),
+    .parity_count        (parity_count),
     .busy                (refresh_busy)
   );
 
@@ -449,6 +460,10 @@ module stlb
     .fill_busy           (fill_busy),
     .inval_busy          (inval_busy),
     .stale_mark          (stale_mark),
+    .stale_kind          (stale_kind),
+    .stale_vpn           (stale_vpn),
+    .stale_asid          (stale_asid),
+    .stale_vmid          (stale_vmid),
     .takeover_request    (takeover_request),
     .takeover_read       (takeover_read),
     .takeover_write      (takeover_write),
@@ -551,6 +566,10 @@ module stlb
     .ports_open      (ports_open),
     .miss_open       (miss_open),
     .stale_mark      (stale_mark),
+    .stale_kind      (stale_kind),
+    .stale_vpn       (stale_vpn),
+    .stale_asid      (stale_asid),
+    .stale_vmid      (stale_vmid),
     .inval_busy      (inval_busy),
     .fill_busy       (fill_busy),
     .rsp_valid       (miss_rsp_valid),
@@ -580,7 +599,7 @@ module stlb
   assign count_event = {
     refresh_dropped,
     count_bad_fill,
-    result_valid && result_parity_fail,
+    parity_count != '0,
     result_valid && result_multi_hit,
     count_fill,
     count_miss,
@@ -621,38 +640,43 @@ module stlb
     .bist_owns          (bist_grant),
     .parity_inject      (parity_inject),
     .parity_inject_done (parity_inject_done),
-    .count_event        (count_event)
+    .count_event        (count_event),
+    .parity_count       (parity_count)
   );
 
   // TEST ACCESS
   stlb_tap u_tap (
-    .tap_tck      (tap_tck),
-    .tap_trst_n   (tap_trst_n),
-    .tap_tms      (tap_tms),
-    .tap_tdi      (tap_tdi),
-    .tap_tdo      (tap_tdo),
-    .mbist_run    (mbist_run),
-    .mbist_status (mbist_status)
+    .tap_tck             (tap_tck),
+    .tap_trst_n          (tap_trst_n),
+    .tap_tms             (tap_tms),
+    .tap_tdi             (tap_tdi),
+    .tap_tdo             (tap_tdo),
+    .mbist_run           (mbist_run),
+    .mbist_status        (mbist_status),
+    .mbist_status_toggle (mbist_status_toggle),
+    .mbist_status_ack    (mbist_status_ack)
   );
 
   stlb_mbist u_mbist (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .run_async     (mbist_run),
-    .request       (bist_request),
-    .grant         (bist_grant),
-    .active        (bist_active),
-    .sram_ce       (bist_ce),
-    .sram_we       (bist_we),
-    .sram_addr     (bist_addr),
-    .background    (bist_background),
-    .data_invert   (bist_data_invert),
-    .compare       (bist_compare),
-    .expect_invert (bist_expect_invert),
-    .clear         (bist_clear),
-    .fail          (bist_fail),
-    .status        (mbist_status)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .run_async        (mbist_run),
+    .request          (bist_request),
+    .grant            (bist_grant),
+    .active           (bist_active),
+    .sram_ce          (bist_ce),
+    .sram_we          (bist_we),
+    .sram_addr        (bist_addr),
+    .background       (bist_background),
+    .data_invert      (bist_data_invert),
+    .compare          (bist_compare),
+    .expect_invert    (bist_expect_invert),
+    .clear            (bist_clear),
+    .fail             (bist_fail),
+    .status           (mbist_status),
+    .status_toggle    (mbist_status_toggle),
+    .status_ack_async (mbist_status_ack)
   );
 
 endmodule

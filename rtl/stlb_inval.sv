@@ -18,6 +18,10 @@ module stlb_inval
   input  logic                fill_busy,
   output logic                inval_busy,
   output logic                stale_mark,
+  output logic [2:0]          stale_kind,
+  output logic [VPN_BITS-1:0] stale_vpn,
+  output logic [15:0]         stale_asid,
+  output logic [7:0]          stale_vmid,
 
   output logic                takeover_request,
   output logic [WAYS-1:0]     takeover_read,
@@ -189,6 +193,10 @@ module stlb_inval
   end
 
   assign stale_mark = inv_state == INV_MARK;
+  assign stale_kind = kind_q;
+  assign stale_vpn = vpn_q;
+  assign stale_asid = asid_q;
+  assign stale_vmid = vmid_q;
   assign inval_busy = inv_state != INV_IDLE && inv_state != INV_ACK;
 
   // PROBE BY VA

@@ -59,6 +59,8 @@ module stlb_lookup
   output owner_t                     slot_owner,
   output owner_t                     op_owner,
   output logic                       write_load,
+  output logic [WAYS-1:0]            write_ways,
+  output logic [WAYS*8-1:0]          write_index,
 
   output array_op_t                  op,
   output logic [ENTRY_BITS-1:0]      write_data_even,
@@ -73,7 +75,6 @@ module stlb_lookup
   output logic                       result_valid,
   output logic                       result_hit,
   output logic                       result_multi_hit,
-  output logic                       result_parity_fail,
   output logic                       result_fresh,
   output logic [5:0]                 result_id,
   output logic [VPN_BITS-1:0]        result_vpn,
@@ -82,8 +83,8 @@ module stlb_lookup
   output logic [ENTRY_BITS-1:0]      result_entry,
   output logic [2:0]                 result_way,
   output logic [7:0]                 result_index,
-  output logic [2:0]                 result_parity_way,
-  output logic [7:0]                 result_parity_index,
+  output logic [WAYS-1:0]            result_parity_ways,
+  output logic [WAYS*8-1:0]          result_parity_index,
 
   output logic                       accepted,
   output logic                       busy
@@ -144,9 +145,6 @@ module stlb_lookup
   logic [2:0] select_way;
   logic [ENTRY_BITS-1:0] select_entry;
   logic [7:0] select_index;
-  logic select_parity_fail;
-  logic [2:0] select_parity_way;
-  logic [7:0] select_parity_index;
 
   // The port copy of ready is forced low by reset, and the registers behind it reset at the same edge.
   assign accept = l1_req_valid && ready_q;
@@ -300,6 +298,8 @@ module stlb_lookup
   end
 
   assign write_load = op_d.write != '0 || op_d.kill_write;
+  assign write_ways = op_d.write;
+  assign write_index = op_d.index;
 
   always_ff @(posedge clk_array) begin
     if (!rst_n) begin
@@ -389,7 +389,6 @@ module stlb_lookup
   // HIT STAGE
   stlb_select u_select (
     .hit             (way_hit & stage3_read_q),
-    .parity_fail     (way_parity_fail & stage3_read_q),
     .read_data       (way_read_data),
     .read_index      (way_read_index),
     .pair_size       (stage3_size_q),
@@ -397,10 +396,7 @@ module stlb_lookup
     .multi_hit       (select_multi_hit),
     .hit_way         (select_way),
     .hit_entry       (select_entry),
-    .hit_index       (select_index),
-    .any_parity_fail (select_parity_fail),
-    .parity_way      (select_parity_way),
-    .parity_index    (select_parity_index)
+    .hit_index       (select_index)
   );
 
   always_ff @(posedge clk_array) begin
@@ -415,7 +411,7 @@ module stlb_lookup
     if (stage3_lookup_q) begin
       result_hit <= select_hit;
       result_multi_hit <= select_multi_hit;
-      result_parity_fail <= select_parity_fail;
+      result_parity_ways <= way_parity_fail & stage3_read_q;
       result_fresh <= stage3_fresh_q && !write_load;
       result_id <= stage3_id_q;
       result_vpn <= stage3_vpn_q;
@@ -424,12 +420,12 @@ module stlb_lookup
       result_entry <= select_entry;
       result_way <= select_way;
       result_index <= select_index;
-      result_parity_way <= select_parity_way;
-      result_parity_index <= select_parity_index;
+      result_parity_index <= way_read_index;
     end
   end
 
+  // A lookup counts in every stage, since with every way disabled it reads nothing.
   assign busy = request_valid_q || grant != OWNER_NONE || slot_owner != OWNER_NONE || op_owner != OWNER_NONE || op.read != '0 || op.write != '0 || op.kill_write
-             || stage2_active_q || stage3_active_q || stage2_lookup_q || stage3_lookup_q || result_valid;
+             || op_lookup_q || stage2_active_q || stage3_active_q || stage2_lookup_q || stage3_lookup_q || result_valid;
 
 endmodule

@@ -16,7 +16,9 @@ module stlb_mbist (
   output logic        expect_invert,
   output logic        clear,
   input  logic [7:0]  fail,
-  output logic [10:0] status
+  output logic [10:0] status,
+  output logic        status_toggle,
+  input  logic        status_ack_async
 );
 
   typedef enum logic [1:0] {
@@ -53,6 +55,11 @@ module stlb_mbist (
   logic pass_q;
   logic [7:0] fail_q;
   logic running_q;
+  logic [10:0] status_live;
+  logic [10:0] status_copy_q;
+  logic status_toggle_q;
+  logic status_ack;
+  logic publish;
 
   // RUN SYNCHRONIZER
   // The synchronizer is not cleared by the core reset. A run bit that is still set when the core
@@ -64,8 +71,21 @@ module stlb_mbist (
     .q     (run)
   );
 
+  // STATUS HAND-OVER
+  // The TAP takes the published copy when the toggle changes and answers with a toggle of its own. The
+  // copy changes only after that answer, so every capture in the TAP is a status this controller held.
+  stlb_sync u_ack_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (status_ack_async),
+    .q     (status_ack)
+  );
+
+  assign status_live = {running_q, fail_q, pass_q, done_q};
+  assign publish = status_ack == status_toggle_q && status_copy_q != status_live;
+
   // CLOCK GATE
-  assign clock_enable = !rst_n || (run != run_seen) || (state != IDLE);
+  assign clock_enable = !rst_n || (run != run_seen) || (state != IDLE) || publish;
 
   stlb_clock_gate u_clock_gate (
     .clk         (clk),
@@ -209,6 +229,17 @@ module stlb_mbist (
     end
   end
 
+  // A reset leaves a hand-over open, so the TAP takes the cleared status too.
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      status_copy_q <= '0;
+      status_toggle_q <= !status_ack;
+    end else if (publish) begin
+      status_copy_q <= status_live;
+      status_toggle_q <= !status_toggle_q;
+    end
+  end
+
   // OUTPUTS
   assign request = request_q;
   assign active = active_q;
@@ -220,6 +251,7 @@ module stlb_mbist (
   assign data_invert = data_invert_q;
   assign compare = compare_q;
   assign expect_invert = expect_invert_q;
-  assign status = {running_q, fail_q, pass_q, done_q};
+  assign status = status_copy_q;
+  assign status_toggle = status_toggle_q;
 
 endmodule

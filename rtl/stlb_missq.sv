@@ -37,6 +37,10 @@ module stlb_missq
   input  logic                ports_open,
   input  logic                miss_open,
   input  logic                stale_mark,
+  input  logic [2:0]          stale_kind,
+  input  logic [VPN_BITS-1:0] stale_vpn,
+  input  logic [15:0]         stale_asid,
+  input  logic [7:0]          stale_vmid,
   input  logic                inval_busy,
   output logic                fill_busy,
 
@@ -86,6 +90,7 @@ module stlb_missq
   // Entries
   entry_state_t state [MISS_ENTRIES];
   logic [MISS_ENTRIES-1:0] stale_q;
+  logic [MISS_ENTRIES-1:0] concerned;
   logic [VPN_BITS-1:0] key_vpn [MISS_ENTRIES];
   logic [15:0] key_asid [MISS_ENTRIES];
   logic [7:0] key_vmid [MISS_ENTRIES];
@@ -423,6 +428,22 @@ module stlb_missq
     end
   end
 
+  // STALE MARKS
+  // An invalidation marks only walks that may return a translation it removes. No page is larger than
+  // 1 GB, so kinds 0 and 1 concern only keys in the invalidated VA's 1 GB region, and a walk for another
+  // ASID returns a translation of that ASID or a global one, which kind 2 keeps.
+  always_comb begin
+    for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+      case (stale_kind)
+        3'd0, 3'd1: concerned[entry] = key_vmid[entry] == stale_vmid
+                                    && key_vpn[entry][VPN_BITS-1:18] == stale_vpn[VPN_BITS-1:18];
+        3'd2: concerned[entry] = key_vmid[entry] == stale_vmid && key_asid[entry] == stale_asid;
+        3'd3, 3'd5: concerned[entry] = key_vmid[entry] == stale_vmid;
+        default: concerned[entry] = 1'b1;
+      endcase
+    end
+  end
+
   // ENTRY STATES
   always_ff @(posedge clk_missq) begin
     if (!rst_n) begin
@@ -445,7 +466,7 @@ module stlb_missq
           stale_q[entry] <= 1'b0;
         end else if (fill_release && closing && fill_tag_q == 4'(entry)) begin
           state[entry] <= ENTRY_FREE;
-        end else if (stale_mark && state[entry] == ENTRY_WAIT) begin
+        end else if (stale_mark && state[entry] == ENTRY_WAIT && concerned[entry]) begin
           stale_q[entry] <= 1'b1;
         end
       end

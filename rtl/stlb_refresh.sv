@@ -7,6 +7,8 @@ module stlb_refresh
   input  logic [7:0]            now,
   input  logic                  drop_all,
   input  logic                  write_load,
+  input  logic [WAYS-1:0]       write_ways,
+  input  logic [WAYS*8-1:0]     write_index,
   input  logic                  lookup_accepted,
 
   input  logic                  result_valid,
@@ -15,9 +17,8 @@ module stlb_refresh
   input  logic [ENTRY_BITS-1:0] result_entry,
   input  logic [2:0]            result_way,
   input  logic [7:0]            result_index,
-  input  logic                  result_parity_fail,
-  input  logic [2:0]            result_parity_way,
-  input  logic [7:0]            result_parity_index,
+  input  logic [WAYS-1:0]       result_parity_ways,
+  input  logic [WAYS*8-1:0]     result_parity_index,
 
   output logic                  request,
   input  owner_t                grant,
@@ -28,6 +29,7 @@ module stlb_refresh
   output logic [ENTRY_BITS-1:0] op_data,
 
   output logic                  dropped,
+  output logic [3:0]            parity_count,
   output logic                  busy
 );
 
@@ -44,9 +46,9 @@ module stlb_refresh
   logic [5:0] lookups_q;
   logic booked_scrub_q;
   logic booked_refresh_q;
-  logic scrub_valid_q;
-  logic [2:0] scrub_way_q;
-  logic [7:0] scrub_index_q;
+  logic [2:0] booked_way_q;
+  logic [WAYS-1:0] scrub_valid_q;
+  logic [7:0] scrub_index_q [WAYS];
 
   logic queue_empty;
   logic queue_full;
@@ -59,6 +61,10 @@ module stlb_refresh
   logic scrub_load;
   logic pop;
   logic refresh_due;
+  logic scrub_pending;
+  logic [2:0] scrub_way;
+  logic [WAYS-1:0] scrub_take;
+  logic [WAYS-1:0] scrub_overwritten;
   logic [ENTRY_BITS-1:0] new_entry;
 
   assign queue_empty = count_q == '0;
@@ -110,26 +116,58 @@ module stlb_refresh
   end
 
   // SCRUB OF PARITY FAILURES
-  always_ff @(posedge clk) begin
-    if (!rst_n || drop_all) begin
-      scrub_valid_q <= 1'b0;
-    end else if (write_load || scrub_load) begin
-      scrub_valid_q <= 1'b0;
-    end else if (result_valid && result_parity_fail && result_fresh && !drop_all) begin
-      scrub_valid_q <= 1'b1;
+  // Each way holds one failed position until its invalid write. A failure read in a way whose write is
+  // pending elsewhere, or read before a later array write, is left for the next lookup that reads it, and
+  // only the positions taken are counted, so the count follows the entries written invalid.
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      scrub_overwritten[way] = scrub_valid_q[way] && write_ways[way] && write_index[way*8 +: 8] == scrub_index_q[way];
+      scrub_take[way] = result_valid && result_parity_ways[way] && result_fresh && !drop_all && !scrub_valid_q[way]
+                     && !(write_ways[way] && write_index[way*8 +: 8] == result_parity_index[way*8 +: 8]);
+    end
+  end
+
+  always_comb begin
+    parity_count = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      parity_count = parity_count + 4'(scrub_take[way]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (result_valid && result_parity_fail && !scrub_valid_q) begin
-      scrub_way_q <= result_parity_way;
-      scrub_index_q <= result_parity_index;
+    for (int way = 0; way < WAYS; way++) begin
+      if (!rst_n || drop_all) begin
+        scrub_valid_q[way] <= 1'b0;
+      end else if (scrub_overwritten[way] || (scrub_load && booked_way_q == 3'(way))) begin
+        scrub_valid_q[way] <= 1'b0;
+      end else if (scrub_take[way]) begin
+        scrub_valid_q[way] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int way = 0; way < WAYS; way++) begin
+      if (scrub_take[way]) begin
+        scrub_index_q[way] <= result_parity_index[way*8 +: 8];
+      end
+    end
+  end
+
+  assign scrub_pending = scrub_valid_q != '0;
+
+  always_comb begin
+    scrub_way = '0;
+    for (int way = WAYS - 1; way >= 0; way--) begin
+      if (scrub_valid_q[way]) begin
+        scrub_way = 3'(way);
+      end
     end
   end
 
   // BOOKING
   assign refresh_due = lookups_q == 6'(SPACING) && !queue_empty && !head_stale;
-  assign request = (scrub_valid_q || refresh_due) && !drop_all && !booked_scrub_q && !booked_refresh_q;
+  assign request = (scrub_pending || refresh_due) && !drop_all && !booked_scrub_q && !booked_refresh_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || drop_all) begin
@@ -137,18 +175,24 @@ module stlb_refresh
       booked_scrub_q <= 1'b0;
       booked_refresh_q <= 1'b0;
     end else begin
-      if (grant == OWNER_REFRESH && !scrub_valid_q) begin
+      if (grant == OWNER_REFRESH && !scrub_pending) begin
         lookups_q <= '0;
       end else if (lookup_accepted && lookups_q != 6'(SPACING)) begin
         lookups_q <= lookups_q + 6'd1;
       end
       if (grant == OWNER_REFRESH) begin
-        booked_scrub_q <= scrub_valid_q;
-        booked_refresh_q <= !scrub_valid_q;
+        booked_scrub_q <= scrub_pending;
+        booked_refresh_q <= !scrub_pending;
       end else if (slot_owner == OWNER_REFRESH) begin
         booked_scrub_q <= 1'b0;
         booked_refresh_q <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant == OWNER_REFRESH) begin
+      booked_way_q <= scrub_way;
     end
   end
 
@@ -159,9 +203,9 @@ module stlb_refresh
     op_index = queue_index[head_q];
     op_data = queue_entry[head_q];
     if (booked_scrub_q) begin
-      op_valid = scrub_valid_q;
-      op_way = scrub_way_q;
-      op_index = scrub_index_q;
+      op_valid = scrub_valid_q[booked_way_q];
+      op_way = booked_way_q;
+      op_index = scrub_index_q[booked_way_q];
       op_data = '0;
     end else if (booked_refresh_q) begin
       op_valid = !queue_empty && !head_stale;

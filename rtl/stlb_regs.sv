@@ -37,7 +37,8 @@ module stlb_regs (
   input  logic          bist_owns,
   output logic [1:0]    parity_inject,
   input  logic          parity_inject_done,
-  input  logic [7:0]    count_event
+  input  logic [7:0]    count_event,
+  input  logic [3:0]    parity_count
 );
 
   // REGISTER MAP
@@ -51,6 +52,7 @@ module stlb_regs (
   localparam logic [9:0] ADDR_PARITY_INJECT = 10'h006;
   localparam logic [6:0] COUNTER_BASE = 7'h02;  // 0x040 to 0x05C
   localparam logic [2:0] KEY_BASE = 3'b010;     // 0x400 to 0x5FC
+  localparam int COUNTER_PARITY = 5;
 
   localparam logic [31:0] BLOCK_ID = 32'h5374_4C42;
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -102,6 +104,7 @@ module stlb_regs (
   logic commit_request_q;
   logic [1:0] parity_inject_q;
   logic [7:0] event_q;
+  logic [3:0] parity_count_q;
   logic [7:0][31:0] counter_q;
 
   // AXI OUTPUTS
@@ -397,12 +400,21 @@ module stlb_regs (
     end
   end
 
+  always_ff @(posedge clk) begin
+    parity_count_q <= parity_count;
+  end
+
+  // A lookup can read a failed entry in every way, so parity_errors adds the number taken.
   for (genvar n = 0; n < 8; n++) begin : g_counter
+    logic [32:0] counter_sum;
+
+    assign counter_sum = {1'b0, counter_q[n]} + (n == COUNTER_PARITY ? 33'(parity_count_q) : 33'd1);
+
     always_ff @(posedge clk_counter) begin
       if (!core_rst_n || counter_clear[n]) begin
         counter_q[n] <= '0;
       end else if (event_q[n] && counter_q[n] != 32'hFFFF_FFFF) begin
-        counter_q[n] <= counter_q[n] + 32'd1;
+        counter_q[n] <= counter_sum[32] ? 32'hFFFF_FFFF : counter_sum[31:0];
       end
     end
   end

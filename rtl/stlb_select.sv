@@ -3,7 +3,6 @@ module stlb_select
   import stlb_pkg::*;
 (
   input  logic [WAYS-1:0]            hit,
-  input  logic [WAYS-1:0]            parity_fail,
   input  logic [WAYS*ENTRY_BITS-1:0] read_data,
   input  logic [WAYS*8-1:0]          read_index,
   input  logic [2*PAIRS-1:0]         pair_size,
@@ -11,14 +10,10 @@ module stlb_select
   output logic                       multi_hit,
   output logic [2:0]                 hit_way,
   output logic [ENTRY_BITS-1:0]      hit_entry,
-  output logic [7:0]                 hit_index,
-  output logic                       any_parity_fail,
-  output logic [2:0]                 parity_way,
-  output logic [7:0]                 parity_index
+  output logic [7:0]                 hit_index
 );
 
   logic [WAYS-1:0] winner;
-  logic [WAYS-1:0] first_parity;
   logic [3:0] hit_count;
 
   // WINNER
@@ -58,29 +53,6 @@ module stlb_select
       hit_entry = hit_entry | (read_data[way*ENTRY_BITS +: ENTRY_BITS] & {ENTRY_BITS{winner[way]}});
       hit_index = hit_index | (read_index[way*8 +: 8] & {8{winner[way]}});
       hit_way = hit_way | (3'(way) & {3{winner[way]}});
-    end
-  end
-
-  // FIRST PARITY FAILURE
-  always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      first_parity[way] = parity_fail[way];
-      for (int other = 0; other < WAYS; other++) begin
-        if (other < way && parity_fail[other]) begin
-          first_parity[way] = 1'b0;
-        end
-      end
-    end
-  end
-
-  assign any_parity_fail = parity_fail != '0;
-
-  always_comb begin
-    parity_index = '0;
-    parity_way = '0;
-    for (int way = 0; way < WAYS; way++) begin
-      parity_index = parity_index | (read_index[way*8 +: 8] & {8{first_parity[way]}});
-      parity_way = parity_way | (3'(way) & {3{first_parity[way]}});
     end
   end
 

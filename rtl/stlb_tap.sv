@@ -6,7 +6,9 @@ module stlb_tap (
   input  logic        tap_tdi,
   output logic        tap_tdo,
   output logic        mbist_run,
-  input  logic [10:0] mbist_status
+  input  logic [10:0] mbist_status,
+  input  logic        mbist_status_toggle,
+  output logic        mbist_status_ack
 );
 
   // INSTRUCTIONS
@@ -39,7 +41,9 @@ module stlb_tap (
   logic [3:0] ir_shift;
   logic [3:0] ir;
   logic [31:0] dr_shift;
-  logic [10:0] status_sync;
+  logic status_toggle;
+  logic status_ack_q;
+  logic [10:0] status_copy_q;
   logic run_q;
   logic tdo_q;
 
@@ -93,15 +97,27 @@ module stlb_tap (
     end
   end
 
-  // STATUS SYNCHRONIZER
-  stlb_sync #(
-    .WIDTH (11)
-  ) u_status_sync (
+  // STATUS HAND-OVER
+  // The BIST controller holds its published status from one toggle to the next, so the word is stable
+  // when the synchronized toggle enables its capture.
+  stlb_sync u_status_toggle_sync (
     .clk   (tap_tck),
     .rst_n (tap_trst_n),
-    .d     (mbist_status),
-    .q     (status_sync)
+    .d     (mbist_status_toggle),
+    .q     (status_toggle)
   );
+
+  always_ff @(posedge tap_tck or negedge tap_trst_n) begin
+    if (!tap_trst_n) begin
+      status_ack_q <= 1'b0;
+      status_copy_q <= '0;
+    end else if (status_toggle != status_ack_q) begin
+      status_ack_q <= status_toggle;
+      status_copy_q <= mbist_status;
+    end
+  end
+
+  assign mbist_status_ack = status_ack_q;
 
   // DATA REGISTERS
   // Every data register shifts out of bit 0 of one shared shift register.
@@ -110,7 +126,7 @@ module stlb_tap (
       case (ir)
         IR_IDCODE: dr_shift <= IDCODE;
         IR_MBIST_CTRL: dr_shift[0] <= run_q;
-        IR_MBIST_STATUS: dr_shift[10:0] <= status_sync;
+        IR_MBIST_STATUS: dr_shift[10:0] <= status_copy_q;
         default: dr_shift[0] <= 1'b0;
       endcase
     end else if (state == SHIFT_DR) begin

@@ -55,7 +55,7 @@ proc data_ports {direction} {
     set names {}
     foreach port [get_ports * -filter "direction == $direction"] {
         set name [get_full_name $port]
-        if {$name in {clk tap_tck VDD VSS} || ($::side ne "model" && $name in $::held_ports)} continue
+        if {$name in {clk tap_tck VDD VSS}} continue
         set pin [port_pin $name]
         if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
         # At the wrapper the chip constraints hold the model's pins, not the wrapper's ports.
@@ -291,7 +291,6 @@ if {$side in {ports block}} {
     set ::clock_tree_built 0
     read_sdc $sdc_dir/$mode.sdc
     set ::clock_tree_built 1
-    free_clock_gate_test_enables
     set_propagated_clock [all_clocks]
     read_port_transitions $::env(COMPARE_PORTS)
     measure

@@ -40,8 +40,11 @@ proc read_flow_constraints {} {
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_pins -of_objects [get_cells -hierarchical *u_mbist.active_q*] -filter "direction == output"]
 
-    # Paths from scan_en are left out, because it is constant in every sign-off mode.
-    set_false_path -from [get_ports scan_en]
+    # scan_en switches only in shift, whose cycle is eight core cycles with 40% of it outside the
+    # block, so its paths get that budget and cycle here. Hold stays at the same edge.
+    set_input_delay {*}[at_mean_arrival clk] -max [expr {0.4 * 8 * 1250}] [get_ports scan_en]
+    set_multicycle_path 8 -setup -from [get_ports scan_en]
+    set_multicycle_path 7 -hold -from [get_ports scan_en]
 
     # Shift mode defines no clk_axi, so its AXI outputs hold against clk's mean arrival, not
     # clk_axi's. The fifth whole build missed that hold by 7.7 ps at FF on 30 axi_rdata outputs,

@@ -72,7 +72,7 @@ proc model_data_ports {direction} {
     set names {}
     foreach port [get_ports * -filter "direction == $direction"] {
         set name [get_full_name $port]
-        if {$name in {clk tap_tck VDD VSS} || $name in $::held_ports} continue
+        if {$name in {clk tap_tck VDD VSS}} continue
         if {[sta::pin_sim_logic_value [model_port_pin $name]] in {0 1}} continue
         if {$direction eq "input" && ![model_has_load $name]} continue
         lappend names $name

@@ -44,7 +44,6 @@ proc set_driving_cell {args} {}
 set ::clock_tree_built 0
 read_sdc $sdc_dir/$mode.sdc
 set ::clock_tree_built 1
-free_clock_gate_test_enables
 set_propagated_clock [all_clocks]
 set skeleton_file $views_dir/stlb_${mode}_$name.skeleton.lib
 write_timing_model -library_name stlb_${mode}_$name -cell_name $design $skeleton_file

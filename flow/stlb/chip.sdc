@@ -8,7 +8,7 @@
 # The model of each mode holds for the test controls that the block's sign-off held in it.
 set stlb_case [dict get {
     func    {scan_mode 0 scan_en 0}
-    shift   {scan_mode 1 scan_en 1}
+    shift   {scan_mode 1}
     capture {scan_mode 1 scan_en 0 rst_n 1}
     mbist   {scan_mode 0 scan_en 0}
 } $stlb_mode]
