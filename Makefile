@@ -10,7 +10,6 @@ all: place
 include flow/flow.mk
 include flow/backend.mk
 include checks.mk
-include eco/eco1.mk
 
 # FUNCTION
 bench:
@@ -20,16 +19,10 @@ model:
 	bash model/murphi/run.sh
 
 # SIGN-OFF
-# The whole run: release 1.0.1's stages to GDS, then its sign-off (recorded in runs/signoff.csv),
-# views and the project's own checks side by side; then the release 1.1 ECO on that database,
-# with its own sign-off, views and checks (make -j 3 signoff). The ECO starts only when the first
-# part is done, since its route and the first sign-off would not fit in memory together.
-.PHONY: signoff-1.0.1 signoff-run signoff-views signoff-checks signoff-eco1
-signoff: signoff-1.0.1
-	$(MAKE) --no-print-directory eco1
-	$(MAKE) --no-print-directory -j 3 eco1-signoff eco1-views-all eco1-checks
-
-signoff-1.0.1: signoff-run signoff-views signoff-checks
+# The whole run: every stage to the GDS, then the sign-off (recorded in runs/signoff.csv), the
+# views and the project's own checks side by side (make -j 3 signoff).
+.PHONY: signoff-run signoff-views signoff-checks
+signoff: signoff-run signoff-views signoff-checks
 
 # Its time and peak memory go to build/signoff_run.time, outside the folder that it empties
 # (scripts/stage_times.py reads them).
@@ -38,35 +31,39 @@ signoff-run: final
 
 # The views take one session for each mode and corner, three at a time with two threads each.
 signoff-views: final
-	$(MAKE) -j 3 views-1.0.1 FLOW_THREADS=2
+	$(MAKE) -j 3 views FLOW_THREADS=2
 	$(MAKE) check-views check-views-bad
 	$(MAKE) compare-views
 	$(MAKE) -j 3 compare-views-bad
 
 signoff-checks: final
-	$(MAKE) checks checks-bad check-floorplan check-floorplan-bad
-
-# The bad abstract is made from the ECO's views, so its case runs after them, not beside them.
-.PHONY: eco1-views-all
-eco1-views-all: eco1
-	$(MAKE) --no-print-directory eco1-views
-	$(MAKE) --no-print-directory eco1-views-bad
-
-# VIEWS
-# The views that ship are the ECO's (build/eco1/views, make views). Release 1.0.1's are made in
-# build/views by make views-1.0.1, and the ECO's abstract is compared with them.
-.PHONY: views-1.0.1 view-files
-views-1.0.1: view-files
-
-view-files: $(addprefix $(VIEWS_DIR)/,stlb.gds stlb.lef $(VIEW_MODELS) stlb_chip.sdc stlb.v \
-	$(foreach mode,$(FLOW_MODES),stlb_$(mode).sdc) stlb_ss.spef stlb_ff.spef stlb_test_note.rst scan_chains.txt)
+	$(MAKE) checks checks-bad check-floorplan check-floorplan-bad bench-bad
 
 # RELEASE
-# The sign-off command with the release bars: release 1.1 on the ECO's database (make release),
-# and release 1.0.1 on the frozen design's. An open item fails.
-.PHONY: release release-1.0.1
-release-1.0.1: final
+# The sign-off command with the release bars. An open item fails.
+.PHONY: release
+release: final
 	signoff run signoff/stlb.toml --release -j $(THREADS) --out build/signoff/release
+
+# MUTANTS OF INVALIDATION KIND 5
+# The bench must fail on each mutant in tests/cases, each in a copy of the sources of its own,
+# three at a time by default.
+MUTANT_BUILD = build/mutants
+MUTANT_JOBS ?= 3
+MUTANT_THREADS ?= 4
+MUTANTS = $(patsubst tests/cases/kind5_mutant_%.patch,%,$(wildcard tests/cases/kind5_mutant_*.patch))
+.PHONY: bench-bad $(addprefix bench-bad-,$(MUTANTS))
+bench-bad:
+	@test -n "$(MUTANTS)" || { echo "bench-bad: no mutant in tests/cases"; exit 1; }
+	@$(MAKE) --no-print-directory -j $(MUTANT_JOBS) $(addprefix bench-bad-,$(MUTANTS))
+
+$(addprefix bench-bad-,$(MUTANTS)): bench-bad-%:
+	@$(PYTHON) scripts/copy_sources.py --out $(MUTANT_BUILD)/$* tests/cases/kind5_mutant_$*.patch > /dev/null
+	@signoff run signoff/stlb-mutant.toml -D mutant=$* --only bench -j $(MUTANT_THREADS) \
+	    --out $(MUTANT_BUILD)/$*.out > $(MUTANT_BUILD)/$*.log 2>&1; \
+	if grep -q "^SIGNOFF PARTIAL" $(MUTANT_BUILD)/$*.log || ! grep -q "^FAIL  bench" $(MUTANT_BUILD)/$*.log; then \
+	    cat $(MUTANT_BUILD)/$*.log; echo "bench-bad: the bench passed mutant $*"; exit 1; fi
+	@echo "bench-bad: mutant $*: $$(grep -m1 -A1 '^FAIL  bench' $(MUTANT_BUILD)/$*.log | tail -1 | sed 's/^ *//')"
 
 # CI
 ci:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies the frozen sources, applies an ECO's patches and points design.json at the copy."""
+"""Copies the sources, applies patches and points design.json at the copy."""
 import argparse
 import json
 import pathlib
