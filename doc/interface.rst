@@ -251,7 +251,9 @@ Walker ports
    * - ``ptw_fill_size``
      - in
      - 2
-     - page size
+     - page size. With ``fault`` set, the size of the region that has no
+       mapping (4 KB when the walker does not know it), because a larger
+       size also faults waiting requests to mapped pages.
    * - ``ptw_fill_global``
      - in
      - 1
@@ -353,14 +355,31 @@ Fills and invalidations take effect in the order the block accepted them.
 When both are accepted at the same edge, the fill counts as the earlier.
 An invalidation waits for the insertion in progress. Later fills wait for the
 invalidation. ``ptw_ack_valid`` rises once every entry the invalidation
-removes is invalid in the array, and every miss-queue entry that was waiting
-for its fill when the invalidation was accepted has been marked stale.
+removes is invalid in the array, and every miss-queue entry that it marks
+(below) has been marked stale.
+
+An invalidation marks a miss-queue entry only if the walker took the entry's
+``ptw_miss`` at or before the invalidation's acceptance edge, and only if the
+invalidation can remove a translation that the entry's walk may return:
+
+- kinds 4, 6 and 7 mark every such entry
+- kinds 3 and 5 mark those of the invalidation's VMID
+- kind 2 marks those of its VMID and ASID
+- kinds 0 and 1 mark those of its VMID whose VA lies in the same 1 GB region
+  as the invalidated VA
+
+An entry whose miss is still to be sent, for the first time or again after a
+discarded fill, is not marked, because its walk starts after the
+invalidation.
 
 A stale entry discards the next fill that matches it (answering nothing and
 inserting nothing), clears its mark, and sends its miss again with the same
-tag and key. The walker therefore sees a second miss for the same tag, which
-it answers like the first. This keeps a walk that read the page table before
-the invalidation from installing its result after the ack.
+tag and key. Only marked entries give the walker a second miss for a tag,
+which it answers like the first. This keeps a walk that read the page table
+before the invalidation from installing its result after the ack. A walk is
+repeated once for every marking invalidation accepted while it is in flight,
+so invalidations that concern a walk, sent without pause, hold its request
+off for as long as they last.
 
 .. list-table:: Requests that meet
    :header-rows: 1
@@ -377,8 +396,8 @@ the invalidation from installing its result after the ack.
      - a moved entry is in at least one of its positions at every edge, so
        the lookup hits (possibly on two equal copies, counted as a multi-hit)
    * - lookup accepted after an invalidation's ack
-     - never returns a translation the invalidation removed, nor one from a
-       walk that was in flight when it was accepted
+     - never returns a translation that the invalidation removes, whether
+       from the array or from a walk in flight at its acceptance
    * - lookup accepted before an invalidation's ack, or at the ack's edge
      - the order is free: it may return the old translation
    * - lookup that merges into a faulted fill while it is answering
@@ -392,16 +411,20 @@ the invalidation from installing its result after the ack.
    * - refresh of an entry written since its lookup read it
      - the refresh is dropped
    * - key commit while lookups or fills are pending
-     - commit waits until the pipeline is empty, runs the invalidate-all
-       scan, then switches keys and way enables
+     - the commit waits until the pipeline is empty but not for walks (see
+       "Registers"), runs the invalidate-all scan, then switches keys and
+       way enables
 
 Age and replacement
 -------------------
 
 Every fill is written with the current stamp ``now`` (8 bits). ``now``
-increases by one every ``EPOCH`` inserted fills (register, default 32). The
-age of an entry is (``now`` - stamp) mod 256. A hit on an entry whose stamp
-is not ``now`` queues a refresh, which rewrites the entry with stamp ``now``.
+increases by one every ``EPOCH`` inserted fills (register, default 32), and
+a fill is stamped with ``now`` before the step that it causes. An ``EPOCH``
+write keeps the count of inserted fills, so a count at or above the new
+value steps ``now`` at the next inserted fill. The age of an entry is
+(``now`` - stamp) mod 256. A hit on an entry whose stamp is not ``now``
+queues a refresh, which rewrites the entry with stamp ``now``.
 An entry that goes 256 x ``EPOCH`` fills (8,192 by default) without a hit
 aliases to a young age. The refresh queue holds 4. A refresh is dropped when
 the queue is full or when any write reached the array between its lookup's
@@ -418,7 +441,8 @@ is the candidate with the largest age; an invalid entry ranks oldest, ties go
 to the shallower level and then to the lower way. The entries from the victim
 back to the root move one step along the chain, and the new entry takes the
 root. Disabled ways take no part: they are neither read as roots or
-candidates nor written.
+candidates nor written. With every way disabled, every lookup misses, walks
+and is answered from its fill, and nothing is inserted.
 
 Hashing
 -------
@@ -469,17 +493,28 @@ Entry format
 A lookup matches an entry when it is valid, its size is the size that the
 entry's pair holds for the lookup's VA, its VPN equals the lookup's VPN with
 the bits below that size cleared, its VMID is equal, and its ASID is equal or
-it is global. An entry with a parity error never matches: a lookup that
-reads it writes it invalid and counts it in ``parity_errors``. An
-invalidation read that finds it writes it invalid without counting it, and
-the relocation engine ranks it as an invalid candidate. When several ways match, the smallest page size wins
-and the ``multi_hits`` counter counts the lookup.
+it is global. When several ways match, the smallest page size wins and the
+``multi_hits`` counter counts the lookup.
+
+An entry with a parity error never matches. A lookup that reads entries with
+a parity error counts each of them in ``parity_errors`` and writes each
+invalid, one array slot each. The block holds one pending invalid-write per
+way. A failed entry read in a way whose write is still pending at another
+index, or read by a lookup after whose array read the array was written,
+stays in place uncounted, and the next lookup that reads it counts it and
+writes it invalid. An invalidation read that finds a failed entry writes it
+invalid without counting it, and the relocation engine ranks it as an
+invalid candidate.
 
 AXI4-Lite ports
 ---------------
 
 All AXI ports are timed on ``clk_axi``. The protection signals are not
 provided, and address bits [1:0] are ignored.
+
+The AXI readies are held low during every flush: after a core reset, after a
+BIST run or abort, and after a withdrawn BIST request. An access therefore
+waits for the flush to end.
 
 .. list-table::
    :header-rows: 1
@@ -598,8 +633,9 @@ read-only registers are ignored.
      - ``STATUS``
      - RO
      - 0xFF00
-     - [0] commit in progress, [1] flush in progress, [2] BIST owns the
-       array, [15:8] active way enables
+     - [0] commit in progress, [1] flush in progress (reads 1 only for a
+       read accepted just as a flush starts), [2] BIST owns the array,
+       [15:8] active way enables
    * - 0x014
      - ``COUNTER_CLEAR``
      - WO
@@ -609,15 +645,18 @@ read-only registers are ignored.
      - ``PARITY_INJECT``
      - RW
      - 0
-     - [1:0]: the next new entry written by a fill gets these parity bits
-       inverted; the bits clear when that write is done
+     - [1:0]: the next fill that writes the array, as a new entry or as an
+       update in place, gets these parity bits inverted. The bits clear
+       when that write is done, and stay set over a faulted fill or a fill
+       whose pair is disabled.
    * - 0x040 + 4n
      - counters 0 to 7
      - RO
      - 0
      - 32-bit, saturating: 0 ``lookups``, 1 ``hits``, 2 ``misses``,
        3 ``fills``, 4 ``multi_hits``, 5 ``parity_errors``, 6 ``bad_fills``,
-       7 ``dropped_refreshes``
+       7 ``dropped_refreshes``. ``parity_errors`` counts entries, not
+       lookups (see "Entry format").
    * - 0x400 + 8(8w + i)
      - ``KEY_LO[w][i]``
      - RW
@@ -631,10 +670,13 @@ read-only registers are ignored.
 
 Staged keys and way enables change nothing until a commit. A commit waits
 until no lookup, fill, insertion, refresh or invalidation is in progress,
-holds lookups, fills and new invalidations off, runs the invalidate-all scan (256 slots), copies
-the staged values into the active ones, and then reopens the ports. The
-``COMMIT`` write's B response is sent when the commit has ended. Reset gives
-the staged and active values alike.
+holds lookups, fills and new invalidations off, runs the invalidate-all scan
+(256 slots), copies the staged values into the active ones, and then reopens
+the ports. Lookups that wait for their walks do not hold a commit back. They
+stay in the miss queue, and their fills, accepted after the commit, are
+inserted with the new keys and way enables. The ``COMMIT`` write's B response
+is sent when the commit has ended. Reset gives the staged and active values
+alike.
 
 ``lookups`` counts accepted requests, ``hits`` those answered from the array,
 ``misses`` those that merged or allocated, ``fills`` the fills accepted with
@@ -746,8 +788,16 @@ down r0) on all eight macros at once, with the backgrounds 0x0000..., 0x5555...,
 When the run ends, done and pass are set, the array is flushed, and the
 ports reopen. Writing run = 0 during a run aborts it (done stays 0), and the
 flush follows as well. A request that is withdrawn while the ports still
-drain, before the march has written any word, leaves the array as it was, so
-no flush is owed and the ports reopen once the drain has ended. A scan
-invalidation that was running at the request still completes and is
-acknowledged. The status crosses into ``tck`` through two-flop
-synchronizers, so it is read at least three TCK cycles after it changes.
+drain, before the march has started, also ends in the flush, unless a scan
+invalidation holds the array at the time, whose own end then reopens the
+ports. A scan invalidation that was running at the request still completes
+and is acknowledged.
+
+The status crosses into ``tck`` as one word. The BIST controller publishes a
+copy of its status with a toggle. The TAP takes the copy into its own
+register when the synchronized toggle changes and answers with a toggle of
+its own, and the controller publishes again only after that answer. Every
+Capture-DR of MBIST_STATUS therefore reads a status that the controller
+held, at most about six TCK cycles old, so a test program may poll it. It
+polls bit 10 (running) until it reads 0, and that capture also holds done
+and pass of the run's end.

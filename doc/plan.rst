@@ -82,18 +82,20 @@ slot. Other users book their slot two edges ahead, and the booking registers
 accepted lookup therefore does not wait, and a hit always reaches the
 response stage at edge 5.
 
-============================= ==================== ============ ================================================
+============================= ==================== ============ ============================================================
 user                          ways                 slots        booking rule
-============================= ==================== ============ ================================================
+============================= ==================== ============ ============================================================
 lookup                        8 read               1            owns the slot after acceptance
 relocation read               2 read, one pair     CANDIDATES/2 at most one slot in two cycles
 relocation write              2 write, one per way CANDIDATES/4 at most one slot in two cycles
-refresh                       1 write              1            after each 32 lookups, queue not empty
+refresh                       1 write              1            queue not empty and 32 lookups accepted since the last
+                                                                refresh slot, so it waits while no lookups come
+parity invalid-write          1 write              1 per entry  at once, ahead of refreshes
 miss response                 none                 1            at most one in two cycles, under continuous hits
 invalidate by VA              8 read, writes       2            later fills wait
 invalidate by ASID, VMID      8 read, writes       up to 512    lookups held off
 flush, commit, invalidate all 8 write              256          lookups held off
-============================= ==================== ============ ================================================
+============================= ==================== ============ ============================================================
 
 Replacement
 -----------
@@ -182,11 +184,15 @@ the invalidation. By-VA kinds probe the array like a lookup and write the
 matching ways. By-ASID and by-VMID kinds scan the 256 indexes, reading eight
 ways and writing the matches, and invalidate-all writes all indexes.
 
-Before its ack, an invalidation marks all miss-queue entries that are still
-waiting for a fill. A marked entry discards its next fill and sends the same
-miss again. We mark all waiting entries rather than compare addresses,
-because a fill can be a 2 MB or 1 GB page that covers the invalidated address
-without matching its key. The cost is one repeated walk per page in flight.
+Before its ack, an invalidation marks the miss-queue entries whose walks are
+in flight and may return a translation that it removes, by the rule in the
+section "Order of fills and invalidations" of the interface note. A marked
+entry discards its next fill and sends the same miss again. By-VA kinds
+compare the 1 GB region rather than the page, because a fill can be a 2 MB
+or 1 GB page that covers the invalidated address without matching its key.
+The cost is one repeated walk for every marking invalidation accepted while
+the walk is in flight, so a stream of invalidations that concern a walk
+holds its request off for as long as it lasts.
 
 Clocks, resets and modes
 ------------------------
@@ -202,7 +208,8 @@ TAP   ``tck``     port ``tap_tck``                                 40 ns, asynch
 The AXI clock is divided outside the block, which receives its phase as
 ``clk_axi_en``. Inside, the AXI domain is a gated branch of the core tree, so
 the two domains are timed together and need no synchronizer. The TAP reaches
-the core only through two-flop synchronizers.
+the core through two-flop synchronizers, and the BIST status word crosses
+under a toggle handshake whose toggles are synchronized.
 
 Each domain has a reset of its own: ``rst_n`` (asserted asynchronously,
 released through ``stlb_reset_sync``), ``axi_aresetn`` and ``tap_trst_n``.
@@ -222,13 +229,15 @@ each reset does at the ports.
 New keys and way enables are staged and take effect through
 one commit, which waits for the pipeline to empty, holds lookups and fills
 off, and runs the invalidate-all scan before the switch. An entry therefore
-cannot sit at a position that the active keys do not give it.
+cannot sit at a position that the active keys do not give it. Lookups that
+wait for walks stay in the miss queue, and their fills are inserted after
+the switch with the new keys.
 
 ======= ======= ============================================
 mode    ``clk`` case analysis
 ======= ======= ============================================
 func    1.25 ns ``scan_mode`` = 0, ``scan_en`` = 0, BIST off
-shift   10 ns   ``scan_mode`` = 1, ``scan_en`` = 1
+shift   10 ns   ``scan_mode`` = 1, ``scan_en`` timed from its port
 capture 1.25 ns ``scan_mode`` = 1, ``scan_en`` = 0
 mbist   1.25 ns ``scan_mode`` = 0, BIST on
 ======= ======= ============================================
