@@ -1,5 +1,5 @@
 const
-  PAGES: 2;
+  KEYS: 2;
   IDS: 2;
   ENTRIES: 2;
   WALKS: 2;                         -- walks the walker holds at once
@@ -7,14 +7,28 @@ const
   RESETS: 1;                        -- core resets explored
 
 type
-  page_t: 0..PAGES-1;
-  slot_t: 0..PAGES;                 -- one slot per 4 KB page, slot PAGES holds the 2 MB page
+  key_t: 0..KEYS-1;
+  slot_t: 0..KEYS;                  -- one translation per key, slot KEYS holds one that covers both
   id_t: 0..IDS-1;
   tag_t: 0..ENTRIES-1;
   walk_index_t: 0..WALKS-1;
   value_t: 0..CHANGES;              -- page-table version that produced a translation
-  layout_t: enum { SMALL, LARGE };
-  kind_t: enum { BY_VA, ALL };
+  kind_t: 0..5;                     -- kinds 6 and 7 act as 4
+  vmid_t: 0..1;
+  asid_t: 0..1;
+  va_t: 0..3;                       -- 0 and 1 share a 2 MB region, 2 is in their 1 GB region, 3 is outside it
+
+  -- Key 0 is VMID 0, ASID 0, VA 0. Key 1 differs from it in one field, and
+  -- the page table maps the pair with one translation each or one for both.
+  mapping_t: enum {
+    SMALL_PAGES,                    -- key 1 at VA 1, two 4 KB pages
+    LARGE_PAGE,                     -- key 1 at VA 1, one 2 MB page
+    HUGE_PAGE,                      -- key 1 at VA 2, one 1 GB page
+    OWN_ASIDS,                      -- key 1 with ASID 1, a non-global page for each
+    GLOBAL_PAGE,                    -- key 1 with ASID 1, one global page
+    OWN_VMIDS,                      -- key 1 with VMID 1
+    OWN_REGIONS                     -- key 1 at VA 3
+  };
 
   request_state_t: enum { REQUEST_FREE, REQUEST_WAITING, REQUEST_ANSWERED };
   entry_state_t: enum { ENTRY_FREE, ENTRY_WAITING, ENTRY_HOLDING };
@@ -23,7 +37,7 @@ type
 
   request_t: record
     state: request_state_t;
-    page: page_t;
+    key: key_t;
     floor: value_t;                 -- oldest version it may return
     entry: tag_t;
     value: value_t;
@@ -31,7 +45,7 @@ type
 
   entry_t: record
     state: entry_state_t;
-    key: page_t;
+    key: key_t;
     stale: boolean;
     send: boolean;                  -- miss still to be sent
     held: value_t;
@@ -40,7 +54,7 @@ type
   walk_t: record
     state: walk_state_t;
     tag: tag_t;
-    key: page_t;
+    key: key_t;
     value: value_t;
   end;
 
@@ -51,20 +65,18 @@ type
 
   invalidation_t: record
     pending: boolean;
-    kind: kind_t;
-    page: page_t;
+    removes: array [slot_t] of boolean;
   end;
 
 var
   -- PAGE TABLE AND SOFTWARE
-  layout: layout_t;
-  current: array [page_t] of value_t;
-  floor: array [page_t] of value_t;
+  mapping: mapping_t;
+  current: array [slot_t] of value_t;
+  floor: array [slot_t] of value_t;
   changes: 0..CHANGES;
   resets: 0..RESETS;
   software: software_t;
-  software_kind: kind_t;
-  software_page: page_t;
+  software_slot: slot_t;            -- translation changed and not yet invalidated
 
   -- L1
   request: array [id_t] of request_t;
@@ -79,12 +91,135 @@ var
 
 -- HELPERS
 
-function cover_slot(page: page_t): slot_t;
+function shared(): boolean;
 begin
-  if layout = LARGE then
-    return PAGES;
+  return mapping = LARGE_PAGE | mapping = HUGE_PAGE | mapping = GLOBAL_PAGE;
+end;
+
+function used(s: slot_t): boolean;
+begin
+  return (s = KEYS) = shared();
+end;
+
+function cover_slot(key: key_t): slot_t;
+begin
+  if shared() then
+    return KEYS;
   end;
-  return page;
+  return key;
+end;
+
+-- KEY AND TRANSLATION FIELDS
+
+function key_vmid(key: key_t): vmid_t;
+begin
+  if key = 1 & mapping = OWN_VMIDS then
+    return 1;
+  end;
+  return 0;
+end;
+
+function key_asid(key: key_t): asid_t;
+begin
+  if key = 1 & (mapping = OWN_ASIDS | mapping = GLOBAL_PAGE) then
+    return 1;
+  end;
+  return 0;
+end;
+
+function key_va(key: key_t): va_t;
+begin
+  if key = 0 then
+    return 0;
+  end;
+  switch mapping
+  case SMALL_PAGES, LARGE_PAGE:
+    return 1;
+  case HUGE_PAGE:
+    return 2;
+  case OWN_REGIONS:
+    return 3;
+  else
+    return 0;
+  end;
+end;
+
+function gigabyte(va: va_t): 0..1;
+begin
+  if va = 3 then
+    return 1;
+  end;
+  return 0;
+end;
+
+function global(s: slot_t): boolean;
+begin
+  return s = KEYS & mapping = GLOBAL_PAGE;
+end;
+
+function covers(s: slot_t; va: va_t): boolean;
+begin
+  if s < KEYS then
+    return va = key_va(s);
+  end;
+  switch mapping
+  case LARGE_PAGE:
+    return va <= 1;
+  case HUGE_PAGE:
+    return va <= 2;
+  else
+    return va = 0;
+  end;
+end;
+
+-- INVALIDATION KINDS
+
+-- The shared translation has the fields of key 0, unless it is global.
+function removes(kind: kind_t; vmid: vmid_t; asid: asid_t; va: va_t; s: slot_t): boolean;
+var key: key_t;
+begin
+  if s < KEYS then
+    key := s;
+  else
+    key := 0;
+  end;
+  switch kind
+  case 0:
+    return key_vmid(key) = vmid & covers(s, va) & (global(s) | key_asid(key) = asid);
+  case 1:
+    return key_vmid(key) = vmid & covers(s, va);
+  case 2:
+    return key_vmid(key) = vmid & key_asid(key) = asid & !global(s);
+  case 3:
+    return key_vmid(key) = vmid;
+  case 5:
+    return key_vmid(key) = vmid & !global(s);
+  else
+    return true;
+  end;
+end;
+
+-- Whether a walk for the key can return a translation the invalidation removes
+function concerns(kind: kind_t; vmid: vmid_t; asid: asid_t; va: va_t; key: key_t): boolean;
+begin
+  switch kind
+  case 0, 1:
+    return key_vmid(key) = vmid & gigabyte(key_va(key)) = gigabyte(va);
+  case 2:
+    return key_vmid(key) = vmid & key_asid(key) = asid;
+  case 3, 5:
+    return key_vmid(key) = vmid;
+  else
+    return true;
+  end;
+end;
+
+-- Fields a kind does not use are fixed at 0, so each invalidation is offered once.
+function canonical(kind: kind_t; vmid: vmid_t; asid: asid_t; va: va_t): boolean;
+begin
+  return (kind = 0 | kind = 2 | asid = 0) &
+         (kind <= 1 | va = 0) &
+         (kind != 4 | vmid = 0);
 end;
 
 function holding_entry(): boolean;
@@ -95,7 +230,7 @@ end;
 procedure clear_request(id: id_t);
 begin
   request[id].state := REQUEST_FREE;
-  undefine request[id].page;
+  undefine request[id].key;
   undefine request[id].floor;
   undefine request[id].entry;
   undefine request[id].value;
@@ -149,25 +284,23 @@ begin
     clear_copy(s);
   end;
   invalidation.pending := false;
-  undefine invalidation.kind;
-  undefine invalidation.page;
+  undefine invalidation.removes;
 end;
 
 -- START
 
-ruleset l: layout_t do
+ruleset m: mapping_t do
   startstate "reset"
   begin
-    layout := l;
-    for p: page_t do
-      current[p] := 0;
-      floor[p] := 0;
+    mapping := m;
+    for s: slot_t do
+      current[s] := 0;
+      floor[s] := 0;
     end;
     changes := 0;
     resets := 0;
     software := SOFTWARE_IDLE;
-    undefine software_kind;
-    undefine software_page;
+    undefine software_slot;
     reset_block();
     for w: walk_index_t do
       clear_walk(w);
@@ -179,7 +312,7 @@ end;
 
 -- The lookup is accepted, probed and resolved in one step. The pipeline model
 -- covers the edges in between.
-ruleset id: id_t; page: page_t; t: tag_t do
+ruleset id: id_t; key: key_t; t: tag_t do
   rule "lookup"
     request[id].state = REQUEST_FREE &
     missq[t].state = ENTRY_FREE
@@ -187,17 +320,17 @@ ruleset id: id_t; page: page_t; t: tag_t do
   var found: boolean;
   begin
     request[id].state := REQUEST_WAITING;
-    request[id].page := page;
-    request[id].floor := floor[page];
+    request[id].key := key;
+    request[id].floor := floor[cover_slot(key)];
     found := false;
 
-    if array_copy[cover_slot(page)].valid then
-      answer(id, array_copy[cover_slot(page)].value);
+    if array_copy[cover_slot(key)].valid then
+      answer(id, array_copy[cover_slot(key)].value);
       found := true;
     end;
 
     for u: tag_t do
-      if !found & missq[u].state != ENTRY_FREE & missq[u].key = page then
+      if !found & missq[u].state != ENTRY_FREE & missq[u].key = key then
         found := true;
         if missq[u].state = ENTRY_HOLDING then
           answer(id, missq[u].held);
@@ -209,7 +342,7 @@ ruleset id: id_t; page: page_t; t: tag_t do
 
     if !found then
       missq[t].state := ENTRY_WAITING;
-      missq[t].key := page;
+      missq[t].key := key;
       missq[t].stale := false;
       missq[t].send := true;
       request[id].entry := t;
@@ -247,7 +380,7 @@ ruleset w: walk_index_t do
   ==>
   begin
     walk[w].state := WALK_READ;
-    walk[w].value := current[walk[w].key];
+    walk[w].value := current[cover_slot(walk[w].key)];
   end;
 end;
 
@@ -273,7 +406,7 @@ ruleset w: walk_index_t do
     else
       for id: id_t do
         if request[id].state = REQUEST_WAITING then
-          if request[id].entry = t | layout = LARGE then
+          if request[id].entry = t | shared() then
             answer(id, walk[w].value);
           end;
         end;
@@ -309,40 +442,41 @@ end;
 
 -- PAGE-TABLE CHANGE AND INVALIDATION
 
-ruleset page: page_t; kind: kind_t do
+ruleset s: slot_t do
   rule "page table changed"
-    software = SOFTWARE_IDLE & changes < CHANGES
+    software = SOFTWARE_IDLE & changes < CHANGES & used(s)
   ==>
   begin
     changes := changes + 1;
-    if layout = LARGE then
-      for p: page_t do
-        current[p] := changes;
-      end;
-    else
-      current[page] := changes;
-    end;
+    current[s] := changes;
     software := SOFTWARE_CHANGED;
-    software_kind := kind;
-    software_page := page;
+    software_slot := s;
   end;
 end;
 
-rule "invalidation"
-  software = SOFTWARE_CHANGED & !invalidation.pending
-==>
-begin
-  software := SOFTWARE_SENT;
-  invalidation.pending := true;
-  invalidation.kind := software_kind;
-  invalidation.page := software_page;
-  for t: tag_t do
-    if missq[t].state = ENTRY_WAITING then
-      missq[t].stale := true;
+-- The walker may send any invalidation that removes the changed translation.
+-- Only entries whose miss it has taken are marked, because a walk that starts
+-- later reads the changed page table.
+ruleset kind: kind_t; vmid: vmid_t; asid: asid_t; va: va_t do
+  rule "invalidation"
+    software = SOFTWARE_CHANGED & !invalidation.pending &
+    canonical(kind, vmid, asid, va) &
+    removes(kind, vmid, asid, va, software_slot)
+  ==>
+  begin
+    software := SOFTWARE_SENT;
+    invalidation.pending := true;
+    for s: slot_t do
+      invalidation.removes[s] := used(s) & removes(kind, vmid, asid, va, s);
     end;
+    for t: tag_t do
+      if missq[t].state = ENTRY_WAITING & !missq[t].send &
+         concerns(kind, vmid, asid, va, missq[t].key) then
+        missq[t].stale := true;
+      end;
+    end;
+    undefine software_slot;
   end;
-  undefine software_kind;
-  undefine software_page;
 end;
 
 -- The removal writes and the ack are one step. Lookups accepted before it may
@@ -354,21 +488,15 @@ begin
   if software != SOFTWARE_SENT then
     error "ack without an invalidation in flight";
   end;
-  if invalidation.kind = ALL then
-    for s: slot_t do
+  for s: slot_t do
+    if invalidation.removes[s] then
       clear_copy(s);
+      floor[s] := current[s];
     end;
-  else
-    clear_copy(invalidation.page);
-    clear_copy(PAGES);
   end;
   invalidation.pending := false;
-  undefine invalidation.kind;
-  undefine invalidation.page;
+  undefine invalidation.removes;
   software := SOFTWARE_IDLE;
-  for p: page_t do
-    floor[p] := current[p];
-  end;
 end;
 
 -- CORE RESET
@@ -387,8 +515,8 @@ begin
   if software = SOFTWARE_SENT then
     software := SOFTWARE_IDLE;
   end;
-  for p: page_t do
-    floor[p] := current[p];
+  for s: slot_t do
+    floor[s] := current[s];
   end;
 end;
 
@@ -404,7 +532,7 @@ invariant "waiting request has its entry"
   forall id: id_t do
     request[id].state = REQUEST_WAITING
       -> missq[request[id].entry].state = ENTRY_WAITING &
-         missq[request[id].entry].key = request[id].page
+         missq[request[id].entry].key = request[id].key
   end;
 
 invariant "one walk for each waiting entry"
@@ -430,13 +558,21 @@ invariant "walk belongs to a waiting entry"
 -- DATA
 
 invariant "array holds no removed translation"
-  forall p: page_t do
-    array_copy[cover_slot(p)].valid -> array_copy[cover_slot(p)].value >= floor[p]
+  forall s: slot_t do
+    array_copy[s].valid -> array_copy[s].value >= floor[s]
   end;
 
 invariant "held fill is not removed"
   forall t: tag_t do
-    missq[t].state = ENTRY_HOLDING -> missq[t].held >= floor[missq[t].key]
+    missq[t].state = ENTRY_HOLDING -> missq[t].held >= floor[cover_slot(missq[t].key)]
+  end;
+
+-- Checked in every state, so a walk that read a removed translation is
+-- caught before its fill, even if the entry is evicted or reset later.
+invariant "walk that read a removed translation is marked"
+  forall w: walk_index_t do
+    walk[w].state = WALK_READ & walk[w].value < floor[cover_slot(walk[w].key)]
+      -> missq[walk[w].tag].stale
   end;
 
 -- DEADLOCK
