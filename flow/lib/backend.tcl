@@ -40,11 +40,10 @@ proc read_flow_constraints {} {
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_pins -of_objects [get_cells -hierarchical *u_mbist.active_q*] -filter "direction == output"]
 
-    # scan_en switches only in shift, whose cycle is eight core cycles with 40% of it outside the
-    # block, so its paths get that budget and cycle here. Hold stays at the same edge.
-    set_input_delay {*}[at_mean_arrival clk] -max [expr {0.4 * 8 * 1250}] [get_ports scan_en]
-    set_multicycle_path 8 -setup -from [get_ports scan_en]
-    set_multicycle_path 7 -hold -from [get_ports scan_en]
+    # scan_en switches only in shift, where 6 ns of the 10 ns cycle are inside the block, so its
+    # paths get that bound instead of the core cycle. A multicycle would count clk_axi's cycles at
+    # the AXI registers and move their hold check by seven of them. Hold stays at the same edge.
+    set_max_delay 6000 -from [get_ports scan_en]
 
     # Shift mode defines no clk_axi, so its AXI outputs hold against clk's mean arrival, not
     # clk_axi's. The fifth whole build missed that hold by 7.7 ps at FF on 30 axi_rdata outputs,
