@@ -101,6 +101,7 @@ package stlb_model_pkg;
     entry_t    entry;
     bit        parity_seen;
     bit        parity_other;
+    int        parity_entries;
   } probe_result_t;
 
   typedef struct {
@@ -207,6 +208,18 @@ package stlb_model_pkg;
       2: return e.vmid == vmid && e.asid == asid && !e.global_page;
       3: return e.vmid == vmid;
       5: return e.vmid == vmid && !e.global_page;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // A walk is marked stale only by an invalidation that can remove what it may return. No page is larger
+  // than 1 GB, so kinds 0 and 1 reach only walks in the same 1 GB region.
+  function automatic bit invalidation_concerns(int kind, logic [35:0] vpn, logic [15:0] asid, logic [7:0] vmid,
+                                               page_key_t key);
+    case (kind)
+      0, 1: return key.vmid == vmid && key.vpn[35:18] == vpn[35:18];
+      2: return key.vmid == vmid && key.asid == asid;
+      3, 5: return key.vmid == vmid;
       default: return 1'b1;
     endcase
   endfunction
@@ -356,6 +369,7 @@ package stlb_model_pkg;
           continue;
         end
         if (!parity_ok(e)) begin
+          result.parity_entries++;
           if (e.size == size && e.vpn == (key.vpn & ~size_mask(size)) && e.vmid == key.vmid
               && (e.global_page || e.asid == key.asid)) begin
             result.parity_seen = 1'b1;
@@ -427,7 +441,8 @@ package stlb_model_pkg;
         if (result.parity_other) begin
           counter_known[CNT_PARITY_ERRORS] = 1'b0;
         end
-        if (result.parity_seen || result.parity_other) begin
+        // Every failed entry read counts once
+        repeat (result.parity_entries) begin
           count(CNT_PARITY_ERRORS);
         end
         if (result.hit && result.entry.stamp != now) begin
@@ -665,16 +680,17 @@ package stlb_model_pkg;
       return removed;
     endfunction
 
-    // Every entry still waiting for its fill is marked stale before the ack
-    function void accept_invalidation(longint cycle);
+    // Every walk out at the acceptance edge that the invalidation concerns is marked stale before the ack
+    function void accept_invalidation(int kind, logic [35:0] vpn, logic [15:0] asid, logic [7:0] vmid,
+                                      longint cycle);
       for (int t = 0; t < TAGS; t++) begin
-        if (walks[t].busy) begin
+        if (walks[t].busy && invalidation_concerns(kind, vpn, asid, vmid, walks[t].key)) begin
           walks[t].stale = 2;
         end
       end
       // A waiting request whose miss is not out yet may or may not hold an entry already
       for (int id = 0; id < IDS; id++) begin
-        if (requests[id].busy) begin
+        if (requests[id].busy && invalidation_concerns(kind, vpn, asid, vmid, requests[id].key)) begin
           bit walking;
           walking = 1'b0;
           for (int t = 0; t < TAGS; t++) begin

@@ -624,7 +624,7 @@ module stlb_tb;
                    ptw_inv_vmid);
         end
         pages.invalidation_accepted(inv_number, int'(ptw_inv_kind), ptw_inv_vpn, ptw_inv_asid, ptw_inv_vmid, cycle);
-        model.accept_invalidation(cycle);
+        model.accept_invalidation(int'(ptw_inv_kind), ptw_inv_vpn, ptw_inv_asid, ptw_inv_vmid, cycle);
         void'(model.invalidate(int'(ptw_inv_kind), ptw_inv_vpn, ptw_inv_asid, ptw_inv_vmid));
         model.invalidation_open = 1'b1;
         inv_fired = 1'b1;

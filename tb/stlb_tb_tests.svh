@@ -527,6 +527,104 @@
     kind5_meets_fill(1, 1'b0);
     kind5_meets_fill(0, 1'b1);
     kind5_stream();
+
+    // Stale marks only for walks that an invalidation concerns
+    foreign_invalidations();
+    stale_marks();
+  endtask
+
+  // STALE MARKS
+  // Invalidations of another VMID, back to back while a walk is out, must not discard its fill
+  task automatic foreign_invalidations();
+    page_key_t p;
+    longint start;
+    int count;
+
+    walker_delay_min = 40;
+    walker_delay_max = 40;
+    p = mapped_page(8'd1, 16'd1, $urandom_range(3), 0);
+    send(p);
+    start = cycle;
+    while (walks_of(p) == 0) begin
+      @(negedge clk);
+      if (cycle > start + 200) begin
+        fail("the lookup before the invalidation stream sent no walk");
+      end
+    end
+    idle(20);
+
+    // Each one presented as soon as the last ack is taken
+    count = 0;
+    while (requests_of(p) > 0) begin
+      invalidate(0, random_vpn(), 16'd7, 8'd7);
+      count++;
+      if (cycle > start + 1500) begin
+        fail($sformatf("a walk of VMID 1 is unanswered after %0d kind 0 invalidations of VMID 7 and %0d walks", count,
+                       walks_of(p)));
+      end
+    end
+    wait_settled();
+    expect_walks(p, 1);
+    walker_delay_min = 20;
+    walker_delay_max = 60;
+  endtask
+
+  // A walk held across one invalidation is walked again only if the invalidation concerns it
+  task automatic walk_across(int kind, logic [35:0] vpn, logic [15:0] asid, logic [7:0] vmid, page_key_t p,
+                             bit concerned);
+    walker_auto = 1'b0;
+    send(p);
+    wait_walks(1);
+    invalidate(kind, vpn, asid, vmid);
+    release_all_fills();
+    walker_auto = 1'b1;
+    wait_settled();
+    if (walks_of(p) != (concerned ? 2 : 1)) begin
+      fail($sformatf("kind %0d vpn %h asid %h vmid %h, taken while page %h asid %h vmid %h walked: %0d walks, expected %0d",
+                     kind, vpn, asid, vmid, p.vpn, p.asid, p.vmid, walks_of(p), concerned ? 2 : 1));
+    end
+  endtask
+
+  task automatic stale_marks();
+    page_key_t p;
+
+    // Kinds 0 and 1 by VMID and 1 GB region, for any ASID
+    p = mapped_page(8'd40, 16'd4, 0, 0);
+    walk_across(0, p.vpn ^ 36'h2_5A5A, 16'd99, 8'd40, p, 1'b1);
+    p = mapped_page(8'd40, 16'd4, 1, 0);
+    walk_across(0, p.vpn ^ 36'h4_0000, 16'd4, 8'd40, p, 1'b0);
+    p = mapped_page(8'd40, 16'd4, 2, 0);
+    walk_across(1, p.vpn ^ 36'h1_1111, 16'd0, 8'd40, p, 1'b1);
+    p = mapped_page(8'd40, 16'd4, 3, 0);
+    walk_across(1, p.vpn ^ 36'h8_0000_0000, 16'd0, 8'd40, p, 1'b0);
+    p = mapped_page(8'd40, 16'd4, 0, 0);
+    walk_across(1, p.vpn, 16'd0, 8'd41, p, 1'b0);
+
+    // Kind 2 by VMID and ASID
+    p = mapped_page(8'd40, 16'd4, 1, 0);
+    walk_across(2, random_vpn(), 16'd4, 8'd40, p, 1'b1);
+    p = mapped_page(8'd40, 16'd4, 2, 0);
+    walk_across(2, random_vpn(), 16'd5, 8'd40, p, 1'b0);
+    p = mapped_page(8'd40, 16'd4, 3, 0);
+    walk_across(2, random_vpn(), 16'd4, 8'd41, p, 1'b0);
+
+    // Kinds 3 and 5 by VMID
+    p = mapped_page(8'd40, 16'd4, 0, 0);
+    walk_across(3, random_vpn(), 16'd9, 8'd40, p, 1'b1);
+    p = mapped_page(8'd40, 16'd4, 1, 0);
+    walk_across(3, random_vpn(), 16'd4, 8'd41, p, 1'b0);
+    p = mapped_page(8'd40, 16'd4, 2, 0);
+    walk_across(5, random_vpn(), 16'd9, 8'd40, p, 1'b1);
+    p = mapped_page(8'd40, 16'd4, 3, 0);
+    walk_across(5, random_vpn(), 16'd4, 8'd41, p, 1'b0);
+
+    // Kinds 4, 6 and 7 mark every walk
+    for (int kind = 4; kind < 8; kind++) begin
+      if (kind != 5) begin
+        p = mapped_page(8'd40, 16'd4, kind % 4, 0);
+        walk_across(kind, random_vpn(), 16'd9, 8'd41, p, 1'b1);
+      end
+    end
   endtask
 
   // KIND 5
@@ -752,7 +850,7 @@
       fail($sformatf("%s: %0d requests of the filled page still wait after the ack", what, requests_of(p)));
     end
 
-    // Lookup after the ack, and the stale fill of the other walk
+    // Lookup after the ack, and the fill of the other VMID's walk, which kind 5 does not concern
     send(p);
     void'(release_fill(other_tag));
     idle(80);
@@ -761,20 +859,16 @@
       fail($sformatf("%s: %0d requests of the filled page wait after a lookup that followed the ack, %0d expected",
                      what, requests_of(p), waiting));
     end
-    if (requests_of(other) != 1) begin
-      fail($sformatf("%s: the stale fill of another VMID's walk answered its request", what));
+    if (requests_of(other) != 0) begin
+      fail($sformatf("%s: the fill of another VMID's walk did not answer its request", what));
     end
 
-    // Every walk that waited at the invalidation sends its miss again with its own tag
+    // Only the filled page's walk may be sent again, with its own tag
     p_sent = 1'b0;
     other_sent = 1'b0;
     foreach (walker_held[k]) begin
       if (walker_held[k].key == other) begin
         other_sent = 1'b1;
-        if (walker_held[k].tag != other_tag) begin
-          fail($sformatf("%s: the other walk was sent again with tag %0d instead of %0d", what, walker_held[k].tag,
-                         other_tag));
-        end
       end
       if (walker_held[k].key == p) begin
         p_sent = 1'b1;
@@ -784,8 +878,8 @@
         end
       end
     end
-    if (!other_sent) begin
-      fail($sformatf("%s: the walk of another VMID that waited at the invalidation was not sent again", what));
+    if (other_sent) begin
+      fail($sformatf("%s: the walk of another VMID that waited at the invalidation was sent again", what));
     end
     if (p_sent == kept) begin
       fail($sformatf("%s: the filled page was %0s walked again", what, kept ? "" : "not"));
@@ -795,7 +889,7 @@
     wait_settled();
     single(p);
     expect_walks(p, int'(p_walks) + (kept ? 0 : 1));
-    expect_walks(other, int'(other_walks) + 1);
+    expect_walks(other, int'(other_walks));
   endtask
 
   // Lookups of removed and kept pages queued across the scan, which holds them off until it ends
@@ -1198,6 +1292,48 @@
 
     kind5_with_commit(1'b0);
     kind5_with_commit(1'b1);
+    disabled_ways();
+  endtask
+
+  // With every way disabled a lookup reads nothing, and it must still miss, walk once and be answered
+  task automatic disabled_ways();
+    page_key_t p;
+    page_key_t probes [4];
+    logic [7:0] masks [3];
+    longint start;
+
+    walker_delay_min = 4;
+    walker_delay_max = 8;
+    commit_ways(8'h00);
+    p = mapped_page(8'd1, 16'd1, $urandom_range(3), 0);
+    send(p);
+    start = cycle;
+    while (l1_presenting || l1_queue.size() > 0 || requests_of(p) > 0) begin
+      @(negedge clk);
+      if (cycle > start + 400) begin
+        fail($sformatf("with WAY_ENABLE = 0x00 a lookup waits %0d cycles unanswered after %0d walks", cycle - start,
+                       walks_of(p)));
+      end
+    end
+    wait_settled();
+    expect_walks(p, 1);
+    single(p);
+    expect_walks(p, 2);
+
+    // Masks that leave some pairs without an enabled way
+    masks = '{8'h01, 8'hC3, 8'h24};
+    foreach (masks[m]) begin
+      commit_ways(masks[m]);
+      for (int pair = 0; pair < 4; pair++) begin
+        probes[pair] = mapped_page(8'd2, 16'(m), pair, 0);
+        single(probes[pair]);
+        single(probes[pair]);
+        expect_walks(probes[pair], masks[m][2 * pair +: 2] == 2'b00 ? 2 : 1);
+      end
+    end
+    commit_ways(8'hFF);
+    walker_delay_min = 20;
+    walker_delay_max = 60;
   endtask
 
   // Kind 5 taken while a commit is pending, or a commit written during a kind 5 scan
@@ -1304,6 +1440,165 @@
     single(c);
     group = {a, b, c};
     lookup_all(group);
+
+    // A lookup counts and writes invalid every failed entry it reads
+    parity_pair_case();
+    parity_two_pairs_case();
+    parity_one_way_case();
+  endtask
+
+  // Way that holds the entry of a page, a parity-failed one too
+  function automatic int way_of(page_key_t key);
+    for (int w = 0; w < WAYS; w++) begin
+      entry_t e;
+      e = model.array[w][model.index_for(w, 0, key.vpn)];
+      if (e.valid && e.size == 0 && e.vpn == key.vpn && e.vmid == key.vmid && e.asid == key.asid) begin
+        return w;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Inserts a 4 KB page with a parity error, which must land in the given way
+  task automatic place_failed(page_key_t key, int way);
+    write_register(REG_PARITY_INJECT, 32'h1);
+    single(key);
+    if (way_of(key) != way) begin
+      fail($sformatf("parity-failed page %h went to way %0d instead of way %0d", key.vpn, way_of(key), way));
+    end
+  endtask
+
+  function automatic int failed_reads(page_key_t key);
+    probe_result_t result;
+    result = model.probe(key, 1'b0);
+    return result.parity_entries;
+  endfunction
+
+  // Unmapped page that shares the root of a page in one way and reads exactly one failed entry
+  function automatic page_key_t failed_reader(page_key_t key, int way);
+    page_key_t reader;
+    for (int skip = 0; skip < 8; skip++) begin
+      reader = colliding(key, 0, 8'(1 << way), skip);
+      if (failed_reads(reader) == 1) begin
+        void'(pages.map(reader.vmid, reader.asid, reader.vpn, 0, 1'b0, 1'b1, cycle));
+        return reader;
+      end
+    end
+    fail($sformatf("no page found that shares the root of page %h in way %0d alone", key.vpn, way));
+    return reader;
+  endfunction
+
+  // Page that shares the root of a page in one way of its pair and not in the other
+  function automatic page_key_t sharing_root(page_key_t key, int way);
+    page_key_t other;
+    for (int skip = 0; skip < 8; skip++) begin
+      other = colliding(key, 0, 8'(1 << way), skip);
+      if (model.index_for(way ^ 1, 0, other.vpn) != model.index_for(way ^ 1, 0, key.vpn)) begin
+        return other;
+      end
+    end
+    fail($sformatf("no page found that shares the root of page %h in way %0d alone", key.vpn, way));
+    return other;
+  endfunction
+
+  task automatic parity_delta(ref logic [31:0] last, input int expected, input string what);
+    logic [31:0] value;
+    read_register(REG_COUNTER_BASE + 12'(4 * CNT_PARITY_ERRORS), value);
+    if (value - last != 32'(expected)) begin
+      fail($sformatf("parity_errors rose by %0d after %s, expected %0d", value - last, what, expected));
+    end
+    last = value;
+  endtask
+
+  // Failed entries in both ways of one pair, read by one lookup
+  task automatic parity_pair_case();
+    page_key_t g;
+    page_key_t first;
+    page_key_t second;
+    page_key_t q;
+    logic [31:0] errors;
+    int pair;
+
+    invalidate(4, 36'h0, 16'h0, 8'h0);
+    pair = $urandom_range(3);
+    g = make_key(8'd6, 16'd6, vpn_in_pair(pair, 0, random_vpn()));
+    first = sharing_root(g, 2 * pair + 1);
+    second = sharing_root(g, 2 * pair);
+    single(g);
+    place_failed(first, 2 * pair);
+    place_failed(second, 2 * pair + 1);
+
+    // The indexes are linear in the page number, so q reads the positions of first and second
+    q = make_key(8'd6, 16'd6, g.vpn ^ first.vpn ^ second.vpn);
+    if (failed_reads(q) != 2) begin
+      fail("the page built from three others does not read both failed entries");
+    end
+    map_fault(q, 0);
+    read_register(REG_COUNTER_BASE + 12'(4 * CNT_PARITY_ERRORS), errors);
+    single(q);
+    parity_delta(errors, 2, "a lookup that read failed entries in both ways of a pair");
+    single(q);
+    parity_delta(errors, 0, "a second lookup of the same positions");
+  endtask
+
+  // Failed entries in two pairs, read by lookups on consecutive edges
+  task automatic parity_two_pairs_case();
+    page_key_t a;
+    page_key_t b;
+    page_key_t readers [$];
+    logic [31:0] errors;
+
+    invalidate(4, 36'h0, 16'h0, 8'h0);
+    a = make_key(8'd7, 16'd7, vpn_in_pair(0, 0, random_vpn()));
+    b = make_key(8'd7, 16'd7, vpn_in_pair(2, 0, random_vpn()));
+    place_failed(a, 0);
+    place_failed(b, 4);
+    readers.push_back(failed_reader(a, 0));
+    readers.push_back(failed_reader(b, 4));
+    read_register(REG_COUNTER_BASE + 12'(4 * CNT_PARITY_ERRORS), errors);
+    accept_cycles.delete();
+    accept_recording = 1'b1;
+    lookup_all(readers);
+    accept_recording = 1'b0;
+    if (accept_cycles.size() != 2 || accept_cycles[1] != accept_cycles[0] + 1) begin
+      fail("the two lookups of failed entries in two pairs were not taken at consecutive edges");
+    end
+    parity_delta(errors, 2, "lookups on consecutive edges that read failed entries in two pairs");
+    lookup_all(readers);
+    parity_delta(errors, 0, "lookups of the same positions again");
+  endtask
+
+  // Failed entries at two indexes of one way, where the second waits for the first one's invalid write
+  task automatic parity_one_way_case();
+    page_key_t a;
+    page_key_t b;
+    page_key_t readers [$];
+    page_key_t later [$];
+    logic [31:0] errors;
+
+    invalidate(4, 36'h0, 16'h0, 8'h0);
+    a = make_key(8'd8, 16'd8, vpn_in_pair(1, 0, random_vpn()));
+    do begin
+      b = make_key(8'd8, 16'd8, vpn_in_pair(1, 0, random_vpn()));
+    end while (model.index_for(2, 0, b.vpn) == model.index_for(2, 0, a.vpn));
+    place_failed(a, 2);
+    place_failed(b, 2);
+    readers.push_back(failed_reader(a, 2));
+    readers.push_back(failed_reader(b, 2));
+    later.push_back(readers[1]);
+    read_register(REG_COUNTER_BASE + 12'(4 * CNT_PARITY_ERRORS), errors);
+    accept_cycles.delete();
+    accept_recording = 1'b1;
+    lookup_all(readers);
+    accept_recording = 1'b0;
+    if (accept_cycles.size() != 2 || accept_cycles[1] != accept_cycles[0] + 1) begin
+      fail("the two lookups of failed entries in one way were not taken at consecutive edges");
+    end
+    parity_delta(errors, 1, "lookups on consecutive edges that read failed entries at two indexes of one way");
+    lookup_all(later);
+    parity_delta(errors, 1, "a later lookup of the entry left in place");
+    lookup_all(later);
+    parity_delta(errors, 0, "a lookup after its invalid write");
   endtask
 
   // WALKER PROTOCOL
@@ -1742,6 +2037,55 @@
     lookup_all(set);
 
     kind5_with_bist();
+    bist_end_poll();
+  endtask
+
+  // MBIST_STATUS polled through the end of a passing run, as a test program reads it
+  task automatic bist_end_poll();
+    logic [3:0] captured;
+    logic [63:0] data_out;
+    logic [10:0] status;
+    longint start;
+    int running_reads;
+
+    bist_run(1'b0);
+    bist_run(1'b1);
+    start = cycle;
+    if (trace) begin
+      $display("%0d BIST run requested", start);
+    end
+    l1_closed_from = start + 12;
+    l1_closed_to = start + 10000;
+    walker_closed_from = start + 12;
+    walker_closed_to = start + 10000;
+    idle(12);
+    model.flush_array();
+    tap_instruction(IR_MBIST_STATUS, captured);
+    while (cycle < start + 9400) begin
+      @(negedge clk);
+    end
+
+    // Every capture holds a running status or the final one, and the first without running reads done and pass
+    running_reads = 0;
+    do begin
+      tap_data(11, 64'h0, data_out);
+      status = data_out[10:0];
+      if (status[10]) begin
+        running_reads++;
+        if (status[1:0] != 2'b00) begin
+          fail($sformatf("MBIST_STATUS reads %h, running with done or pass set", status));
+        end
+      end
+      if (cycle > start + 14000) begin
+        fail("MBIST_STATUS still reads running 14,000 cycles after the request");
+      end
+    end while (status[10]);
+    if (status != 11'h003 || running_reads == 0) begin
+      fail($sformatf("MBIST_STATUS reads %h at the first capture without running, after %0d running reads", status,
+                     running_reads));
+    end
+    wait_settled();
+    check_register(REG_STATUS);
   endtask
 
   // Kind 5 running at a BIST request, a second one waiting for the flush, and one presented with a TAP reset
