@@ -21,11 +21,13 @@ TT_LIBS := $(foreach vt,LVT RVT SLVT,\
 CLOCK_GATE_CELLS := ICGx1 ICGx2 ICGx2p67DC ICGx3 ICGx4 ICGx4DC ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC
 
 .PHONY: checks checks-bad check-models
-.PHONY: check-scan-sim check-xprop check-slvt check-idle-power check-chains
-.PHONY: check-scan-sim-bad check-xprop-bad check-slvt-bad check-idle-power-bad check-chains-bad
+.PHONY: check-scan-sim check-xprop check-slvt check-idle-power check-chains check-status-crossing
+.PHONY: check-scan-sim-bad check-xprop-bad check-slvt-bad check-idle-power-bad check-chains-bad \
+  check-status-crossing-bad
 
-checks: check-scan-sim check-xprop check-slvt check-idle-power check-chains
-checks-bad: check-scan-sim-bad check-xprop-bad check-slvt-bad check-idle-power-bad check-chains-bad
+checks: check-scan-sim check-xprop check-slvt check-idle-power check-chains check-status-crossing
+checks-bad: check-scan-sim-bad check-xprop-bad check-slvt-bad check-idle-power-bad check-chains-bad \
+  check-status-crossing-bad
 
 # CELL MODELS
 # Functions come from the Liberty files. Yosys skips the integrated clock gates, so they get a
@@ -138,3 +140,16 @@ check-chains:
 
 check-chains-bad:
 	$(call expect_fail,check_chains,CHECK_INPUT=$(CHECK_CASES)/chains_no_lockup.v $(CHECK_OPENROAD) scripts/check_chains.tcl)
+
+# BIST STATUS INTO TCK
+# The pass bit reaches the TAP 50 ns after the other status bits. The release 1.1 controller and TAP
+# must read done without pass in some capture.
+check-status-crossing: $(CHECK_MODELS)/clock_gates.v
+	$(call run_check,status_crossing,$(PYTHON) scripts/status_crossing_sim.py --models $(CHECK_MODELS) \
+	  --work $(CHECK_BUILD)/status_crossing)
+
+check-status-crossing-bad: $(CHECK_MODELS)/clock_gates.v
+	$(call expect_fail,status_crossing,$(PYTHON) scripts/status_crossing_sim.py \
+	  --rtl-dir $(CHECK_CASES)/status_crossing_release_1_1 --models $(CHECK_MODELS) --work $(CHECK_BUILD)/status_crossing_bad)
+	@grep -q '^status_crossing: FAIL run [0-9]* capture at [0-9.]* ns reads 0x00[01] between running and done' \
+	  $(CHECK_BUILD)/status_crossing-bad.log
