@@ -122,8 +122,9 @@ Chip constraints
 instance's name and ``stlb_mode`` to the mode the chip times. It sets:
 
 - the mode's test controls by case analysis on the instance's pins: ``scan_mode`` and
-  ``scan_en`` low in func and mbist, both high in shift, and ``scan_mode`` high, ``scan_en`` low
-  and ``rst_n`` high in capture. Each model holds only for its mode's values.
+  ``scan_en`` low in func and mbist, ``scan_mode`` high in shift (``scan_en`` stays free, with
+  its own arcs), and ``scan_mode`` high, ``scan_en`` low and ``rst_n`` high in capture. Each
+  model holds only for its mode's values.
 - a derate of 1.0 on the instance, early and late.
 - outside shift, two-cycle paths at the AXI ports::
 

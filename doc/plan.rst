@@ -581,8 +581,7 @@ about 5 mW at idle if left ungated.
 Next database change
 --------------------
 
-Release 1.0.1 leaves the database as release 1.0 built it. The next build that changes it
-takes this in:
+One change to the database is planned and not yet made:
 
 - The BIST mode flop ``u_mbist.active_q`` drives the write-data selects of all eight ways and
   the next scan cell from one output. The placed stage's worst paths do not include it

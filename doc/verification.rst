@@ -44,22 +44,27 @@ resets       each reset alone in mid-traffic and the first access after it (DR-6
              high
 inval        the eight kind codes, global pages, pages inside a 1 GB page, the stale-walk case in
              a 4 KB and a 2 MB variant (DR-11), hits during scans (DR-1), accesses after a long
-             idle period (DR-4)
+             idle period (DR-4), a walk answered by its first fill under back-to-back
+             invalidations of another VMID, and a held walk across each kind, walked again only
+             when the kind, VMID, ASID or 1 GB region concerns it
 replace      exact replacement: equal roots, moves along a chain, 400 pages in one pair with a
              short ``EPOCH``, a page streamed during its own insertion (DR-3), in-place update,
              multi-hit priority, a refresh that decides the victim, the age model over 6,000
              fills (DR-5)
 regs         reset values and all key words, unmapped and read-only addresses, strobes, staged
              keys, a ``COMMIT`` write with bit 0 clear, commit with a disabled way (DR-8), fills
-             with disabled ways (DR-15)
+             with disabled ways (DR-15), lookups with every way disabled and with disabled pairs
 parity       ``PARITY_INJECT`` of each value; the error counts as a miss and drops the entry; a
-             failed entry ranks as invalid in the walk
+             failed entry ranks as invalid in the walk; failed entries in both ways of a pair
+             read by one lookup, in two pairs on consecutive edges, and in one way on
+             consecutive edges, each counted once and written invalid
 walker       fault fills, wrong tag or key, a second fill for one tag, out-of-order fills,
              merging, held miss and ack ports, random back-pressure (DR-7)
 full         15 walks out and one more miss (DR-2), all 64 IDs on one page and on 16 pages,
              response back-pressure, a miss answered under continuous hits (DR-12)
 merge        lookups that keep merging into a held fill do not hold back a later fill or an ack
-mbist        IDCODE, BYPASS, MBIST_STATUS before, during and after a run, ports closed during
+mbist        IDCODE, BYPASS, MBIST_STATUS before, during and after a run and polled through its
+             end, ports closed during
              BIST, lookups after a full and an aborted run (DR-14), aborts by the run bit and by
              ``tap_trst_n``, a run withdrawn while a scan invalidation delays its march
 ways         lookups that differ from a present entry in one VMID, ASID or size, in each way
@@ -130,6 +135,13 @@ reopens the ports without a flush. The lookups after it still hit their old entr
 The interface note now states this case: a request withdrawn before the march has written a
 word owes no flush. The bench still accepts both outcomes there, so it would not see a flush
 that the note does not ask for.
+
+The bench reaches only the block's ports, so it cannot delay one status bit inside the block.
+``make check-status-crossing`` simulates the BIST controller and the TAP alone in Icarus, with
+the pass bit 50 ns late at the TAP, and polls ``MBIST_STATUS`` back to back through the end of
+16 runs: every capture must read running (0x400) and then done and pass (0x003).
+``make check-status-crossing-bad`` runs it on release 1.1's per-bit synchronizers
+(``tests/cases/status_crossing_release_1_1``), where a capture reads 0x001.
 
 Not checked
 -----------
