@@ -1029,6 +1029,47 @@
     lookup_all(group);
   endtask
 
+  // Refreshes written one at a time through every queue slot, each of which rewrites its own entry alone
+  task automatic refresh_slots();
+    page_key_t hot [$];
+    page_key_t faulty;
+    page_key_t bystander;
+    logic [35:0] vpn;
+
+    // A page at index 0 of way 0, which no refresh below may touch
+    do begin
+      vpn = vpn_in_pair(0, 0, random_vpn());
+    end while (model.index_for(0, 0, vpn) != 0);
+    bystander = make_key(8'd14, 16'd9, vpn);
+    single(bystander);
+    if (way_of(bystander) != 0) begin
+      fail("the page for index 0 did not go to way 0");
+    end
+
+    for (int k = 0; k < 6; k++) begin
+      hot.push_back(make_key(8'd14, 16'(k), vpn_in_pair(k % 4, 0, random_vpn())));
+    end
+    write_register(REG_EPOCH, 32'h1);
+    lookup_all(hot);
+    faulty = mapped_page(8'd15, 16'd0, 1, 0, 1'b0, 1'b1);
+    foreach (hot[k]) begin
+      // Lookups that write nothing, so that the next refresh is due at once
+      for (int n = 0; n < 40; n++) begin
+        send(faulty);
+      end
+      wait_responses();
+
+      // The refresh is written after the result of the lookup behind it
+      send(hot[k]);
+      send(faulty);
+      wait_responses();
+      void'(model.refresh(hot[k]));
+      single(hot[k]);
+    end
+    single(bystander);
+    invalidate(4, 36'h0, 16'h0, 8'h0);
+  endtask
+
   task automatic multi_hit_case();
     page_key_t small_page;
     page_key_t covering;
@@ -1061,6 +1102,7 @@
 
     aging_model_check();
     strict_mode = 1'b1;
+    refresh_slots();
     write_register(REG_EPOCH, 32'h0);
 
     // Three pages with equal roots in both ways of pair 1
@@ -2319,6 +2361,7 @@
     if (multi_after != multi_before) begin
       fail($sformatf("lookups of a page filled twice counted %0d multi-hits", multi_after - multi_before));
     end
+    update_in_upper_way();
 
     // Misses held at the walker port, with a repeat of the first page
     miss_hold = 1'b1;
@@ -2339,6 +2382,49 @@
       expect_walks(group[k], 1);
     end
     lookup_all(group);
+  endtask
+
+  // A second fill of a page whose copy sits in the upper way of its pair, behind a page in the lower root
+  task automatic update_in_upper_way();
+    page_key_t blocker;
+    page_key_t va1;
+    page_key_t va2;
+    page_key_t group [$];
+    logic [35:0] base;
+    logic [31:0] multi_before;
+    logic [31:0] multi_after;
+    entry_t held;
+
+    invalidate(4, 36'h0, 16'h0, 8'h0);
+    base = vpn_in_pair(1, 2, random_vpn());
+    void'(pages.map(8'd23, 16'd5, base, 2, 1'b0, 1'b0, cycle));
+    va1 = make_key(8'd23, 16'd5, base | 36'd40);
+    va2 = make_key(8'd23, 16'd5, base | 36'd333);
+    blocker = colliding(va1, 2, 8'b0000_0100, 0);
+    void'(pages.map(blocker.vmid, blocker.asid, blocker.vpn, 2, 1'b0, 1'b0, cycle));
+    single(blocker);
+    walker_auto = 1'b0;
+    send(va1);
+    wait_walks(1);
+    void'(pages.map(8'd23, 16'd5, base, 2, 1'b0, 1'b0, cycle));
+    send(va2);
+    wait_walks(2);
+    void'(release_fill(walker_held[0].tag));
+    idle(60);
+    held = model.array[3][model.index_for(3, 2, base)];
+    if (!held.valid || held.vpn != base || held.vmid != 8'd23) begin
+      fail("the first fill of the 2 MB page did not go to way 3");
+    end
+    release_all_fills();
+    walker_auto = 1'b1;
+    wait_settled();
+    read_register(REG_COUNTER_BASE + 12'(4 * CNT_MULTI_HITS), multi_before);
+    group = {va1, va2, blocker, va1, va2};
+    lookup_all(group);
+    read_register(REG_COUNTER_BASE + 12'(4 * CNT_MULTI_HITS), multi_after);
+    if (multi_after != multi_before) begin
+      fail($sformatf("lookups of a page filled twice in way 3 counted %0d multi-hits", multi_after - multi_before));
+    end
   endtask
 
   // TAP PAUSE STATES AND AXI HANDSHAKES
