@@ -502,9 +502,11 @@ invalid, one array slot each. The block holds one pending invalid-write per
 way. A failed entry read in a way whose write is still pending at another
 index, or read by a lookup after whose array read the array was written,
 stays in place uncounted, and the next lookup that reads it counts it and
-writes it invalid. An invalidation read that finds a failed entry writes it
-invalid without counting it, and the relocation engine ranks it as an
-invalid candidate.
+writes it invalid. A lookup whose result comes while a key commit or a BIST
+run drains the pipeline neither counts nor writes back its failed entries,
+which the commit's scan or the flush after the run writes invalid. An
+invalidation read that finds a failed entry writes it invalid without
+counting it, and the relocation engine ranks it as an invalid candidate.
 
 AXI4-Lite ports
 ---------------

@@ -6,10 +6,11 @@ one `fakeram_256x128` SRAM per way. Each way indexes with its own H3 hash, and a
 relocates occupants along their alternate positions to choose the oldest of up to 8
 candidates. The block is implemented flat in ASAP7 at 800 MHz (SS, 0.63 V, 100 C), with
 full scan in 16 chains, March C- memory BIST through an IEEE 1149.1 TAP, a 32-bit AXI4-Lite
-register block and a power grid up to M9 under 50 um bumps. Release 1.1 adds invalidation kind
-5 (every non-global entry of one VMID) as an ECO on release 1.0.1's laid-out database.
+register block and a power grid up to M9 under 50 um bumps. Release 1.2 is a new layout run of
+release 1.1's design (with invalidation kind 5) with four defects mended and `scan_en` timed in
+shift (`doc/release.rst`).
 
-![routed layout of release 1.1, M2 to M7](runs/stlb_route.png)
+![routed layout of release 1.2, M2 to M7](runs/stlb_route.png)
 
 **Status: signed off, release 1.1 (1.1.1: make rules fixed, same block).** The database that ships is the ECO's
 (`build/eco1/6_final.odb`, views in `build/eco1/views`): release 1.0.1's final database with
@@ -64,12 +65,12 @@ come from that run on the patched RTL. The protocol models were run on commit f4
 | `rtl/` | SystemVerilog RTL, one module per file; `design.json` lists the files |
 | `tb/`, `model/` | self-checking testbench and reference model; `model/murphi/` the protocol models |
 | `flow/` | Tcl flow library (`flow/lib`), block scripts and SDC by mode (`flow/stlb`), make rules |
-| `signoff/` | sign-off configurations (`stlb.toml` for the frozen design, `stlb-eco1.toml` for the ECO, both including `stlb.common.toml` and the specification's limits), and the list of open items |
-| `eco/` | the release 1.1 ECO: patches of the sources, the cone comparison, the database and netlist edits, its make rules |
-| `scripts/` | the project's own checks (floorplan, scan shift, four-state simulation, SLVT, idle power, chains) |
+| `signoff/` | sign-off configurations (`stlb.toml`, and `stlb-mutant.toml` for the mutant benches, both including `stlb.common.toml` and the specification's limits), and the list of open items |
+| `eco/`, `signoff/stlb-eco1.toml` | the release 1.1 ECO on release 1.0.1's database, outside the build and CI; they run at commit 0ce0a9e (release 1.1.1) |
+| `scripts/` | the project's own checks (floorplan, scan shift, four-state simulation, SLVT, idle power, chains, BIST status crossing) |
 | `doc/` | plan, ECO plan, interface, design review, models, integration notes, verification, release notes |
 | `runs/` | run table, run records and layout pictures |
-| `tests/cases/` | bad inputs that show the own checks failing, and mutants of the ECO's logic that the bench must fail |
+| `tests/cases/` | bad inputs that show the own checks failing, mutants of the kind 5 logic that the bench must fail, and a broken marking rule that the message model must reject |
 
 ## Building
 
@@ -84,11 +85,11 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place` | flow stages to placement |
 | `make scan`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | back-end stages to the GDS and the layout picture; `grt` repairs in four sessions of one corner each (SS, FF, SS, FF); `eco` repairs what the routed parasitics show in one session for each corner, routes the changed nets, then clears the signal nets of the markers left and routes them again |
-| `make views` | hand-off views of release 1.1 (below); `make views-1.0.1` writes release 1.0.1's |
-| `make -j 3 signoff` | every stage from a clean checkout to release 1.0.1's GDS, its whole sign-off (recorded in `runs/signoff.csv`), views and own checks side by side; then the ECO, its sign-off under `signoff/stlb-eco1.toml`, its views and the own checks on its database |
-| `make release` | the sign-off command with the release bars, on the ECO's final database (release 1.1); `make release-1.0.1` on the frozen design's |
-| `make eco1` | the release 1.1 ECO (`eco/eco1.mk`): patched copy of the sources, its synthesis, the cone comparison, the edit of release 1.0.1's final database, two rounds of the flow's ECO sessions and route, the final stage, the picture of the new cells |
-| `make eco1-bench`, `make eco1-bench-bad` | the patched testbench through `signoff run signoff/stlb-eco1.toml --only lock,design,bench`, and the bench on each mutant of the new logic in `tests/cases`, which must fail |
+| `make views` | hand-off views (below), in `build/views` |
+| `make -j 3 signoff` | every stage from a clean checkout to the GDS, then the whole sign-off (recorded in `runs/signoff.csv`), the views and the own checks side by side |
+| `make release` | the sign-off command with the release bars on the final database |
+| `make checks`, `make checks-bad` | the own checks on the final database and netlists, and each on its bad input |
+| `make bench-bad` | the bench on each mutant of the kind 5 logic in `tests/cases`, which must fail |
 
 Each stage is redone when the content of its inputs changes (and, for the final stage, when
 `FINAL_FROM` changes). `build/` may be a link to a folder elsewhere; the flow writes only below
@@ -135,10 +136,8 @@ sessions that run side by side took up to 27% longer than in the second attempt 
 
 ## Hand-off views
 
-`make views` writes release 1.1's views into `build/eco1/views` from the ECO's final database
-(`build/eco1/6_final.odb`, after its marker round, with fill), and release 1.0.1's into
-`build/views`; the ECO's abstract must keep release 1.0.1's pins and outline
-(`eco/compare_abstracts.py`). They are never committed.
+`make views` writes the views into `build/views` from the final database (`build/stlb/6_final.odb`,
+after the ECO stage's marker round, with fill). They are never committed.
 
 | view | how it is made |
 | --- | --- |
@@ -156,67 +155,54 @@ SPEF with OpenSTA) and fails on a bad abstract (`make check-views-bad`). `make c
 times a chip wrapper that holds the models, with the chip's stated margins, against the block's
 own timing for every port, arc kind, mode and corner, and fails on any optimistic figure or on
 pessimism over 5% of the port's budget; `make compare-views-bad` shows it failing on release
-1.0's models. The record is `runs/views_1_0_1.rst`; on the ECO's views the comparison passed
-25,920 figures, none optimistic (`runs/eco1_kind5.rst`).
+1.0's models. The method's record is `runs/views_1_0_1.rst`; VIEWSRESULT
 
 ## Open
 
-What remains open or weak for release 1.1:
+What remains open or weak in release 1.2:
 
-- **Release 1.1's own commit does not build from an empty folder.** Its make rules have the
-  three faults that release 1.1.1 fixes; build with release 1.1.1 (commit 0ce0a9e) or later,
-  whose uninterrupted `make -j 3 signoff` ran through (`runs/build_1_1.rst`). No dry run of
-  the whole target (`make -n -j 3 signoff`) is part of CI, so a rule that runs twice under a
-  parallel make shows only in a whole build.
-- **New registers.** The scripted ECO adds cells, not registers: the patch adds none, and
-  `eco/cones.py` stops if a changed module gains one. Connecting new flops to the clock tree and
-  the scan chains is not written.
-- **Golden netlist.** The patched synthesis names and merges some unchanged registers otherwise
-  (the relocation engine's candidate store, copies of head pointers), so `equiv` compares the
-  layout with the frozen synthesis carrying the same edit (`build/eco1/1_synth_eco.v`), and
-  `rtl` compares it with the patched RTL.
-- **Cone boundaries.** The cone finder matches nets by simulation (16,384 patterns, values that
-  occur in 256 patterns or more, equal leaves), not by proof. A wrong match once passed our
-  simulation and was found by `rtl`, which stays the proof.
-- **ECO route cost.** Each ECO route visits the whole die: 42 and 48 minutes at 37.8 GB, and the
-  marker round 22 minutes, for 1,258 and 25 nets.
-- **Placement of the new cones.** The cones of ways 2, 3 and part of 5 stand in the gaps behind
-  the macros, next to their slices' registers, which the released placement put there.
-- `duplicates` lists `eco/eco_boxes.tcl` and `eco/eco_image.py` beside the flow's picture
-  scripts, which are stage inputs of the frozen design and stay as they are.
-
-What remains from release 1.0.1:
-
-- **Thin margins.** Setup at SS is met by +0.6 ps on the relocation paths, and hold at FF by
-  +3.3 ps on a scan shift link. Global route's last session, which repairs hold at FF alone, cost
-  those relocation paths 52 ps of SS setup (+36 to -16 ps at global route), and detailed
-  routing and the ECO left +0.6 ps. A hold repair at global route with both corners loaded kept
-  SS setup positive in a session run by hand (runs/build_sixth.rst). It is not yet in the flow,
-  because with both corners loaded `clk_axi`'s latency mixes them and the repair also buffers
-  hold misses that neither corner alone has.
-- **ECO route cost.** The ECO route of 8 nets took 20 minutes, since the router's first passes
-  visit the whole die, and the marker round another 19 minutes. The router reports 100 spacing
-  markers at kept clock wires in every ECO run; the router's checker in the `routing` check finds
-  none, and the marker round, which leaves clock nets alone, cannot clear them. The round's last
-  message says "no signal or clock net" where it means no signal net.
-- **Models.** The release 1.0.1 models match the block's own timing within the comparison's
-  rules, with these limits (runs/views_1_0_1.rst). The comparison holds them against the
-  block at one condition per port (the specification's BUFx2 transition and 4 fF); elsewhere
-  the tables interpolate between measured points, against which every arc carries 2 ps (1.06 ps
-  of error found). The block side of the comparison reads the stored paths at each port, as the
-  model writer does, so a fault common to both queries would not show. In mbist, five chains'
-  `scan_in` and `scan_out` have no arcs, because a clock gate held open by the BIST state passes
-  no clock edge in OpenSTA (the scan ports are not used in that mode). The shift models hold
-  `scan_en` at the scan cells and leave the clock gates' test enables free, so that OpenSTA
-  passes the clock through them; the sign-off command times shift with the port held.
-  The SRAM's view is typical only, so every model carries its 10% derate. `duplicates` lists
-  the writer's and the comparison's port queries as the same shape; they are kept apart so that
-  the comparison does not run the writer's code.
-- The block is larger than planned (104,115 instances against about 50,000), mainly because
+- MARGINS
+- **Utilization.** The mends add 208 um2 to the scan netlist, and in the specification's locked
+  outline the floorplan check's routed estimate is 52.8% against the plan's 52% +- 0.5%; the
+  check reports it open, not passed (`runs/build_1_2.rst`). ROUTEDUTIL
+- **BIST status in the bench.** The bench reaches only the ports, so its polling case passes
+  on release 1.1's crossing too. `make check-status-crossing` simulates the controller and the
+  TAP alone with one bit 50 ns late and fails release 1.1's files; of its 363 captures one falls
+  in the skew window.
+- **Invalidation streams.** Invalidations that concern a walk still discard its fill, once each,
+  so a walker that sends them without pause holds that request off for as long as they last.
+  The message model allows two invalidations and does not check that bound.
+- **Parity write-back.** The refresh unit holds one invalid-write per way. A failed entry read
+  while its way's write is pending elsewhere, or by a lookup after whose read the array was
+  written, stays in place uncounted until the next lookup reads it.
+- **IDCODE.** Release 1.2 keeps release 1.1's IDCODE (0x2571_B001), so software cannot tell from
+  it that `parity_errors` now counts entries.
+- **BIST mode flop.** `u_mbist.active_q` still drives the write-data selects of all eight ways
+  unbuffered until the clock stage, so the scan stage's figures line reads -4.99 ns on it
+  (*Arlberg-STLB plan*, "Next database change").
+- BUILDNOTE
+- **Release 1.1 ECO.** `eco/`, `signoff/stlb-eco1.toml` and the ECO's records stay in the tree,
+  outside the build and CI; they run at commit 0ce0a9e (release 1.1.1), where `make -j 3
+  signoff` builds release 1.0.1 and the ECO from an empty folder (`runs/build_1_1.rst`).
+  `duplicates` lists `eco/eco_boxes.tcl` and `eco/eco_image.py` beside the flow's picture
+  scripts.
+- **Models.** The models match the block's own timing within the comparison's rules, with
+  these limits (runs/views_1_0_1.rst). The comparison holds them against the block at one
+  condition per port (the specification's BUFx2 transition and 4 fF); elsewhere the tables
+  interpolate between measured points, against which every arc carries 2 ps (1.06 ps of error
+  found in release 1.0.1). The block side of the comparison reads the stored paths at each port,
+  as the model writer does, so a fault common to both queries would not show. In mbist, five
+  chains' `scan_in` and `scan_out` have no arcs, because a clock gate held open by the BIST
+  state passes no clock edge in OpenSTA (the scan ports are not used in that mode). The SRAM's
+  view is typical only, so every model carries its 10% derate. `duplicates` lists the writer's
+  and the comparison's port queries as the same shape; they are kept apart so that the
+  comparison does not run the writer's code.
+- **ECO route cost.** The flow's ECO route visits the whole die in its first passes, and the
+  router reports spacing markers at kept clock wires that the router's checker in the `routing`
+  check does not find and the marker round, which leaves clock nets alone, cannot clear.
+- The block is larger than planned (INSTANCES instances against about 50,000), mainly because
   the register block holds staged and active hash keys (4,608 flops). The plan's "LVT as the
-  main flavour" is not met (RVT 71,099 of 96,069 cells); doc/plan.rst gives the reasons.
-- Six mutants survive (four general, two control), within both bars (doc/verification.rst).
-- The protocol models (`make model`) passed again this session on the release 1.1 sources
-  (commit f407e26); kind 5 changes only which entries a scan matches (doc/models.rst).
+  main flavour" is not met; doc/plan.rst gives the reasons.
+- MUTANTS
 - The stage scripts share their first lines, which source the flow library, and `duplicates`
-  lists those pairs. They are stage inputs, so folding them rebuilds every stage.
+  lists those pairs. Folding them changes every stage's inputs; this build did not take it in.
