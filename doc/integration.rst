@@ -28,8 +28,9 @@ release 1.1, 0x1 before. Kinds 6 and 7 still act as 4.
 Views
 -----
 
-``make views`` writes the hand-off views of release 1.1, the ECO's final database, into
-``build/eco1/views``, and those of release 1.0.1 into ``build/views``.
+``make views`` writes the hand-off views of the final database into ``build/views``. The views
+of release 1.1, the ECO's final database, are written at commit 0ce0a9e into
+``build/eco1/views``.
 
 .. list-table::
    :header-rows: 1

@@ -1,3 +1,58 @@
+Arlberg-STLB release 1.2 (not signed off)
+=========================================
+
+Release 1.2 mends four defects of release 1.1 and times ``scan_en``, in a new layout run from
+the RTL. The RTL in ``rtl/`` is release 1.1's (release 1.0.1's with invalidation kind 5) with
+the mends below, and ``make -j 3 signoff`` builds, signs off and writes the views of that design
+alone. The release 1.1 ECO (``eco/``, ``signoff/stlb-eco1.toml``) is no longer part of the build
+or CI; it runs at commit 0ce0a9e (release 1.1.1). Ports, pins, outline, grid and IDCODE
+(0x2571_B001) are those of release 1.1. Release 1.2 is made when its layout run has been
+signed off; until then release 1.1.1 is the block that ships.
+
+What changed at the ports
+-------------------------
+
+- **All ways disabled.** With ``WAY_ENABLE`` = 0x00 a lookup now misses, walks and is answered
+  with the walked translation, and nothing is inserted. Release 1.1 never answered it: the
+  array's clock gate closed while the lookup had no way to read.
+- **Invalidations and walks in flight.** An invalidation marks a waiting walk stale only when it
+  can remove a translation that the walk may return (*Arlberg-STLB interface*, "Order of fills
+  and invalidations"). Invalidations of another VMID, another ASID for kind 2, or another 1 GB
+  region for kinds 0 and 1 no longer discard fills. In release 1.1 a stream of them could hold a
+  request off for as long as it lasted.
+- **Parity errors.** ``parity_errors`` counts entries, and every counted entry is written
+  invalid. Release 1.1 counted lookups, kept only the first failing way of a lookup and held
+  one invalid-write at a time, so two failed entries read by one lookup counted once and one
+  stayed in the array.
+- **BIST status.** The status crosses into TCK as one word with a toggle handshake, so every
+  Capture-DR of ``MBIST_STATUS`` reads a status the controller held, and a test program may poll
+  it. In release 1.1 each bit crossed on its own, and a capture at the end of a passing run
+  could read done without pass.
+- **scan_en in shift.** The shift constraints leave ``scan_en`` free, so it is timed with its
+  4 ns budget to every scan cell and clock gate. The shift timing models carry its arcs, and
+  ``stlb_chip.sdc`` holds only ``scan_mode`` in shift.
+
+What was run
+------------
+
+- Bench, coverage and mutants on commit e66d86e: the 12 runs pass, 99.83% of lines and 99.50%
+  of branches, mutants 27 of 30 and 17 of 20 (*Arlberg-STLB verification*). On release 1.1's
+  RTL the ``regs``, ``inval`` and ``parity`` runs fail on the cases of the mends.
+- ``make check-status-crossing`` passes, and fails release 1.1's crossing (a capture of 0x001).
+- ``make model`` on commit 8c371fc: both models pass (1,598,492 and 2,615,939 states); the
+  message model rejects a marking rule that skips entries of the invalidation's VMID.
+- The layout run (``runs/build_1_2.rst``) had reached STAGEREACHED when this note was
+  written.
+
+Open
+----
+
+- The final stage, the sign-off, the views and the own checks on the final database have not
+  run, so release 1.2 is not signed off.
+- A lookup whose result comes during a commit's or BIST run's drain neither counts nor writes
+  back its failed entries.
+
+
 Arlberg-STLB release 1.1.1
 ==========================
 

@@ -75,41 +75,46 @@ ports        AXI responses held by ``bready`` and ``rready``, an AXI read cut by
 Results
 -------
 
-We ran ``signoff run signoff/stlb.toml --only lock,design,bench,coverage,mutants -j 3`` on the
-bench as it stands. All twelve runs pass on the RTL. Together they take about 1.2 s after a
-Verilator build of several minutes, and none takes more than 0.25 s. The workload run gives
-0.945 lookups per cycle and a worst hit of 6 cycles.
+We ran ``signoff run signoff/stlb.toml --only lock,design,bench,coverage,mutants`` on commit
+e66d86e. All twelve runs pass on the RTL. Together they take about 1.3 s after a Verilator build
+of several minutes, and the longest, ``mbist``, runs 70,842 cycles in 0.41 s. The workload run
+gives 0.945 lookups per cycle and a worst hit of 6 cycles. On release 1.1's RTL (commit 4674db6)
+the ``regs``, ``inval`` and ``parity`` runs fail on the cases of the mends.
 
-The mutant check caught 26 of 30 general mutants (the bar is 26) and 18 of 20 control mutants
-(the bar is 14). The ``ways`` and ``ports`` runs were added for the survivors of the ten-run
-bench (23 of 30). Four general mutants still survive:
+The mutant check caught 27 of 30 general mutants (the bar is 26) and 17 of 20 control mutants
+(the bar is 14). Two cases were added for survivors of the first bench of the mends (25 of 30):
+refreshes written through every queue slot must leave other entries alone, and a second fill of
+a 2 MB page whose copy sits in the upper way of its pair must update it in place. Three general
+mutants survive:
 
-- a refresh-queue slot written in every cycle: no run makes several refreshes wait at once;
-- the parity test inverted in the relocation engine's present-copy check: a page walked twice
-  with a new physical page still returns the new one with no multi-hit, and the reason was not
-  found;
-- ``parity_inject_done`` in the root-read state: caught or not depending on the random start
-  value of a relocation register;
+- ``parity_inject_done`` in the root-read state: ``PARITY_INJECT`` clears a few cycles early,
+  which no port shows;
+- ``!drop_all`` stuck at 1 in the refresh unit's parity take: a lookup whose result comes during
+  a commit's drain would count its failed entries, which the interface note says it does not;
+  no run places a failed entry's read in that window;
 - a miss-queue entry state after allocation: the held-miss test behaves as on the correct RTL.
 
-Two control mutants survive: MBIST fail bits sampled while waiting for the grant, and the
-refresh freshness flag stuck at 1.
+Three control mutants survive: a bit of the saturated counter value, MBIST fail bits sampled
+while waiting for the grant, and a way's size bit in the kind 5 match.
 
 Coverage
 --------
 
 The coverage check builds the RTL with Verilator line coverage and counts the lines and the
 branch arms (both arms of every ``if`` and ``?:``, every case item) that the twelve runs reach
-together. The bar is 90% for each. The first row is from ``signoff run signoff/stlb.toml
---only coverage -j 3`` on the bench before the cases below were added, the second from the run
-above.
+together. The bar is 90% for each. The first two rows are release 1.0.1's RTL, with the bench
+before and after the cases below were added; the third is release 1.2's RTL and bench, from the
+run above.
 
 ========= ======================== ======================
 bench     lines                    branches
 ========= ======================== ======================
 before    1,170 of 1,177 (99.41%)  583 of 592 (98.48%)
-now       1,175 of 1,177 (99.83%)  590 of 592 (99.66%)
+1.0.1     1,175 of 1,177 (99.83%)  590 of 592 (99.66%)
+1.2       1,206 of 1,208 (99.83%)  603 of 606 (99.50%)
 ========= ======================== ======================
+
+In release 1.2 three branch arms are not reached: the two below and one that was not looked up.
 
 The seven branches that were reached for the first time come from these cases:
 
@@ -121,7 +126,7 @@ The seven branches that were reached for the first time come from these cases:
 - TAP paths from Capture-DR and Capture-IR straight to Exit1, with the captured IDCODE and
   BYPASS bits checked after Pause-DR (``ports``).
 
-Two branches remain uncovered, and no input that the interface note allows reaches them:
+Two of them are out of reach of any input that the interface note allows:
 
 - In the register block, the arm for a write whose address and data are both held while
   ``write_ack`` is still high from the previous write. ``write_ack`` falls one core cycle after

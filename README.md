@@ -10,20 +10,26 @@ register block and a power grid up to M9 under 50 um bumps. Release 1.2 is a new
 release 1.1's design (with invalidation kind 5) with four defects mended and `scan_en` timed in
 shift (`doc/release.rst`).
 
-![routed layout of release 1.2, M2 to M7](runs/stlb_route.png)
+![routed layout of release 1.1, M2 to M7](runs/stlb_route.png)
 
-**Status: signed off, release 1.1 (1.1.1: make rules fixed, same block).** The database that ships is the ECO's
-(`build/eco1/6_final.odb`, views in `build/eco1/views`): release 1.0.1's final database with
-481 cells of new logic, 367 removed and 42 repair cells, under the specification's locked
-outline (die 263.52 x 176.04 um). Its own sign-off (`signoff/stlb-eco1.toml`, the same limits,
-a `[frozen]` table on release 1.0.1's database) gives **SIGNOFF PASS** with 29 checks passed and
-`signoff/pending` empty, every own check passes on it and fails on its bad input, and its views
-read back and compare clean (`runs/eco1_kind5.rst`, `doc/release.rst`). `make release`, the
-release bars on the same database, also gives SIGNOFF PASS (30 checks); that is release 1.1.
-Release 1.1.1 is the same block with the ECO's make rules fixed so that `make -j 3 signoff`
-runs from an empty build folder (`doc/release.rst`). Release 1.0.1 stays
-buildable: its stage stamps are unchanged, and `make release-1.0.1` and `make views-1.0.1`
-sign it off and write its views. See Open for what was not run.
+**Status: release 1.1.1 is the signed-off block; release 1.2 is mended in the RTL and its layout
+run is not finished.** The block that ships is release 1.1's (the ECO database built at commit
+0ce0a9e, release 1.1.1: SIGNOFF PASS under `signoff/stlb-eco1.toml`, views compared clean,
+`runs/build_1_1.rst`). This commit holds release 1.2's sources: release 1.1's RTL with four
+defects mended (a lookup with every way disabled, invalidations of other guests discarding
+walks, parity errors counted by lookup and left in the array, the BIST status crossing into TCK
+bit by bit) and `scan_en` timed in shift. Their bench, coverage, mutants and protocol models
+pass (below), and the new layout run from the RTL had reached STAGEREACHED when this commit was
+made (`runs/build_1_2.rst`). Release 1.2 is not signed off: its sign-off, views and own checks
+on the final database have not run. The figures in the table are release 1.1's.
+
+Release 1.2's function figures, from `signoff run signoff/stlb.toml --only
+lock,design,bench,coverage,mutants` on commit e66d86e: all 12 bench runs pass (0.945 lookups per
+cycle, hit latency 6 cycles); coverage 99.83% of lines (1,206 of 1,208) and 99.50% of branches
+(603 of 606); mutants 27 of 30 and 17 of 20. `make model` on commit 8c371fc: the message model
+passes with 1,598,492 states (105 s) and the pipeline model with 2,615,939 (164 s)
+(*Arlberg-STLB protocol models*). The three bench runs of the mends fail on release 1.1's RTL
+(commit 4674db6), and `make check-status-crossing-bad` fails release 1.1's status crossing.
 
 ## Targets and results
 
@@ -95,7 +101,8 @@ Each stage is redone when the content of its inputs changes (and, for the final 
 `FINAL_FROM` changes). `build/` may be a link to a folder elsewhere; the flow writes only below
 it. Don't change a stage's inputs while `make signoff` runs: its sub-makes read the stamps again.
 
-The release 1.1 build (`runs/build_1_1.rst`, third run) is one uninterrupted `make -j 3 signoff
+At this commit `make -j 3 signoff` builds release 1.2 alone; its stage times so far are in
+`runs/build_1_2.rst`. The release 1.1 build (`runs/build_1_1.rst`, third run) is one uninterrupted `make -j 3 signoff
 FLOW_THREADS=14 THREADS=11` of release 1.1.1 (commit 0ce0a9e) from an empty build folder in a
 fresh clone, with nothing else running on a 15-core machine with 47 GB: from 02:53:28 to
 09:04:21 UTC, 6 hours 10 minutes, exit status 0. The largest process was the router at 37.1 GB
@@ -155,16 +162,32 @@ SPEF with OpenSTA) and fails on a bad abstract (`make check-views-bad`). `make c
 times a chip wrapper that holds the models, with the chip's stated margins, against the block's
 own timing for every port, arc kind, mode and corner, and fails on any optimistic figure or on
 pessimism over 5% of the port's budget; `make compare-views-bad` shows it failing on release
-1.0's models. The method's record is `runs/views_1_0_1.rst`; VIEWSRESULT
+1.0's models. The method's record is `runs/views_1_0_1.rst`; on release 1.1's views, which `make views` writes into `build/eco1/views`
+at commit 0ce0a9e, the comparison passed 25,920 figures, none optimistic (`runs/eco1_kind5.rst`).
+Release 1.2's views have not been written.
 
 ## Open
 
 What remains open or weak in release 1.2:
 
-- MARGINS
+- **Not signed off.** The layout run of release 1.2 had reached STAGEREACHED when this commit was
+  made; its final stage, `signoff run signoff/stlb.toml`, the views, the own checks on the final
+  database and `make release` remain to run. `make -j 3 signoff` continues from the stages
+  already built. The figures at each stage so far are in `runs/build_1_2.rst`. Timing closure
+  is not known: release 1.1's margins were +0.6 ps of setup at SS on the relocation paths and
+  +3.3 ps of hold at FF, and in this run the relocation paths opened at -157 ps at global route
+  before its repair met them.
+- **Parity errors during a drain.** A lookup whose result comes while a key commit or a BIST run
+  drains the pipeline neither counts nor writes back its failed entries (the commit's scan or
+  the flush writes them invalid). The interface note states it; it departs from "a lookup that
+  reads it counts it". Keeping the take and dropping only the write would count them, and is
+  left for a later RTL change.
+- **Bench seed.** With `+verilator+seed+10` the `replace` run fails its model-side age check
+  ("evicted a page filled only 255 fills before"), on release 1.1's bench too; the sign-off's
+  gate-level runs start from random seeds, so it could show there. Not looked into.
 - **Utilization.** The mends add 208 um2 to the scan netlist, and in the specification's locked
   outline the floorplan check's routed estimate is 52.8% against the plan's 52% +- 0.5%; the
-  check reports it open, not passed (`runs/build_1_2.rst`). ROUTEDUTIL
+  check reports it open, not passed (`runs/build_1_2.rst`).
 - **BIST status in the bench.** The bench reaches only the ports, so its polling case passes
   on release 1.1's crossing too. `make check-status-crossing` simulates the controller and the
   TAP alone with one bit 50 ns late and fails release 1.1's files; of its 363 captures one falls
@@ -180,7 +203,9 @@ What remains open or weak in release 1.2:
 - **BIST mode flop.** `u_mbist.active_q` still drives the write-data selects of all eight ways
   unbuffered until the clock stage, so the scan stage's figures line reads -4.99 ns on it
   (*Arlberg-STLB plan*, "Next database change").
-- BUILDNOTE
+- **Build from an empty folder.** The stages of this run were made by `make final` in an empty
+  build folder, restarted once after the scan stage (`runs/build_1_2.rst`); no uninterrupted
+  `make -j 3 signoff` of release 1.2 has run.
 - **Release 1.1 ECO.** `eco/`, `signoff/stlb-eco1.toml` and the ECO's records stay in the tree,
   outside the build and CI; they run at commit 0ce0a9e (release 1.1.1), where `make -j 3
   signoff` builds release 1.0.1 and the ECO from an empty folder (`runs/build_1_1.rst`).
@@ -200,9 +225,9 @@ What remains open or weak in release 1.2:
 - **ECO route cost.** The flow's ECO route visits the whole die in its first passes, and the
   router reports spacing markers at kept clock wires that the router's checker in the `routing`
   check does not find and the marker round, which leaves clock nets alone, cannot clear.
-- The block is larger than planned (INSTANCES instances against about 50,000), mainly because
+- The block is larger than planned (104,271 instances in release 1.1 against about 50,000), mainly because
   the register block holds staged and active hash keys (4,608 flops). The plan's "LVT as the
   main flavour" is not met; doc/plan.rst gives the reasons.
-- MUTANTS
+- Three general and three control mutants survive, within both bars (doc/verification.rst).
 - The stage scripts share their first lines, which source the flow library, and `duplicates`
   lists those pairs. Folding them changes every stage's inputs; this build did not take it in.
