@@ -39,7 +39,53 @@ instances       109,141                       103,161
 Second attempt
 --------------
 
-RESULTS
+The second attempt reused the synthesis, floorplan and placement of the first (their inputs
+did not change) and ran from the scan stage with ``FLOW_THREADS=12``. Figures lines so far:
+
+::
+
+    5_cts: wns 0.001 ns, tns 0.000 ns, hold 0.006 ns, ..., instances 103161
+    6_grt_slow_start: wns -0.157 ns, tns -7.762 ns, hold -0.112 ns, overflow 0, ..., instances 103203
+    6_grt_slow: wns 0.022 ns, tns 0.000 ns, hold 0.019 ns, overflow 0, ..., instances 104352
+    6_grt_fast: wns 0.172 ns, tns 0.000 ns, hold 0.004 ns, overflow 0, ..., instances 105557
+    6_grt_setup_start: wns -0.032 ns, tns -0.782 ns, hold -0.003 ns, overflow 0, ..., instances 105557
+    6_grt_setup: wns 0.029 ns, tns 0.000 ns, hold 0.019 ns, overflow 0, ..., instances 106049
+    6_grt: wns 0.157 ns, tns 0.000 ns, hold 0.013 ns, overflow 0, ..., instances 107993
+
+Each line is measured in its session's own corner (SS for the slow and setup sessions, FF for
+the fast and hold ones). The worst setup paths at the start of global route are those of
+release 1.1, in the relocation engine (``u_relocate.pair_q[0]`` to ``current_present_q[0]``
+and ``current_valid_q``, -157 ps at SS), through the pair select, the hash's XOR tree and the
+compare; the repair met them (+22 ps), and the setup session after the FF hold repair left
++29 ps. The scan stage's -4.99 ns is the unbuffered BIST mode flop, as in every build.
+
+================================ ======== ===========
+stage                            time     peak memory
+================================ ======== ===========
+synthesis                        161 s    0.9 GB
+floorplan                        26 s     0.6 GB
+placement                        737 s    1.1 GB
+scan                             121 s    1.6 GB
+clock tree                       881 s    2.2 GB
+global route, SS repair          1,656 s  2.6 GB
+global route, FF repair          1,758 s  2.6 GB
+global route, SS setup repair    1,122 s  2.6 GB
+global route, FF hold repair     1,734 s  2.6 GB
+================================ ======== ===========
+
+The stages ran beside the testbench's and the model checker's runs and a CI run in a clone, so
+placement and global route took two to three times as long as in the release 1.1 build (287 s
+and 2,321 s). Each global route took about 7 minutes, and the repairs ran mostly on one thread.
+
+Detailed route took 4,403 s with a peak of 36.6 GB and ended with no marker:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    6_route: wns -0.052 ns, tns -0.409 ns, hold -0.012 ns, overflow 0, drc 0, ..., instances 107993
+
+The release 1.0.1 build's route ended at -63 ps of setup and -36 ps of hold, which its ECO
+stage closed. ECOSTATE
 
 Floorplan check
 ---------------
