@@ -41,7 +41,7 @@ What was run
 - ``make check-status-crossing`` passes, and fails release 1.1's crossing (a capture of 0x001).
 - ``make model`` on commit 8c371fc: both models pass (1,598,492 and 2,615,939 states); the
   message model rejects a marking rule that skips entries of the invalidation's VMID.
-- The layout run (``runs/build_1_2.rst``) had reached the ECO stage after a clean detailed route (0 markers; setup -52 ps at SS before the ECO stage's repair) when this note was
+- The layout run (``runs/build_1_2.rst``) had reached the ECO route after a clean detailed route (0 markers; setup -52 ps at SS, which the ECO stage's repair sessions brought to +7 ps, hold +6 ps at FF, before the ECO route) when this note was
   written.
 
 Open

@@ -85,7 +85,19 @@ Detailed route took 4,403 s with a peak of 36.6 GB and ended with no marker:
     6_route: wns -0.052 ns, tns -0.409 ns, hold -0.012 ns, overflow 0, drc 0, ..., instances 107993
 
 The release 1.0.1 build's route ended at -63 ps of setup and -36 ps of hold, which its ECO
-stage closed. ECOSTATE
+stage closed. The ECO stage's repair sessions, on the routed parasitics, met both corners
+before its ECO route:
+
+::
+
+    6_eco_slow_start: wns -0.048 ns, tns -0.324 ns, hold 0.029 ns, ..., instances 107993
+    6_eco_slow: wns 0.007 ns, tns 0.000 ns, hold 0.029 ns, ..., instances 107999
+    6_eco_fast: wns 0.170 ns, tns 0.000 ns, hold 0.006 ns, ..., instances 107999
+
+The session ended while the ECO route of the changed nets was running, so the ECO stage's own
+figures line, the marker round, the final stage, the sign-off, the views and the own checks on
+the final database were not reached. The stages' databases and stamps stay in the build
+folder, and ``make -j 3 signoff`` continues from them.
 
 Floorplan check
 ---------------

@@ -267,3 +267,16 @@ release_1_1_third,0ce0a9e,eco1_views_shift,53,1.7
 release_1_1_third,0ce0a9e,eco1_views_mbist_ff,563,1.9
 release_1_1_third,0ce0a9e,eco1_views_capture,67,1.9
 release_1_1_third,0ce0a9e,eco1_views_mbist,63,1.9
+release_1_2,b692028,1_synth,161,0.9
+release_1_2,b692028,2_floorplan,26,0.7
+release_1_2,b692028,3_place,737,1.2
+release_1_2,b692028,4_scan,121,1.6
+release_1_2,b692028,5_cts,881,2.2
+release_1_2,b692028,6_grt_slow,1656,2.6
+release_1_2,b692028,6_grt_fast,1758,2.7
+release_1_2,b692028,6_grt_setup,1122,2.7
+release_1_2,b692028,6_grt,1734,2.7
+release_1_2,b692028,6_route,4403,36.7
+release_1_2,b692028,6_eco_parasitics,62,0.6
+release_1_2,b692028,6_eco_slow,164,2.3
+release_1_2,b692028,6_eco_fast,111,2.2

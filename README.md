@@ -19,7 +19,7 @@ run is not finished.** The block that ships is release 1.1's (the ECO database b
 defects mended (a lookup with every way disabled, invalidations of other guests discarding
 walks, parity errors counted by lookup and left in the array, the BIST status crossing into TCK
 bit by bit) and `scan_en` timed in shift. Their bench, coverage, mutants and protocol models
-pass (below), and the new layout run from the RTL had reached the ECO stage after a clean detailed route (0 markers; setup -52 ps at SS before the ECO stage's repair) when this commit was
+pass (below), and the new layout run from the RTL had reached the ECO route after a clean detailed route (0 markers; setup -52 ps at SS, which the ECO stage's repair sessions brought to +7 ps, hold +6 ps at FF, before the ECO route) when this commit was
 made (`runs/build_1_2.rst`). Release 1.2 is not signed off: its sign-off, views and own checks
 on the final database have not run. The figures in the table are release 1.1's.
 
@@ -170,7 +170,7 @@ Release 1.2's views have not been written.
 
 What remains open or weak in release 1.2:
 
-- **Not signed off.** The layout run of release 1.2 had reached the ECO stage after a clean detailed route (0 markers; setup -52 ps at SS before the ECO stage's repair) when this commit was
+- **Not signed off.** The layout run of release 1.2 had reached the ECO route after a clean detailed route (0 markers; setup -52 ps at SS, which the ECO stage's repair sessions brought to +7 ps, hold +6 ps at FF, before the ECO route) when this commit was
   made; its final stage, `signoff run signoff/stlb.toml`, the views, the own checks on the final
   database and `make release` remain to run. `make -j 3 signoff` continues from the stages
   already built. The figures at each stage so far are in `runs/build_1_2.rst`. Timing closure
