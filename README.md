@@ -231,3 +231,5 @@ What remains open or weak in release 1.2:
 - Three general and three control mutants survive, within both bars (doc/verification.rst).
 - The stage scripts share their first lines, which source the flow library, and `duplicates`
   lists those pairs. Folding them changes every stage's inputs; this build did not take it in.
+  It also lists `tests/cases/status_crossing_release_1_1` against `rtl/stlb_tap.sv` and
+  `rtl/stlb_mbist.sv`: they are release 1.1's files, kept as the crossing check's bad input.
