@@ -149,7 +149,9 @@ check-status-crossing: $(CHECK_MODELS)/clock_gates.v
 	  --work $(CHECK_BUILD)/status_crossing)
 
 check-status-crossing-bad: $(CHECK_MODELS)/clock_gates.v
+	@$(PYTHON) scripts/copy_sources.py --out $(CHECK_BUILD)/status_crossing_release_1_1 \
+	  $(CHECK_CASES)/status_crossing_release_1_1.patch > /dev/null
 	$(call expect_fail,status_crossing,$(PYTHON) scripts/status_crossing_sim.py \
-	  --rtl-dir $(CHECK_CASES)/status_crossing_release_1_1 --models $(CHECK_MODELS) --work $(CHECK_BUILD)/status_crossing_bad)
+	  --rtl-dir $(CHECK_BUILD)/status_crossing_release_1_1/rtl --models $(CHECK_MODELS) --work $(CHECK_BUILD)/status_crossing_bad)
 	@grep -q '^status_crossing: FAIL run [0-9]* capture at [0-9.]* ns reads 0x00[01] between running and done' \
 	  $(CHECK_BUILD)/status_crossing-bad.log

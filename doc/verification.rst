@@ -146,7 +146,8 @@ The bench reaches only the block's ports, so it cannot delay one status bit insi
 the pass bit 50 ns late at the TAP, and polls ``MBIST_STATUS`` back to back through the end of
 16 runs: every capture must read running (0x400) and then done and pass (0x003).
 ``make check-status-crossing-bad`` runs it on release 1.1's per-bit synchronizers
-(``tests/cases/status_crossing_release_1_1``), where a capture reads 0x001.
+(``tests/cases/status_crossing_release_1_1.patch`` applied to a copy of the RTL), where a
+capture reads 0x001.
 
 Not checked
 -----------
