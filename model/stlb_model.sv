@@ -238,6 +238,13 @@ package stlb_model_pkg;
     logic [7:0]   now;
     int           epoch_fills;
 
+    // Candidates of the last insertion, in ranking order
+    int           candidates;
+    entry_t       candidate_entry [CANDIDATES];
+    int           candidate_level [CANDIDATES];
+    int           candidate_way [CANDIDATES];
+    int           victim_candidate;
+
     longint       counter [COUNTERS];
     bit           counter_known [COUNTERS];
 
@@ -485,6 +492,8 @@ package stlb_model_pkg;
       int best_age;
 
       result = '{default: 0};
+      candidates = 0;
+      victim_candidate = 0;
       size = data.size;
       pair = pair_of(size, key.vpn);
       if (!ways_active[2 * pair] && !ways_active[2 * pair + 1]) begin
@@ -595,11 +604,16 @@ package stlb_model_pkg;
           if (entry_usable(e) && refreshed[chain_way[c][level]][chain_index[c][level]]) begin
             lose_exactness("a candidate's stamp depends on a refresh");
           end
+          candidate_entry[candidates] = e;
+          candidate_level[candidates] = level;
+          candidate_way[candidates] = w;
           if (age > best_age) begin
             best_age = age;
             best_chain = c;
             best_level = level;
+            victim_candidate = candidates;
           end
+          candidates++;
         end
       end
 

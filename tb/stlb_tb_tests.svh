@@ -954,39 +954,80 @@
   endtask
 
   // REPLACEMENT
+  // Every stamp is predicted from the fill count alone, and the victim must be the oldest candidate by those ages
   task automatic aging_model_check();
     stlb_model aging;
     page_key_t hot [$];
-    longint inserted_number [page_key_t];
+    int written_step [page_key_t];
     insert_result_t result;
+    int fills_per_step;
+    int evictions;
     aging = new();
-    for (int k = 0; k < 64; k++) begin
+    fills_per_step = int'(aging.epoch);
+    evictions = 0;
+    for (int fill = 0; fill < 6000; fill++) begin
       page_key_t key;
-      key = make_key(8'd1, 16'd1, random_vpn());
-      hot.push_back(key);
-      void'(aging.insert(key, pages.walk(key)));
-      inserted_number[key] = k;
-    end
-    for (int fill = 64; fill < 6000; fill++) begin
-      page_key_t key;
-      page_key_t victim_key;
-      key = make_key(8'd2, 16'd2, random_vpn());
+      int step;
+      int expected;
+      int expected_age;
+      step = fill / fills_per_step;
+      if (fill < 64) begin
+        key = make_key(8'd1, 16'd1, random_vpn());
+        hot.push_back(key);
+      end else begin
+        key = make_key(8'd2, 16'd2, random_vpn());
+      end
+      if (aging.now != 8'(step)) begin
+        fail($sformatf("aging model: stamp %0d at fill %0d, where %0d fills per step give %0d", aging.now, fill,
+                       fills_per_step, step));
+      end
       result = aging.insert(key, pages.walk(key));
-      inserted_number[key] = fill;
-      if (result.evicted) begin
-        victim_key = make_key(result.victim.vmid, result.victim.asid, result.victim.vpn);
-        if (victim_key.vmid == 8'd1) begin
-          fail($sformatf("aging model evicted a page that is hit every 16 fills, at fill %0d", fill));
+
+      // Oldest candidate, then the shallower level, then the lower way
+      expected = -1;
+      expected_age = -1;
+      for (int n = 0; n < aging.candidates; n++) begin
+        entry_t e;
+        page_key_t owner;
+        int age;
+        e = aging.candidate_entry[n];
+        owner = make_key(e.vmid, e.asid, e.vpn);
+        if (!entry_usable(e)) begin
+          age = 256;
+        end else begin
+          age = step - written_step[owner];
+          if (e.stamp != 8'(written_step[owner])) begin
+            fail($sformatf("aging model: page %h written at step %0d carries stamp %0d at fill %0d", e.vpn,
+                           written_step[owner], e.stamp, fill));
+          end
         end
-        if (inserted_number.exists(victim_key) && fill - inserted_number[victim_key] < 256) begin
-          fail($sformatf("aging model evicted a page filled only %0d fills before", fill - inserted_number[victim_key]));
+        if (expected < 0 || age > expected_age
+            || (age == expected_age && aging.candidate_level[n] < aging.candidate_level[expected])
+            || (age == expected_age && aging.candidate_level[n] == aging.candidate_level[expected]
+                && aging.candidate_way[n] < aging.candidate_way[expected])) begin
+          expected = n;
+          expected_age = age;
         end
       end
-      if (fill % 16 == 0) begin
+      if (aging.candidates > 0 && aging.victim_candidate != expected) begin
+        fail($sformatf("aging model: fill %0d evicted level %0d of way %0d, not the oldest, level %0d of way %0d",
+                       fill, aging.candidate_level[aging.victim_candidate], aging.candidate_way[aging.victim_candidate],
+                       aging.candidate_level[expected], aging.candidate_way[expected]));
+      end
+      if (result.evicted) begin
+        evictions++;
+      end
+      written_step[key] = step;
+
+      if (fill >= 64 && fill % 16 == 0) begin
         foreach (hot[k]) begin
           void'(aging.refresh(hot[k]));
+          written_step[hot[k]] = (fill + 1) / fills_per_step;
         end
       end
+    end
+    if (evictions == 0) begin
+      fail("aging model: 6,000 fills evicted nothing");
     end
   endtask
 
