@@ -49,8 +49,8 @@ inval        the eight kind codes, global pages, pages inside a 1 GB page, the s
              when the kind, VMID, ASID or 1 GB region concerns it
 replace      exact replacement: equal roots, moves along a chain, 400 pages in one pair with a
              short ``EPOCH``, a page streamed during its own insertion (DR-3), in-place update,
-             multi-hit priority, a refresh that decides the victim, the age model over 6,000
-             fills (DR-5)
+             multi-hit priority, a refresh that decides the victim, the model's stamps and
+             victims over 6,000 fills against the replacement rule (DR-5)
 regs         reset values and all key words, unmapped and read-only addresses, strobes, staged
              keys, a ``COMMIT`` write with bit 0 clear, commit with a disabled way (DR-8), fills
              with disabled ways (DR-15), lookups with every way disabled and with disabled pairs
