@@ -6,8 +6,9 @@ the RTL. The RTL in ``rtl/`` is release 1.1's (release 1.0.1's with invalidation
 the mends below, and ``make -j 3 signoff`` builds, signs off and writes the views of that design
 alone. The release 1.1 ECO (``eco/``, ``signoff/stlb-eco1.toml``) is no longer part of the build
 or CI; it runs at commit 0ce0a9e (release 1.1.1). Ports, pins, outline, grid and IDCODE
-(0x2571_B001) are those of release 1.1. Release 1.2 is made when its layout run has been
-signed off; until then release 1.1.1 is the block that ships.
+(0x2571_B001) are those of release 1.1, and the timing models are written again from the new
+database. Release 1.2 is made when its layout has been signed off; until then release 1.1.1 is
+the block that ships.
 
 What changed at the ports
 -------------------------
@@ -35,22 +36,34 @@ What changed at the ports
 What was run
 ------------
 
-- Bench, coverage and mutants on commit e66d86e: the 12 runs pass, 99.83% of lines and 99.50%
-  of branches, mutants 27 of 30 and 17 of 20 (*Arlberg-STLB verification*). On release 1.1's
-  RTL the ``regs``, ``inval`` and ``parity`` runs fail on the cases of the mends.
+- The layout run (``runs/build_1_2.rst``): setup at SS -52 ps after the detailed route, +9 ps
+  after the ECO stage; 111 router markers left at kept clock and supply wires.
+- ``signoff run signoff/stlb.toml --record`` on the final database: every check passed but
+  ``clocks`` (34 of 41 items). The port registers of ``clk`` come up to 69.5 ps from the mean
+  clock arrival at SS, against 62.5 ps, and two clock pins see 75.9 ps of slew at TT, against
+  60 ps. Setup is met by 9.4 ps at SS and hold by 6.5 ps at FF, and ``scan_en`` meets its 4 ns
+  budget in shift with 4.75 ns to spare.
+- Bench, coverage and mutants in that run: the 12 runs pass, coverage passes, mutants 27 of 30
+  and 17 of 20 (*Arlberg-STLB verification*). On release 1.1's RTL the ``regs``, ``inval`` and
+  ``parity`` runs fail on the cases of the mends, and ``make bench-bad`` fails each of the six
+  kind 5 mutants.
 - ``make check-status-crossing`` passes, and fails release 1.1's crossing (a capture of 0x001).
 - ``make model`` on commit 8c371fc: both models pass (1,598,492 and 2,615,939 states); the
   message model rejects a marking rule that skips entries of the invalidation's VMID.
-- The layout run (``runs/build_1_2.rst``) had reached the ECO route after a clean detailed route (0 markers; setup -52 ps at SS, which the ECO stage's repair sessions brought to +7 ps, hold +6 ps at FF, before the ECO route) when this note was
-  written.
+- ``make views``, ``make check-views`` and ``make compare-views`` on the final database: the views
+  read back, and the comparison passes 25,932 figures, none optimistic.
+- The own checks on the final database pass (scan shift, chains, four-state outputs, SLVT 6.6%,
+  idle power 12.1%, status crossing) and fail their bad inputs; the floorplan check is open.
 
 Open
 ----
 
-- The final stage, the sign-off, the views and the own checks on the final database have not
-  run, so release 1.2 is not signed off.
+- The ``clocks`` check fails, so release 1.2 is not signed off. The clock stage must pull late
+  port registers toward the mean and keep clock slew within 60 ps at TT, and the layout must be
+  run again from that stage. ``make release`` has not run on this database.
 - A lookup whose result comes during a commit's or BIST run's drain neither counts nor writes
   back its failed entries.
+- The other open items are listed in the README.
 
 
 Arlberg-STLB release 1.1.1

@@ -94,10 +94,96 @@ before its ECO route:
     6_eco_slow: wns 0.007 ns, tns 0.000 ns, hold 0.029 ns, ..., instances 107999
     6_eco_fast: wns 0.170 ns, tns 0.000 ns, hold 0.006 ns, ..., instances 107999
 
-The session ended while the ECO route of the changed nets was running, so the ECO stage's own
-figures line, the marker round, the final stage, the sign-off, the views and the own checks on
-the final database were not reached. The stages' databases and stamps stay in the build
-folder, and ``make -j 3 signoff`` continues from them.
+The session that started the ECO route ended while it was running. The next session ran
+``make -j 3 signoff FLOW_THREADS=12 THREADS=10`` on the same build folder, which took every stage
+up to the ECO stage's repair sessions as built (their stamps were unchanged) and began at the
+ECO route. Its first ECO route was killed by the kernel at 80% of the router's first pass, when
+a testbench harness run beside it took 15 GB and the machine's 47 GB ran out::
+
+    Out of memory: Killed process 18393 (openroad.bin) total-vm:38979428kB, anon-rss:38184144kB
+
+The same command was started again with nothing else of size on the machine, and ran from the
+ECO route to the end.
+
+ECO route and marker round
+--------------------------
+
+The repair sessions had changed 35 nets. The ECO route laid them in 41 minutes and left 115
+markers (114 spacing, 1 short). The second round cleared the two nets of the short and laid them
+again in another 40 minutes, since the router's first passes visit the whole die, and its report
+held 229 markers, the short among them. The marker round cleared the 9 signal nets that those
+markers named and laid them again, which removed the short. The 111 markers left are spacing
+markers that name only clock and supply nets, whose wires the ECO rounds keep:
+
+::
+
+    eco: 35 nets to route
+    eco: 2 nets in shorts routed again: _015484_ eco_slew_net_324136
+    6_eco: wns 0.009 ns, tns 0.000 ns, hold -0.012 ns, overflow 0, drc 229, ..., instances 107999
+    eco_clean: round 1 leaves 111 markers
+    eco_clean: no signal or clock net in the markers of build/stlb/reports/6_eco_clean_1.rpt
+    6_eco_clean: wns 0.009 ns, tns 0.000 ns, hold -0.012 ns, overflow 0, drc 111, ..., instances 107999
+    6_final: wns 0.009 ns, tns 0.000 ns, hold -0.012 ns, ..., instances 735574
+
+The ECO and final figures lines come from a session with both corners loaded, where the hold
+figure is the two-corner reading of the AXI reset paths that earlier builds also showed; the
+sign-off run below times one corner at a time. The final stage placed 627,575 filler cells.
+
+================================ ======== ===========
+stage                            time     peak memory
+================================ ======== ===========
+detailed route                   4,403 s  36.7 GB
+ECO parasitics                   62 s     0.6 GB
+ECO repair, SS                   164 s    2.3 GB
+ECO repair, FF                   111 s    2.2 GB
+ECO route, two rounds            5,742 s  37.7 GB
+marker round                     3,660 s  37.6 GB
+final stage                      379 s    4.0 GB
+GDS                              38 s     1.2 GB
+picture                          22 s     1.0 GB
+================================ ======== ===========
+
+The sign-off command took 5,707 s with a peak of 10.3 GB, beside the twelve view sessions (1,085
+to 1,486 s each, three at a time) and the own checks, on a machine that was busy the whole time;
+release 1.1's sign-off command took 2,394 s in the same arrangement. The stage times are in
+``runs/stage_times.csv`` (build ``release_1_2``).
+
+Sign-off
+--------
+
+``signoff run signoff/stlb.toml -j 10 --record`` ran on the final database beside the views and
+the own checks. Every check passed but ``clocks``:
+
+::
+
+    FAIL  clocks       34 of 41 items passed, 5150 s
+        fail port_skew/func/SS/clk: 0.069534 ns (at most 0.0625), u_response.queue[2][35]$_DFFE_PP_/CLK at 0.4544, mean 0.3849; 92 of 1129 port registers over
+        fail slew/func/TT: 75.907 ps (at most 60), u_relocate.store_entry[1][247]$_DFFE_PP_/CLK; 2 of 12217 pins over
+    PASS  slack        96 of 96 items passed, 4020 s
+
+The port skew item fails in func, capture and mbist at SS, and the slew item in all four modes
+at TT. The clock arrivals at SS, from the ``slack`` check's timing of func, group as follows:
+
+=============== ========== =========== ===========
+unit            clock pins earliest    latest
+=============== ========== =========== ===========
+``u_missq``     1,747      315 ps      359 ps
+``u_regs``      4,904      318 ps      385 ps
+``u_lookup``    1,089      327 ps      461 ps
+``u_response``  570        322 ps      454 ps
+``u_relocate``  1,157      345 ps      470 ps
+=============== ========== =========== ===========
+
+The clock stage buffers the leaves of port registers that are more than 30 ps early, and has no
+step for late ones. The response queue's port registers are late here, so the next run must
+also bring late port leaves toward the mean (a leaf moved up the tree, or a stronger leaf
+buffer), and size the leaf that drives ``u_relocate.store_entry[1][247]`` for the TT slew limit.
+Both are changes of the clock stage, so that run restarts there.
+
+Timing otherwise met: setup +9.4 ps at SS (``u_relocate.pair_q[0]`` to
+``current_valid_q[1]``), hold +6.5 ps at FF (a scan path into ``u_relocate.new_entry_q[57]``).
+``scan_en`` in shift has +4.75 ns of setup at SS and +40.8 ps of hold at FF over its 12,137 SE
+pins.
 
 Floorplan check
 ---------------

@@ -57,3 +57,4 @@ build_1_1_second,make -j 3 signoff from an empty folder,0.006,,0.010,0,0,24106,"
 build_1_1_third,make -j 3 signoff from an empty folder,0.006,,0.010,0,0,24106,"release 1.1.1 commit 0ce0a9e, one uninterrupted make, exit 0, 6 h 10 min, router 37.1 GB, machine 37.9 GB: release 1.0.1 SIGNOFF PASS 27 (setup +0.607 ps, hold +3.292 ps); ECO SIGNOFF PASS 28 (lock n/a in clone, setup +6.157 ps, hold +9.985 ps); views and own checks pass; figures lines, stamps, netlists and DEFs equal to the second attempt (runs/build_1_1.rst)"
 build_1_2_multicycle,clock tree (stopped in global route),-0.133,-6.540,-7.511,,,24476,"release 1.2 RTL, scan_en timed in the flow by an 8-cycle multicycle: at the AXI registers it moved the hold check 7.5 ns and the clock stage's repair chained hold buffers on scan_en (2,225 endpoints, 109,141 instances); replaced by a 6 ns path delay bound (b692028); runs/build_1_2.rst"
 build_1_2,detailed route,-0.052,-0.409,-0.012,0,0,24580,"release 1.2 RTL and constraints (b692028), empty build folder, machine shared with simulations: clock tree met, global route repairs +22 ps (SS) and +29 ps after the FF hold repair, route clean with 107,993 instances; ECO stage, final stage and sign-off not reached in the session; runs/build_1_2.rst"
+build_1_2,sign-off of the final database,0.009,0.000,0.006,0,111,24582,"release 1.2 (ECO route of 35 nets and a marker round on the same build, a544adb): SIGNOFF FAIL, 27 passed, clocks failed (port registers 69.5 ps from the mean clock arrival at SS against 62.5 ps, clock slew 75.9 ps at TT against 60 ps); setup +9.4 ps SS, hold +6.5 ps FF; drc is the router's 111 markers at kept clock and supply wires, the drc and routing checks pass; runs/build_1_2.rst"

@@ -280,3 +280,25 @@ release_1_2,b692028,6_route,4403,36.7
 release_1_2,b692028,6_eco_parasitics,62,0.6
 release_1_2,b692028,6_eco_slow,164,2.3
 release_1_2,b692028,6_eco_fast,111,2.2
+release_1_2,a544adb,6_eco,5742,37.7
+release_1_2,a544adb,6_eco_clean,3660,37.6
+release_1_2,a544adb,6_final,379,4.0
+release_1_2,a544adb,6_gds,38,1.2
+release_1_2,a544adb,6_image,22,1.0
+release_1_2,a544adb,views_func_ss,1474,2.4
+release_1_2,a544adb,views_func_tt,1470,2.0
+release_1_2,a544adb,views_func_ff,1486,2.0
+release_1_2,a544adb,views_shift_ss,1417,2.0
+release_1_2,a544adb,views_shift_tt,1426,2.0
+release_1_2,a544adb,views_shift_ff,1436,2.0
+release_1_2,a544adb,views_capture_ss,1188,2.0
+release_1_2,a544adb,views_capture_tt,1191,2.0
+release_1_2,a544adb,views_capture_ff,1205,2.0
+release_1_2,a544adb,views_mbist_ss,1085,2.0
+release_1_2,a544adb,views_mbist_tt,1092,2.0
+release_1_2,a544adb,views_mbist_ff,1096,2.0
+release_1_2,a544adb,views_func,111,2.0
+release_1_2,a544adb,views_shift,120,1.9
+release_1_2,a544adb,views_capture,136,2.0
+release_1_2,a544adb,views_mbist,121,1.9
+release_1_2,a544adb,signoff_run,5707,10.3

@@ -10,24 +10,44 @@ register block and a power grid up to M9 under 50 um bumps. Release 1.2 is a new
 release 1.1's design (with invalidation kind 5) with four defects mended and `scan_en` timed in
 shift (`doc/release.rst`).
 
-![routed layout of release 1.1, M2 to M7](runs/stlb_route.png)
+![routed layout of release 1.2 (build release_1_2, commit a544adb), logic cell density and SRAMs](runs/stlb_route.png)
 
-**Status: release 1.1.1 is the signed-off block; release 1.2 is mended in the RTL and its layout
-run is not finished.** The block that ships is release 1.1's (the ECO database built at commit
+**Status: release 1.1.1 is the signed-off block; release 1.2 is laid out and fails sign-off on
+its clock tree.** The block that ships is release 1.1's (the ECO database built at commit
 0ce0a9e, release 1.1.1: SIGNOFF PASS under `signoff/stlb-eco1.toml`, views compared clean,
-`runs/build_1_1.rst`). This commit holds release 1.2's sources: release 1.1's RTL with four
-defects mended (a lookup with every way disabled, invalidations of other guests discarding
-walks, parity errors counted by lookup and left in the array, the BIST status crossing into TCK
-bit by bit) and `scan_en` timed in shift. Their bench, coverage, mutants and protocol models
-pass (below), and the new layout run from the RTL had reached the ECO route after a clean detailed route (0 markers; setup -52 ps at SS, which the ECO stage's repair sessions brought to +7 ps, hold +6 ps at FF, before the ECO route) when this commit was
-made (`runs/build_1_2.rst`). Release 1.2 is not signed off: its sign-off, views and own checks
-on the final database have not run. The figures in the table are release 1.1's.
+`runs/build_1_1.rst`). This commit holds release 1.2: release 1.1's RTL with four defects
+mended (a lookup with every way disabled, invalidations of other guests discarding walks, parity
+errors counted by lookup and left in the array, the BIST status crossing into TCK bit by bit)
+and `scan_en` timed in shift. Its layout run went from the RTL to the GDS
+(`runs/build_1_2.rst`), and `signoff run signoff/stlb.toml` on its final database failed one
+check, `clocks`, with 7 of 41 items: the port registers' clock arrival at SS and the clock slew
+at TT (below). Every other check that ran passed, timing included. The figures in the targets
+table are release 1.1's.
 
-Release 1.2's function figures, from `signoff run signoff/stlb.toml --only
-lock,design,bench,coverage,mutants` on commit e66d86e: all 12 bench runs pass (0.945 lookups per
-cycle, hit latency 6 cycles); coverage 99.83% of lines (1,206 of 1,208) and 99.50% of branches
-(603 of 606); mutants 27 of 30 and 17 of 20. `make model` on commit 8c371fc: the message model
-passes with 1,598,492 states (105 s) and the pipeline model with 2,615,939 (164 s)
+### Release 1.2 sign-off run
+
+`make -j 3 signoff FLOW_THREADS=12 THREADS=10` on commit a544adb, with the stages up to the ECO
+stage's repair sessions built at commit b692028 from the same stage inputs
+(`runs/build_1_2.rst`):
+
+| check | result |
+| --- | --- |
+| `clocks` | **FAIL**, 34 of 41 items. Port registers of `clk` at SS: 69.5 ps from the mean arrival against 62.5 ps in func, capture and mbist, 92 of 1,129 port registers over, the latest `u_response.queue[2][35]` at 454 ps against a mean of 385 ps. Clock slew at TT: 75.9 ps against 60 ps at 2 of 12,217 clock pins (`u_relocate.store_entry[1][247]`) in every mode |
+| `slack` | PASS, 96 of 96. Worst setup +9.4 ps at SS (`u_relocate.pair_q[0]` to `current_valid_q[1]`), worst hold +6.5 ps at FF |
+| `scan_en` in shift | setup +4.75 ns at SS and hold +40.8 ps at FF over its 12,137 SE pins, with its 4 ns budget (from the `slack` check's timing) |
+| `bench`, `coverage`, `mutants`, `gatesim` | PASS. 12 runs (0.945 lookups per cycle, hit latency 6), mutants 27 of 30 and 17 of 20, 24 gate-level runs |
+| `equiv`, `rtl`, `lvs`, `drc`, `crossings` | PASS (6, 7, 7, 3 and 11 items) |
+| `electrical`, `placement`, `grid`, `ir`, `power` | PASS |
+| own checks on the final database | scan shift of all 16 chains (758 to 759 flops, 7 lockup latches), chains, four-state outputs after reset (0 unknown), SLVT 6.6%, idle power 12.1% (2.10 of 17.4 mW at TT), BIST status crossing: each passes and fails its bad input; floorplan OPEN (2 items, routed estimate over the plan's 52%); `make bench-bad` fails all six kind 5 mutants |
+| views | `check-views` and `compare-views` PASS (25,932 figures, none optimistic) |
+
+The port registers that the clock stage moves are only the early ones (a buffer ahead of an
+early leaf). In this tree the response queue's registers hang on late leaves (570 clock pins
+of `u_response` between 322 and 454 ps at SS) while the miss queue's sit between 315 and 359 ps,
+and nothing pulls the late ones in. The mend belongs in the clock stage, so the next run starts there.
+
+Release 1.2's function figures above come from that run. `make model` on commit 8c371fc: the
+message model passes with 1,598,492 states (105 s) and the pipeline model with 2,615,939 (164 s)
 (*Arlberg-STLB protocol models*). The three bench runs of the mends fail on release 1.1's RTL
 (commit 4674db6), and `make check-status-crossing-bad` fails release 1.1's status crossing.
 
@@ -101,8 +121,8 @@ Each stage is redone when the content of its inputs changes (and, for the final 
 `FINAL_FROM` changes). `build/` may be a link to a folder elsewhere; the flow writes only below
 it. Don't change a stage's inputs while `make signoff` runs: its sub-makes read the stamps again.
 
-At this commit `make -j 3 signoff` builds release 1.2 alone; its stage times so far are in
-`runs/build_1_2.rst`. The release 1.1 build (`runs/build_1_1.rst`, third run) is one uninterrupted `make -j 3 signoff
+At this commit `make -j 3 signoff` builds release 1.2 alone; its stage times are in
+`runs/build_1_2.rst` and `runs/stage_times.csv` (build `release_1_2`). The release 1.1 build (`runs/build_1_1.rst`, third run) is one uninterrupted `make -j 3 signoff
 FLOW_THREADS=14 THREADS=11` of release 1.1.1 (commit 0ce0a9e) from an empty build folder in a
 fresh clone, with nothing else running on a 15-core machine with 47 GB: from 02:53:28 to
 09:04:21 UTC, 6 hours 10 minutes, exit status 0. The largest process was the router at 37.1 GB
@@ -164,27 +184,28 @@ own timing for every port, arc kind, mode and corner, and fails on any optimisti
 pessimism over 5% of the port's budget; `make compare-views-bad` shows it failing on release
 1.0's models. The method's record is `runs/views_1_0_1.rst`; on release 1.1's views, which `make views` writes into `build/eco1/views`
 at commit 0ce0a9e, the comparison passed 25,920 figures, none optimistic (`runs/eco1_kind5.rst`).
-Release 1.2's views have not been written.
+On release 1.2's views, written by `make -j 3 signoff` on commit a544adb, `check-views` passes
+and the comparison passes 25,932 figures in 12 mode and corner pairs, none optimistic. They are
+views of a block that has not been signed off.
 
 ## Open
 
 What remains open or weak in release 1.2:
 
-- **Not signed off.** The layout run of release 1.2 had reached the ECO route after a clean detailed route (0 markers; setup -52 ps at SS, which the ECO stage's repair sessions brought to +7 ps, hold +6 ps at FF, before the ECO route) when this commit was
-  made; its final stage, `signoff run signoff/stlb.toml`, the views, the own checks on the final
-  database and `make release` remain to run. `make -j 3 signoff` continues from the stages
-  already built. The figures at each stage so far are in `runs/build_1_2.rst`. Timing closure
-  is not known: release 1.1's margins were +0.6 ps of setup at SS on the relocation paths and
-  +3.3 ps of hold at FF, and in this run the relocation paths opened at -157 ps at global route
-  before its repair met them.
+- **Not signed off.** Release 1.2's database fails the `clocks` check (port register arrival
+  69.5 ps from the mean at SS, clock slew 75.9 ps at TT, above). The clock stage must also pull
+  late port registers toward the mean and keep every clock pin's slew within 60 ps at TT, and
+  the layout must be run again from the clock stage and signed off. `make release` has not run
+  on release 1.2.
 - **Parity errors during a drain.** A lookup whose result comes while a key commit or a BIST run
   drains the pipeline neither counts nor writes back its failed entries (the commit's scan or
   the flush writes them invalid). The interface note states it; it departs from "a lookup that
   reads it counts it". Keeping the take and dropping only the write would count them, and is
   left for a later RTL change.
-- **Bench seed.** With `+verilator+seed+10` the `replace` run fails its model-side age check
-  ("evicted a page filled only 255 fills before"), on release 1.1's bench too; the sign-off's
-  gate-level runs start from random seeds, so it could show there. Not looked into.
+- **Age check.** The `replace` run's age check drives the reference model alone, so it checks
+  the replacement rule in the model and not the RTL's choice of victim (the exact comparison of
+  every response with the model covers that). Its 6,000 fills do not reach the wrap of the
+  8-bit stamp (`runs/bench_aging_check.rst`).
 - **Utilization.** The mends add 208 um2 to the scan netlist, and in the specification's locked
   outline the floorplan check's routed estimate is 52.8% against the plan's 52% +- 0.5%; the
   check reports it open, not passed (`runs/build_1_2.rst`).
@@ -204,8 +225,9 @@ What remains open or weak in release 1.2:
   unbuffered until the clock stage, so the scan stage's figures line reads -4.99 ns on it
   (*Arlberg-STLB plan*, "Next database change").
 - **Build from an empty folder.** The stages of this run were made by `make final` in an empty
-  build folder, restarted once after the scan stage (`runs/build_1_2.rst`); no uninterrupted
-  `make -j 3 signoff` of release 1.2 has run.
+  build folder, restarted once after the scan stage, and from the ECO route on by `make -j 3
+  signoff` in a later session, whose first ECO route the kernel killed for memory
+  (`runs/build_1_2.rst`). No uninterrupted `make -j 3 signoff` of release 1.2 has run.
 - **Release 1.1 ECO.** `eco/`, `signoff/stlb-eco1.toml` and the ECO's records stay in the tree,
   outside the build and CI; they run at commit 0ce0a9e (release 1.1.1), where `make -j 3
   signoff` builds release 1.0.1 and the ECO from an empty folder (`runs/build_1_1.rst`).
@@ -231,5 +253,3 @@ What remains open or weak in release 1.2:
 - Three general and three control mutants survive, within both bars (doc/verification.rst).
 - The stage scripts share their first lines, which source the flow library, and `duplicates`
   lists those pairs. Folding them changes every stage's inputs; this build did not take it in.
-  It also lists `tests/cases/status_crossing_release_1_1` against `rtl/stlb_tap.sv` and
-  `rtl/stlb_mbist.sv`: they are release 1.1's files, kept as the crossing check's bad input.
