@@ -37,7 +37,7 @@ stage's repair sessions built at commit b692028 from the same stage inputs
 | `scan_en` in shift | setup +4.75 ns at SS and hold +40.8 ps at FF over its 12,137 SE pins, with its 4 ns budget (from the `slack` check's timing) |
 | `bench`, `coverage`, `mutants`, `gatesim` | PASS. 12 runs (0.945 lookups per cycle, hit latency 6), mutants 27 of 30 and 17 of 20, 24 gate-level runs |
 | `equiv`, `rtl`, `lvs`, `drc`, `crossings` | PASS (6, 7, 7, 3 and 11 items) |
-| `electrical`, `placement`, `grid`, `ir`, `power` | PASS |
+| `electrical`, `placement`, `grid`, `routing`, `ir`, `power`, `goals` | PASS |
 | own checks on the final database | scan shift of all 16 chains (758 to 759 flops, 7 lockup latches), chains, four-state outputs after reset (0 unknown), SLVT 6.6%, idle power 12.1% (2.10 of 17.4 mW at TT), BIST status crossing: each passes and fails its bad input; floorplan OPEN (2 items, routed estimate over the plan's 52%); `make bench-bad` fails all six kind 5 mutants |
 | views | `check-views` and `compare-views` PASS (25,932 figures, none optimistic) |
 
@@ -247,7 +247,8 @@ What remains open or weak in release 1.2:
 - **ECO route cost.** The flow's ECO route visits the whole die in its first passes, and the
   router reports spacing markers at kept clock wires that the router's checker in the `routing`
   check does not find and the marker round, which leaves clock nets alone, cannot clear.
-- The block is larger than planned (104,271 instances in release 1.1 against about 50,000), mainly because
+- The block is larger than planned (104,271 instances in release 1.1 and 107,999 in release 1.2
+  before fill, against about 50,000), mainly because
   the register block holds staged and active hash keys (4,608 flops). The plan's "LVT as the
   main flavour" is not met; doc/plan.rst gives the reasons.
 - Three general and three control mutants survive, within both bars (doc/verification.rst).
