@@ -178,6 +178,9 @@ The clock stage buffers the leaves of port registers that are more than 30 ps ea
 step for late ones. The response queue's port registers are late here, so the next run must
 also bring late port leaves toward the mean (a leaf moved up the tree, or a stronger leaf
 buffer), and size the leaf that drives ``u_relocate.store_entry[1][247]`` for the TT slew limit.
+That leaf is ``clknet_4_14__leaf_clk_relocate``: a BUFx12 at (198.0, 144.2) um drives 7 clock
+pins spread over 33 by 50 um, which a leaf of the relocation engine's gated branch reaches only
+with a long wire (read from the final database; the route of the net was not looked at).
 Both are changes of the clock stage, so that run restarts there.
 
 Timing otherwise met: setup +9.4 ps at SS (``u_relocate.pair_q[0]`` to
