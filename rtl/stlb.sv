@@ -123,8 +123,7 @@ module stlb
   owner_t slot_owner;
   owner_t op_owner;
   logic write_load;
-  logic [WAYS-1:0] write_ways;
-  logic [WAYS*8-1:0] write_index;
+  logic [WAYS-1:0] array_write;
   array_op_t op;
   logic [ENTRY_BITS-1:0] write_data_even;
   logic [ENTRY_BITS-1:0] write_data_odd;
@@ -195,8 +194,9 @@ module stlb
   // Refresh
   logic refresh_request;
   logic refresh_valid;
-  logic [2:0] refresh_way;
-  logic [7:0] refresh_index;
+  logic [WAYS-1:0] refresh_ways;
+  logic [WAYS*8-1:0] refresh_index;
+  logic scrub_pending;
   logic [ENTRY_BITS-1:0] refresh_data;
   logic refresh_dropped;
   logic [3:0] parity_count;
@@ -323,16 +323,15 @@ module stlb
     .relocate_data_odd   (relocate_data_odd),
     .refresh_request     (refresh_request),
     .refresh_valid       (refresh_valid),
-    .refresh_way         (refresh_way),
+    .refresh_ways        (refresh_ways),
     .refresh_index       (refresh_index),
     .refresh_data        (refresh_data),
+    .scrub_pending       (scrub_pending),
     .response_request    (miss_rsp_valid),
     .grant               (grant),
     .slot_owner          (slot_owner),
     .op_owner            (op_owner),
     .write_load          (write_load),
-    .write_ways          (write_ways),
-    .write_index         (write_index),
     .op                  (op),
     .write_data_even     (write_data_even),
     .write_data_odd      (write_data_odd),
@@ -382,7 +381,8 @@ module stlb
       .read_data          (way_read_data[slice*ENTRY_BITS +: ENTRY_BITS]),
       .read_index         (way_read_index[slice*8 +: 8]),
       .hit                (way_hit[slice]),
-      .parity_fail        (way_parity_fail[slice])
+      .parity_fail        (way_parity_fail[slice]),
+      .write_enable       (array_write[slice])
     );
   end
 
@@ -421,8 +421,8 @@ module stlb
     .now                 (now),
     .drop_all            (drop_all),
     .write_load          (write_load),
-    .write_ways          (write_ways),
-    .write_index         (write_index),
+    .array_write         (array_write),
+    .array_index         (op.index),
     .lookup_accepted     (lookup_accepted),
     .result_valid        (result_valid),
     .result_hit          (result_hit),
@@ -436,11 +436,12 @@ module stlb
     .grant               (grant),
     .slot_owner          (slot_owner),
     .op_valid            (refresh_valid),
-    .op_way              (refresh_way),
+    .op_ways             (refresh_ways),
     .op_index            (refresh_index),
     .op_data             (refresh_data),
     .dropped             (refresh_dropped),
     .parity_count        (parity_count),
+    .scrub_pending       (scrub_pending),
     .busy                (refresh_busy)
   );
 
@@ -676,7 +677,8 @@ module stlb
     .fail             (bist_fail),
     .status           (mbist_status),
     .status_toggle    (mbist_status_toggle),
-    .status_ack_async (mbist_status_ack)
+    .status_ack_async (mbist_status_ack),
+    .tap_reset_async  (tap_trst_n)
   );
 
 endmodule

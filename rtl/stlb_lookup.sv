@@ -49,9 +49,10 @@ module stlb_lookup
 
   input  logic                       refresh_request,
   input  logic                       refresh_valid,
-  input  logic [2:0]                 refresh_way,
-  input  logic [7:0]                 refresh_index,
+  input  logic [WAYS-1:0]            refresh_ways,
+  input  logic [WAYS*8-1:0]          refresh_index,
   input  logic [ENTRY_BITS-1:0]      refresh_data,
+  input  logic                       scrub_pending,
 
   input  logic                       response_request,
 
@@ -59,8 +60,6 @@ module stlb_lookup
   output owner_t                     slot_owner,
   output owner_t                     op_owner,
   output logic                       write_load,
-  output logic [WAYS-1:0]            write_ways,
-  output logic [WAYS*8-1:0]          write_index,
 
   output array_op_t                  op,
   output logic [ENTRY_BITS-1:0]      write_data_even,
@@ -111,6 +110,7 @@ module stlb_lookup
   owner_t grant_d;
   logic [3:0] reserved;
   logic reserve_ok;
+  logic parity_hold;
 
   // Array operation
   logic [WAYS*8-1:0] hash_index_all;
@@ -227,7 +227,11 @@ module stlb_lookup
   // Every accepted lookup holds a miss-queue entry until it hits, merges or allocates.
   assign reserved = 4'(accept) + 4'(request_valid_q) + 4'(op_lookup_q) + 4'(stage2_lookup_q) + 4'(stage3_lookup_q) + 4'(result_valid && !result_hit);
   assign reserve_ok = {1'b0, miss_free} > 6'(reserved) + 6'(miss_incoming);
-  assign ready_d = ports_open && grant_d == OWNER_NONE && reserve_ok && response_idle;
+
+  // Lookups wait while a parity-failed entry does, from the stage that first sees the failure.
+  assign parity_hold = scrub_pending || (stage3_lookup_q && (way_parity_fail & stage3_read_q) != '0)
+                    || (result_valid && result_parity_ways != '0);
+  assign ready_d = ports_open && grant_d == OWNER_NONE && reserve_ok && response_idle && !parity_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -289,8 +293,8 @@ module stlb_lookup
         end
       end
       OWNER_REFRESH: begin
-        op_d.write = refresh_valid ? WAYS'(1) << refresh_way : '0;
-        op_d.index = {WAYS{refresh_index}};
+        op_d.write = refresh_valid ? refresh_ways : '0;
+        op_d.index = refresh_index;
       end
       default: begin
       end
@@ -298,8 +302,6 @@ module stlb_lookup
   end
 
   assign write_load = op_d.write != '0 || op_d.kill_write;
-  assign write_ways = op_d.write;
-  assign write_index = op_d.index;
 
   always_ff @(posedge clk_array) begin
     if (!rst_n) begin

@@ -18,7 +18,8 @@ module stlb_mbist (
   input  logic [7:0]  fail,
   output logic [10:0] status,
   output logic        status_toggle,
-  input  logic        status_ack_async
+  input  logic        status_ack_async,
+  input  logic        tap_reset_async
 );
 
   typedef enum logic [1:0] {
@@ -59,6 +60,8 @@ module stlb_mbist (
   logic [10:0] status_copy_q;
   logic status_toggle_q;
   logic status_ack;
+  logic tap_running;
+  logic tap_reset_seen_q;
   logic publish;
 
   // RUN SYNCHRONIZER
@@ -81,11 +84,19 @@ module stlb_mbist (
     .q     (status_ack)
   );
 
+  // A TAP reset clears the TAP's copy and answer, so the status is published again after it.
+  stlb_sync u_tap_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (tap_reset_async),
+    .q     (tap_running)
+  );
+
   assign status_live = {running_q, fail_q, pass_q, done_q};
-  assign publish = status_ack == status_toggle_q && status_copy_q != status_live;
+  assign publish = status_ack == status_toggle_q && (status_copy_q != status_live || tap_reset_seen_q);
 
   // CLOCK GATE
-  assign clock_enable = !rst_n || (run != run_seen) || (state != IDLE) || publish;
+  assign clock_enable = !rst_n || (run != run_seen) || (state != IDLE) || publish || (!tap_running && !tap_reset_seen_q);
 
   stlb_clock_gate u_clock_gate (
     .clk         (clk),
@@ -237,6 +248,17 @@ module stlb_mbist (
     end else if (publish) begin
       status_copy_q <= status_live;
       status_toggle_q <= !status_toggle_q;
+    end
+  end
+
+  // The flag stays set through the TAP reset and is cleared by the first hand-over after it.
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      tap_reset_seen_q <= 1'b0;
+    end else if (!tap_running) begin
+      tap_reset_seen_q <= 1'b1;
+    end else if (publish) begin
+      tap_reset_seen_q <= 1'b0;
     end
   end
 

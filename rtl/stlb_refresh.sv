@@ -7,8 +7,8 @@ module stlb_refresh
   input  logic [7:0]            now,
   input  logic                  drop_all,
   input  logic                  write_load,
-  input  logic [WAYS-1:0]       write_ways,
-  input  logic [WAYS*8-1:0]     write_index,
+  input  logic [WAYS-1:0]       array_write,
+  input  logic [WAYS*8-1:0]     array_index,
   input  logic                  lookup_accepted,
 
   input  logic                  result_valid,
@@ -24,17 +24,19 @@ module stlb_refresh
   input  owner_t                grant,
   input  owner_t                slot_owner,
   output logic                  op_valid,
-  output logic [2:0]            op_way,
-  output logic [7:0]            op_index,
+  output logic [WAYS-1:0]       op_ways,
+  output logic [WAYS*8-1:0]     op_index,
   output logic [ENTRY_BITS-1:0] op_data,
 
   output logic                  dropped,
   output logic [3:0]            parity_count,
+  output logic                  scrub_pending,
   output logic                  busy
 );
 
   localparam int DEPTH = 4;
   localparam int SPACING = 32;
+  localparam int SCRUB_DEPTH = 5;                // one lookup in each stage from acceptance to result
 
   logic queue_stale [DEPTH];
   logic [2:0] queue_way [DEPTH];
@@ -46,9 +48,8 @@ module stlb_refresh
   logic [5:0] lookups_q;
   logic booked_scrub_q;
   logic booked_refresh_q;
-  logic [2:0] booked_way_q;
-  logic [WAYS-1:0] scrub_valid_q;
-  logic [7:0] scrub_index_q [WAYS];
+  logic [SCRUB_DEPTH-1:0] scrub_valid_q [WAYS];
+  logic [7:0] scrub_index_q [WAYS][SCRUB_DEPTH];
 
   logic queue_empty;
   logic queue_full;
@@ -61,10 +62,15 @@ module stlb_refresh
   logic scrub_load;
   logic pop;
   logic refresh_due;
-  logic scrub_pending;
-  logic [2:0] scrub_way;
   logic [WAYS-1:0] scrub_take;
-  logic [WAYS-1:0] scrub_overwritten;
+  logic [WAYS-1:0] scrub_store;
+  logic [WAYS-1:0] scrub_ways;
+  logic [WAYS*8-1:0] scrub_index;
+  logic [SCRUB_DEPTH-1:0] scrub_live [WAYS];
+  logic [SCRUB_DEPTH-1:0] scrub_next [WAYS];
+  logic [SCRUB_DEPTH-1:0] scrub_free [WAYS];
+  logic [SCRUB_DEPTH-1:0] scrub_written [WAYS];
+  logic [SCRUB_DEPTH-1:0] scrub_known [WAYS];
   logic [ENTRY_BITS-1:0] new_entry;
 
   assign queue_empty = count_q == '0;
@@ -116,14 +122,19 @@ module stlb_refresh
   end
 
   // SCRUB OF PARITY FAILURES
-  // Each way holds one failed position until its invalid write. A failure read in a way whose write is
-  // pending elsewhere, or read before a later array write, is left for the next lookup that reads it, and
-  // only the positions taken are counted, so the count follows the entries written invalid.
+  // A failed entry is counted when its lookup's result comes, unless the position was written after the
+  // read or is already waiting. Lookups are held off while any entry waits, so the slots of a way take
+  // every failure of the lookups in flight. A drain counts its failures and leaves the writes to the
+  // scan or flush that follows.
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      scrub_overwritten[way] = scrub_valid_q[way] && write_ways[way] && write_index[way*8 +: 8] == scrub_index_q[way];
-      scrub_take[way] = result_valid && result_parity_ways[way] && result_fresh && !drop_all && !scrub_valid_q[way]
-                     && !(write_ways[way] && write_index[way*8 +: 8] == result_parity_index[way*8 +: 8]);
+      for (int slot = 0; slot < SCRUB_DEPTH; slot++) begin
+        scrub_written[way][slot] = scrub_valid_q[way][slot] && array_write[way] && array_index[way*8 +: 8] == scrub_index_q[way][slot];
+        scrub_known[way][slot] = scrub_valid_q[way][slot] && scrub_index_q[way][slot] == result_parity_index[way*8 +: 8];
+      end
+      scrub_take[way] = result_valid && result_parity_ways[way] && scrub_known[way] == '0
+                     && !(array_write[way] && array_index[way*8 +: 8] == result_parity_index[way*8 +: 8]);
+      scrub_store[way] = scrub_take[way] && !drop_all;
     end
   end
 
@@ -134,34 +145,47 @@ module stlb_refresh
     end
   end
 
+  // A position written now needs no invalid-write, which would also remove the new entry.
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      scrub_live[way] = scrub_valid_q[way] & ~scrub_written[way];
+      scrub_next[way] = scrub_live[way] & (~scrub_live[way] + SCRUB_DEPTH'(1));
+      scrub_free[way] = ~scrub_valid_q[way] & (scrub_valid_q[way] + SCRUB_DEPTH'(1));
+      scrub_ways[way] = scrub_live[way] != '0;
+      scrub_index[way*8 +: 8] = '0;
+      for (int slot = 0; slot < SCRUB_DEPTH; slot++) begin
+        if (scrub_next[way][slot]) begin
+          scrub_index[way*8 +: 8] = scrub_index_q[way][slot];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int way = 0; way < WAYS; way++) begin
       if (!rst_n || drop_all) begin
-        scrub_valid_q[way] <= 1'b0;
-      end else if (scrub_overwritten[way] || (scrub_load && booked_way_q == 3'(way))) begin
-        scrub_valid_q[way] <= 1'b0;
-      end else if (scrub_take[way]) begin
-        scrub_valid_q[way] <= 1'b1;
+        scrub_valid_q[way] <= '0;
+      end else begin
+        scrub_valid_q[way] <= (scrub_valid_q[way] & ~scrub_written[way] & ~(scrub_load ? scrub_next[way] : '0))
+                            | (scrub_store[way] ? scrub_free[way] : '0);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int way = 0; way < WAYS; way++) begin
-      if (scrub_take[way]) begin
-        scrub_index_q[way] <= result_parity_index[way*8 +: 8];
+      for (int slot = 0; slot < SCRUB_DEPTH; slot++) begin
+        if (scrub_store[way] && scrub_free[way][slot]) begin
+          scrub_index_q[way][slot] <= result_parity_index[way*8 +: 8];
+        end
       end
     end
   end
 
-  assign scrub_pending = scrub_valid_q != '0;
-
   always_comb begin
-    scrub_way = '0;
-    for (int way = WAYS - 1; way >= 0; way--) begin
-      if (scrub_valid_q[way]) begin
-        scrub_way = 3'(way);
-      end
+    scrub_pending = 1'b0;
+    for (int way = 0; way < WAYS; way++) begin
+      scrub_pending = scrub_pending || scrub_valid_q[way] != '0;
     end
   end
 
@@ -190,22 +214,17 @@ module stlb_refresh
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant == OWNER_REFRESH) begin
-      booked_way_q <= scrub_way;
-    end
-  end
-
   // OPERATION
+  // One slot writes the lowest waiting position of every way with a failure.
   always_comb begin
     op_valid = 1'b0;
-    op_way = queue_way[head_q];
-    op_index = queue_index[head_q];
+    op_ways = WAYS'(1) << queue_way[head_q];
+    op_index = {WAYS{queue_index[head_q]}};
     op_data = queue_entry[head_q];
     if (booked_scrub_q) begin
-      op_valid = scrub_valid_q[booked_way_q];
-      op_way = booked_way_q;
-      op_index = scrub_index_q[booked_way_q];
+      op_valid = scrub_ways != '0;
+      op_ways = scrub_ways;
+      op_index = scrub_index;
       op_data = '0;
     end else if (booked_refresh_q) begin
       op_valid = !queue_empty && !head_stale;

@@ -21,7 +21,8 @@ module stlb_way
   output logic [ENTRY_BITS-1:0] read_data,
   output logic [7:0]            read_index,
   output logic                  hit,
-  output logic                  parity_fail
+  output logic                  parity_fail,
+  output logic                  write_enable
 );
 
   localparam int PAIR = WAY / 2;
@@ -49,6 +50,7 @@ module stlb_way
   logic bist_compare_q;
   logic [1:0] bist_background_q;
   logic bist_expect_invert_q;
+  logic parity_fail_q;
 
   // Compare of the word just read
   logic entry_valid;
@@ -74,6 +76,7 @@ module stlb_way
   assign index = op.index[WAY*8 +: 8];
   assign func_we = op.write[WAY] | (op.kill_write & kill_q);
   assign func_ce = op.read[WAY] | func_we;
+  assign write_enable = func_we && !bist_active;
   assign bist_pattern = background_word(bist_background) ^ {ENTRY_BITS{bist_data_invert}};
 
   // BIST takes every pin while active. The mbist mode constraints set case analysis on bist_active.
@@ -146,9 +149,17 @@ module stlb_way
       read_data <= sram_read_data;
       read_index <= index_q;
       hit <= match;
-      parity_fail <= entry_valid && entry_parity_fail;
     end
   end
+
+  // A parity failure is dropped once its position is written after the read, since the entry is gone.
+  always_ff @(posedge clk) begin
+    if (read_q) begin
+      parity_fail_q <= entry_valid && entry_parity_fail && !(func_we && index == index_q);
+    end
+  end
+
+  assign parity_fail = parity_fail_q && !(func_we && index == read_index);
 
   // Invalidation kill bit, kept until the next probe or scan read of this way
   always_ff @(posedge clk) begin

@@ -22,3 +22,7 @@ set_false_path -hold -from [get_clocks clk*] -to $status_inputs
 # tap_trst_n is asynchronous, as IEEE 1149.1 has it. Its budget ends at the falling edge
 # that clocks TDO, so its release to those flops is bounded by one TCK period instead.
 set_max_delay 40000 -from [get_ports tap_trst_n] -fall_to [get_clocks tck]
+
+# The BIST controller synchronizes tap_trst_n to publish its status again after a TAP reset. The
+# reset is held for at least a TCK period, so the same bound applies there.
+set_max_delay 40000 -from [get_ports tap_trst_n] -to [get_pins -hierarchical *u_tap_reset_sync.meta*/D]
