@@ -71,7 +71,7 @@ $(addprefix check-mode-,$(FLOW_MODES)): check-mode-%:
 
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	@$(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1; \
-	status=$$?; grep -E "^(PASS|FAIL|OPEN|check_floorplan)" $(FLOW_BUILD)/logs/check_floorplan.log; exit $$status
+	status=$$?; grep -E "^(PASS|FAIL|MISS|OPEN|check_floorplan)" $(FLOW_BUILD)/logs/check_floorplan.log; exit $$status
 
 # Both checks must reject a bad input, and for the reason planted in it.
 check-floorplan-bad: $(FLOW_BUILD)/3_place.odb
@@ -81,6 +81,11 @@ check-floorplan-bad: $(FLOW_BUILD)/3_place.odb
 	    echo "check_floorplan passed a floorplan whose way 2 faces west"; exit 1; fi
 	@grep "^FAIL way 2 orientation" $(FLOW_BUILD)/logs/check_floorplan_bad.log
 	@echo "check_floorplan rejected the bad floorplan"
+	@if PENDING_FILE=tests/cases/pending_utilization_stale $(OPENROAD) scripts/check_floorplan.tcl \
+	        > $(FLOW_BUILD)/logs/check_floorplan_pending.log 2>&1; then \
+	    echo "check_floorplan passed a pending row whose utilization figure is not the measured one"; exit 1; fi
+	@grep -E "^FAIL planned utilization .*(pending row gives another figure|no pending row)" $(FLOW_BUILD)/logs/check_floorplan_pending.log
+	@echo "check_floorplan rejected the stale pending row"
 
 check-modes-bad: $(FLOW_BUILD)/3_place.odb
 	@if CHECK_MODE=func CHECK_SDC=tests/cases/func_unmatched_name.sdc $(OPENROAD) scripts/check_modes.tcl \

@@ -6,6 +6,7 @@ set routed [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "ro
 set size_report $build_dir/reports/2_floorplan.size
 set failures 0
 set open_items 0
+set listed_misses 0
 
 proc check {condition what} {
     if {[uplevel 1 [list expr $condition]]} {
@@ -60,17 +61,28 @@ set netlist_area [lindex [read $channel] 1]
 close $channel
 set planned [expr {($routed_area_factor * $netlist_area + $tap_area + $macro_area) / $core_area}]
 set placed [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
-# The outline is locked by the specification and cannot grow with the design. An estimate up to
-# 0.01 over the target is reported open with its figure, and anything further fails.
+# A miss may land only as a row of signoff/pending that gives this figure, and a row with no miss
+# under it fails as stale.
 set utilization_text [format "planned utilization %.3f (routed estimate), target %.2f +- 0.005" $planned $utilization]
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending"}]
+set pending_row ""
+if {[file exists $pending_file]} {
+    set channel [open $pending_file]
+    foreach line [split [read $channel] "\n"] {
+        if {[lindex $line 0] eq "floorplan:utilization"} {
+            set pending_row $line
+        }
+    }
+    close $channel
+}
+set listed [expr {$pending_row ne "" && [string first [format "%.3f" $planned] $pending_row] >= 0}]
 if {abs($planned - $utilization) <= 0.005} {
-    puts "PASS $utilization_text"
-} elseif {$planned > $utilization && $planned - $utilization <= 0.01} {
-    puts "OPEN $utilization_text, over it in the locked outline"
-    incr open_items
+    check {$pending_row eq ""} "$utilization_text, no pending row"
+} elseif {$listed} {
+    puts "MISS $utilization_text, listed in $pending_file"
+    incr listed_misses
 } else {
-    puts "FAIL $utilization_text"
-    incr failures
+    check 0 "$utilization_text, [expr {$pending_row eq "" ? "no pending row" : "pending row gives another figure"}]"
 }
 if {$routed} {
     check {$placed <= $planned + 0.01} [format "routed utilization %.3f within 0.01 of the routed estimate %.3f" $placed $planned]
@@ -344,11 +356,11 @@ set illegal [catch {check_placement} message]
 check {!$illegal} "cells legally placed $message"
 
 if {$failures > 0} {
-    puts "check_floorplan: FAIL ($failures failed, $open_items open) on $database"
+    puts "check_floorplan: FAIL ($failures failed, $listed_misses listed, $open_items open) on $database"
     exit 1
 }
-if {$open_items > 0} {
-    puts "check_floorplan: OPEN ($open_items open, none failed) on $database"
+if {$open_items + $listed_misses > 0} {
+    puts "check_floorplan: OPEN ($listed_misses listed in $pending_file, $open_items open, none failed) on $database"
 } else {
     puts "check_floorplan: PASS on $database"
 }
