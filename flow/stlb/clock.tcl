@@ -62,6 +62,9 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# scan_en is held at 0 while the port registers are found. Its paths reach every scan flop
+# but are timed only in shift, against a 10 ns cycle.
+set_case_analysis 0 [get_ports $scan_enable_port]
 set data_inputs {}
 foreach port [get_ports * -filter "direction == input"] {
     if {![sta::is_clock_src [sta::get_port_pin $port]]} {
@@ -72,6 +75,8 @@ set port_registers [get_fanin -to [all_outputs] -startpoints_only -only_cells]
 foreach path_end [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
     lappend port_registers [[$path_end pin] instance]
 }
+unset_case_analysis [get_ports $scan_enable_port]
+
 set port_clock_pins {}
 foreach inst $port_registers {
     if {[string match ICG* [[$inst cell] name]]} continue
@@ -80,11 +85,12 @@ foreach inst $port_registers {
         lappend port_clock_pins $pin
     }
 }
+utl::report "clock: [llength $port_clock_pins] port registers"
 
 set early_limit 30                              ;# ps, against the specification's 62.5 ps
 set port_buffer BUFx4_ASAP7_75t_L
 set port_buffers 0
-foreach pass {1 2 3 4} {
+foreach pass {1 2 3 4 5 6} {
     sta::worst_slack_cmd max
     set means {}
     set early {}
@@ -95,29 +101,29 @@ foreach pass {1 2 3 4} {
         if {![dict exists $means $name]} {
             dict set means $name [mean_clock_arrival $name ss]
         }
+
+        # Midway between the early and late arrival at SS, as the mean is taken
         set vertex [lindex [$pin vertices] 0]
-        if {[string match {*DFFL*} [[[$pin instance] cell] name]]} {
-            set edge_time [expr {[get_property $clock period] / 2.0}]
-            set arrival [[sta::vertex_worst_arrival_path_rf $vertex fall max] arrival]
-        } else {
-            set edge_time 0.0
-            set arrival [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]
-        }
-        set offset [expr {$arrival * 1e12 - $edge_time - [dict get $means $name]}]
+        set edge [expr {[string match {*DFFL*} [[[$pin instance] cell] name]] ? "fall" : "rise"}]
+        set arrivals [::clock_arrival::at_vertex $vertex $edge]
+        if {![dict exists $arrivals $name ss]} continue
+        set offset [expr {[dict get $arrivals $name ss] * 1e12 - [dict get $means $name]}]
+
+        set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
         if {$offset < -$early_limit} {
-            set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
-            dict lappend early [[$iterm getNet] getName] $iterm
+            dict lappend early [$iterm getNet] $iterm
         }
     }
     utl::report "clock: pass $pass, [dict size $early] leaves with early port registers"
     if {![dict size $early]} break
+
     # insert_buffer crashes while naming the buffer here, so the buffer is made in the database.
     dict for {net iterms} $early {
         set name port_clock_[incr port_buffers]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] $name]
         $buffer setLocation {*}[[[lindex $iterms 0] getInst] getLocation]
         $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect [$block findNet $net]
+        [$buffer findITerm A] connect $net
         set out [odb::dbNet_create $block $name]
         $out setSigType CLOCK
         [$buffer findITerm Y] connect $out
@@ -126,6 +132,88 @@ foreach pass {1 2 3 4} {
             $iterm connect $out
         }
     }
+
+    estimate_parasitics -placement
+}
+
+# CLOCK LEAF SLEW
+# A leaf is split in two across its longer side when the slew at its clock pins passes the
+# limit or its pins spread wider than a cluster should. Placement wires understate the routed
+# ones, so the SS limit is kept well below the specification's 60 ps at TT. The release 1.2
+# layout reached 75.9 ps at TT on a BUFx12 leaf of 7 pins over 33 by 50 um.
+set slew_limit 45                               ;# ps at SS, about 39 ps at TT
+set spread_limit 60                             ;# um, half perimeter of the pins' box
+set splits 0
+foreach pass {1 2} {
+    sta::worst_slack_cmd max
+    set leaves {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[string match ICG* [[$inst getMaster] getName]]} continue
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set vertex [lindex [$pin vertices] 0]
+        set slew [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+        set net [$iterm getNet]
+        if {![dict exists $leaves $net] || $slew > [dict get $leaves $net]} {
+            dict set leaves $net $slew
+        }
+    }
+
+    set split_leaves 0
+    dict for {leaf slew} $leaves {
+        set driver [net_driver $leaf]
+        if {$driver eq "NULL"} continue
+        set leaf_buffer [$driver getInst]
+        if {![string match BUF* [[$leaf_buffer getMaster] getName]]} continue
+        set sinks {}
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend sinks [list $x $y $iterm]
+            }
+        }
+        if {[llength $sinks] < 2} continue
+        set xs [lmap sink $sinks {lindex $sink 0}]
+        set ys [lmap sink $sinks {lindex $sink 1}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set spread [expr {($width + $height) / double($units)}]
+        if {$slew <= $slew_limit && $spread <= $spread_limit} continue
+
+        set axis [expr {$width >= $height ? 0 : 1}]
+        set sinks [lsort -integer -index $axis $sinks]
+        set half [expr {[llength $sinks] / 2}]
+        set halves [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]]
+        set centres {}
+        foreach group $halves {
+            set x 0
+            set y 0
+            foreach sink $group {
+                incr x [lindex $sink 0]
+                incr y [lindex $sink 1]
+            }
+            lappend centres [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+        }
+
+        $leaf_buffer setLocation {*}[lindex $centres 0]
+        set name clock_split_[incr splits]
+        set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+        $buffer setLocation {*}[lindex $centres 1]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+        set out [odb::dbNet_create $block $name]
+        $out setSigType CLOCK
+        [$buffer findITerm Y] connect $out
+        foreach sink [lindex $halves 1] {
+            set iterm [lindex $sink 2]
+            $iterm disconnect
+            $iterm connect $out
+        }
+        incr split_leaves
+    }
+    utl::report "clock: slew pass $pass, $split_leaves leaves split"
+    if {!$split_leaves} break
     estimate_parasitics -placement
 }
 detailed_placement
