@@ -236,6 +236,7 @@ module stlb_tb;
   int       next_id = 0;
   bit       id_reserved [IDS];
   bit       workload_on = 1'b0;
+  longint   l1_hold_until = 0;       // nothing is presented before the negedge of this cycle
 
   function automatic bit id_free(int id);
     return !model.requests[id].busy && !(l1_presenting && l1_current.id == id);
@@ -268,7 +269,7 @@ module stlb_tb;
     if (!l1_presenting && workload_on && l1_queue.size() == 0) begin
       workload_next();
     end
-    if (!l1_presenting && l1_queue.size() > 0) begin
+    if (!l1_presenting && l1_queue.size() > 0 && cycle >= l1_hold_until) begin
       int id;
       id = l1_queue[0].id;
       if (id < 0) begin
@@ -990,10 +991,15 @@ module stlb_tb;
   endtask
 
   // RESET SEQUENCES
-  task automatic core_reset(int low_cycles);
+  task automatic core_reset(int low_cycles, bit all_domains = 1'b0);
     @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b0;
+    if (all_domains) begin
+      axi_aresetn = 1'b0;
+      tap_trst_n = 1'b0;
+      tap_state = TEST_LOGIC_RESET;
+    end
     model.reset();
     l1_queue.delete();
     requested.delete();
@@ -1006,6 +1012,8 @@ module stlb_tb;
     end
     fill_presenting = 1'b0;
     ptw_fill_valid = 1'b0;
+    axi_aresetn = 1'b1;
+    tap_trst_n = 1'b1;
     rst_n = 1'b1;
     core_release_cycle = cycle;
     wait_ready(3000);

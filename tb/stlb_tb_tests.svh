@@ -1527,7 +1527,20 @@
     // A lookup counts and writes invalid every failed entry it reads
     parity_pair_case();
     parity_two_pairs_case();
-    parity_one_way_case();
+    parity_one_way_case(2);
+    parity_one_way_case(5);
+    parity_many_ways_case();
+    parity_same_entry_case();
+
+    // Results that come while a commit or a BIST run drains the pipeline
+    parity_commit_case();
+    parity_bist_case();
+
+    // Array writes between a lookup's read and its result
+    for (int offset = 1; offset <= 20; offset++) begin
+      parity_other_write_case(offset);
+    end
+    parity_refill_case();
   endtask
 
   // Way that holds the entry of a page, a parity-failed one too
@@ -1651,37 +1664,379 @@
     parity_delta(errors, 0, "lookups of the same positions again");
   endtask
 
-  // Failed entries at two indexes of one way, where the second waits for the first one's invalid write
-  task automatic parity_one_way_case();
-    page_key_t a;
-    page_key_t b;
-    page_key_t readers [$];
-    page_key_t later [$];
-    logic [31:0] errors;
+  // Failed entries at distinct indexes of one way, placed by lookups that read no other failed entry
+  task automatic place_failed_group(int way, int count, logic [7:0] vmid, ref page_key_t placed [$]);
+    for (int n = 0; n < count; n++) begin
+      page_key_t key;
+      bit taken;
+      do begin
+        key = make_key(vmid, 16'(vmid), vpn_in_pair(way / 2, 0, random_vpn()));
+        taken = failed_reads(key) != 0;
+        foreach (placed[k]) begin
+          taken |= model.index_for(way, 0, key.vpn) == model.index_for(way, 0, placed[k].vpn);
+        end
+      end while (taken);
+      place_failed(key, way);
+      placed.push_back(key);
+    end
+  endtask
 
-    invalidate(4, 36'h0, 16'h0, 8'h0);
-    a = make_key(8'd8, 16'd8, vpn_in_pair(1, 0, random_vpn()));
-    do begin
-      b = make_key(8'd8, 16'd8, vpn_in_pair(1, 0, random_vpn()));
-    end while (model.index_for(2, 0, b.vpn) == model.index_for(2, 0, a.vpn));
-    place_failed(a, 2);
-    place_failed(b, 2);
-    readers.push_back(failed_reader(a, 2));
-    readers.push_back(failed_reader(b, 2));
-    later.push_back(readers[1]);
-    read_register(REG_COUNTER_BASE + 12'(4 * CNT_PARITY_ERRORS), errors);
+  // Unmapped pages that share the root of a page in one way and read exactly one failed entry
+  function automatic void failed_readers(page_key_t key, int way, int count, ref page_key_t readers [$]);
+    for (int skip = 0; skip < 16 && count > 0; skip++) begin
+      page_key_t reader;
+      reader = colliding(key, 0, 8'(1 << way), skip);
+      if (failed_reads(reader) == 1) begin
+        void'(pages.map(reader.vmid, reader.asid, reader.vpn, 0, 1'b0, 1'b1, cycle));
+        readers.push_back(reader);
+        count--;
+      end
+    end
+    if (count > 0) begin
+      fail($sformatf("too few pages share the root of page %h in way %0d alone", key.vpn, way));
+    end
+  endfunction
+
+  // The first two lookups must be taken at consecutive edges, while later ones may wait for invalid writes
+  task automatic read_back_to_back(page_key_t readers [$], string what);
     accept_cycles.delete();
     accept_recording = 1'b1;
     lookup_all(readers);
     accept_recording = 1'b0;
-    if (accept_cycles.size() != 2 || accept_cycles[1] != accept_cycles[0] + 1) begin
-      fail("the two lookups of failed entries in one way were not taken at consecutive edges");
+    if (accept_cycles.size() != readers.size() || accept_cycles[1] != accept_cycles[0] + 1) begin
+      fail($sformatf("the first two %s were not taken at consecutive edges", what));
     end
-    parity_delta(errors, 1, "lookups on consecutive edges that read failed entries at two indexes of one way");
-    lookup_all(later);
-    parity_delta(errors, 1, "a later lookup of the entry left in place");
-    lookup_all(later);
-    parity_delta(errors, 0, "a lookup after its invalid write");
+  endtask
+
+  // Failed entries at several indexes of one way, read back to back
+  task automatic parity_one_way_case(int count);
+    page_key_t placed [$];
+    page_key_t readers [$];
+    logic [31:0] errors;
+    string what;
+
+    what = $sformatf("lookups of failed entries at %0d indexes of one way", count);
+    invalidate(4, 36'h0, 16'h0, 8'h0);
+    place_failed_group(2, count, 8'd8, placed);
+    foreach (placed[k]) begin
+      readers.push_back(failed_reader(placed[k], 2));
+    end
+    read_register(REG_COUNTER_BASE + 12'(4 * CNT_PARITY_ERRORS), errors);
+    read_back_to_back(readers, what);
+    parity_delta(errors, count, what);
+    lookup_all(readers);
+    parity_delta(errors, 0, {"later ", what});
+  endtask
+
+  // Failed entries in three ways at once, read back to back with the ways interleaved
+  task automatic parity_many_ways_case();
+    page_key_t way0 [$];
+    page_key_t way4 [$];
+    page_key_t way6 [$];
+    page_key_t readers [$];
+    page_key_t order [$];
+    logic [31:0] errors;
+
+    invalidate(4, 36'h0, 16'h0, 8'h0);
+    place_failed_group(0, 2, 8'd9, way0);
+    place_failed_group(4, 2, 8'd9, way4);
+    place_failed_group(6, 1, 8'd9, way6);
+    order = {way0[0], way4[0], way0[1], way6[0], way4[1]};
+    foreach (order[k]) begin
+      readers.push_back(failed_reader(order[k], way_of(order[k])));
+    end
+    read_register(REG_COUNTER_BASE + 12'(4 * CNT_PARITY_ERRORS), errors);
+    read_back_to_back(readers, "lookups of failed entries in ways 0, 4 and 6");
+    parity_delta(errors, 5, "lookups of five failed entries in ways 0, 4 and 6");
+    lookup_all(readers);
+    parity_delta(errors, 0, "later lookups of the same five positions");
+  endtask
+
+  // One failed entry read by two lookups back to back
+  task automatic parity_same_entry_case();
+    page_key_t a;
+    page_key_t readers [$];
+    logic [31:0] errors;
+
+    invalidate(4, 36'h0, 16'h0, 8'h0);
+    a = make_key(8'd10, 16'd10, vpn_in_pair(3, 0, random_vpn()));
+    place_failed(a, 6);
+    failed_readers(a, 6, 2, readers);
+    read_register(REG_COUNTER_BASE + 12'(4 * CNT_PARITY_ERRORS), errors);
+    read_back_to_back(readers, "lookups of one failed entry");
+    parity_delta(errors, 1, "two lookups on consecutive edges that read one failed entry");
+    lookup_all(readers);
+    parity_delta(errors, 0, "later lookups of that position");
+  endtask
+
+  // Failed entries read by lookups taken at the edge of a COMMIT write and the edge after
+  task automatic parity_commit_case();
+    page_key_t placed [$];
+    page_key_t readers [$];
+    logic [31:0] errors;
+    logic [1:0] response;
+    longint commit_edge;
+    int expected;
+
+    invalidate(4, 36'h0, 16'h0, 8'h0);
+    place_failed_group(0, 1, 8'd11, placed);
+    place_failed_group(4, 1, 8'd11, placed);
+    readers.push_back(failed_reader(placed[0], 0));
+    readers.push_back(failed_reader(placed[1], 4));
+    read_register(REG_COUNTER_BASE + 12'(4 * CNT_PARITY_ERRORS), errors);
+
+    // From a negedge whose next edge has no AXI phase, axi_write presents the write two negedges later, so it is
+    // taken four edges on
+    do begin
+      @(negedge clk);
+    end while (clk_axi_en);
+    commit_edge = cycle + 4;
+    l1_hold_until = commit_edge - 1;
+    foreach (readers[k]) begin
+      send(readers[k]);
+    end
+    accept_cycles.delete();
+    accept_recording = 1'b1;
+    axi_write(REG_COMMIT, 32'h1, 4'hF, response);
+    accept_recording = 1'b0;
+    if (response != 2'b00) begin
+      fail($sformatf("commit answered %b", response));
+    end
+    if (axi_write_accepted_cycle != commit_edge || accept_cycles.size() == 0 || accept_cycles[0] != commit_edge) begin
+      fail($sformatf("COMMIT taken at cycle %0d and the first lookup at %0d, both intended for edge %0d",
+                     axi_write_accepted_cycle, accept_cycles.size() > 0 ? accept_cycles[0] : -1, commit_edge));
+    end
+
+    // A lookup taken after the commit reads the cleared array
+    expected = 0;
+    foreach (accept_cycles[k]) begin
+      expected += accept_cycles[k] <= commit_edge + 8;
+    end
+    wait_settled();
+    parity_delta(errors, expected, $sformatf("%0d lookups of failed entries taken as a commit began", expected));
+  endtask
+
+  // Lookups presented from Update-DR of a BIST request, counting those taken before the run closed the port
+  task automatic bist_stream(page_key_t stream [$], output int taken);
+    logic [3:0] captured;
+    logic [10:0] status;
+    longint update_edge;
+    bit tdo;
+
+    bist_run(1'b0);
+    tap_instruction(IR_MBIST_CTRL, captured);
+    tap_idle();
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b1, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    update_edge = cycle;
+    accept_cycles.delete();
+    accept_recording = 1'b1;
+    foreach (stream[k]) begin
+      send(stream[k]);
+    end
+    tap_step(1'b0, 1'b0, tdo);
+    l1_closed_from = update_edge + 40;
+    l1_closed_to = update_edge + 10000;
+    walker_closed_from = update_edge + 40;
+    walker_closed_to = update_edge + 10000;
+    while (cycle < update_edge + 40) begin
+      @(negedge clk);
+    end
+    l1_queue.delete();
+    accept_recording = 1'b0;
+    taken = accept_cycles.size();
+    model.flush_array();
+    wait_settled();
+    bist_status(status);
+    if (status != 11'h003) begin
+      fail($sformatf("MBIST_STATUS reads %h after a run requested during a stream of lookups", status));
+    end
+  endtask
+
+  // Failed entries read by the last lookups before a BIST run closes the port, found by a first run with hits alone
+  task automatic parity_bist_case();
+    page_key_t hit_page;
+    page_key_t placed [$];
+    page_key_t readers [$];
+    page_key_t stream [$];
+    logic [31:0] errors;
+    int last_open;
+    int taken;
+    int expected;
+
+    hit_page = new_page(8'd12, 16'd12);
+    single(hit_page);
+    repeat (40) begin
+      stream.push_back(hit_page);
+    end
+    bist_stream(stream, last_open);
+    if (last_open < 8 || last_open > 36) begin
+      fail($sformatf("%0d lookups of a stream were taken before a BIST run closed the port", last_open));
+    end
+
+    for (int pair = 0; pair < 4; pair++) begin
+      place_failed_group(2 * pair, 1, 8'd13, placed);
+    end
+    foreach (placed[k]) begin
+      readers.push_back(failed_reader(placed[k], 2 * k));
+    end
+    do begin
+      hit_page = new_page(8'd12, 16'd12);
+    end while (failed_reads(hit_page) != 0);
+    single(hit_page);
+    foreach (stream[k]) begin
+      stream[k] = hit_page;
+    end
+    foreach (readers[k]) begin
+      stream[last_open - 3 + k] = readers[k];
+    end
+    read_register(REG_COUNTER_BASE + 12'(4 * CNT_PARITY_ERRORS), errors);
+    bist_stream(stream, taken);
+    if (taken < last_open - 2 || stream[taken - 1] == hit_page) begin
+      fail($sformatf("the last of %0d lookups taken before a BIST run was not one of those at places %0d to %0d",
+                     taken, last_open - 3, last_open));
+    end
+    expected = 0;
+    for (int k = 0; k < taken; k++) begin
+      expected += stream[k] != hit_page;
+    end
+    parity_delta(errors, expected, $sformatf("%0d lookups of failed entries taken as a BIST run began", expected));
+  endtask
+
+  // Walk of a page held back from the walker
+  task automatic hold_walk(page_key_t key, output walk_item_t held);
+    walker_auto = 1'b0;
+    send(key);
+    wait_walks(1);
+    held = walker_held.pop_front();
+    walker_auto = 1'b1;
+  endtask
+
+  // Fill of a held walk taken at an idle edge, and a lookup presented for offset edges later
+  task automatic fill_then_lookup(walk_item_t held, page_key_t looked_up, int offset, output longint fill_edge,
+                                  output longint lookup_edge);
+    idle(20);
+    fill_edge = cycle + 4;
+    held.due = fill_edge - 1;
+    walker_due.push_back(held);
+    l1_hold_until = fill_edge + offset - 1;
+    accept_cycles.delete();
+    accept_recording = 1'b1;
+    send(looked_up);
+    while (accept_cycles.size() == 0) begin
+      @(negedge clk);
+      if (cycle > fill_edge + 2000) begin
+        fail($sformatf("lookup presented %0d edges after a fill was never taken", offset));
+      end
+    end
+    accept_recording = 1'b0;
+    lookup_edge = accept_cycles[0];
+    if (fill_accepted_cycle != fill_edge) begin
+      fail($sformatf("fill taken at cycle %0d, intended for edge %0d", fill_accepted_cycle, fill_edge));
+    end
+    wait_settled();
+  endtask
+
+  // A fill of another pair writes the array between the lookup's read and its result
+  task automatic parity_other_write_case(int offset);
+    page_key_t a;
+    page_key_t reader;
+    page_key_t other;
+    walk_item_t held;
+    logic [31:0] errors;
+    longint fill_edge;
+    longint lookup_edge;
+    string what;
+    int pair;
+
+    invalidate(4, 36'h0, 16'h0, 8'h0);
+    pair = offset % 4;
+    a = make_key(8'd14, 16'(offset), vpn_in_pair(pair, 0, random_vpn()));
+    place_failed(a, 2 * pair);
+    reader = failed_reader(a, 2 * pair);
+    do begin
+      other = make_key(8'd14, 16'(offset), vpn_in_pair((pair + 2) % 4, 0, random_vpn()));
+    end while (failed_reads(other) != 0);
+    hold_walk(other, held);
+    read_register(REG_COUNTER_BASE + 12'(4 * CNT_PARITY_ERRORS), errors);
+    fill_then_lookup(held, reader, offset, fill_edge, lookup_edge);
+    what = $sformatf("a lookup of a failed entry taken %0d edges after a fill in another pair", lookup_edge - fill_edge);
+    if (trace) begin
+      $display("%0d parity: %s", cycle, what);
+    end
+    parity_delta(errors, 1, what);
+    single(reader);
+    parity_delta(errors, 0, {"a lookup that followed ", what});
+  endtask
+
+  // A fill that rewrites a failed entry's position, and a second lookup of the filled page taken 1 to 20 edges
+  // after the fill. A lookup that read the failed entry before the rewrite is answered from the held fill, and
+  // counts the entry only when its result came before the rewrite.
+  task automatic parity_refill_case();
+    page_key_t a;
+    page_key_t refill;
+    walk_item_t held;
+    logic [31:0] old_counts [3];
+    logic [31:0] new_counts [3];
+    logic [31:0] errors;
+    longint fill_edge;
+    longint lookup_edge;
+    int counted;
+    int merged;
+    int from_array;
+    int rewritten_between;
+    int pair;
+
+    rewritten_between = 0;
+    for (int offset = 1; offset <= 20; offset++) begin
+      invalidate(4, 36'h0, 16'h0, 8'h0);
+      pair = offset % 4;
+      a = make_key(8'd15, 16'(offset), vpn_in_pair(pair, 0, random_vpn()));
+      refill = colliding(a, 0, 8'(1 << (2 * pair)), 0);
+
+      // The failed entry is placed after the first lookup of the refilling page, which would otherwise count it
+      hold_walk(refill, held);
+      write_register(REG_PARITY_INJECT, 32'h1);
+      send(a);
+      while (l1_queue.size() > 0 || l1_presenting || requests_of(a) > 0) begin
+        @(negedge clk);
+      end
+      idle(100);
+      if (way_of(a) != 2 * pair) begin
+        fail($sformatf("parity-failed page %h went to way %0d instead of way %0d", a.vpn, way_of(a), 2 * pair));
+      end
+
+      read_register(REG_COUNTER_BASE + 12'(4 * CNT_PARITY_ERRORS), old_counts[0]);
+      read_register(REG_COUNTER_BASE + 12'(4 * CNT_HITS), old_counts[1]);
+      read_register(REG_COUNTER_BASE + 12'(4 * CNT_MISSES), old_counts[2]);
+      fill_then_lookup(held, refill, offset, fill_edge, lookup_edge);
+      read_register(REG_COUNTER_BASE + 12'(4 * CNT_PARITY_ERRORS), new_counts[0]);
+      read_register(REG_COUNTER_BASE + 12'(4 * CNT_HITS), new_counts[1]);
+      read_register(REG_COUNTER_BASE + 12'(4 * CNT_MISSES), new_counts[2]);
+      counted = int'(new_counts[0] - old_counts[0]);
+      from_array = int'(new_counts[1] - old_counts[1]);
+      merged = int'(new_counts[2] - old_counts[2]);
+      if (trace) begin
+        $display("%0d parity: lookup %0d edges after a fill over a failed entry, counted %0d, hit %0d, merged %0d",
+                 cycle, lookup_edge - fill_edge, counted, from_array, merged);
+      end
+      if (counted > 1 || from_array + merged != 1 || (from_array == 1 && counted == 1)) begin
+        fail($sformatf("lookup %0d edges after a fill over a failed entry counted %0d entries, %0d hits, %0d merges",
+                       lookup_edge - fill_edge, counted, from_array, merged));
+      end
+      rewritten_between += merged == 1 && counted == 0;
+
+      // The new entry must survive any invalid write of the failed one
+      errors = new_counts[0];
+      single(refill);
+      parity_delta(errors, 0, "a lookup of a page written over a failed entry");
+    end
+    if (rewritten_between == 0) begin
+      fail("no lookup read a failed entry before its position was rewritten and had its result after that");
+    end
   endtask
 
   // WALKER PROTOCOL
@@ -2121,6 +2476,70 @@
 
     kind5_with_bist();
     bist_end_poll();
+
+    // A core reset alone leaves the hand-over toggles in the other state, so the two runs cover both
+    trst_after_run(1'b0);
+    trst_after_run(1'b1);
+  endtask
+
+  // TAP reset after a finished run, from a power-on reset and with or without a core reset alone
+  task automatic trst_after_run(bit core_reset_first);
+    page_key_t set [$];
+    logic [63:0] data_out;
+    logic [10:0] status;
+    longint start;
+    string what;
+
+    what = core_reset_first ? "after a core reset alone" : "without a core reset";
+    core_reset(8, 1'b1);
+    if (core_reset_first) begin
+      core_reset(8);
+    end
+    bist_run(1'b0);
+    bist_run(1'b1);
+    start = cycle;
+    l1_closed_from = start + 12;
+    l1_closed_to = start + 10000;
+    walker_closed_from = start + 12;
+    walker_closed_to = start + 10000;
+    idle(12);
+    model.flush_array();
+    while (cycle < start + 10400) begin
+      @(negedge clk);
+    end
+    wait_ready(1000);
+    bist_status(status);
+    if (status != 11'h003) begin
+      fail($sformatf("MBIST_STATUS reads %h after a run %s", status, what));
+    end
+
+    // Entries written before the TAP reset must still hit after it
+    for (int k = 0; k < 4; k++) begin
+      set.push_back(new_page(8'd21, 16'(k)));
+    end
+    lookup_all(set);
+
+    @(negedge clk);
+    tap_trst_n = 1'b0;
+    tap_state = TEST_LOGIC_RESET;
+    idle(40);
+    tap_trst_n = 1'b1;
+    repeat (25) begin
+      @(posedge tap_tck);
+    end
+    bist_status(status);
+    if (status != 11'h003) begin
+      fail($sformatf("MBIST_STATUS reads %h 25 TCK cycles after a TAP reset that followed a run %s", status, what));
+    end
+    repeat (100) begin
+      @(posedge tap_tck);
+    end
+    tap_data(11, 64'h0, data_out);
+    if (data_out[10:0] != 11'h003) begin
+      fail($sformatf("MBIST_STATUS reads %h 100 TCK cycles after a first read that followed a TAP reset and a run %s",
+                     data_out[10:0], what));
+    end
+    lookup_all(set);
   endtask
 
   // MBIST_STATUS polled through the end of a passing run, as a test program reads it
