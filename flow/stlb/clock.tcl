@@ -53,13 +53,96 @@ utl::report "clock: [llength $delay_buffers] delay buffers removed"
 attach_macro_clocks $detached
 detailed_placement
 
+# BRANCH LATENCY
+# The branches differ in depth, and the array branch, seven levels deep, came about 45 ps after
+# the mean with its port registers up to 85 ps after it. Each branch that is early against the
+# latest branch of 500 registers or more gets buffers ahead of its root, at about 20 ps each,
+# until its mean is within one buffer of that branch. A root is a clock gate, or the buffer on
+# the clk port net that heads the tree of the ungated registers.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc branch_root {iterm} {
+    set net [$iterm getNet]
+    set below ""
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return [expr {$below eq "" ? "" : [$below findITerm A]}]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$inst findITerm CLK]
+        }
+        if {![regexp {^(BUF|INV)} $master]} {
+            return ""
+        }
+        set below $inst
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+set branch_buffer BUFx4_ASAP7_75t_L
+set branch_step 20                              ;# ps, about one buffer at SS
+set branch_size 500
+set branch_buffers 0
+foreach pass {1 2 3 4 5 6} {
+    sta::worst_slack_cmd max
+    lassign [::clock_arrival::measure clk] name pins means
+    set arrivals {}
+    dict for {pin corners} $pins {
+        set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+        set root [branch_root $iterm]
+        if {$root ne ""} {
+            dict lappend arrivals $root [expr {[dict get $corners ss] * 1e12}]
+        }
+    }
+    set branch_means {}
+    set target 0.0
+    dict for {root times} $arrivals {
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        dict set branch_means $root $mean
+        if {[llength $times] >= $branch_size && $mean > $target} {
+            set target $mean
+        }
+    }
+    set early {}
+    dict for {root mean} $branch_means {
+        utl::report [format "clock: pass %d, branch of %s, %d registers, mean %.1f ps at SS" $pass \
+            [[$root getInst] getName] [llength [dict get $arrivals $root]] $mean]
+        if {$mean < $target - $branch_step} {
+            dict set early $root [expr {int(($target - $mean) / $branch_step)}]
+        }
+    }
+    utl::report [format "clock: pass %d, %d branches early against %.1f ps" $pass [dict size $early] $target]
+    if {![dict size $early]} break
+
+    dict for {clock_iterm count} $early {
+        for {set step 0} {$step < $count} {incr step} {
+            set name branch_clock_[incr branch_buffers]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_buffer] $name]
+            $buffer setLocation {*}[[$clock_iterm getInst] getLocation]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect [$clock_iterm getNet]
+            set out [odb::dbNet_create $block $name]
+            $out setSigType CLOCK
+            [$buffer findITerm Y] connect $out
+            $clock_iterm disconnect
+            $clock_iterm connect $out
+        }
+    }
+    estimate_parasitics -placement
+}
+utl::report "clock: $branch_buffers buffers ahead of branch roots"
+detailed_placement
+
 # PORT REGISTER ARRIVAL
 # Port budgets count from the mean clock arrival over all registers, and the port registers,
 # which hang on ungated branches near the root, came up to 100 ps ahead of it. Each group of
 # port registers on one leaf that is still early gets a clock buffer ahead of its clock pins,
 # one level a pass.
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # scan_en is held at 0 while the port registers are found. Its paths reach every scan flop
