@@ -180,7 +180,10 @@ taken from lookups while miss responses wait.
   that have not yet hit, merged or allocated, or the response queue has no
   room for every request in flight;
 - during a scan invalidation: by ASID or by VMID (up to 512 slots, a read
-  and a write for each index) or all (256 slots).
+  and a write for each index) or all (256 slots);
+- from the edge after a lookup's array read finds a parity-failed entry
+  until every failed entry that the lookups in flight read has been written
+  invalid.
 
 Walker ports
 ------------
@@ -496,17 +499,17 @@ the bits below that size cleared, its VMID is equal, and its ASID is equal or
 it is global. When several ways match, the smallest page size wins and the
 ``multi_hits`` counter counts the lookup.
 
-An entry with a parity error never matches. A lookup that reads entries with
-a parity error counts each of them in ``parity_errors`` and writes each
-invalid, one array slot each. The block holds one pending invalid-write per
-way. A failed entry read in a way whose write is still pending at another
-index, or read by a lookup after whose array read the array was written,
-stays in place uncounted, and the next lookup that reads it counts it and
-writes it invalid. A lookup whose result comes while a key commit or a BIST
-run drains the pipeline neither counts nor writes back its failed entries,
-which the commit's scan or the flush after the run writes invalid. An
-invalidation read that finds a failed entry writes it invalid without
-counting it, and the relocation engine ranks it as an invalid candidate.
+An entry with a parity error never matches. Every failed entry that a
+lookup reads is counted once in ``parity_errors`` and written invalid,
+unless its own position is written between the lookup's array read and the
+lookup's result, since the entry is then gone. A failed entry that later
+lookups read again before its invalid-write is not counted again. One array
+slot writes a waiting position in every way at once. A lookup whose result
+comes while a key commit or a BIST run drains the pipeline counts its failed
+entries, and the commit's scan or the flush after the run writes them
+invalid. An invalidation read that finds a failed entry writes it invalid
+without counting it, and the relocation engine ranks it as an invalid
+candidate.
 
 AXI4-Lite ports
 ---------------
@@ -713,7 +716,10 @@ Resets alone
    * - ``tap_trst_n``
      - The TAP goes to Test-Logic-Reset with IDCODE selected and the BIST run
        bit cleared. A running BIST is aborted, and the array is flushed before
-       the L1 and walker ports reopen. Nothing else changes.
+       the L1 and walker ports reopen. The TAP's copy of the BIST status is
+       cleared, and the controller publishes its status again after the TAP
+       reset. Nothing else changes. ``tap_trst_n`` must be held low for at
+       least one TCK period.
 
 A request at the first edge at which a port is ready again after a reset is
 accepted and handled normally.
@@ -798,7 +804,8 @@ and is acknowledged.
 The status crosses into ``tck`` as one word. The BIST controller publishes a
 copy of its status with a toggle. The TAP takes the copy into its own
 register when the synchronized toggle changes and answers with a toggle of
-its own, and the controller publishes again only after that answer. Every
+its own, and the controller publishes again only after that answer. It
+also publishes once after every TAP reset, which clears the TAP's copy. Every
 Capture-DR of MBIST_STATUS therefore reads a status that the controller
 held, at most about six TCK cycles old, so a test program may poll it. It
 polls bit 10 (running) until it reads 0, and that capture also holds done

@@ -90,7 +90,8 @@ relocation read               2 read, one pair     CANDIDATES/2 at most one slot
 relocation write              2 write, one per way CANDIDATES/4 at most one slot in two cycles
 refresh                       1 write              1            queue not empty and 32 lookups accepted since the last
                                                                 refresh slot, so it waits while no lookups come
-parity invalid-write          1 write              1 per entry  at once, ahead of refreshes
+parity invalid-write          up to 8 write, one   1 per entry  at once, ahead of refreshes, and lookups held off
+                              per way              in a way     while an entry waits
 miss response                 none                 1            at most one in two cycles, under continuous hits
 invalidate by VA              8 read, writes       2            later fills wait
 invalidate by ASID, VMID      8 read, writes       up to 512    lookups held off

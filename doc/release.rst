@@ -1,9 +1,9 @@
 Arlberg-STLB release 1.2 (not signed off)
 =========================================
 
-Release 1.2 mends four defects of release 1.1 and times ``scan_en``, in a new layout run from
-the RTL. The RTL in ``rtl/`` is release 1.1's (release 1.0.1's with invalidation kind 5) with
-the mends below, and ``make -j 3 signoff`` builds, signs off and writes the views of that design
+Release 1.2 mends the defects of release 1.1 below and times ``scan_en``, in a new layout run
+from the RTL. The RTL in ``rtl/`` is release 1.1's (release 1.0.1's with invalidation kind 5)
+with those mends, and ``make -j 3 signoff`` builds, signs off and writes the views of that design
 alone. The release 1.1 ECO (``eco/``, ``signoff/stlb-eco1.toml``) is no longer part of the build
 or CI; it runs at commit 0ce0a9e (release 1.1.1). Ports, pins, outline, grid and IDCODE
 (0x2571_B001) are those of release 1.1, and the timing models are written again from the new
@@ -21,13 +21,17 @@ What changed at the ports
   and invalidations"). Invalidations of another VMID, another ASID for kind 2, or another 1 GB
   region for kinds 0 and 1 no longer discard fills. In release 1.1 a stream of them could hold a
   request off for as long as it lasted.
-- **Parity errors.** ``parity_errors`` counts entries, and every counted entry is written
-  invalid. Release 1.1 counted lookups, kept only the first failing way of a lookup and held
-  one invalid-write at a time, so two failed entries read by one lookup counted once and one
-  stayed in the array.
+- **Parity errors.** Every parity-failed entry that a lookup reads is counted once in
+  ``parity_errors`` and written invalid, unless its own position was written after the read,
+  and a lookup whose result comes during a commit's or BIST run's drain counts its failed
+  entries too. Each way keeps five failed positions for their invalid-writes, and
+  ``l1_req_ready`` is low while one waits. Release 1.1 counted lookups, kept only the first
+  failing way of a lookup and held one invalid-write at a time, so two failed entries read by
+  one lookup counted once and one stayed in the array.
 - **BIST status.** The status crosses into TCK as one word with a toggle handshake, so every
   Capture-DR of ``MBIST_STATUS`` reads a status the controller held, and a test program may poll
-  it. In release 1.1 each bit crossed on its own, and a capture at the end of a passing run
+  it. The controller publishes its status again after every TAP reset, which clears the TAP's
+  copy. In release 1.1 each bit crossed on its own, and a capture at the end of a passing run
   could read done without pass.
 - **scan_en in shift.** The shift constraints leave ``scan_en`` free, so it is timed with its
   4 ns budget to every scan cell and clock gate. The shift timing models carry its arcs, and
@@ -36,33 +40,30 @@ What changed at the ports
 What was run
 ------------
 
-- The layout run (``runs/build_1_2.rst``): setup at SS -52 ps after the detailed route, +9 ps
-  after the ECO stage; 111 router markers left at kept clock and supply wires.
-- ``signoff run signoff/stlb.toml --record`` on the final database: every check passed but
-  ``clocks`` (34 of 41 items). The port registers of ``clk`` come up to 69.5 ps from the mean
-  clock arrival at SS, against 62.5 ps, and two clock pins see 75.9 ps of slew at TT, against
-  60 ps. Setup is met by 9.4 ps at SS and hold by 6.5 ps at FF, and ``scan_en`` meets its 4 ns
-  budget in shift with 4.75 ns to spare.
-- Bench, coverage and mutants in that run: the 12 runs pass, coverage passes, mutants 27 of 30
-  and 17 of 20 (*Arlberg-STLB verification*). On release 1.1's RTL the ``regs``, ``inval`` and
-  ``parity`` runs fail on the cases of the mends, and ``make bench-bad`` fails each of the six
-  kind 5 mutants.
+- The first layout run (``runs/build_1_2.rst``, commit a544adb) reached the GDS, and
+  ``signoff run signoff/stlb.toml --record`` on it failed ``clocks`` alone (34 of 41 items):
+  port registers of ``clk`` up to 69.5 ps from the mean clock arrival at SS against 62.5 ps,
+  and 75.9 ps of clock slew at TT against 60 ps. Setup was met by 9.4 ps at SS and hold by
+  6.5 ps at FF, and ``scan_en`` met its 4 ns budget in shift.
+- The second layout run, from synthesis with the parity and TAP reset mends and the clock
+  stage's branch balancing (``runs/build_1_2_second.rst``): at the clock stage the port
+  registers of ``clk`` lie within 17 ps of the mean arrival and the worst clock-pin slew is
+  28.4 ps at TT, both with placement parasitics. The run had not reached its final database
+  when this note was written.
+- Bench, coverage and mutants on commit 2f738c4: the 12 runs pass, coverage passes, mutants
+  27 of 30 and 16 of 20 (*Arlberg-STLB verification*). On the RTL before the parity and TAP
+  reset mends (commit e70e00d) the ``parity`` and ``mbist`` runs fail on their cases.
 - ``make check-status-crossing`` passes, and fails release 1.1's crossing (a capture of 0x001).
 - ``make model`` on commit 8c371fc: both models pass (1,598,492 and 2,615,939 states); the
   message model rejects a marking rule that skips entries of the invalidation's VMID.
-- ``make views``, ``make check-views`` and ``make compare-views`` on the final database: the views
-  read back, and the comparison passes 25,932 figures, none optimistic.
-- The own checks on the final database pass (scan shift, chains, four-state outputs, SLVT 6.6%,
-  idle power 12.1%, status crossing) and fail their bad inputs; the floorplan check is open.
 
 Open
 ----
 
-- The ``clocks`` check fails, so release 1.2 is not signed off. The clock stage must pull late
-  port registers toward the mean and keep clock slew within 60 ps at TT, and the layout must be
-  run again from that stage. ``make release`` has not run on this database.
-- A lookup whose result comes during a commit's or BIST run's drain neither counts nor writes
-  back its failed entries.
+- Release 1.2 is not signed off. Its second layout run must reach the final database, and the
+  sign-off command, the views and ``make release`` must run on it.
+- The floorplan check's routed estimate is 0.537 in the locked outline, against the plan's
+  0.52 +- 0.005, and the miss is listed in ``signoff/pending``.
 - The other open items are listed in the README.
 
 

@@ -56,8 +56,11 @@ regs         reset values and all key words, unmapped and read-only addresses, s
              with disabled ways (DR-15), lookups with every way disabled and with disabled pairs
 parity       ``PARITY_INJECT`` of each value; the error counts as a miss and drops the entry; a
              failed entry ranks as invalid in the walk; failed entries in both ways of a pair
-             read by one lookup, in two pairs on consecutive edges, and in one way on
-             consecutive edges, each counted once and written invalid
+             read by one lookup, in two pairs on consecutive edges, at two and five indexes of
+             one way and in three ways read back to back, each counted once and written
+             invalid; one entry read twice; readers taken as a ``COMMIT`` or a BIST run begins;
+             a fill in another pair 1 to 20 edges before the reader; a fill over the failed
+             entry's own position
 walker       fault fills, wrong tag or key, a second fill for one tag, out-of-order fills,
              merging, held miss and ack ports, random back-pressure (DR-7)
 full         15 walks out and one more miss (DR-2), all 64 IDs on one page and on 16 pages,
@@ -66,7 +69,8 @@ merge        lookups that keep merging into a held fill do not hold back a later
 mbist        IDCODE, BYPASS, MBIST_STATUS before, during and after a run and polled through its
              end, ports closed during
              BIST, lookups after a full and an aborted run (DR-14), aborts by the run bit and by
-             ``tap_trst_n``, a run withdrawn while a scan invalidation delays its march
+             ``tap_trst_n``, a run withdrawn while a scan invalidation delays its march,
+             ``MBIST_STATUS`` after a TAP reset in both toggle states of the status hand-over
 ways         lookups that differ from a present entry in one VMID, ASID or size, in each way
 ports        AXI responses held by ``bready`` and ``rready``, an AXI read cut by a core reset,
              TAP shifts through Pause-DR and Pause-IR, also straight from Capture to Exit1

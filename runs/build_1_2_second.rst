@@ -1,0 +1,68 @@
+Release 1.2, second layout run: parity and TAP reset mends, branch latency in the clock stage
+============================================================================================
+
+Release 1.2's first database failed the ``clocks`` check (``runs/build_1_2.rst``), and two
+more RTL mends came after it: every parity-failed entry that a lookup reads is counted and
+written invalid, and a TAP reset makes the BIST controller publish its status again. The RTL
+change adds registers, so the block is laid out again from synthesis, in an empty build
+folder with ``FLOW_THREADS=8`` up to the clock stage and 12 after it. Bench, coverage and
+mutant runs and the clock stage's trials shared the machine.
+
+Netlist and floorplan
+---------------------
+
+The mends add five waiting positions per way for the invalid-writes (eight bits and a valid
+bit each, with their compares), lookups held while one waits, and a two-flop synchronizer of
+``tap_trst_n`` in the core. The scan netlist grows from 11,800 to 12,188 um2, and the floorplan
+check's routed estimate in the specification's locked outline from 0.528 to 0.537, against the
+plan's 0.52 +- 0.005. The check fails outside that band again, and the miss is listed in
+``signoff/pending`` with its figure::
+
+    MISS planned utilization 0.537 (routed estimate), target 0.52 +- 0.005, listed in signoff/pending
+    PASS placed utilization 0.521 leaves room for the tree and repair
+
+Clock stage
+-----------
+
+In release 1.2 the port registers on the array clock's branch came up to 79 ps after the mean
+clock arrival at SS. That branch is seven buffers deep under its gate, and the other gated
+branches four to six, so the whole branch was late (mean 437 ps against 393 ps over all
+registers) and the port registers of the response queue sat at its late end. Buffering the
+late leaves from higher up the branch did not converge in trials on release 1.2's database:
+without a cap the new leaves piled onto the branch's top nets (mean 456 ps, latest +542 ps),
+and with a cap the latest stayed at +85 ps.
+
+The stage now balances the branches themselves. Each branch whose mean is early against the
+latest branch of at least 500 registers gets buffers ahead of its root, the clock gate or the
+buffer that heads the ungated registers' tree, at about 20 ps each, until it is within one
+buffer. It took four passes and 34 buffers::
+
+    clock: pass 1, branch of u_missq_clock_gate.u_icg, 1558 registers, mean 312.8 ps at SS
+    clock: pass 1, branch of clkbuf_regs_0_clk, 576 registers, mean 271.8 ps at SS
+    clock: pass 1, branch of u_array_clock_gate.u_icg, 4083 registers, mean 420.2 ps at SS
+    clock: pass 1, branch of u_regs.u_config_clock_gate.u_icg, 4635 registers, mean 368.3 ps at SS
+    clock: pass 4, 0 branches early against 450.6 ps
+    clock: 34 buffers ahead of branch roots
+
+A first version balanced the gated branches only. The ungated registers then stayed about
+100 ps early, and the early-register pass buffered the same 80 leaves in all six of its passes
+and left ``u_lookup.request_page_q[17]`` at -61.6 ps. The slew pass, added in the same
+change, splits a leaf whose clock-pin slew passes 45 ps at SS or whose pins spread over 60 um.
+
+Measured on each 5_cts database with propagated clocks and placement parasitics (the same
+measurement on release 1.2's is the first column):
+
+============================================ ================ ================ ================
+figure at 5_cts                              release 1.2      gated branches   all branches
+============================================ ================ ================ ================
+mean clk arrival at SS                       393.3 ps         445.9 ps         445.3 ps
+clk port registers, earliest and latest      -54.4, +79.4 ps  -61.6, +18.5 ps  -15.6, +17.0 ps
+clk port registers beyond 45 ps              625 of 1,129     1 of 1,131       0 of 1,131
+worst clock-pin slew at TT, at SS            51.6, 59.1 ps    30.7, 40.9 ps    28.4, 36.9 ps
+setup and hold after the stage's repair      +1 ps, +6 ps     +1 ps, +7 ps     +1 ps, +7 ps
+hold buffers of the stage                    2,590            (not read)       2,638
+instances                                    103,161          105,505          104,827
+============================================ ================ ================ ================
+
+The branches' insertion delay grew by about 50 ps, so the port budgets, which count from the
+mean, moved with it.
