@@ -4,14 +4,22 @@ source flow/lib/backend.tcl
 source flow/stlb/repair.tcl
 
 # GLOBAL ROUTE, FAST CORNER
-# The router's state is not kept in the database, so this session routes globally again.
-start_global_session ff $build_dir/6_grt_slow.odb 6_grt_fast
+# The router's state is not kept in the database, so this session routes globally again. The
+# AXI reset paths' hold buffers are removed ahead of the route: removing 22 of them after it
+# crashed OpenROAD in the router's net removal.
+start_global_session ff $build_dir/6_grt_slow.odb 6_grt_fast {
+    set buffers [axi_reset_hold_buffers]
+    utl::report "repair: [llength $buffers] hold buffers on the AXI reset paths: $buffers"
+    if {[llength $buffers] > 0} {
+        remove_buffers {*}$buffers
+    }
+}
 
 # REPAIR
 # At 20 ps, 7,732 endpoints missed at FF (the scan shift links sit 10 to 20 ps above hold), and
 # the repair ran for over 15 minutes; the ECO's fast session mends what routing takes.
 set hold_margin 12                               ;# ps, the kit's time unit
-repair_fast_corner $hold_margin
+repair_fast_hold $hold_margin
 finish_global_session 6_grt_fast
 
 # Hold at FF must be within 5 ps of met before detailed routing.
