@@ -80,26 +80,30 @@ Results
 -------
 
 We ran ``signoff run signoff/stlb.toml --only lock,design,bench,coverage,mutants`` on commit
-e66d86e. All twelve runs pass on the RTL. Together they take about 1.3 s after a Verilator build
-of several minutes, and the longest, ``mbist``, runs 70,842 cycles in 0.41 s. The workload run
-gives 0.945 lookups per cycle and a worst hit of 6 cycles. On release 1.1's RTL (commit 4674db6)
-the ``regs``, ``inval`` and ``parity`` runs fail on the cases of the mends.
+2f738c4. All twelve runs pass on the RTL, and the workload run gives 0.945 lookups per cycle
+and a worst hit of 6 cycles. The ``parity`` run now takes 64,462 cycles and ``mbist`` 107,900.
+On release 1.1's RTL (commit 4674db6) the ``regs``, ``inval`` and ``parity`` runs fail on the
+cases of the first mends, and on the RTL before the parity and TAP reset mends (commit
+e70e00d) ``parity`` fails with +1 where two failed entries of one way were read, and
+``mbist`` reads 0x000 after a TAP reset that follows a core reset.
 
-The mutant check caught 27 of 30 general mutants (the bar is 26) and 17 of 20 control mutants
-(the bar is 14). Two cases were added for survivors of the first bench of the mends (25 of 30):
-refreshes written through every queue slot must leave other entries alone, and a second fill of
-a 2 MB page whose copy sits in the upper way of its pair must update it in place. Three general
-mutants survive:
+The mutant check caught 27 of 30 general mutants (the bar is 26) and 16 of 20 control mutants
+(the bar is 14), with one more control mutant proved equivalent. Three general mutants
+survive:
 
+- ``u_mbist.u_tap_reset_sync.q`` stuck at 0: the controller sees the TAP in reset for good
+  and publishes its unchanged status at every hand-over, which no port shows, since the TAP
+  then reads the same words;
 - ``parity_inject_done`` in the root-read state: ``PARITY_INJECT`` clears a few cycles early,
   which no port shows;
-- ``!drop_all`` stuck at 1 in the refresh unit's parity take: a lookup whose result comes during
-  a commit's drain would count its failed entries, which the interface note says it does not;
-  no run places a failed entry's read in that window;
 - a miss-queue entry state after allocation: the held-miss test behaves as on the correct RTL.
 
-Three control mutants survive: a bit of the saturated counter value, MBIST fail bits sampled
-while waiting for the grant, and a way's size bit in the kind 5 match.
+Four control mutants survive: a bit of the saturated counter value, MBIST fail bits sampled
+while waiting for the grant, a way's size bit in the kind 5 match, and the refresh unit's
+compare of a failed entry's position with an array write in the result's own cycle. Without
+that compare, a failed entry whose position a fill writes in that cycle is counted and its
+invalid-write removes the new entry; the ``parity`` run sweeps such fills over 20 offsets, but
+none lands in that cycle.
 
 Coverage
 --------
@@ -115,7 +119,7 @@ bench     lines                    branches
 ========= ======================== ======================
 before    1,170 of 1,177 (99.41%)  583 of 592 (98.48%)
 1.0.1     1,175 of 1,177 (99.83%)  590 of 592 (99.66%)
-1.2       1,206 of 1,208 (99.83%)  603 of 606 (99.50%)
+1.2       1,224 of 1,226 (99.84%)  605 of 608 (99.51%)
 ========= ======================== ======================
 
 In release 1.2 three branch arms are not reached: the two below and one that was not looked up.

@@ -66,3 +66,66 @@ instances                                    103,161          105,505          1
 
 The branches' insertion delay grew by about 50 ps, so the port budgets, which count from the
 mean, moved with it.
+
+Global route
+------------
+
+The fast session crashed in its first attempt. It removes the clock stage's hold buffers on
+the AXI reset paths before its hold repair, and with 22 of them (13 in the first run) OpenROAD
+failed inside the router's own net removal::
+
+    repair: 22 hold buffers on the AXI reset paths: hold17385 hold17386 hold17387 ...
+    Signal 11 received
+     2# grt::GlobalRouter::removeNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+     5# rsz::UnbufferMove::removeBuffer(sta::Instance*) in /usr/local/bin/openroad.bin
+
+The session now removes them after loading the database and before its global route, where
+no router state exists (commit 747d2fe), and the same 22 buffers went without a fault. Only
+the fast session's inputs changed, so the slow session's database was kept.
+
+The four sessions then met their limits. Each figures line is in its session's own corner:
+
+::
+
+    6_grt_slow_start: wns -0.269 ns, tns -39.228 ns, hold -0.032 ns, overflow 0, ..., instances 104869
+    6_grt_slow: wns -0.008 ns, tns -0.011 ns, hold 0.003 ns, overflow 0, ..., instances 106233
+    6_grt_fast: wns 0.214 ns, tns 0.000 ns, hold 0.012 ns, overflow 0, ..., instances 106986
+    6_grt_setup_start: wns -0.140 ns, tns -23.107 ns, hold 0.007 ns, overflow 0, ..., instances 106986
+    6_grt_setup: wns 0.033 ns, tns 0.000 ns, hold 0.021 ns, overflow 0, ..., instances 107399
+    6_grt: wns 0.242 ns, tns 0.000 ns, hold 0.012 ns, overflow 0, ..., instances 109378
+
+The slow session's last miss was the hit select (``g_way[6].u_way.hit`` to
+``u_lookup.result_entry[94]``, -7.9 ps), which its setup session met. That session started at
+-140 ps on ``u_mbist.active_q`` to the ways' write data. The BIST controller's branch, which
+was the earliest (238 ps), now arrives with the others (about 460 ps), so the BIST mode flop
+lost the early launch that hid its fanout, and the FF session's hold buffers added to it. The
+repair met it with 33 ps to spare.
+
+The first detailed route was killed 3 minutes in, at 5.6 GB, by a memory guard of this
+session that was meant for simulations and matched the router by mistake. It was started
+again from the saved global-route database.
+
+Detailed route and after
+------------------------
+
+The detailed route of the saved global-route database had not finished when the session that
+started it ended (its first optimization pass at 60% with 13,562 violations left, 36 GB). The
+next session starts ``make -j 3 signoff`` from that database: detailed route, the ECO stage,
+the final stage and the sign-off, in which the ``clocks`` check judges the branch balancing on
+routed parasitics.
+
+Stage times (GNU time, ``runs/stage_times.csv`` build ``release_1_2_second``):
+
+============= ======== ===========
+stage         seconds  peak memory
+============= ======== ===========
+synthesis     135      0.9 GB
+floorplan     17       0.7 GB
+placement     474      1.2 GB
+scan          143      1.6 GB
+clock tree    889      2.3 GB
+grt SS        1,682    2.7 GB
+grt FF        831      2.7 GB
+grt SS again  860      2.7 GB
+grt FF again  1,676    2.8 GB
+============= ======== ===========

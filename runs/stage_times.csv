@@ -302,3 +302,12 @@ release_1_2,a544adb,views_shift,120,1.9
 release_1_2,a544adb,views_capture,136,2.0
 release_1_2,a544adb,views_mbist,121,1.9
 release_1_2,a544adb,signoff_run,5707,10.3
+release_1_2_second,747d2fe,1_synth,135,0.9
+release_1_2_second,747d2fe,2_floorplan,17,0.7
+release_1_2_second,747d2fe,3_place,474,1.2
+release_1_2_second,747d2fe,4_scan,143,1.6
+release_1_2_second,747d2fe,5_cts,889,2.3
+release_1_2_second,747d2fe,6_grt_slow,1682,2.7
+release_1_2_second,747d2fe,6_grt_fast,831,2.7
+release_1_2_second,747d2fe,6_grt_setup,860,2.7
+release_1_2_second,747d2fe,6_grt,1676,2.8

@@ -12,44 +12,49 @@ shift (`doc/release.rst`).
 
 ![routed layout of release 1.2 (build release_1_2, commit a544adb), logic cell density and SRAMs](runs/stlb_route.png)
 
-**Status: release 1.1.1 is the signed-off block; release 1.2 is laid out and fails sign-off on
-its clock tree.** The block that ships is release 1.1's (the ECO database built at commit
+**Status: release 1.1.1 is the signed-off block; release 1.2 is being laid out again and is
+not signed off.** The block that ships is release 1.1's (the ECO database built at commit
 0ce0a9e, release 1.1.1: SIGNOFF PASS under `signoff/stlb-eco1.toml`, views compared clean,
-`runs/build_1_1.rst`). This commit holds release 1.2: release 1.1's RTL with four defects
-mended (a lookup with every way disabled, invalidations of other guests discarding walks, parity
-errors counted by lookup and left in the array, the BIST status crossing into TCK bit by bit)
-and `scan_en` timed in shift. Its layout run went from the RTL to the GDS
-(`runs/build_1_2.rst`), and `signoff run signoff/stlb.toml` on its final database failed one
-check, `clocks`, with 7 of 41 items: the port registers' clock arrival at SS and the clock slew
-at TT (below). Every other check that ran passed, timing included. The figures in the targets
-table are release 1.1's.
+`runs/build_1_1.rst`). This commit holds release 1.2: release 1.1's RTL with six defects
+mended (a lookup with every way disabled, invalidations of other guests discarding walks,
+parity-failed entries read by lookups counted and written invalid, the BIST status crossing
+into TCK as one word, and its hand-over after a TAP reset) and `scan_en` timed in shift. The
+first layout of release 1.2 (commit a544adb, `runs/build_1_2.rst`) failed sign-off on the
+`clocks` check alone: port registers up to 69.5 ps from the mean clock arrival at SS against
+62.5 ps, and 75.9 ps of clock slew at TT against 60 ps. The clock stage now balances the
+clock branches' latency, and the second layout run, from synthesis with the last two mends,
+is in progress (`runs/build_1_2_second.rst`, below). The figures in the targets table are
+release 1.1's.
 
-### Release 1.2 sign-off run
+### Release 1.2 second layout run
 
-`make -j 3 signoff FLOW_THREADS=12 THREADS=10` on commit a544adb, with the stages up to the ECO
-stage's repair sessions built at commit b692028 from the same stage inputs
-(`runs/build_1_2.rst`):
+The stages of the second run, in an empty build folder (`make cts` and `make final`, stage
+inputs of commits 39b0b84 to 747d2fe; figures lines from the stage logs, each in its session's
+own corner):
 
-| check | result |
-| --- | --- |
-| `clocks` | **FAIL**, 34 of 41 items. Port registers of `clk` at SS: 69.5 ps from the mean arrival against 62.5 ps in func, capture and mbist, 92 of 1,129 port registers over, the latest `u_response.queue[2][35]` at 454 ps against a mean of 385 ps. Clock slew at TT: 75.9 ps against 60 ps at 2 of 12,217 clock pins (`u_relocate.store_entry[1][247]`) in every mode |
-| `slack` | PASS, 96 of 96. Worst setup +9.4 ps at SS (`u_relocate.pair_q[0]` to `current_valid_q[1]`), worst hold +6.5 ps at FF |
-| `scan_en` in shift | setup +4.75 ns at SS and hold +40.8 ps at FF over its 12,137 SE pins, with its 4 ns budget (from the `slack` check's timing) |
-| `bench`, `coverage`, `mutants`, `gatesim` | PASS. 12 runs (0.945 lookups per cycle, hit latency 6), mutants 27 of 30 and 17 of 20, 24 gate-level runs |
-| `equiv`, `rtl`, `lvs`, `drc`, `crossings` | PASS (6, 7, 7, 3 and 11 items) |
-| `electrical`, `placement`, `grid`, `routing`, `ir`, `power`, `goals` | PASS |
-| own checks on the final database | scan shift of all 16 chains (758 to 759 flops, 7 lockup latches), chains, four-state outputs after reset (0 unknown), SLVT 6.6%, idle power 12.1% (2.10 of 17.4 mW at TT), BIST status crossing: each passes and fails its bad input; floorplan OPEN (2 items, routed estimate over the plan's 52%); `make bench-bad` fails all six kind 5 mutants |
-| views | `check-views` and `compare-views` PASS (25,932 figures, none optimistic) |
+| stage | figures line (setup, hold in ns) | instances | time |
+| --- | --- | --- | --- |
+| scan | wns -4.746 (the BIST mode flop before the tree), hold -0.010 | 99,825 | 143 s |
+| clock tree | wns +0.001, hold +0.007 | 104,827 | 889 s |
+| global route, SS | start -0.269, after repair -0.008 | 106,233 | 1,682 s |
+| global route, FF | hold start -0.044, after repair +0.012 | 106,986 | 831 s |
+| global route, SS again | start -0.140 (`u_mbist.active_q` to the write data), after repair +0.033 | 107,399 | 860 s |
+| global route, FF again | hold start -0.039, after repair +0.012; no overflow | 109,378 | 1,676 s |
+| detailed route | not finished in the session that started it (its 1st optimization pass was running with 13,562 violations left at 60%) | | |
 
-The port registers that the clock stage moves are only the early ones (a buffer ahead of an
-early leaf). In this tree the response queue's registers hang on late leaves (570 clock pins
-of `u_response` between 322 and 454 ps at SS) while the miss queue's sit between 315 and 359 ps,
-and nothing pulls the late ones in. The mend belongs in the clock stage, so the next run starts there.
+The clock stage puts buffers ahead of each early branch's root until the branch means meet
+(437.5 to 460.5 ps at SS). At 5_cts, with placement parasitics, the 1,131 port registers of
+`clk` lie between -15.6 and +17.0 ps from the mean arrival of 445.3 ps (release 1.2's first
+database: -54.4 to +79.4 ps at the same stage), and the worst clock-pin slew is 28.4 ps at TT.
 
-Release 1.2's function figures above come from that run. `make model` on commit 8c371fc: the
-message model passes with 1,598,492 states (105 s) and the pipeline model with 2,615,939 (164 s)
-(*Arlberg-STLB protocol models*). The three bench runs of the mends fail on release 1.1's RTL
-(commit 4674db6), and `make check-status-crossing-bad` fails release 1.1's status crossing.
+Function on commit 2f738c4 (`signoff run signoff/stlb.toml --only
+lock,design,bench,coverage,mutants`): the 12 bench runs pass (0.945 lookups per cycle, hit
+latency 6), coverage 99.84% of lines and 99.51% of branches, mutants 27 of 30 and 16 of 20
+(1 proved equivalent). On the RTL before the mends (commit e70e00d) the `parity` and `mbist`
+runs fail on the cases of the mends. The crossing check passes with `tap_trst_n` as a listed
+synchroniser on the placed netlist, and `make check-status-crossing-bad` still fails release
+1.1's crossing. The protocol models were not run again; the mends do not touch the messages
+they model.
 
 ## Targets and results
 
@@ -121,8 +126,9 @@ Each stage is redone when the content of its inputs changes (and, for the final 
 `FINAL_FROM` changes). `build/` may be a link to a folder elsewhere; the flow writes only below
 it. Don't change a stage's inputs while `make signoff` runs: its sub-makes read the stamps again.
 
-At this commit `make -j 3 signoff` builds release 1.2 alone; its stage times are in
-`runs/build_1_2.rst` and `runs/stage_times.csv` (build `release_1_2`). The release 1.1 build (`runs/build_1_1.rst`, third run) is one uninterrupted `make -j 3 signoff
+At this commit `make -j 3 signoff` builds release 1.2 alone; the stage times of its second
+layout run are in `runs/build_1_2_second.rst` and `runs/stage_times.csv` (build
+`release_1_2_second`), those of the first in `runs/build_1_2.rst` (build `release_1_2`). The release 1.1 build (`runs/build_1_1.rst`, third run) is one uninterrupted `make -j 3 signoff
 FLOW_THREADS=14 THREADS=11` of release 1.1.1 (commit 0ce0a9e) from an empty build folder in a
 fresh clone, with nothing else running on a 15-core machine with 47 GB: from 02:53:28 to
 09:04:21 UTC, 6 hours 10 minutes, exit status 0. The largest process was the router at 37.1 GB
@@ -192,23 +198,18 @@ views of a block that has not been signed off.
 
 What remains open or weak in release 1.2:
 
-- **Not signed off.** Release 1.2's database fails the `clocks` check (port register arrival
-  69.5 ps from the mean at SS, clock slew 75.9 ps at TT, above). The clock stage must also pull
-  late port registers toward the mean and keep every clock pin's slew within 60 ps at TT, and
-  the layout must be run again from the clock stage and signed off. `make release` has not run
-  on release 1.2.
-- **Parity errors during a drain.** A lookup whose result comes while a key commit or a BIST run
-  drains the pipeline neither counts nor writes back its failed entries (the commit's scan or
-  the flush writes them invalid). The interface note states it; it departs from "a lookup that
-  reads it counts it". Keeping the take and dropping only the write would count them, and is
-  left for a later RTL change.
+- **Not signed off.** The second layout run of release 1.2 has not reached its final database,
+  so neither `signoff run signoff/stlb.toml` nor `make release` has run on it. The clock
+  stage's figures above are placement estimates; the `clocks` check judges the routed
+  database.
 - **Age check.** The `replace` run's age check drives the reference model alone, so it checks
   the replacement rule in the model and not the RTL's choice of victim (the exact comparison of
   every response with the model covers that). Its 6,000 fills do not reach the wrap of the
   8-bit stamp (`runs/bench_aging_check.rst`).
-- **Utilization.** The mends add 208 um2 to the scan netlist, and in the specification's locked
-  outline the floorplan check's routed estimate is 52.8% against the plan's 52% +- 0.5%; the
-  check reports it open, not passed (`runs/build_1_2.rst`).
+- **Utilization.** Release 1.2's mends bring the scan netlist to 12,188 um2 (release 1.1:
+  11,593 um2), and in the specification's locked outline the floorplan check's routed estimate
+  is 53.7% against the plan's 52% +- 0.5%. The miss is listed in `signoff/pending` with that
+  figure, and the check passes only with that row (`runs/build_1_2_second.rst`).
 - **BIST status in the bench.** The bench reaches only the ports, so its polling case passes
   on release 1.1's crossing too. `make check-status-crossing` simulates the controller and the
   TAP alone with one bit 50 ns late and fails release 1.1's files; of its 363 captures one falls
@@ -216,18 +217,18 @@ What remains open or weak in release 1.2:
 - **Invalidation streams.** Invalidations that concern a walk still discard its fill, once each,
   so a walker that sends them without pause holds that request off for as long as they last.
   The message model allows two invalidations and does not check that bound.
-- **Parity write-back.** The refresh unit holds one invalid-write per way. A failed entry read
-  while its way's write is pending elsewhere, or by a lookup after whose read the array was
-  written, stays in place uncounted until the next lookup reads it.
+- **Lookups held for parity write-back.** Each way keeps five failed positions, enough for
+  every lookup in flight, and `l1_req_ready` is low while one waits for its invalid-write. A
+  stream of lookups that keeps reading failed entries is slowed by that hold; no bench run
+  measures the cost.
 - **IDCODE.** Release 1.2 keeps release 1.1's IDCODE (0x2571_B001), so software cannot tell from
   it that `parity_errors` now counts entries.
 - **BIST mode flop.** `u_mbist.active_q` still drives the write-data selects of all eight ways
   unbuffered until the clock stage, so the scan stage's figures line reads -4.99 ns on it
   (*Arlberg-STLB plan*, "Next database change").
-- **Build from an empty folder.** The stages of this run were made by `make final` in an empty
-  build folder, restarted once after the scan stage, and from the ECO route on by `make -j 3
-  signoff` in a later session, whose first ECO route the kernel killed for memory
-  (`runs/build_1_2.rst`). No uninterrupted `make -j 3 signoff` of release 1.2 has run.
+- **Build from an empty folder.** The second run's stages are made by `make cts` and `make
+  final` in an empty build folder, the clock stage twice (`runs/build_1_2_second.rst`). No
+  uninterrupted `make -j 3 signoff` of release 1.2 has run.
 - **Release 1.1 ECO.** `eco/`, `signoff/stlb-eco1.toml` and the ECO's records stay in the tree,
   outside the build and CI; they run at commit 0ce0a9e (release 1.1.1), where `make -j 3
   signoff` builds release 1.0.1 and the ECO from an empty folder (`runs/build_1_1.rst`).
@@ -251,6 +252,8 @@ What remains open or weak in release 1.2:
   before fill, against about 50,000), mainly because
   the register block holds staged and active hash keys (4,608 flops). The plan's "LVT as the
   main flavour" is not met; doc/plan.rst gives the reasons.
-- Three general and three control mutants survive, within both bars (doc/verification.rst).
+- Three general and four control mutants survive, within both bars (doc/verification.rst).
+  One of them, the refresh unit's compare of a failed entry's position with a write in the
+  result's own cycle, changes what the ports show, and no bench case reaches that cycle yet.
 - The stage scripts share their first lines, which source the flow library, and `duplicates`
   lists those pairs. Folding them changes every stage's inputs; this build did not take it in.
