@@ -108,11 +108,18 @@ again from the saved global-route database.
 Detailed route and after
 ------------------------
 
-The detailed route of the saved global-route database had not finished when the session that
-started it ended (its first optimization pass at 60% with 13,562 violations left, 36 GB). The
-next session starts ``make -j 3 signoff`` from that database: detailed route, the ECO stage,
-the final stage and the sign-off, in which the ``clocks`` check judges the branch balancing on
-routed parasitics.
+The detailed route ran for 5,140 s at 37.0 GB and left no router violation after three
+optimization passes (25,226, 2,637, 1,468, then 0)::
+
+    6_route: wns -0.134 ns, tns -23.344 ns, hold -0.005 ns, overflow 0, drc 0, ..., instances 109378
+
+The setup misses are all ``u_mbist.active_q`` to the write data of the ways (-134 to -125 ps),
+and every other path has at least 29 ps. Global route's setup session had met the same paths
+by 33 ps, so the routed wires of that fanout cost about 170 ps. The path lost the early launch
+that the BIST controller's short branch gave it before the clock stage balanced the branches.
+The ECO stage's repair sessions, the ECO route, the final stage and the sign-off did not run in
+this session. If the ECO stage cannot meet these paths, the BIST mode flop needs a clock of its
+own ahead of its branch, or its fanout a change (*Arlberg-STLB plan*, "Next database change").
 
 Stage times (GNU time, ``runs/stage_times.csv`` build ``release_1_2_second``):
 
@@ -128,4 +135,5 @@ grt SS        1,682    2.7 GB
 grt FF        831      2.7 GB
 grt SS again  860      2.7 GB
 grt FF again  1,676    2.8 GB
+route         5,140    37.0 GB
 ============= ======== ===========

@@ -311,3 +311,4 @@ release_1_2_second,747d2fe,6_grt_slow,1682,2.7
 release_1_2_second,747d2fe,6_grt_fast,831,2.7
 release_1_2_second,747d2fe,6_grt_setup,860,2.7
 release_1_2_second,747d2fe,6_grt,1676,2.8
+release_1_2_second,747d2fe,6_route,5140,37.0

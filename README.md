@@ -23,7 +23,7 @@ first layout of release 1.2 (commit a544adb, `runs/build_1_2.rst`) failed sign-o
 `clocks` check alone: port registers up to 69.5 ps from the mean clock arrival at SS against
 62.5 ps, and 75.9 ps of clock slew at TT against 60 ps. The clock stage now balances the
 clock branches' latency, and the second layout run, from synthesis with the last two mends,
-is in progress (`runs/build_1_2_second.rst`, below). The figures in the targets table are
+has reached a clean detailed route (`runs/build_1_2_second.rst`, below). The figures in the targets table are
 release 1.1's.
 
 ### Release 1.2 second layout run
@@ -40,12 +40,17 @@ own corner):
 | global route, FF | hold start -0.044, after repair +0.012 | 106,986 | 831 s |
 | global route, SS again | start -0.140 (`u_mbist.active_q` to the write data), after repair +0.033 | 107,399 | 860 s |
 | global route, FF again | hold start -0.039, after repair +0.012; no overflow | 109,378 | 1,676 s |
-| detailed route | not finished in the session that started it (its 1st optimization pass was running with 13,562 violations left at 60%) | | |
+| detailed route | wns -0.134 at SS (`u_mbist.active_q` to the ways' write data; every other path +29 ps or more), hold -0.005 at FF; 0 router violations after 3 optimization passes | 109,378 | 5,140 s, 37.0 GB |
 
 The clock stage puts buffers ahead of each early branch's root until the branch means meet
 (437.5 to 460.5 ps at SS). At 5_cts, with placement parasitics, the 1,131 port registers of
 `clk` lie between -15.6 and +17.0 ps from the mean arrival of 445.3 ps (release 1.2's first
 database: -54.4 to +79.4 ps at the same stage), and the worst clock-pin slew is 28.4 ps at TT.
+The BIST controller's branch, which was the earliest (238 ps), now arrives with the others, so
+`u_mbist.active_q` lost the early launch that carried its fanout to the 256 write-data selects.
+Global route repaired it (+33 ps), but the routed database misses by 134 ps there. The ECO
+stage, the final stage and the sign-off have not run; the ECO stage's repair must meet this
+path, or the BIST mode flop needs its own earlier clock or a change of its fanout.
 
 Function on commit 2f738c4 (`signoff run signoff/stlb.toml --only
 lock,design,bench,coverage,mutants`): the 12 bench runs pass (0.945 lookups per cycle, hit
@@ -198,10 +203,10 @@ views of a block that has not been signed off.
 
 What remains open or weak in release 1.2:
 
-- **Not signed off.** The second layout run of release 1.2 has not reached its final database,
-  so neither `signoff run signoff/stlb.toml` nor `make release` has run on it. The clock
-  stage's figures above are placement estimates; the `clocks` check judges the routed
-  database.
+- **Not signed off.** The second layout run of release 1.2 reached a clean detailed route with
+  setup 134 ps short at SS on `u_mbist.active_q` to the write data (above). Its ECO stage, final
+  database, `signoff run signoff/stlb.toml` and `make release` have not run. The clock stage's
+  figures above are placement estimates; the `clocks` check judges the final database.
 - **Age check.** The `replace` run's age check drives the reference model alone, so it checks
   the replacement rule in the model and not the RTL's choice of victim (the exact comparison of
   every response with the model covers that). Its 6,000 fills do not reach the wrap of the
