@@ -187,11 +187,18 @@ proc split_slow_loads {buffer_cell} {
     set count 0
     dict for {net_name pins} $far {
         set net [get_nets $net_name]
+        # An input port's net (its input buffer placed away from the pin) counts from the pin.
         set drivers [get_pins -of_objects $net -filter "direction == output"]
-        if {[llength $drivers] != 1} {
-            error "eco: net $net_name of slow loads has [llength $drivers] drivers"
+        set ports [get_ports -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $drivers] + [llength $ports] != 1} {
+            error "eco: net $net_name of slow loads has [llength $drivers] drivers and\
+                [llength $ports] input ports"
         }
-        lassign [pin_location [lindex $drivers 0]] driver_x driver_y
+        if {[llength $drivers] == 1} {
+            lassign [pin_location [lindex $drivers 0]] driver_x driver_y
+        } else {
+            lassign [port_location [lindex $ports 0]] driver_x driver_y
+        }
         set slow {}
         foreach pin $pins {
             lappend slow [pin_location $pin]
@@ -219,6 +226,19 @@ proc split_slow_loads {buffer_cell} {
             -buffer_name eco_slew_$count -net_name eco_slew_net_$count
     }
     return $count
+}
+
+# A port's pin centre in um.
+proc port_location {port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {$bterm eq "NULL"} {
+        error "eco: no port [get_full_name $port] in the database"
+    }
+    set box [$bterm getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
 # A pin's instance origin in um.
