@@ -45,20 +45,21 @@ signoff-checks: final
 release: final
 	signoff run signoff/stlb.toml --release -j $(THREADS) --out build/signoff/release
 
-# MUTANTS OF INVALIDATION KIND 5
-# The bench must fail on each mutant in tests/cases, each in a copy of the sources of its own,
-# three at a time by default.
+# BENCH MUTANTS
+# The bench must fail on each mutant in tests/cases (the kind 5 logic, and the refresh unit's
+# compare that a mutant check left alive), each in a copy of the sources of its own, three at a
+# time by default.
 MUTANT_BUILD = build/mutants
 MUTANT_JOBS ?= 3
 MUTANT_THREADS ?= 4
-MUTANTS = $(patsubst tests/cases/kind5_mutant_%.patch,%,$(wildcard tests/cases/kind5_mutant_*.patch))
+MUTANTS = $(basename $(notdir $(wildcard tests/cases/kind5_mutant_*.patch tests/cases/refresh_mutant_*.patch)))
 .PHONY: bench-bad $(addprefix bench-bad-,$(MUTANTS))
 bench-bad:
 	@test -n "$(MUTANTS)" || { echo "bench-bad: no mutant in tests/cases"; exit 1; }
 	@$(MAKE) --no-print-directory -j $(MUTANT_JOBS) $(addprefix bench-bad-,$(MUTANTS))
 
 $(addprefix bench-bad-,$(MUTANTS)): bench-bad-%:
-	@$(PYTHON) scripts/copy_sources.py --out $(MUTANT_BUILD)/$* tests/cases/kind5_mutant_$*.patch > /dev/null
+	@$(PYTHON) scripts/copy_sources.py --out $(MUTANT_BUILD)/$* tests/cases/$*.patch > /dev/null
 	@signoff run signoff/stlb-mutant.toml -D mutant=$* --only bench -j $(MUTANT_THREADS) \
 	    --out $(MUTANT_BUILD)/$*.out > $(MUTANT_BUILD)/$*.log 2>&1; \
 	if grep -q "^SIGNOFF PARTIAL" $(MUTANT_BUILD)/$*.log || ! grep -q "^FAIL  bench" $(MUTANT_BUILD)/$*.log; then \

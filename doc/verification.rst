@@ -60,7 +60,8 @@ parity       ``PARITY_INJECT`` of each value; the error counts as a miss and dro
              one way and in three ways read back to back, each counted once and written
              invalid; one entry read twice; readers taken as a ``COMMIT`` or a BIST run begins;
              a fill in another pair 1 to 20 edges before the reader; a fill over the failed
-             entry's own position
+             entry's own position in each way, from 2 edges before the reader to 16 after it,
+             whose new entry must still hit
 walker       fault fills, wrong tag or key, a second fill for one tag, out-of-order fills,
              merging, held miss and ack ports, random back-pressure (DR-7)
 full         15 walks out and one more miss (DR-2), all 64 IDs on one page and on 16 pages,
@@ -102,8 +103,12 @@ Four control mutants survive: a bit of the saturated counter value, MBIST fail b
 while waiting for the grant, a way's size bit in the kind 5 match, and the refresh unit's
 compare of a failed entry's position with an array write in the result's own cycle. Without
 that compare, a failed entry whose position a fill writes in that cycle is counted and its
-invalid-write removes the new entry; the ``parity`` run sweeps such fills over 20 offsets, but
-none lands in that cycle.
+invalid-write removes the new entry. The ``parity`` run's sweep of such fills did not reach
+that cycle, so it now sweeps each way from 2 edges before the reader to 16 after it and looks
+the new entry up again. With that bench the 12 runs pass on the RTL (``--only
+lock,design,bench``, ``parity`` in 133,584 cycles), and the ``parity`` run fails on the compare
+stuck at 0 in way 3 (``tests/cases/refresh_mutant_written_now.patch``): the new entry's
+lookup walks.
 
 Coverage
 --------

@@ -1540,7 +1540,9 @@
     for (int offset = 1; offset <= 20; offset++) begin
       parity_other_write_case(offset);
     end
-    parity_refill_case();
+    for (int way = 0; way < WAYS; way++) begin
+      parity_refill_case(way);
+    end
   endtask
 
   // Way that holds the entry of a page, a parity-failed one too
@@ -1915,7 +1917,7 @@
     walker_auto = 1'b1;
   endtask
 
-  // Fill of a held walk taken at an idle edge, and a lookup presented for offset edges later
+  // Fill of a held walk taken at an idle edge, and a lookup presented for offset edges later or earlier
   task automatic fill_then_lookup(walk_item_t held, page_key_t looked_up, int offset, output longint fill_edge,
                                   output longint lookup_edge);
     idle(20);
@@ -1934,6 +1936,9 @@
     end
     accept_recording = 1'b0;
     lookup_edge = accept_cycles[0];
+    while (cycle <= fill_edge) begin
+      @(negedge clk);
+    end
     if (fill_accepted_cycle != fill_edge) begin
       fail($sformatf("fill taken at cycle %0d, intended for edge %0d", fill_accepted_cycle, fill_edge));
     end
@@ -1972,12 +1977,13 @@
     parity_delta(errors, 0, {"a lookup that followed ", what});
   endtask
 
-  // A fill that rewrites a failed entry's position, and a second lookup of the filled page taken 1 to 20 edges
-  // after the fill. A lookup that read the failed entry before the rewrite is answered from the held fill, and
-  // counts the entry only when its result came before the rewrite.
-  task automatic parity_refill_case();
+  // A fill that rewrites a failed entry's position in one way, and a second lookup of the filled page taken from
+  // 2 edges before the fill to 16 edges after it. A lookup that read the failed entry before the rewrite is
+  // answered from the held fill, and counts the entry only when its result came before the rewrite.
+  task automatic parity_refill_case(int way);
     page_key_t a;
     page_key_t refill;
+    page_key_t occupant;
     walk_item_t held;
     logic [31:0] old_counts [3];
     logic [31:0] new_counts [3];
@@ -1987,15 +1993,25 @@
     int counted;
     int merged;
     int from_array;
-    int rewritten_between;
-    int pair;
+    int counted_at [int];
+    int last_read;
 
-    rewritten_between = 0;
-    for (int offset = 1; offset <= 20; offset++) begin
-      invalidate(4, 36'h0, 16'h0, 8'h0);
-      pair = offset % 4;
-      a = make_key(8'd15, 16'(offset), vpn_in_pair(pair, 0, random_vpn()));
-      refill = colliding(a, 0, 8'(1 << (2 * pair)), 0);
+    invalidate(4, 36'h0, 16'h0, 8'h0);
+    last_read = -100;
+    for (int offset = -2; offset <= 16; offset++) begin
+      a = make_key(8'd15, 16'(32 * way + offset + 2), vpn_in_pair(way / 2, 0, random_vpn()));
+
+      // In an odd way a valid entry holds the even root, so that the failed entry and the fill both go to the odd way
+      if (way % 2 == 1) begin
+        occupant = sharing_root(a, way - 1);
+        single(occupant);
+        if (way_of(occupant) != way - 1) begin
+          fail($sformatf("page %h went to way %0d instead of way %0d", occupant.vpn, way_of(occupant), way - 1));
+        end
+        refill = colliding(a, 0, 8'(3 << (way - 1)), 0);
+      end else begin
+        refill = colliding(a, 0, 8'(1 << way), 0);
+      end
 
       // The failed entry is placed after the first lookup of the refilling page, which would otherwise count it
       hold_walk(refill, held);
@@ -2005,8 +2021,8 @@
         @(negedge clk);
       end
       idle(100);
-      if (way_of(a) != 2 * pair) begin
-        fail($sformatf("parity-failed page %h went to way %0d instead of way %0d", a.vpn, way_of(a), 2 * pair));
+      if (way_of(a) != way) begin
+        fail($sformatf("parity-failed page %h went to way %0d instead of way %0d", a.vpn, way_of(a), way));
       end
 
       read_register(REG_COUNTER_BASE + 12'(4 * CNT_PARITY_ERRORS), old_counts[0]);
@@ -2020,22 +2036,43 @@
       from_array = int'(new_counts[1] - old_counts[1]);
       merged = int'(new_counts[2] - old_counts[2]);
       if (trace) begin
-        $display("%0d parity: lookup %0d edges after a fill over a failed entry, counted %0d, hit %0d, merged %0d",
-                 cycle, lookup_edge - fill_edge, counted, from_array, merged);
+        $display("%0d parity: lookup %0d edges after a refill in way %0d, counted %0d, hit %0d, merged %0d",
+                 cycle, lookup_edge - fill_edge, way, counted, from_array, merged);
       end
       if (counted > 1 || from_array + merged != 1 || (from_array == 1 && counted == 1)) begin
-        fail($sformatf("lookup %0d edges after a fill over a failed entry counted %0d entries, %0d hits, %0d merges",
-                       lookup_edge - fill_edge, counted, from_array, merged));
+        fail($sformatf("lookup %0d edges after a refill in way %0d counted %0d entries, %0d hits, %0d merges",
+                       lookup_edge - fill_edge, way, counted, from_array, merged));
       end
-      rewritten_between += merged == 1 && counted == 0;
+      if (merged == 1) begin
+        counted_at[int'(lookup_edge - fill_edge)] = counted;
+        if (lookup_edge - fill_edge > last_read) begin
+          last_read = int'(lookup_edge - fill_edge);
+        end
+      end
 
       // The new entry must survive any invalid write of the failed one
       errors = new_counts[0];
       single(refill);
-      parity_delta(errors, 0, "a lookup of a page written over a failed entry");
+      parity_delta(errors, 0, $sformatf("a lookup of a page written over a failed entry in way %0d", way));
+
+      // The refilled page and the occupant are removed by VA, which leaves the array empty for the next offset
+      invalidate(0, refill.vpn, refill.asid, refill.vmid);
+      if (way % 2 == 1) begin
+        invalidate(0, occupant.vpn, occupant.asid, occupant.vmid);
+      end
     end
-    if (rewritten_between == 0) begin
-      fail("no lookup read a failed entry before its position was rewritten and had its result after that");
+
+    // A lookup's result comes three cycles after its array read, and the last lookup that read the failed entry
+    // had its slot just before the rewrite. The rewrite therefore fell between the read and the result of that
+    // lookup and of the two taken before it.
+    if (last_read < 0 || !counted_at.exists(last_read - 2)) begin
+      fail($sformatf("no lookup read a failed entry in way %0d two edges before the last that read it", way));
+    end
+    for (int edges = last_read - 2; edges <= last_read; edges++) begin
+      if (counted_at.exists(edges) && counted_at[edges] != 0) begin
+        fail($sformatf("lookup %0d edges after a refill in way %0d counted the entry rewritten before its result",
+                       edges, way));
+      end
     end
   endtask
 

@@ -106,7 +106,7 @@ come from that run on the patched RTL. The protocol models were run on commit f4
 | `scripts/` | the project's own checks (floorplan, scan shift, four-state simulation, SLVT, idle power, chains, BIST status crossing) |
 | `doc/` | plan, ECO plan, interface, design review, models, integration notes, verification, release notes |
 | `runs/` | run table, run records and layout pictures |
-| `tests/cases/` | bad inputs that show the own checks failing, mutants of the kind 5 logic that the bench must fail, and a broken marking rule that the message model must reject |
+| `tests/cases/` | bad inputs that show the own checks failing, mutants of the kind 5 logic and of the refresh unit that the bench must fail, and a broken marking rule that the message model must reject |
 
 ## Building
 
@@ -125,7 +125,7 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make -j 3 signoff` | every stage from a clean checkout to the GDS, then the whole sign-off (recorded in `runs/signoff.csv`), the views and the own checks side by side |
 | `make release` | the sign-off command with the release bars on the final database |
 | `make checks`, `make checks-bad` | the own checks on the final database and netlists, and each on its bad input |
-| `make bench-bad` | the bench on each mutant of the kind 5 logic in `tests/cases`, which must fail |
+| `make bench-bad` | the bench on each mutant in `tests/cases` (the kind 5 logic, and the refresh unit's written-now compare), which must fail |
 
 Each stage is redone when the content of its inputs changes (and, for the final stage, when
 `FINAL_FROM` changes). `build/` may be a link to a folder elsewhere; the flow writes only below
