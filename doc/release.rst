@@ -48,8 +48,9 @@ What was run
 - The second layout run, from synthesis with the parity and TAP reset mends and the clock
   stage's branch balancing (``runs/build_1_2_second.rst``): at the clock stage the port
   registers of ``clk`` lie within 17 ps of the mean arrival and the worst clock-pin slew is
-  28.4 ps at TT, both with placement parasitics. The run had not reached its final database
-  when this note was written.
+  28.4 ps at TT, both with placement parasitics. Its routed database missed setup at SS on
+  285 endpoints (-134 ps), and after the ECO stage 160 remained (-98 ps), so it cannot be
+  signed off and a third run is needed.
 - Bench, coverage and mutants on commit 2f738c4: the 12 runs pass, coverage passes, mutants
   27 of 30 and 16 of 20 (*Arlberg-STLB verification*). On the RTL before the parity and TAP
   reset mends (commit e70e00d) the ``parity`` and ``mbist`` runs fail on their cases.
@@ -60,8 +61,8 @@ What was run
 Open
 ----
 
-- Release 1.2 is not signed off. Its second layout run must reach the final database, and the
-  sign-off command, the views and ``make release`` must run on it.
+- Release 1.2 is not signed off. A third layout run must meet setup after routing, and the
+  sign-off command, the views and ``make release`` must run on its final database.
 - The floorplan check's routed estimate is 0.537 in the locked outline, against the plan's
   0.52 +- 0.005, and the miss is listed in ``signoff/pending``.
 - The other open items are listed in the README.

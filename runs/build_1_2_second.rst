@@ -113,13 +113,76 @@ optimization passes (25,226, 2,637, 1,468, then 0)::
 
     6_route: wns -0.134 ns, tns -23.344 ns, hold -0.005 ns, overflow 0, drc 0, ..., instances 109378
 
-The setup misses are all ``u_mbist.active_q`` to the write data of the ways (-134 to -125 ps),
-and every other path has at least 29 ps. Global route's setup session had met the same paths
-by 33 ps, so the routed wires of that fanout cost about 170 ps. The path lost the early launch
-that the BIST controller's short branch gave it before the clock stage balanced the branches.
-The ECO stage's repair sessions, the ECO route, the final stage and the sign-off did not run in
-this session. If the ECO stage cannot meet these paths, the BIST mode flop needs a clock of its
-own ahead of its branch, or its fanout a change (*Arlberg-STLB plan*, "Next database change").
+The stage's report lists five paths per group, all of them ``u_mbist.active_q`` to the write
+data of the ways (-134 to -125 ps). A session of our own on the saved database and its SPEF
+(``report_checks -slack_max 0``, SS) counts 285 endpoints below zero: 254 write-data registers
+of ``u_lookup`` (-134 to -22 ps), the refresh unit's ``queue_stale`` (-100 ps), SRAM write-data
+pins of ways 0 to 2 (-95 ps), the relocation unit (-101 ps) and the counters (-61 ps). Global
+route's setup session had met all of them with its 35 ps margin, so the routed wires cost up
+to about 170 ps on these paths. On ``u_relocate.pair_q[0]`` to ``current_present_q[0]``
+(-33 ps) the largest items are wires of high-fanout nets, for example 36 ps from
+``place13561`` to ``_095587_`` (37 fF, 124 ps of slew at the load).
+
+ECO stage
+---------
+
+The slow session stopped at once on the routed database. Its far-load split of nets over the
+slew limit found ``l1_req_vpn[14]`` to ``input100`` at 364 ps against 320, a net driven by an
+input port, and gave up because the net had no driving pin. The split now starts from the
+port's pin (commit 32e1cda). The session then split 11 nets, repaired slew on 7 more and met
+setup on its estimate::
+
+    6_eco_slow_start: wns -0.137 ns, tns -24.134 ns, hold 0.022 ns, ..., instances 109378
+    6_eco_slow: wns 0.007 ns, tns 0.000 ns, hold 0.022 ns, ..., instances 109406
+    6_eco_fast: wns 0.224 ns, tns 0.000 ns, hold 0.010 ns, ..., instances 109443
+
+The repair resized 154 cells (99 of them by Vt), swapped pins on 41 and cloned 14, and the
+fast session added 37 hold buffers. The ECO route laid 467 nets in three attempts: the first
+stopped in its third pass on two scan inputs without an access point (DRT-1231), whose nets
+were cleared and routed again; the second ended at 317 markers, and its 27 nets in shorts were
+cleared and routed again. The stage took 8,909 s at 37.7 GB and ended with 450 router markers::
+
+    6_eco: wns -0.098 ns, tns -2.938 ns, hold -0.003 ns, overflow 0, drc 450, ..., instances 109443
+
+The same analysis session counts 160 endpoints below zero: 129 write-data registers (-39 ps at
+worst) and 31 in the relocation and refresh units. The repair's estimate did not hold for the
+nets it changed. On the relocation path above, ``place13561`` was upsized and ``_095587_``
+upsized and cloned, and the rerouted net between them now has 57 fF and a wire of 92 ps with
+285 ps of slew at the load, so that path went from -33 ps to -98 ps.
+
+=================================== ================ ================
+setup at SS, endpoints below zero   6_route          6_eco
+=================================== ================ ================
+worst slack                         -134 ps          -98 ps
+write data (``u_lookup``)           254              129
+relocation, refresh, SRAM, counters 31               31
+=================================== ================ ================
+
+The marker round cleared the wires of the 50 nets in the markers and routed them again in
+3,231 s. It left 127 markers, none on a signal or clock net, and the final stage added fill::
+
+    6_eco_clean: wns -0.099 ns, tns -3.221 ns, hold -0.003 ns, overflow 0, drc 127, ..., instances 109443
+    6_final: wns -0.099 ns, tns -3.221 ns, hold -0.003 ns, ..., instances 725103
+
+.. image:: stlb_route_1_2_second.png
+
+A database that misses setup by 99 ps cannot be signed off, so this run does not give release
+1.2. Two changes follow from the
+paths, for the next run:
+
+- The clock stage's branch balancing delays every early branch, and with it the BIST
+  controller's, which took the early launch from ``u_mbist.active_q``. Leaving branches
+  without port registers early does not help here: a trial of that rule on this run's scan
+  database (stopped after its branch passes) found port registers in all seven branches, in
+  the BIST controller's the first stage of the ``tap_trst_n`` synchronizer and
+  ``drain_count[2]``, while ``active_q`` itself is no port register. The cure that remains is
+  the plan's (*Arlberg-STLB plan*, "Next database change"): one copy of the flop for each way,
+  so that its fanout no longer needs an early clock.
+- The routed database lost up to 170 ps against global route's estimate on wires of
+  high-fanout nets, and the ECO's estimate for the nets it changed was off by as much. The gap
+  between global route and the router's wires has to be found (global-route layer assignment
+  against the router's, detours in congested tiles) before the margins are set, since a larger
+  margin alone costs area on every path.
 
 Stage times (GNU time, ``runs/stage_times.csv`` build ``release_1_2_second``):
 
@@ -136,4 +199,11 @@ grt FF        831      2.7 GB
 grt SS again  860      2.7 GB
 grt FF again  1,676    2.8 GB
 route         5,140    37.0 GB
+ECO SPEF      97       0.6 GB
+ECO SS        265      2.4 GB
+ECO FF        160      2.3 GB
+ECO route     8,909    37.7 GB
+marker round  3,231    37.0 GB
+final         360      4.1 GB
+GDS, picture  53       1.2 GB
 ============= ======== ===========

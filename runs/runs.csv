@@ -58,4 +58,5 @@ build_1_1_third,make -j 3 signoff from an empty folder,0.006,,0.010,0,0,24106,"r
 build_1_2_multicycle,clock tree (stopped in global route),-0.133,-6.540,-7.511,,,24476,"release 1.2 RTL, scan_en timed in the flow by an 8-cycle multicycle: at the AXI registers it moved the hold check 7.5 ns and the clock stage's repair chained hold buffers on scan_en (2,225 endpoints, 109,141 instances); replaced by a 6 ns path delay bound (b692028); runs/build_1_2.rst"
 build_1_2,detailed route,-0.052,-0.409,-0.012,0,0,24580,"release 1.2 RTL and constraints (b692028), empty build folder, machine shared with simulations: clock tree met, global route repairs +22 ps (SS) and +29 ps after the FF hold repair, route clean with 107,993 instances; ECO stage, final stage and sign-off not reached in the session; runs/build_1_2.rst"
 build_1_2,sign-off of the final database,0.009,0.000,0.006,0,111,24582,"release 1.2 (ECO route of 35 nets and a marker round on the same build, a544adb): SIGNOFF FAIL, 27 passed, clocks failed (port registers 69.5 ps from the mean clock arrival at SS against 62.5 ps, clock slew 75.9 ps at TT against 60 ps); setup +9.4 ps SS, hold +6.5 ps FF; drc is the router's 111 markers at kept clock and supply wires, the drc and routing checks pass; runs/build_1_2.rst"
-build_1_2_second,detailed route,-0.134,-23.344,-0.005,0,0,24926,"release 1.2 with the parity and TAP reset mends and the clock stage's branch balancing (5cf0aac, 747d2fe), empty build folder: clock tree met with clk port registers -15.6 to +17.0 ps from the mean at SS and clock slew 28.4 ps at TT (placement parasitics); global route met in four sessions (SS +33 ps, FF hold +12 ps), no overflow; the fast session's first attempt crashed OpenROAD removing hold buffers after its route; route clean (0 violations), setup misses only on u_mbist.active_q to the write data (-134 ps), which lost its early launch to the branch balancing; ECO stage and sign-off not reached in the session; runs/build_1_2_second.rst"
+build_1_2_second,detailed route,-0.134,-23.344,-0.005,0,0,24926,"release 1.2 with the parity and TAP reset mends and the clock stage's branch balancing (5cf0aac, 747d2fe), empty build folder: clock tree met with clk port registers -15.6 to +17.0 ps from the mean at SS and clock slew 28.4 ps at TT (placement parasitics); global route met in four sessions (SS +33 ps, FF hold +12 ps), no overflow; the fast session's first attempt crashed OpenROAD removing hold buffers after its route; route clean (0 violations), setup -134 ps on u_mbist.active_q to the write data, which lost its early launch to the branch balancing, and 285 endpoints below zero in all (relocation, refresh, SRAM write data and counters up to -101 ps); ECO stage and sign-off not reached in the session; runs/build_1_2_second.rst"
+build_1_2_second,ECO route,-0.098,-2.938,-0.003,0,450,24935,"ECO sessions on the routed database (port-driven far-load split fixed in 32e1cda): estimate met (+7 ps SS, hold +10 ps FF) with 154 resized, 14 cloned and 37 hold buffers; ECO route of 467 nets in three attempts (DRT-1231 on two scan inputs, then 27 nets in shorts) 8,909 s, 450 router markers; 160 endpoints below zero, worst u_relocate -98 ps where the cloned and upsized cells' rerouted net grew to 92 ps of wire; runs/build_1_2_second.rst"

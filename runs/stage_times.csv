@@ -312,3 +312,11 @@ release_1_2_second,747d2fe,6_grt_fast,831,2.7
 release_1_2_second,747d2fe,6_grt_setup,860,2.7
 release_1_2_second,747d2fe,6_grt,1676,2.8
 release_1_2_second,747d2fe,6_route,5140,37.0
+release_1_2_second,32e1cda,6_eco_parasitics,97,0.6
+release_1_2_second,32e1cda,6_eco_slow,265,2.4
+release_1_2_second,32e1cda,6_eco_fast,160,2.3
+release_1_2_second,32e1cda,6_eco,8909,37.7
+release_1_2_second,32e1cda,6_eco_clean,3231,37.0
+release_1_2_second,32e1cda,6_final,360,4.1
+release_1_2_second,32e1cda,6_gds,35,1.2
+release_1_2_second,32e1cda,6_image,18,1.0

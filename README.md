@@ -22,15 +22,16 @@ into TCK as one word, and its hand-over after a TAP reset) and `scan_en` timed i
 first layout of release 1.2 (commit a544adb, `runs/build_1_2.rst`) failed sign-off on the
 `clocks` check alone: port registers up to 69.5 ps from the mean clock arrival at SS against
 62.5 ps, and 75.9 ps of clock slew at TT against 60 ps. The clock stage now balances the
-clock branches' latency, and the second layout run, from synthesis with the last two mends,
-has reached a clean detailed route (`runs/build_1_2_second.rst`, below). The figures in the targets table are
-release 1.1's.
+clock branches' latency. The second layout run, from synthesis with the last two mends, went
+through its ECO stage with setup 98 ps short at SS (`runs/build_1_2_second.rst`, below), so it
+cannot be signed off, and release 1.2 needs a third layout run. The figures in the targets
+table are release 1.1's.
 
 ### Release 1.2 second layout run
 
-The stages of the second run, in an empty build folder (`make cts` and `make final`, stage
-inputs of commits 39b0b84 to 747d2fe; figures lines from the stage logs, each in its session's
-own corner):
+The stages of the second run, in an empty build folder (`make cts`, `make final` and `make -j 3
+signoff`, stage inputs of commits 39b0b84 to 32e1cda; figures lines from the stage logs, each
+in its session's own corner):
 
 | stage | figures line (setup, hold in ns) | instances | time |
 | --- | --- | --- | --- |
@@ -40,7 +41,10 @@ own corner):
 | global route, FF | hold start -0.044, after repair +0.012 | 106,986 | 831 s |
 | global route, SS again | start -0.140 (`u_mbist.active_q` to the write data), after repair +0.033 | 107,399 | 860 s |
 | global route, FF again | hold start -0.039, after repair +0.012; no overflow | 109,378 | 1,676 s |
-| detailed route | wns -0.134 at SS (`u_mbist.active_q` to the ways' write data; every other path +29 ps or more), hold -0.005 at FF; 0 router violations after 3 optimization passes | 109,378 | 5,140 s, 37.0 GB |
+| detailed route | wns -0.134 at SS (`u_mbist.active_q` to the ways' write data), 285 endpoints below zero, hold -0.005 at FF; 0 router violations after 3 optimization passes | 109,378 | 5,140 s, 37.0 GB |
+| ECO, SS and FF sessions | estimate: wns +0.007 at SS, hold +0.010 at FF | 109,443 | 425 s |
+| ECO route | wns -0.098 at SS (`u_relocate`), 160 endpoints below zero, hold -0.003; 450 router markers | 109,443 | 8,909 s, 37.7 GB |
+| marker round, final | wns -0.099 at SS, hold -0.003; 127 router markers, none on a signal or clock net | 109,443 before fill | 3,231 s and 360 s |
 
 The clock stage puts buffers ahead of each early branch's root until the branch means meet
 (437.5 to 460.5 ps at SS). At 5_cts, with placement parasitics, the 1,131 port registers of
@@ -48,9 +52,14 @@ The clock stage puts buffers ahead of each early branch's root until the branch 
 database: -54.4 to +79.4 ps at the same stage), and the worst clock-pin slew is 28.4 ps at TT.
 The BIST controller's branch, which was the earliest (238 ps), now arrives with the others, so
 `u_mbist.active_q` lost the early launch that carried its fanout to the 256 write-data selects.
-Global route repaired it (+33 ps), but the routed database misses by 134 ps there. The ECO
-stage, the final stage and the sign-off have not run; the ECO stage's repair must meet this
-path, or the BIST mode flop needs its own earlier clock or a change of its fanout.
+Global route met every path by 33 ps or more, but the routed wires cost up to 170 ps: the
+routed database has 285 endpoints below zero (write data, relocation, refresh, SRAM write
+data, counters). The ECO's repair met them on its estimate, and after its route 160 remain,
+the worst at -98 ps on a relocation path whose cloned and upsized cells got a longer net. The
+next run needs one copy of the BIST mode flop for each way (*Arlberg-STLB plan*, "Next database
+change"), since the controller's branch holds port registers and must stay with the others, and
+the gap between global route and the router's wires found first (`runs/build_1_2_second.rst`,
+"ECO stage").
 
 Function on commit 2f738c4 (`signoff run signoff/stlb.toml --only
 lock,design,bench,coverage,mutants`): the 12 bench runs pass (0.945 lookups per cycle, hit
@@ -203,10 +212,10 @@ views of a block that has not been signed off.
 
 What remains open or weak in release 1.2:
 
-- **Not signed off.** The second layout run of release 1.2 reached a clean detailed route with
-  setup 134 ps short at SS on `u_mbist.active_q` to the write data (above). Its ECO stage, final
-  database, `signoff run signoff/stlb.toml` and `make release` have not run. The clock stage's
-  figures above are placement estimates; the `clocks` check judges the final database.
+- **Not signed off.** The second layout run of release 1.2 left setup 98 ps short at SS after
+  its ECO stage (above), so a third run is needed. No `signoff run signoff/stlb.toml` and no
+  `make release` of release 1.2 has passed. The clock stage's figures above are placement
+  estimates; the `clocks` check judges a final database.
 - **Age check.** The `replace` run's age check drives the reference model alone, so it checks
   the replacement rule in the model and not the RTL's choice of victim (the exact comparison of
   every response with the model covers that). Its 6,000 fills do not reach the wrap of the
@@ -257,8 +266,9 @@ What remains open or weak in release 1.2:
   before fill, against about 50,000), mainly because
   the register block holds staged and active hash keys (4,608 flops). The plan's "LVT as the
   main flavour" is not met; doc/plan.rst gives the reasons.
-- Three general and four control mutants survive, within both bars (doc/verification.rst).
-  One of them, the refresh unit's compare of a failed entry's position with a write in the
-  result's own cycle, changes what the ports show, and no bench case reaches that cycle yet.
+- Three general and four control mutants survive, within both bars (doc/verification.rst, run
+  on 2f738c4). The `parity` run now reaches the refresh unit's compare of a failed entry's
+  position with a write in the result's own cycle, and fails on that compare stuck at 0 in way
+  3 (`make bench-bad`); the mutant check has not been run again on this bench.
 - The stage scripts share their first lines, which source the flow library, and `duplicates`
   lists those pairs. Folding them changes every stage's inputs; this build did not take it in.
