@@ -167,7 +167,21 @@ The marker round cleared the wires of the 50 nets in the markers and routed them
 .. image:: stlb_route_1_2_second.png
 
 A database that misses setup by 99 ps cannot be signed off, so this run does not give release
-1.2. Two changes follow from the
+1.2. ``make -j 3 signoff`` still ran on it from 22:24 UTC, to see the other checks on the new
+tree. These had ended when this record was written (commit 2d5dd47 for every stage input)::
+
+    FAIL  slack        93 of 96 items passed
+            fail setup/func/SS: -0.098709 ns (at least 0), u_relocate.pair_q[0]$_DFFE_PP_/QN to u_relocate.current_present_q[0]$_DFFE_PP_/D; 25 of 26029 endpoints miss, by 1.376 ns in all
+            fail setup/capture/SS: -0.098709 ns (at least 0), ...; 172 of 26038 endpoints miss, by 3.221 ns in all
+    FAIL  electrical   13 of 25 items passed
+            fail slew/func/SS: 3 pins over; worst clone24460/A 0.3706 ns (at most 0.32), clone24459/A 0.3561 ns (at most 0.32)
+    PASS  lvs, placement, equiv, crossings, grid, bench, coverage, parasitics, corners, macros, gatesim
+
+Hold passes in every mode and corner. The slew misses, like the worst setup path, are at
+cells that the ECO's repair cloned. ``make check-views`` passes on the views of this database,
+and ``make compare-views`` passes 25,944 figures, none optimistic. The ``clocks``, ``drc`` and
+``mutants`` checks and the command's verdict had not come when the session ended, and are not
+recorded here. Two changes follow from the
 paths, for the next run:
 
 - The clock stage's branch balancing delays every early branch, and with it the BIST
@@ -178,6 +192,9 @@ paths, for the next run:
   ``drain_count[2]``, while ``active_q`` itself is no port register. The cure that remains is
   the plan's (*Arlberg-STLB plan*, "Next database change"): one copy of the flop for each way,
   so that its fanout no longer needs an early clock.
+- The ECO sessions should not clone gates (``repair_timing -skip_gate_cloning``): both the
+  worst setup path and the three slew misses are at clones, whose nets the router laid longer
+  than the repair estimated.
 - The routed database lost up to 170 ps against global route's estimate on wires of
   high-fanout nets, and the ECO's estimate for the nets it changed was off by as much. The gap
   between global route and the router's wires has to be found (global-route layer assignment

@@ -45,6 +45,7 @@ in its session's own corner):
 | ECO, SS and FF sessions | estimate: wns +0.007 at SS, hold +0.010 at FF | 109,443 | 425 s |
 | ECO route | wns -0.098 at SS (`u_relocate`), 160 endpoints below zero, hold -0.003; 450 router markers | 109,443 | 8,909 s, 37.7 GB |
 | marker round, final | wns -0.099 at SS, hold -0.003; 127 router markers, none on a signal or clock net | 109,443 before fill | 3,231 s and 360 s |
+| sign-off command (partial) | `slack` fails (setup -98.7 ps at SS, 172 endpoints in capture), `electrical` fails (slew 0.371 ns at two ECO clones against 0.32); lvs, placement, equiv, crossings, grid, bench, coverage, parasitics, corners, macros and gatesim pass; `clocks`, `drc`, `mutants` and the verdict had not come when the session ended | | from 22:24 UTC |
 
 The clock stage puts buffers ahead of each early branch's root until the branch means meet
 (437.5 to 460.5 ps at SS). At 5_cts, with placement parasitics, the 1,131 port registers of
@@ -55,7 +56,9 @@ The BIST controller's branch, which was the earliest (238 ps), now arrives with 
 Global route met every path by 33 ps or more, but the routed wires cost up to 170 ps: the
 routed database has 285 endpoints below zero (write data, relocation, refresh, SRAM write
 data, counters). The ECO's repair met them on its estimate, and after its route 160 remain,
-the worst at -98 ps on a relocation path whose cloned and upsized cells got a longer net. The
+the worst at -98 ps on a relocation path whose cloned and upsized cells got a longer net. The ECO's
+gate clones also break the slew limit at two pins. The views of this database read back and
+compare clean (25,944 figures). The
 next run needs one copy of the BIST mode flop for each way (*Arlberg-STLB plan*, "Next database
 change"), since the controller's branch holds port registers and must stay with the others, and
 the gap between global route and the router's wires found first (`runs/build_1_2_second.rst`,
@@ -212,8 +215,10 @@ views of a block that has not been signed off.
 
 What remains open or weak in release 1.2:
 
-- **Not signed off.** The second layout run of release 1.2 left setup 98 ps short at SS after
-  its ECO stage (above), so a third run is needed. No `signoff run signoff/stlb.toml` and no
+- **Not signed off.** The second layout run of release 1.2 left setup 99 ps short at SS after
+  its ECO stage, and slew over the limit at two of the ECO's gate clones (above), so a third
+  run is needed: one BIST mode flop for each way, the gap between global route and routed
+  wires found, and no gate cloning in the ECO sessions. No `signoff run signoff/stlb.toml` and no
   `make release` of release 1.2 has passed. The clock stage's figures above are placement
   estimates; the `clocks` check judges a final database.
 - **Age check.** The `replace` run's age check drives the reference model alone, so it checks
