@@ -107,8 +107,11 @@ invalid-write removes the new entry. The ``parity`` run's sweep of such fills di
 that cycle, so it now sweeps each way from 2 edges before the reader to 16 after it and looks
 the new entry up again. With that bench the 12 runs pass on the RTL (``--only
 lock,design,bench``, ``parity`` in 133,584 cycles), and the ``parity`` run fails on the compare
-stuck at 0 in way 3 (``tests/cases/refresh_mutant_written_now.patch``): the new entry's
-lookup walks.
+stuck at 0 in way 3 (``tests/cases/refresh_mutant_written_now.patch``, ``make bench-bad``):
+the new entry's lookup walks. The mutant check of the sign-off run on the second layout run's
+final database (this bench, commit 2d5dd47) caught 27 of 30 general and 17 of 20 control
+mutants, with one proved equivalent. The compare is now caught by ``parity``, and the other
+six survivors are those listed above.
 
 Coverage
 --------

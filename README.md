@@ -271,9 +271,9 @@ What remains open or weak in release 1.2:
   before fill, against about 50,000), mainly because
   the register block holds staged and active hash keys (4,608 flops). The plan's "LVT as the
   main flavour" is not met; doc/plan.rst gives the reasons.
-- Three general and four control mutants survive, within both bars (doc/verification.rst, run
-  on 2f738c4). The `parity` run now reaches the refresh unit's compare of a failed entry's
-  position with a write in the result's own cycle, and fails on that compare stuck at 0 in way
-  3 (`make bench-bad`); the mutant check has not been run again on this bench.
+- Three general and three control mutants survive, within both bars (27 of 30 and 17 of 20,
+  one equivalent; doc/verification.rst, the sign-off run on the second layout run's database).
+  The `parity` run now catches the refresh unit's compare of a failed entry's position with a
+  write in the result's own cycle, and `make bench-bad` fails on it.
 - The stage scripts share their first lines, which source the flow library, and `duplicates`
   lists those pairs. Folding them changes every stage's inputs; this build did not take it in.
