@@ -274,6 +274,11 @@ of each read are registered in every way slice beside its compare
 synthesis keeps these registers one per way. Flat synthesis had merged them
 into one set in way 7, whose compare paths then crossed the macro row to
 every way and missed setup by 7.1 ps at SS in the fourth whole sign-off run.
+The BIST mode flop (``active_q``), which selects each way's macro pins and
+write data, has one copy for each way, also kept by synthesis, so each is
+placed by its own way's macro. As a single flop it drove 256 write-data
+selects of all eight ways, and the second release 1.2 build's routed
+database missed setup at SS by 134 ps on those paths.
 When the run ends or is aborted, the 256-slot flush runs before the ports
 reopen. An aborted run can leave the complement of a background in the
 array, and 0xF0F0... reads as a valid 1 GB global entry with correct parity.
@@ -578,22 +583,6 @@ total                                  6.3% of full load               0.85 mW
 
 The register block is the largest risk, because its 5,000 flops would take
 about 5 mW at idle if left ungated.
-
-Next database change
---------------------
-
-One change to the database is planned and not yet made:
-
-- The BIST mode flop ``u_mbist.active_q`` drives the write-data selects of all eight ways and
-  the next scan cell from one output. The placed stage's worst paths do not include it
-  (``3_place.paths``). From the scan stage, which swaps it for its scan twin, to the clock
-  stage's repair, that output carries 372 loads and 360 fF with no buffer (4.68 ns of slew in
-  ``4_scan.electrical``), so the scan stage's figures line reads -4.19 ns and the tree stage's
-  before its repair (``5_cts_tree``) -3.99 ns, on paths from that flop to the SRAMs' write
-  data. Those stages' timing is not meaningful for that net. The plan is to give each way its
-  own copy of the flop in the RTL, placed by its way's SRAM, and failing that to buffer the net
-  in the scan stage right after the swap, so that every stage's figures line reads the design's
-  own paths.
 
 Verification
 ------------

@@ -8,6 +8,7 @@ GRT_SLOW_INPUTS = $(BACKEND_SETUP) flow/stlb/repair.tcl flow/stlb/grt_slow.tcl
 GRT_FAST_INPUTS = $(BACKEND_SETUP) flow/stlb/repair.tcl flow/stlb/grt_fast.tcl
 GRT_SETUP_INPUTS = $(BACKEND_SETUP) flow/stlb/repair.tcl flow/stlb/grt_setup.tcl
 GRT_INPUTS = $(BACKEND_SETUP) flow/stlb/repair.tcl flow/stlb/grt_hold.tcl
+GRT_FINAL_INPUTS = $(BACKEND_SETUP) flow/stlb/repair.tcl flow/stlb/grt_final.tcl
 ROUTE_INPUTS = $(BACKEND_SETUP) flow/lib/parasitics.tcl flow/stlb/route.tcl
 ECO_SETUP = $(BACKEND_SETUP) flow/stlb/repair.tcl flow/lib/eco.tcl flow/lib/parasitics.tcl
 ECO_PARASITICS_INPUTS = $(ECO_SETUP) flow/stlb/eco_parasitics.tcl
@@ -24,7 +25,7 @@ VIEWS_INPUTS = $(BACKEND_SETUP) flow/lib/final_session.tcl flow/lib/views.tcl fl
 
 scan: $(FLOW_BUILD)/4_scan.odb
 cts: $(FLOW_BUILD)/5_cts.odb
-grt: $(FLOW_BUILD)/6_grt.odb
+grt: $(FLOW_BUILD)/6_grt_final.odb
 route: $(FLOW_BUILD)/6_route.odb
 eco: $(FLOW_BUILD)/6_eco_clean.odb
 final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/stlb_route.png
@@ -39,6 +40,7 @@ $(FLOW_BUILD)/grt_slow.inputs: INPUTS = $(GRT_SLOW_INPUTS)
 $(FLOW_BUILD)/grt_fast.inputs: INPUTS = $(GRT_FAST_INPUTS)
 $(FLOW_BUILD)/grt_setup.inputs: INPUTS = $(GRT_SETUP_INPUTS)
 $(FLOW_BUILD)/grt.inputs: INPUTS = $(GRT_INPUTS)
+$(FLOW_BUILD)/grt_final.inputs: INPUTS = $(GRT_FINAL_INPUTS)
 $(FLOW_BUILD)/route.inputs: INPUTS = $(ROUTE_INPUTS)
 $(FLOW_BUILD)/eco_parasitics.inputs: INPUTS = $(ECO_PARASITICS_INPUTS)
 $(FLOW_BUILD)/eco_slow.inputs: INPUTS = $(ECO_SLOW_INPUTS)
@@ -65,8 +67,8 @@ $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_scan.odb $(FLOW_BUILD)/cts.inputs
 	$(call run_stage,flow/stlb/clock.tcl,5_cts)
 
 # Global route and its repair run in sessions of one corner each (flow/stlb/repair.tcl): SS,
-# FF, then SS again for the setup that the hold buffers cost and FF again for the hold that
-# that repair costs.
+# FF, then SS again for the setup that the hold buffers cost, FF again for the hold that that
+# repair costs, and SS a last time for the setup that those buffers cost.
 $(FLOW_BUILD)/6_grt_slow.odb: $(FLOW_BUILD)/5_cts.odb $(FLOW_BUILD)/grt_slow.inputs
 	$(call run_stage,flow/stlb/grt_slow.tcl,6_grt_slow)
 
@@ -79,7 +81,10 @@ $(FLOW_BUILD)/6_grt_setup.odb: $(FLOW_BUILD)/6_grt_fast.odb $(FLOW_BUILD)/grt_se
 $(FLOW_BUILD)/6_grt.odb: $(FLOW_BUILD)/6_grt_setup.odb $(FLOW_BUILD)/grt.inputs
 	$(call run_stage,flow/stlb/grt_hold.tcl,6_grt)
 
-$(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_grt.odb $(FLOW_BUILD)/route.inputs
+$(FLOW_BUILD)/6_grt_final.odb: $(FLOW_BUILD)/6_grt.odb $(FLOW_BUILD)/grt_final.inputs
+	$(call run_stage,flow/stlb/grt_final.tcl,6_grt_final)
+
+$(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_grt_final.odb $(FLOW_BUILD)/route.inputs
 	$(call run_stage,flow/stlb/route.tcl,6_route)
 
 $(FLOW_BUILD)/6_eco_start.spef: $(FLOW_BUILD)/6_route.odb $(FLOW_BUILD)/eco_parasitics.inputs

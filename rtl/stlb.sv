@@ -107,7 +107,7 @@ module stlb
   logic mbist_status_ack;
   logic bist_request;
   logic bist_grant;
-  logic bist_active;
+  logic [WAYS-1:0] bist_active;
   logic bist_ce;
   logic bist_we;
   logic [7:0] bist_addr;
@@ -256,7 +256,7 @@ module stlb
 
   // ROOT CLOCK GATES
   // Every gate is open during reset, and each enable is an OR of registers of its own or a feeding unit.
-  assign array_enable = !core_rst_n || lookup_busy || refresh_busy || inval_unit_busy || response_busy || relocate_request || miss_rsp_valid || bist_active;
+  assign array_enable = !core_rst_n || lookup_busy || refresh_busy || inval_unit_busy || response_busy || relocate_request || miss_rsp_valid || bist_active != '0;
   assign relocate_enable = !core_rst_n || relocate_busy;
   assign missq_enable = !core_rst_n || missq_busy || (result_valid && !result_hit);
 
@@ -368,7 +368,7 @@ module stlb
       .rst_n              (core_rst_n),
       .op                 (op),
       .write_data         (slice % 2 == 0 ? write_data_even : write_data_odd),
-      .bist_active        (bist_active),
+      .bist_active        (bist_active[slice]),
       .bist_ce            (bist_ce),
       .bist_we            (bist_we),
       .bist_addr          (bist_addr),

@@ -6,7 +6,7 @@ module stlb_mbist (
   input  logic        run_async,
   output logic        request,
   input  logic        grant,
-  output logic        active,
+  output logic [7:0]  active,
   output logic        sram_ce,
   output logic        sram_we,
   output logic [7:0]  sram_addr,
@@ -38,7 +38,9 @@ module stlb_mbist (
   logic clk_gated;
   bist_state_t state;
   logic request_q;
-  logic active_q;
+  logic [7:0] active_q;                 // one copy for each way
+  logic activate;
+  logic deactivate;
   logic clear_q;
   logic [1:0] pass_index;
   logic [2:0] element;
@@ -123,7 +125,6 @@ module stlb_mbist (
       run_seen <= run;
       state <= IDLE;
       request_q <= 1'b0;
-      active_q <= 1'b0;
       clear_q <= 1'b0;
       drain_count <= '0;
     end else begin
@@ -143,14 +144,12 @@ module stlb_mbist (
             request_q <= 1'b0;
           end else if (grant) begin
             state <= MARCH;
-            active_q <= 1'b1;
           end
         end
         MARCH: begin
           if (!run) begin
             state <= IDLE;
             request_q <= 1'b0;
-            active_q <= 1'b0;
           end else if (last_access && address_done) begin
             state <= DRAIN;
             drain_count <= '0;
@@ -161,10 +160,26 @@ module stlb_mbist (
           if (!run || drain_count == 3'(DRAIN_CYCLES - 1)) begin
             state <= IDLE;
             request_q <= 1'b0;
-            active_q <= 1'b0;
           end
         end
       endcase
+    end
+  end
+
+  // MODE FLOPS
+  // Each way's write data and macro pins are selected by a copy of its own, placed by its
+  // macro, because one flop driving all eight ways missed setup after routing.
+  assign activate = state == WAIT_GRANT && run && grant;
+  assign deactivate = (state == MARCH && !run)
+                      || (state == DRAIN && (!run || drain_count == 3'(DRAIN_CYCLES - 1)));
+
+  for (genvar way = 0; way < 8; way++) begin : g_active
+    always_ff @(posedge clk_gated) begin
+      if (!rst_n || deactivate) begin
+        active_q[way] <= 1'b0;
+      end else if (activate) begin
+        active_q[way] <= 1'b1;
+      end
     end
   end
 

@@ -139,10 +139,9 @@ utl::report "clock: $branch_buffers buffers ahead of branch roots"
 detailed_placement
 
 # PORT REGISTER ARRIVAL
-# Port budgets count from the mean clock arrival over all registers, and the port registers,
-# which hang on ungated branches near the root, came up to 100 ps ahead of it. Each group of
-# port registers on one leaf that is still early gets a clock buffer ahead of its clock pins,
-# one level a pass.
+# Port budgets count from the mean clock arrival over all registers. Each group of port
+# registers on one leaf that is still early after the branch balancing gets a clock buffer
+# ahead of its clock pins, one level a pass.
 estimate_parasitics -placement
 
 # scan_en is held at 0 while the port registers are found. Its paths reach every scan flop

@@ -24,10 +24,12 @@ split_slow_loads BUFx12f_ASAP7_75t_R
 repair_slew
 # Registers keep their masters during setup repair, so no clock net changes its pins. Hold
 # repair only adds buffers, and with the registers untouchable it stopped with RSZ-3009 on a
-# register's output that fed only registers.
+# register's output that fed only registers. Gates are not cloned: in the second release 1.2
+# build the router laid the clones' nets longer than this session estimated, and the worst
+# setup path after the ECO and its two slew misses were at clones (-98 ps, 0.371 ns).
 if {[sta::worst_slack_cmd max] < 0} {
     set_dont_touch [all_registers]
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
     unset_dont_touch [all_registers]
 }
 if {[sta::worst_slack_cmd min] < $hold_margin * 1e-12} {

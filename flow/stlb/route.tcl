@@ -2,7 +2,7 @@ source flow/stlb/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/backend.tcl
 source flow/lib/parasitics.tcl
-load_backend $build_dir/6_grt.odb 1 0
+load_backend $build_dir/6_grt_final.odb 1 0
 set reports $build_dir/reports
 file mkdir $reports
 

@@ -40,8 +40,9 @@ set clock_period_ps 1250
 set abc_load_ff 3.9                             ;# four BUFx2 inputs
 set slvt_share_max 0.35
 # Each way's BIST tag registers have the same inputs in every way. Merged, the compare paths of
-# all eight ways started at way 7 and crossed the macro row (runs/signoff_fourth.rst).
-set keep_registers {*.u_way.bist_background_q *.u_way.bist_expect_invert_q *.u_way.bist_compare_q}
+# all eight ways started at way 7 and crossed the macro row (runs/signoff_fourth.rst). The
+# BIST mode flop has one copy for each way for the same reason.
+set keep_registers {*.u_way.bist_background_q *.u_way.bist_expect_invert_q *.u_way.bist_compare_q u_mbist.active_q}
 
 # SCAN
 set scan_enable_port scan_en
