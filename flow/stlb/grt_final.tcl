@@ -13,8 +13,7 @@ start_global_session ss $build_dir/6_grt.odb 6_grt_final
 
 set setup_margin 35                              ;# ps, the kit's time unit
 set hold_margin 20
-repair_slow_corner $setup_margin $hold_margin -skip_buffer_removal
-finish_global_session 6_grt_final
+repair_slow_session 6_grt_final $setup_margin $hold_margin -skip_buffer_removal
 
 # Setup at SS must be within 10 ps of met before detailed routing.
 save_global_session 6_grt_final max -0.01

@@ -29,8 +29,7 @@ start_global_session ss $build_dir/5_cts.odb 6_grt_slow split_tie_cells
 # inputs (-2.1 ps), which this margin covers at little cost (9 endpoints here).
 set setup_margin 35                              ;# ps, the kit's time unit
 set hold_margin 20
-repair_slow_corner $setup_margin $hold_margin
-finish_global_session 6_grt_slow
+repair_slow_session 6_grt_slow $setup_margin $hold_margin
 
 # Setup at SS must be within 10 ps of met before detailed routing.
 save_global_session 6_grt_slow max -0.01

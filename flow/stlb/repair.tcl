@@ -99,6 +99,19 @@ proc repair_slow_corner {setup_margin hold_margin {setup_options {}}} {
     repair_slew
 }
 
+# The repair estimates the nets that it adds or changes from placement, and the incremental
+# global route then lays some of them longer. In the third release 1.2 build the first SS
+# session's repair inserted 1,227 slew buffers and met setup by 35.6 ps on its estimate, and
+# after the reroute 34 pins were over the slew limit (up to 500 ps) and setup was -49 ps, at
+# a buffer 128 um from its loads. A slow-corner session therefore repairs a second time, on
+# the global routes of the first round's nets.
+proc repair_slow_session {stage setup_margin hold_margin {setup_options {}}} {
+    repair_slow_corner $setup_margin $hold_margin $setup_options
+    finish_global_session ${stage}_first
+    repair_slow_corner $setup_margin $hold_margin $setup_options
+    finish_global_session $stage
+}
+
 # FAST CORNER
 # axi_aresetn reaches the AXI readies and valids through gates only. The clock tree stage
 # times hold with both corners loaded and buffers these paths for a miss that the fast corner
