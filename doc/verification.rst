@@ -113,6 +113,19 @@ final database (this bench, commit 2d5dd47) caught 27 of 30 general and 17 of 20
 mutants, with one proved equivalent. The compare is now caught by ``parity``, and the other
 six survivors are those listed above.
 
+The BIST mode flop has one copy for each way since commit d26b504, set and cleared by two
+decoded conditions. On that RTL we ran ``--only lock,design,bench`` (the 16 items pass) and
+``--only coverage,mutants``: 99.84% of lines and 99.51% of branches, 27 of 30 general mutants
+and 17 of 20 control mutants caught, with one control mutant proved equivalent. The three
+general survivors are those above. The control survivors are the counter bit, the MBIST fail
+bits sampled while waiting for the grant, and the clear condition of the mode flops in the
+march state with the run bit inverted. With that mutant the mode flops fall one cycle into
+the march, so the macros stay with the functional side, every compare is off and the run
+reports a pass. The bench's macro model has no faults, and the flush after every run writes
+every position, so a run without compares looks the same at the ports as a real one, and we
+found no bench run that can tell them apart. The kind 5 size bit mutant is not among this
+RTL's draws.
+
 Coverage
 --------
 

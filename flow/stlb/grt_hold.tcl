@@ -14,6 +14,8 @@ start_global_session ff $build_dir/6_grt_setup.odb 6_grt_hold
 
 set hold_margin 15                               ;# ps, the kit's time unit
 repair_fast_hold $hold_margin
+finish_global_session 6_grt_first
+repair_fast_hold $hold_margin
 finish_global_session 6_grt
 
 # Hold at FF must be within 5 ps of met before detailed routing.

@@ -1,0 +1,68 @@
+Release 1.2, third layout run: one BIST mode flop per way, two repair rounds a session
+======================================================================================
+
+The second run's routed database missed setup at SS by 134 ps, most of it on
+``u_mbist.active_q`` to the ways' write data, and its ECO cloned gates whose routed nets came
+out slower than estimated (``runs/build_1_2_second.rst``). This run lays the block out again
+from synthesis on a new machine (empty ``/var/cache``), with ``FLOW_THREADS=10`` to the clock
+stage and 14 after it. Bench, coverage and mutant runs shared the machine up to the global
+route's first session.
+
+Changes
+-------
+
+- RTL (commit d26b504): the BIST mode flop has one copy for each way, kept one per way by
+  synthesis, so each is placed by its own macro. The bench passes its 16 items on the RTL.
+- Global route: a fifth session times SS once more after the last FF hold buffers, and
+  repairs setup before detailed routing. The second run's last FF session added 1,979 hold
+  buffers that no session timed at SS.
+- ECO: the SS session repairs setup without gate cloning.
+
+The synthesized netlist keeps eight ``u_mbist.active_q[N]`` flops, and the scan stage's
+figures line reads -1.04 ns on the reset synchronizer's fanout before the tree (second run:
+-4.75 ns on the mode flop)::
+
+    4_scan: wns -1.039 ns, tns -1173.327 ns, hold -0.010 ns, ..., instances 100748
+    5_cts: wns 0.004 ns, tns 0.000 ns, hold 0.008 ns, ..., instances 105357
+
+The scan netlist has 12,308 um2 of cells, and the floorplan check's routed estimate is 0.539
+in the locked outline (second run: 0.537), listed in ``signoff/pending``.
+
+Global route: repair estimates against the reroute
+--------------------------------------------------
+
+The first SS session stopped at its gate (setup within 10 ps of met)::
+
+    6_grt_slow_start: wns -0.147 ns, tns -4.307 ns, hold -0.005 ns, overflow 0, ..., instances 105399
+    6_grt_slow: wns -0.049 ns, tns -0.323 ns, hold 0.020 ns, overflow 0, ..., instances 106644
+    Error: grt_slow.tcl, 36 6_grt_slow: worst max slack -0.049 ns is short of -0.010 ns at global route
+
+Its slew repair inserted 1,227 buffers in 700 nets, and its setup repair ended at +35.6 ps on
+its own estimate. After the incremental reroute, 34 pins were over the 320 ps slew limit (up
+to 500 ps) and the worst path, from ``ptw_fill_valid`` to ``u_missq.fill_ppn[8]``, lost
+126 ps in one wire: ``place12437`` (BUFx5) at x = 192.6 um drives ten loads at x = 66 to
+82 um, 128 um away, with 380 ps of slew at the far end. The repair estimates the nets that it
+adds or changes from placement until they are routed, and the reroute laid some of them far
+longer.
+
+The FF session showed the same after its reroute. Its repair met hold by 12 ps with 1,172
+buffers, and after the reroute the SRAM write data of way 6 missed by 22.7 ps: the clock net
+``clknet_6_61__leaf_clk_array`` (HPWL 48 um, 8 loads) was routed with 33.7 fF and a wire of
+41 ps at FF to the macro's leaf, where a fresh global route of the clock stage's database gave
+it 73.5 um and 18.3 fF.
+
+Each repair session now repairs a second time, on the global routes of the first round's nets
+(commit ba38d30, and the fast sessions' scripts). The second rounds changed few cells and their
+estimates held through their reroutes::
+
+    6_grt_slow_first: wns -0.049 ns, tns -0.323 ns, hold 0.020 ns, ..., instances 106644
+    6_grt_slow: wns 0.035 ns, tns 0.000 ns, hold 0.021 ns, ..., instances 106689
+    6_grt_fast_first: wns 0.187 ns, tns 0.000 ns, hold -0.023 ns, ..., instances 107845
+    6_grt_fast: wns 0.187 ns, tns 0.000 ns, hold 0.012 ns, ..., instances 107865
+
+The clock tree's nets are routed as signals. The sessions route before they read the
+constraints, so the router finds no clock (``GRT-0019 Found 0 clock nets``). A trial on the
+first SS session's database with the clocks created before the route did not shorten them:
+``clknet_6_61__leaf_clk_array`` went from 73.5 um to 143 um and ``clknet_6_48__leaf_clk_array``
+from 196 um to 271 um, while ``clknet_3_1_0_clk_regs`` went from 219 um to 130 um. The flow was
+left as it is.
