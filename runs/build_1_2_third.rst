@@ -66,3 +66,44 @@ first SS session's database with the clocks created before the route did not sho
 ``clknet_6_61__leaf_clk_array`` went from 73.5 um to 143 um and ``clknet_6_48__leaf_clk_array``
 from 196 um to 271 um, while ``clknet_3_1_0_clk_regs`` went from 219 um to 130 um. The flow was
 left as it is.
+
+The later sessions, each figures line in its session's own corner::
+
+    6_grt_setup_start: wns -0.090 ns, tns -3.333 ns, hold 0.017 ns, overflow 0, ..., instances 107865
+    6_grt_setup_first: wns 0.035 ns, tns 0.000 ns, hold 0.021 ns, overflow 0, ..., instances 108174
+    6_grt_setup: wns 0.035 ns, tns 0.000 ns, hold 0.021 ns, overflow 0, ..., instances 108178
+    6_grt_hold_start: wns 0.205 ns, tns 0.000 ns, hold -0.020 ns, overflow 0, ..., instances 108178
+    6_grt_first: wns 0.205 ns, tns 0.000 ns, hold 0.003 ns, overflow 0, ..., instances 110042
+    6_grt: wns 0.205 ns, tns 0.000 ns, hold 0.015 ns, overflow 0, ..., instances 110046
+    6_grt_final_start: wns -0.011 ns, tns -0.028 ns, hold 0.025 ns, overflow 0, ..., instances 110046
+    6_grt_final_first: wns 0.035 ns, tns 0.000 ns, hold 0.025 ns, overflow 0, ..., instances 110135
+    6_grt_final: wns 0.035 ns, tns 0.000 ns, hold 0.025 ns, overflow 0, ..., instances 110136
+
+The second FF session added 1,864 hold buffers, and at SS they took 46 ps from the paths that
+the session before had left at +35 ps. The new last session met them again with 90 more
+instances, so detailed routing starts from a database timed at SS with every buffer in place.
+In the second run that figure was never measured, and its routed database missed by up to
+101 ps on paths other than the mode flop's.
+
+Detailed route
+--------------
+
+The router took 2,153 s at 38.0 GB with 14 threads and left no violation after its sixth pass
+(23,430, 2,506, 1,213, 19, 1, then 0 markers). Setup at SS is the global route's last figure::
+
+    6_grt_final: wns 0.035 ns, tns 0.000 ns, hold 0.025 ns, overflow 0, ..., instances 110136
+    6_route: wns 0.035 ns, tns 0.000 ns, hold -0.027 ns, overflow 0, drc 0, ..., instances 110136
+
+The stage times both corners in one session, where ``clk_axi``'s latency mixes them, so its
+hold figure is not the fast corner's. The ECO sessions time each corner alone.
+
+In the second run the routed database was 134 ps short of global route's estimate. The gap
+came from the session order and the repair estimates, not from the router: that run's last
+FF session added 1,979 hold buffers that no session timed at SS, and its repairs were
+judged on placement estimates of the nets they changed. With the second repair round and the
+last SS session, global route's figure and the routed figure agree.
+
+A fresh global route of the saved ``6_grt_final`` database in an analysis session, which the
+flow does not run, reads -76.8 ps at SS on ``u_lookup.ready_q``, where the stage's own
+incremental route read +35 ps. The router's detours change from one global route to the next,
+so a figure holds only for the routes that detailed routing then follows.

@@ -60,3 +60,6 @@ build_1_2,detailed route,-0.052,-0.409,-0.012,0,0,24580,"release 1.2 RTL and con
 build_1_2,sign-off of the final database,0.009,0.000,0.006,0,111,24582,"release 1.2 (ECO route of 35 nets and a marker round on the same build, a544adb): SIGNOFF FAIL, 27 passed, clocks failed (port registers 69.5 ps from the mean clock arrival at SS against 62.5 ps, clock slew 75.9 ps at TT against 60 ps); setup +9.4 ps SS, hold +6.5 ps FF; drc is the router's 111 markers at kept clock and supply wires, the drc and routing checks pass; runs/build_1_2.rst"
 build_1_2_second,detailed route,-0.134,-23.344,-0.005,0,0,24926,"release 1.2 with the parity and TAP reset mends and the clock stage's branch balancing (5cf0aac, 747d2fe), empty build folder: clock tree met with clk port registers -15.6 to +17.0 ps from the mean at SS and clock slew 28.4 ps at TT (placement parasitics); global route met in four sessions (SS +33 ps, FF hold +12 ps), no overflow; the fast session's first attempt crashed OpenROAD removing hold buffers after its route; route clean (0 violations), setup -134 ps on u_mbist.active_q to the write data, which lost its early launch to the branch balancing, and 285 endpoints below zero in all (relocation, refresh, SRAM write data and counters up to -101 ps); ECO stage and sign-off not reached in the session; runs/build_1_2_second.rst"
 build_1_2_second,ECO route,-0.098,-2.938,-0.003,0,450,24935,"ECO sessions on the routed database (port-driven far-load split fixed in 32e1cda): estimate met (+7 ps SS, hold +10 ps FF) with 154 resized, 14 cloned and 37 hold buffers; ECO route of 467 nets in three attempts (DRT-1231 on two scan inputs, then 27 nets in shorts) 8,909 s, 450 router markers; 160 endpoints below zero, worst u_relocate -98 ps where the cloned and upsized cells' rerouted net grew to 92 ps of wire; runs/build_1_2_second.rst"
+build_1_2_third_first,global route (stopped),-0.049,-0.323,0.020,0,,24650,"third release 1.2 build (one BIST mode flop per way, d26b504), empty build folder on a new machine: first SS session's repair met +35.6 ps on its placement estimate of 1,227 new slew buffers, -49 ps and 34 slew pins over the limit after the reroute; the session's gate stopped it"
+build_1_2_third,global route,0.035,0.000,0.025,0,,24963,"stage inputs of cc9b6fc: five sessions (SS, FF, SS, FF, SS), two repair rounds each; last FF session's 1,864 hold buffers cost 46 ps at SS, met again by the last SS session (runs/build_1_2_third.rst)"
+build_1_2_third,detailed route,0.035,0.000,-0.027,0,0,24963,"2,153 s, 38.0 GB, 14 threads; markers 23,430, 2,506, 1,213, 19, 1, 0; setup at SS equal to global route's; hold read with both corners loaded (FF alone -0.009 in the ECO session)"
