@@ -51,8 +51,15 @@ What was run
   28.4 ps at TT, both with placement parasitics. Its routed database missed setup at SS on
   285 endpoints (-134 ps), and after the ECO stage 160 remained (-98 ps), so it cannot be
   signed off and a third run is needed.
-- Bench, coverage and mutants on commit 2f738c4: the 12 runs pass, coverage passes, mutants
-  27 of 30 and 16 of 20 (*Arlberg-STLB verification*). On the RTL before the parity and TAP
+- The third layout run, from synthesis with one BIST mode flop for each way, a fifth global
+  route session at SS after the last hold buffers, two repair rounds in every global route
+  session and no gate cloning in the ECO (``runs/build_1_2_third.rst``): the routed database
+  met setup at SS by 35 ps, as global route had, with no router violation. Its ECO stage
+  added 23 hold buffers, and each corner alone on the ECO database met setup by 13.6 ps and hold
+  by 24.1 ps at SS and hold by 10.1 ps at FF in the flow's timing. The sign-off command on its
+  final database had not ended when this note was written.
+- Bench, coverage and mutants on commit d26b504: the bench passes its 16 items, coverage
+  passes, mutants 27 of 30 and 17 of 20 (*Arlberg-STLB verification*). On the RTL before the parity and TAP
   reset mends (commit e70e00d) the ``parity`` and ``mbist`` runs fail on their cases.
 - ``make check-status-crossing`` passes, and fails release 1.1's crossing (a capture of 0x001).
 - ``make model`` on commit 8c371fc: both models pass (1,598,492 and 2,615,939 states); the
@@ -61,9 +68,9 @@ What was run
 Open
 ----
 
-- Release 1.2 is not signed off. A third layout run must meet setup after routing, and the
-  sign-off command, the views and ``make release`` must run on its final database.
-- The floorplan check's routed estimate is 0.537 in the locked outline, against the plan's
+- Release 1.2 is not signed off. The sign-off command, the views and ``make release`` must end
+  on the third run's final database.
+- The floorplan check's routed estimate is 0.539 in the locked outline, against the plan's
   0.52 +- 0.005, and the miss is listed in ``signoff/pending``.
 - The other open items are listed in the README.
 

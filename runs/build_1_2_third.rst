@@ -88,7 +88,7 @@ In the second run that figure was never measured, and its routed database missed
 Detailed route
 --------------
 
-The router took 2,153 s at 38.0 GB with 14 threads and left no violation after its sixth pass
+The router took 2,154 s at 38.1 GB with 14 threads and left no violation after its sixth pass
 (23,430, 2,506, 1,213, 19, 1, then 0 markers). Setup at SS is the global route's last figure::
 
     6_grt_final: wns 0.035 ns, tns 0.000 ns, hold 0.025 ns, overflow 0, ..., instances 110136
@@ -107,3 +107,71 @@ A fresh global route of the saved ``6_grt_final`` database in an analysis sessio
 flow does not run, reads -76.8 ps at SS on ``u_lookup.ready_q``, where the stage's own
 incremental route read +35 ps. The router's detours change from one global route to the next,
 so a figure holds only for the routes that detailed routing then follows.
+
+ECO stage
+---------
+
+On the routed parasitics, each corner alone, the SS session found nothing to repair (setup
++37 ps, hold +25 ps, no pin over the slew limit, so no far-load split) and the FF session
+added 23 hold buffers for -9 ps::
+
+    6_eco_slow_start: wns 0.037 ns, tns 0.000 ns, hold 0.025 ns, ..., instances 110136
+    6_eco_slow: wns 0.037 ns, tns 0.000 ns, hold 0.025 ns, ..., instances 110136
+    6_eco_fast_start: wns 0.278 ns, tns 0.000 ns, hold -0.009 ns, ..., instances 110136
+    6_eco_fast: wns 0.278 ns, tns 0.000 ns, hold 0.010 ns, ..., instances 110159
+
+The ECO route laid the 46 changed nets in three attempts, as in the second run: the first
+stopped on a scan enable pin without an access point (``u_regs.counter_q[111]/SE``, DRT-1231),
+whose net was cleared and routed again, and the second left 246 markers, of which four nets
+in shorts were cleared and routed again. It took 3,792 s at 38.8 GB and left 367 markers::
+
+    6_eco: wns 0.014 ns, tns 0.000 ns, hold -0.022 ns, overflow 0, drc 367, ..., instances 110159
+
+That figures line times both corners in one session. An analysis session for each corner on
+the saved database and its SPEF, with the flow's constraints, read setup +13.6 ps and hold
++24.1 ps at SS, and hold +10.1 ps at FF.
+
+Final stage and sign-off
+------------------------
+
+The marker round cleared the seven nets in the ECO route's markers and routed them again in
+1,436 s. It left 118 markers, none on a signal or clock net, and the final stage added fill::
+
+    6_eco_clean: wns 0.014 ns, tns 0.000 ns, hold -0.022 ns, overflow 0, drc 118, ..., instances 110159
+    6_final: wns 0.014 ns, tns 0.000 ns, hold -0.022 ns, ..., instances 724952
+
+.. image:: stlb_route_1_2_third.png
+
+``make -j 3 signoff FLOW_THREADS=14 THREADS=11`` went on from the built stages to the sign-off
+command, the views and the own checks at 11:46 UTC. When this record was written (12:05 UTC) it had not ended.
+The command had passed ``lock``, ``size``, ``design`` and ``structure``, and had not yet reported
+the other checks. Of the own checks, ``make check-slvt`` (6.9% of 102,113 cells), ``make
+check-chains`` (16 chains of 777 to 778 flops, 7 lockup latches, none missing) and ``make
+check-status-crossing`` had passed on this database and failed their bad inputs. No figure
+of ``slack``, ``clocks``, ``electrical``, ``drc`` or the views is recorded here.
+
+Stage times (GNU time, ``runs/stage_times.csv`` build ``release_1_2_third``; the first SS and
+FF sessions' stopped attempts are not counted):
+
+============= ======== ===========
+stage         seconds  peak memory
+============= ======== ===========
+synthesis     122      1.0 GB
+floorplan     20       0.7 GB
+placement     390      1.2 GB
+scan          127      1.6 GB
+clock tree    649      2.3 GB
+grt SS        1,513    2.7 GB
+grt FF        892      2.7 GB
+grt SS again  568      2.7 GB
+grt FF again  1,267    2.7 GB
+grt SS last   359      2.7 GB
+route         2,154    38.1 GB
+ECO SPEF      47       0.6 GB
+ECO SS        110      2.4 GB
+ECO FF        96       2.9 GB
+ECO route     3,792    38.8 GB
+marker round  1,436    37.7 GB
+final         200      4.1 GB
+GDS, picture  26       1.2 GB
+============= ======== ===========

@@ -62,4 +62,6 @@ build_1_2_second,detailed route,-0.134,-23.344,-0.005,0,0,24926,"release 1.2 wit
 build_1_2_second,ECO route,-0.098,-2.938,-0.003,0,450,24935,"ECO sessions on the routed database (port-driven far-load split fixed in 32e1cda): estimate met (+7 ps SS, hold +10 ps FF) with 154 resized, 14 cloned and 37 hold buffers; ECO route of 467 nets in three attempts (DRT-1231 on two scan inputs, then 27 nets in shorts) 8,909 s, 450 router markers; 160 endpoints below zero, worst u_relocate -98 ps where the cloned and upsized cells' rerouted net grew to 92 ps of wire; runs/build_1_2_second.rst"
 build_1_2_third_first,global route (stopped),-0.049,-0.323,0.020,0,,24650,"third release 1.2 build (one BIST mode flop per way, d26b504), empty build folder on a new machine: first SS session's repair met +35.6 ps on its placement estimate of 1,227 new slew buffers, -49 ps and 34 slew pins over the limit after the reroute; the session's gate stopped it"
 build_1_2_third,global route,0.035,0.000,0.025,0,,24963,"stage inputs of cc9b6fc: five sessions (SS, FF, SS, FF, SS), two repair rounds each; last FF session's 1,864 hold buffers cost 46 ps at SS, met again by the last SS session (runs/build_1_2_third.rst)"
-build_1_2_third,detailed route,0.035,0.000,-0.027,0,0,24963,"2,153 s, 38.0 GB, 14 threads; markers 23,430, 2,506, 1,213, 19, 1, 0; setup at SS equal to global route's; hold read with both corners loaded (FF alone -0.009 in the ECO session)"
+build_1_2_third,detailed route,0.035,0.000,-0.027,0,0,24963,"2,154 s, 38.1 GB, 14 threads; markers 23,430, 2,506, 1,213, 19, 1, 0; setup at SS equal to global route's; hold read with both corners loaded (FF alone -0.009 in the ECO session)"
+build_1_2_third,ECO route,0.014,0.000,-0.022,0,367,24965,"SS session no edit (+37 ps, hold +25 ps on the routed parasitics), FF session 23 hold buffers (-9 -> +10 ps); ECO route of 46 nets in three attempts (DRT-1231 at u_regs.counter_q[111]/SE, then 4 nets in shorts), 3,792 s, 38.8 GB; hold read with both corners loaded; each corner alone: SS setup +13.6 ps, hold +24.1 ps, FF hold +10.1 ps"
+build_1_2_third,final,0.014,0.000,-0.022,0,118,24965,"marker round cleared 7 nets (1,436 s), 118 markers none on a signal or clock net; final stage with fill, 724,952 instances; sign-off command started at 11:46 UTC"

@@ -320,3 +320,22 @@ release_1_2_second,32e1cda,6_eco_clean,3231,37.0
 release_1_2_second,32e1cda,6_final,360,4.1
 release_1_2_second,32e1cda,6_gds,35,1.2
 release_1_2_second,32e1cda,6_image,18,1.0
+release_1_2_third,cc9b6fc,1_synth,122,1.0
+release_1_2_third,cc9b6fc,2_floorplan,20,0.7
+release_1_2_third,cc9b6fc,3_place,390,1.2
+release_1_2_third,cc9b6fc,4_scan,127,1.6
+release_1_2_third,cc9b6fc,5_cts,649,2.3
+release_1_2_third,cc9b6fc,6_grt_slow,1513,2.7
+release_1_2_third,cc9b6fc,6_grt_fast,892,2.7
+release_1_2_third,cc9b6fc,6_grt_setup,568,2.7
+release_1_2_third,cc9b6fc,6_grt,1267,2.7
+release_1_2_third,cc9b6fc,6_grt_final,359,2.7
+release_1_2_third,cc9b6fc,6_route,2154,38.1
+release_1_2_third,cc9b6fc,6_eco_parasitics,47,0.6
+release_1_2_third,cc9b6fc,6_eco_slow,110,2.4
+release_1_2_third,cc9b6fc,6_eco_fast,96,2.9
+release_1_2_third,cc9b6fc,6_eco,3792,38.8
+release_1_2_third,cc9b6fc,6_eco_clean,1436,37.7
+release_1_2_third,cc9b6fc,6_final,200,4.1
+release_1_2_third,cc9b6fc,6_gds,17,1.2
+release_1_2_third,cc9b6fc,6_image,9,1.0

@@ -6,69 +6,59 @@ one `fakeram_256x128` SRAM per way. Each way indexes with its own H3 hash, and a
 relocates occupants along their alternate positions to choose the oldest of up to 8
 candidates. The block is implemented flat in ASAP7 at 800 MHz (SS, 0.63 V, 100 C), with
 full scan in 16 chains, March C- memory BIST through an IEEE 1149.1 TAP, a 32-bit AXI4-Lite
-register block and a power grid up to M9 under 50 um bumps. Release 1.2 is a new layout run of
-release 1.1's design (with invalidation kind 5) with four defects mended and `scan_en` timed in
-shift (`doc/release.rst`).
+register block and a power grid up to M9 under 50 um bumps. Release 1.2 is release 1.1's
+design (release 1.0.1 with invalidation kind 5) with four of its defects mended, two of which
+hang a port, and `scan_en` timed in shift (`doc/release.rst`).
 
-![routed layout of release 1.2 (build release_1_2, commit a544adb), logic cell density and SRAMs](runs/stlb_route.png)
+![routed layout of release 1.2's third run (build release_1_2_third, stage inputs of commit cc9b6fc), logic cell density and SRAMs](runs/stlb_route_1_2_third.png)
 
-**Status: release 1.1.1 is the signed-off block; release 1.2 is being laid out again and is
-not signed off.** The block that ships is release 1.1's (the ECO database built at commit
-0ce0a9e, release 1.1.1: SIGNOFF PASS under `signoff/stlb-eco1.toml`, views compared clean,
-`runs/build_1_1.rst`). This commit holds release 1.2: release 1.1's RTL with six defects
-mended (a lookup with every way disabled, invalidations of other guests discarding walks,
-parity-failed entries read by lookups counted and written invalid, the BIST status crossing
-into TCK as one word, and its hand-over after a TAP reset) and `scan_en` timed in shift. The
-first layout of release 1.2 (commit a544adb, `runs/build_1_2.rst`) failed sign-off on the
-`clocks` check alone: port registers up to 69.5 ps from the mean clock arrival at SS against
-62.5 ps, and 75.9 ps of clock slew at TT against 60 ps. The clock stage now balances the
-clock branches' latency. The second layout run, from synthesis with the last two mends, went
-through its ECO stage with setup 98 ps short at SS (`runs/build_1_2_second.rst`, below), so it
-cannot be signed off, and release 1.2 needs a third layout run. The figures in the targets
-table are release 1.1's.
+**Status: release 1.1.1, built at commit 0ce0a9e, is the last signed-off layout and is the
+block that ships; release 1.2 is not signed off.** Release 1.1.1 is the ECO database of
+release 1.1 (SIGNOFF PASS under `signoff/stlb-eco1.toml`, views compared clean,
+`runs/build_1_1.rst`). This commit holds release 1.2's RTL and constraints, and its third
+layout run (`runs/build_1_2_third.rst`, below) reached a final database that meets setup
+and hold in the flow's own timing of each corner. The sign-off command has not yet given a
+verdict on it (below), so release 1.2 is not signed off and `make release` has not run. The
+last sign-off result of release 1.2 is the second run's (`runs/build_1_2_second.rst`):
+`slack` failed by 98.7 ps at SS and `electrical` by a slew of 0.371 ns against 0.32 ns, on
+a database that this run replaces. The figures in the targets table
+are release 1.1's.
 
-### Release 1.2 second layout run
+### Release 1.2 third layout run
 
-The stages of the second run, in an empty build folder (`make cts`, `make final` and `make -j 3
-signoff`, stage inputs of commits 39b0b84 to 32e1cda; figures lines from the stage logs, each
-in its session's own corner):
+The third run was made in an empty build folder on a new machine, with the stage inputs of
+commit cc9b6fc (`make cts`, `make route` and `make -j 3 signoff FLOW_THREADS=14 THREADS=11`).
+Figures lines are from the stage logs, each in its session's own corner. Global route runs five
+sessions (SS, FF, SS, FF, SS), each repairing twice: once on the global routes of the stage
+before, and again after the reroute of its own changes.
 
 | stage | figures line (setup, hold in ns) | instances | time |
 | --- | --- | --- | --- |
-| scan | wns -4.746 (the BIST mode flop before the tree), hold -0.010 | 99,825 | 143 s |
-| clock tree | wns +0.001, hold +0.007 | 104,827 | 889 s |
-| global route, SS | start -0.269, after repair -0.008 | 106,233 | 1,682 s |
-| global route, FF | hold start -0.044, after repair +0.012 | 106,986 | 831 s |
-| global route, SS again | start -0.140 (`u_mbist.active_q` to the write data), after repair +0.033 | 107,399 | 860 s |
-| global route, FF again | hold start -0.039, after repair +0.012; no overflow | 109,378 | 1,676 s |
-| detailed route | wns -0.134 at SS (`u_mbist.active_q` to the ways' write data), 285 endpoints below zero, hold -0.005 at FF; 0 router violations after 3 optimization passes | 109,378 | 5,140 s, 37.0 GB |
-| ECO, SS and FF sessions | estimate: wns +0.007 at SS, hold +0.010 at FF | 109,443 | 425 s |
-| ECO route | wns -0.098 at SS (`u_relocate`), 160 endpoints below zero, hold -0.003; 450 router markers | 109,443 | 8,909 s, 37.7 GB |
-| marker round, final | wns -0.099 at SS, hold -0.003; 127 router markers, none on a signal or clock net | 109,443 before fill | 3,231 s and 360 s |
-| sign-off command (partial) | `slack` fails (setup -98.7 ps at SS, 172 endpoints in capture), `electrical` fails (slew 0.371 ns at two ECO clones against 0.32); lvs, placement, equiv, crossings, grid, bench, coverage, parasitics, corners, macros and gatesim pass; `clocks`, `drc`, `mutants` and the verdict had not come when the session ended | | from 22:24 UTC |
+| scan | wns -1.039 (reset fanout before the tree), hold -0.010 | 100,748 | 127 s |
+| clock tree | wns +0.004, hold +0.008 | 105,357 | 649 s |
+| global route, SS | start -0.147; first round -0.049 after its reroute; second round +0.035 | 106,689 | 1,513 s |
+| global route, FF | hold start -0.057; first round -0.023; second round +0.012 | 107,865 | 892 s |
+| global route, SS again | start -0.090; +0.035 after both rounds | 108,178 | 568 s |
+| global route, FF again | hold start -0.020; first round +0.003; second round +0.015 | 110,046 | 1,267 s |
+| global route, SS last | start -0.011 (the last FF session's 1,864 hold buffers); +0.035 after both rounds; no overflow | 110,136 | 359 s |
+| detailed route | wns +0.035 at SS, 0 router violations after 6 passes | 110,136 | 2,154 s, 38.1 GB |
+| ECO, SS and FF sessions | SS on the routed parasitics: +0.037, hold +0.025, no edit; FF: hold -0.009, 23 hold buffers, +0.010 on the estimate | 110,159 | 253 s |
+| ECO route | wns +0.014 at SS, 46 nets in three attempts (DRT-1231 at one scan enable, then 4 nets in shorts); 367 router markers | 110,159 | 3,792 s, 38.8 GB |
+| marker round | 7 nets cleared and routed again; 118 markers, none on a signal or clock net | 110,159 | 1,436 s, 37.7 GB |
+| final stage, GDS, picture | wns +0.014 at SS, hold -0.022 with both corners in one session; each corner alone on the ECO database: setup +13.6 ps and hold +24.1 ps at SS, hold +10.1 ps at FF | 724,952 with fill | 200 s, 17 s, 9 s |
 
-The clock stage puts buffers ahead of each early branch's root until the branch means meet
-(437.5 to 460.5 ps at SS). At 5_cts, with placement parasitics, the 1,131 port registers of
-`clk` lie between -15.6 and +17.0 ps from the mean arrival of 445.3 ps (release 1.2's first
-database: -54.4 to +79.4 ps at the same stage), and the worst clock-pin slew is 28.4 ps at TT.
-The BIST controller's branch, which was the earliest (238 ps), now arrives with the others, so
-`u_mbist.active_q` lost the early launch that carried its fanout to the 256 write-data selects.
-Global route met every path by 33 ps or more, but the routed wires cost up to 170 ps: the
-routed database has 285 endpoints below zero (write data, relocation, refresh, SRAM write
-data, counters). The ECO's repair met them on its estimate, and after its route 160 remain,
-the worst at -98 ps on a relocation path whose cloned and upsized cells got a longer net. The ECO's
-gate clones also break the slew limit at two pins. The views of this database read back and
-compare clean (25,944 figures). The
-next run needs one copy of the BIST mode flop for each way (*Arlberg-STLB plan*, "Next database
-change"), since the controller's branch holds port registers and must stay with the others, and
-the gap between global route and the router's wires found first (`runs/build_1_2_second.rst`,
-"ECO stage").
+The RTL gives each way its own copy of the BIST mode flop, placed by its macro, and global
+route met every path at SS with the last FF session's hold buffers in place, so detailed
+routing kept global route's +35 ps. In the second run (`runs/build_1_2_second.rst`) the
+routed database was 134 ps short of global route's figure: the single mode flop drove 256
+write-data selects, the last FF session's 1,979 hold buffers were never timed at SS, and the
+repairs were judged on placement estimates of the nets they changed.
 
-Function on commit 2f738c4 (`signoff run signoff/stlb.toml --only
-lock,design,bench,coverage,mutants`): the 12 bench runs pass (0.945 lookups per cycle, hit
-latency 6), coverage 99.84% of lines and 99.51% of branches, mutants 27 of 30 and 16 of 20
-(1 proved equivalent). On the RTL before the mends (commit e70e00d) the `parity` and `mbist`
-runs fail on the cases of the mends. The crossing check passes with `tap_trst_n` as a listed
+Function on commit d26b504 (`signoff run signoff/stlb.toml --only lock,design,bench` and
+`--only coverage,mutants`): the 16 bench items pass (0.945 lookups per cycle, hit latency 6),
+coverage 99.84% of lines and 99.51% of branches, mutants 27 of 30 and 17 of 20 (1 proved
+equivalent). On the RTL before the mends (commit e70e00d) the `parity` and `mbist` runs fail
+on the cases of the mends. The crossing check passes with `tap_trst_n` as a listed
 synchroniser on the placed netlist, and `make check-status-crossing-bad` still fails release
 1.1's crossing. The protocol models were not run again; the mends do not touch the messages
 they model.
@@ -215,20 +205,18 @@ views of a block that has not been signed off.
 
 What remains open or weak in release 1.2:
 
-- **Not signed off.** The second layout run of release 1.2 left setup 99 ps short at SS after
-  its ECO stage, and slew over the limit at two of the ECO's gate clones (above), so a third
-  run is needed: one BIST mode flop for each way, the gap between global route and routed
-  wires found, and no gate cloning in the ECO sessions. No `signoff run signoff/stlb.toml` and no
-  `make release` of release 1.2 has passed. The clock stage's figures above are placement
-  estimates; the `clocks` check judges a final database.
+- **Not signed off.** The sign-off command, the views, the own checks and `make release` have
+  not ended on the third run's final database (at 12:05 UTC, 19 minutes in, `lock`, `size`, `design` and `structure` had passed and the longer checks had not reported; of the own checks, the SLVT share (6.9%), the chains (16 of 777 to 778 flops, 7 lockup latches) and the status crossing had passed on it, each failing its bad input). Its figures in the table
+  above are the flow's; the targets table keeps release 1.1's until the sign-off passes.
 - **Age check.** The `replace` run's age check drives the reference model alone, so it checks
   the replacement rule in the model and not the RTL's choice of victim (the exact comparison of
   every response with the model covers that). Its 6,000 fills do not reach the wrap of the
   8-bit stamp (`runs/bench_aging_check.rst`).
-- **Utilization.** Release 1.2's mends bring the scan netlist to 12,188 um2 (release 1.1:
-  11,593 um2), and in the specification's locked outline the floorplan check's routed estimate
-  is 53.7% against the plan's 52% +- 0.5%. The miss is listed in `signoff/pending` with that
-  figure, and the check passes only with that row (`runs/build_1_2_second.rst`).
+- **Utilization.** Release 1.2's mends and the per-way BIST mode flops bring the scan netlist
+  to 12,308 um2 (release 1.1: 11,593 um2), and in the specification's locked outline the
+  floorplan check's routed estimate is 53.9% against the plan's 52% +- 0.5%. The miss is
+  listed in `signoff/pending` with that figure, and the check passes only with that row
+  (`runs/build_1_2_third.rst`).
 - **BIST status in the bench.** The bench reaches only the ports, so its polling case passes
   on release 1.1's crossing too. `make check-status-crossing` simulates the controller and the
   TAP alone with one bit 50 ns late and fails release 1.1's files; of its 363 captures one falls
@@ -242,11 +230,9 @@ What remains open or weak in release 1.2:
   measures the cost.
 - **IDCODE.** Release 1.2 keeps release 1.1's IDCODE (0x2571_B001), so software cannot tell from
   it that `parity_errors` now counts entries.
-- **BIST mode flop.** `u_mbist.active_q` still drives the write-data selects of all eight ways
-  unbuffered until the clock stage, so the scan stage's figures line reads -4.99 ns on it
-  (*Arlberg-STLB plan*, "Next database change").
-- **Build from an empty folder.** The second run's stages are made by `make cts` and `make
-  final` in an empty build folder, the clock stage twice (`runs/build_1_2_second.rst`). No
+- **Build from an empty folder.** The third run's stages are made by `make cts`, `make route`
+  (started twice: its first two global-route sessions each stopped at their gates and were
+  changed) and `make -j 3 signoff` in an empty build folder (`runs/build_1_2_third.rst`). No
   uninterrupted `make -j 3 signoff` of release 1.2 has run.
 - **Release 1.1 ECO.** `eco/`, `signoff/stlb-eco1.toml` and the ECO's records stay in the tree,
   outside the build and CI; they run at commit 0ce0a9e (release 1.1.1), where `make -j 3
@@ -267,13 +253,13 @@ What remains open or weak in release 1.2:
 - **ECO route cost.** The flow's ECO route visits the whole die in its first passes, and the
   router reports spacing markers at kept clock wires that the router's checker in the `routing`
   check does not find and the marker round, which leaves clock nets alone, cannot clear.
-- The block is larger than planned (104,271 instances in release 1.1 and 107,999 in release 1.2
-  before fill, against about 50,000), mainly because
+- The block is larger than planned (104,271 instances in release 1.1 and 110,159 in release 1.2's
+  third run before fill, against about 50,000), mainly because
   the register block holds staged and active hash keys (4,608 flops). The plan's "LVT as the
   main flavour" is not met; doc/plan.rst gives the reasons.
 - Three general and three control mutants survive, within both bars (27 of 30 and 17 of 20,
-  one equivalent; doc/verification.rst, the sign-off run on the second layout run's database).
-  The `parity` run now catches the refresh unit's compare of a failed entry's position with a
-  write in the result's own cycle, and `make bench-bad` fails on it.
+  one equivalent; doc/verification.rst, commit d26b504). One control survivor clears the
+  BIST mode flops one cycle into the march, so the run compares nothing and reports a pass;
+  the bench's macro model has no faults, and no bench run we found tells that from a real pass.
 - The stage scripts share their first lines, which source the flow library, and `duplicates`
   lists those pairs. Folding them changes every stage's inputs; this build did not take it in.
