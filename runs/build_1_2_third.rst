@@ -143,7 +143,7 @@ The marker round cleared the seven nets in the ECO route's markers and routed th
 .. image:: stlb_route_1_2_third.png
 
 ``make -j 3 signoff FLOW_THREADS=14 THREADS=11`` went on from the built stages to the sign-off
-command, the views and the own checks at 11:46 UTC. When this record was written (12:05 UTC) it had not ended.
+command, the views and the own checks at 11:46 UTC. When this record was written (12:02 UTC) it had not ended.
 The command had passed ``lock``, ``size``, ``design`` and ``structure``, and had not yet reported
 the other checks. Of the own checks, ``make check-slvt`` (6.9% of 102,113 cells), ``make
 check-chains`` (16 chains of 777 to 778 flops, 7 lockup latches, none missing) and ``make

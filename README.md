@@ -206,7 +206,7 @@ views of a block that has not been signed off.
 What remains open or weak in release 1.2:
 
 - **Not signed off.** The sign-off command, the views, the own checks and `make release` have
-  not ended on the third run's final database (at 12:05 UTC, 19 minutes in, `lock`, `size`, `design` and `structure` had passed and the longer checks had not reported; of the own checks, the SLVT share (6.9%), the chains (16 of 777 to 778 flops, 7 lockup latches) and the status crossing had passed on it, each failing its bad input). Its figures in the table
+  not ended on the third run's final database (at 12:02 UTC, 16 minutes in, `lock`, `size`, `design` and `structure` had passed and the longer checks had not reported; of the own checks, the SLVT share (6.9%), the chains (16 of 777 to 778 flops, 7 lockup latches) and the status crossing had passed on it, each failing its bad input). Its figures in the table
   above are the flow's; the targets table keeps release 1.1's until the sign-off passes.
 - **Age check.** The `replace` run's age check drives the reference model alone, so it checks
   the replacement rule in the model and not the RTL's choice of victim (the exact comparison of
